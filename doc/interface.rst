@@ -157,7 +157,12 @@ Bits        Field
 ==========  =======================================================
 
 Words enter at ``ring_in``, pass the top's node and then tiles 0 to 7 in
-order, and leave at ``ring_out``. Every node registers each word once, and the
+order, and leave at ``ring_out``. The top's node claims node field 0. Every
+tile's node claims node field 1 and lowers the node field of each header that
+passes it by one (fields 1 to 15; 0 stays 0), so tile ``c`` is addressed with
+node field ``c + 1`` at ``ring_in`` and a header leaves ``ring_out`` with a
+node field of ``max(f - 8, 0)`` for ``f`` of 1 or more. Tiles are identical
+hardened blocks, so none holds its own index. Every node registers each word once, and the
 top registers the port on both sides, so a word leaves ``ring_out`` exactly 11
 ``ring_clk`` cycles after it entered, with every frame in order and unchanged
 except as stated here. A node that a write frame addresses loads the data word
