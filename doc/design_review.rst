@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. design_review.rst   Review findings against the plan and their cover
+.. ===========================================================================
+
+=========================
+Itacare-PPE design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second set of cases was later found by
+reading the plan and the requirements. Each finding below gives its failing
+case, its severity, the fix adopted or the reason for none, and the test or
+run that covers it. The status column states the outcome of the latest run of
+that test, as recorded in the run table (``runs/runs.rst``).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 32 7 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+     - Status
+   * - R1
+     - With band edges 0 to 147 and 3,948 to 4,095 unflagged, forwarding only
+       probe subcarriers hid ``last``, and an LFSR stepped per received
+       subcarrier gave the wrong sign on 1,910 of 3,800 subcarriers.
+     - high
+     - The top forwards the symbol's last subcarrier as an end-of-symbol
+       marker, and ingest computes each pattern bit from the index by
+       jump-ahead.
+     - bench ``exclusions``, ``golden``
+     - open
+   * - R2
+     - The kit's SRAM model ORs each write into the word and starts at X, so
+       ``M = 2`` with ``I = 1`` twice reads 3.
+     - high
+     - The project's own macro model overwrites and reads X except in the
+       cycle after a read; it is used in every simulation and in sign-off.
+     - bench (all runs), sign-off gatesim
+     - open
+   * - R3
+     - A response with an excluded band after a full one reads the old words
+       as included subcarriers; the same after power-up or a reset.
+     - high
+     - Pass 3 clears each word after reading it, and every core reset clears
+       all 2,048 words before a probe is accepted.
+     - bench ``exclusions``, ``resets``; bank-enable counts
+     - open
+   * - R4
+     - ``H = 0`` with nonzero power reaches the reciprocal; ``H = (1, 0)``
+       takes almost all the energy; fewer than two slots divide by zero.
+     - high
+     - A coherence threshold against ``M`` times the power sum excludes such
+       slots, the reciprocal saturates, and fewer than two included slots
+       set fit failed with zero coefficients.
+     - bench ``exclusions``; RTL assertions on solver and reciprocal outputs
+     - open
+   * - R5
+     - Unscaled power overflows 24 bits, and 16 samples of -32,768 under a -1
+       pattern bit wrap the 20-bit sum.
+     - medium
+     - Stripped samples saturate at +/-32,767, and power is rounded and
+       shifted right by 12 before it is summed.
+     - model self-check; bench ``exclusions``
+     - open
+   * - R6
+     - A noise ratio formed in pass 3 from a 20-bit coefficient had a floor
+       near -20 to -32 dB.
+     - medium
+     - Pass 2 forms the ratio from the exact sums, subtracting before any
+       rounding, and stores it in place of the power sum.
+     - model self-check at -6, -18 and -30 dBFS; bench ``exclusions``
+     - open
+   * - R7
+     - A closed root gate held a seed write back until the next probe; a
+       gate closed in pass 3 held a stale beat through a core reset.
+     - medium
+     - Synchronizers, crossings, configuration and status registers and the
+       root-gate enable sit above the root gate, and the synchronized reset
+       is ORed into every gate enable.
+     - bench ``ring``, ``resets``; four-state simulation
+     - open
+   * - R8
+     - Eight unrotated banks with their channels do not fit a 160 um tile or
+       a 700 um top.
+     - medium
+     - The tile's width comes from its bank row (about 180 um) and the top's
+       2:1 outline from four tiles and three channels (about 760 x 380 um).
+     - floorplan check in CI
+     - open
+   * - R9
+     - West registers clocked at about 70 ps against a 265 ps spine stage
+       need about 220 ps of hold delay on each FFT bit, and the ranging
+       launch loses about 417 ps of setup.
+     - medium
+     - The first FFT spine stage and the last ranging stage take a
+       half-insertion tap, and hold cells on the FFT bits are budgeted.
+     - sign-off timing at the top (hold at FF, setup at SS)
+     - open
+   * - R10
+     - The macro asks 50 ps of hold at every input, which a bank-side flop
+       at FF misses on 1,104 pins a tile.
+     - medium
+     - The bank clock pins are tapped about 30 ps ahead of the bank-side
+       registers.
+     - sign-off timing of the tile (hold at FF)
+     - open
+   * - R11
+     - The west budgets left out the 5% derate.
+     - low
+     - The budgets state 296 ps before derate for the west output and at
+       least 30 ps of capture insertion for the west input.
+     - sign-off timing at the top (setup at SS)
+     - open
+   * - R12
+     - Counted from the pin, east insertion and clock-to-output exceed the
+       506.6 ps left after the 440 ps external delay.
+     - high as raised
+     - Not adopted. The east budget counts from the mean clock arrival, as
+       the limits state, and the east registers lie within 5% of the period
+       of that mean.
+     - sign-off port budgets and port-register skew at the top
+     - open
+   * - S1
+     - Nothing marked a probe's first symbol, so after a reset in mid-probe
+       every response mixed two modems.
+     - high
+     - FFT bus bit 47 marks a probe start. The top holds it per channel and
+       forwards it, and a tile begins a response only at a start.
+     - bench ``drop``, ``resets``
+     - open
+   * - S2
+     - Unwrapping against the previous included slot lost a whole turn
+       across a 100-subcarrier exclusion band at a 32-sample offset.
+     - medium
+     - The unwrap reference advances through excluded slots by a smoothed
+       step, and the next included slot is unwrapped against the prediction.
+     - model self-check at known offsets; bench ``exclusions``
+     - open
+   * - S3
+     - After a dropped probe the MAC could not tell which modem a response
+       belonged to.
+     - medium
+     - The header beat carries a per-tile sequence number that every probe
+       start advances, dropped ones included.
+     - bench ``drop``
+     - open
+   * - S4
+     - An asynchronously asserted reset fed synchronous resets and gate
+       enables directly, so a ranging record could leave half cleared.
+     - medium
+     - Each reset synchronizer is followed by two plain flops, and every
+       synchronous reset and gate enable is taken from the second.
+     - bench ``resets``; sign-off crossings
+     - open
+   * - S5
+     - A write of ``M`` or the seed during a response had no defined effect.
+     - medium
+     - ``M``, the seed and the threshold are copied into working registers
+       at each probe start, so writes and ring resets affect the next
+       response.
+     - bench ``ring``, ``resets``
+     - open
+   * - S6
+     - The rounded power made the noise ratio of a clean subcarrier negative,
+       and an unsigned field wrapped to full scale.
+     - medium
+     - The ratio is unsigned and clamped to zero, and saturates at 4.
+     - model self-check; bench ``exclusions``
+     - open
+   * - F1
+     - Eight identical hardened tiles cannot hold their own ring node number.
+     - medium
+     - Each tile claims node field 1 and lowers the field of every passing
+       header, so tile ``c`` is node ``c + 1`` at the ring input.
+     - bench ``ring``
+     - open
