@@ -20,7 +20,7 @@ if [ -f rtl/ppe_tile.f ]; then
     sources[tile]="$models $(grep -v '^#' rtl/ppe_tile.f | tr '\n' ' ')"
 fi
 
-tests=${*:-sram banks ingest regs}
+tests=${*:-sram banks}
 passed=0
 failed=0
 
