@@ -195,7 +195,8 @@ Address  Name            Type  Reset   Function
 0x00     ID              RO    0x5054  tile identifier
 0x01     PROBE_CONFIG    RW    0x0003  bits 3:0 hold ``M - 1``
 0x02     SEED            RW    0x0BFF  bits 11:0 hold the pattern seed (3071)
-0x03     THRESHOLD       RW    0x0040  bits 7:0 hold ``theta``
+0x03     THRESHOLD       RW    0x0840  bits 7:0 hold ``theta``, bits 11:8 the
+                                       equalize floor shift ``f``
 0x04     STATUS          RO    --      bits 2:0 hold the state: 0 CLEAR, 1 IDLE,
                                        2 ACCUMULATE, 3 FIT, 4 EQUALIZE, 5 OUTPUT
 0x05     DROP_COUNT      RO    0       probes dropped (16-bit count)

@@ -343,8 +343,17 @@ Pass 2 visits every slot in order with an angle accumulator ``th``
 (24 bits, ``t24``), which starts at ``b mod 2^24`` and adds ``slope`` modulo
 ``2^24`` after every slot. For slot ``k`` the rotation angle is
 ``phi = th >> 8`` (``t16``). An excluded slot (or any slot of a failed fit) is
-written back as ``C_I = C_Q = 0`` and a noise ratio of 65,535. An included
-slot is rotated by minus ``phi`` to ``(X, Y)`` and inverted::
+written back as ``C_I = C_Q = 0`` and a noise ratio of 65,535. So is an
+included slot whose power lies more than ``2^f`` below the response's mean,
+with ``f`` in ``THRESHOLD`` bits 11:8 (reset value 8) and ``power`` the field
+of the ranging record::
+
+    (E << f) < ((M M power) << 15)
+
+This floor keeps a weak but coherent slot (``H = (46, 0)`` among full-scale
+slots, say) from taking almost all the output energy after the inversion.
+It applies in pass 2 only, so such a slot still counts in the fit. Any other
+included slot is rotated by minus ``phi`` to ``(X, Y)`` and inverted::
 
     E  = I^2 + Q^2                                    (40 bits)
     s  = lz(E, 40)
@@ -358,10 +367,10 @@ ratio uses the exact sums, so the small difference of two large numbers is
 formed before any rounding::
 
     D  = M P 4096 - E
-    dn = (D << s) >> 24
+    dn = (D << s) >> 20
     NR = 0                                            if D <= 0
-    NR = 65535                                        if dn >= 2^18
-    NR = min((dn rm + 2^16) >> 17, 65535)             otherwise
+    NR = 65535                                        if dn >= 2^22
+    NR = min((dn rm + 2^20) >> 21, 65535)             otherwise
 
 ``NR`` is ``(M P 4096 / |H|^2 - 1) 2^14``, an unsigned noise-to-signal ratio
 with 14 fraction bits. A clean subcarrier whose rounded power makes the ratio

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ppe_model as pm
 
 SEED = 3071
-THETA = 64
+THETA = 0x840
 
 
 # ---------------------------------------------------------------------------
@@ -272,7 +272,7 @@ def check_degenerate():
             sample = -value if PATTERN[k] else value
             position = indices.index(k)
             symbols[symbol_number][position] = (k, sample, 0)
-    for theta in (THETA, 0):
+    for theta in (THETA, THETA & 0xF00):
         result = pm.response(4096, m, SEED, theta, 0, symbols)
         zero_beats = [beat_fields(result.beats[k]) for k in zero_slots]
         check(f"zero response (+16000, 0) then (-16000, 0) excluded, theta {theta}",
@@ -289,6 +289,29 @@ def check_degenerate():
               result.fit.failed and result.ranging == 6 | 1 << 3 and header_failed
               and coefficients == {(0, 0)} and result.energy == 0,
               f"(ranging {result.ranging:#x}, header {result.header:#x})")
+
+
+def check_equalize_floor():
+    m = 2
+    indices = band(4096, 148)
+    channel = linear_phase(30000, 10, 0.0, 4096)
+    symbols = probe_symbols(4096, m, channel, indices)
+    weak = 1500
+    position = indices.index(weak)
+    for symbol in symbols:
+        symbol[position] = (weak, -46 if PATTERN[weak] else 46, 0)
+    result = pm.response(4096, m, SEED, THETA, 0, symbols)
+    share = sum(value * value for value in beat_fields(result.beats[weak])[:2]) / 2 ** 44
+    check("weak coherent slot (46, 0) counts in the fit but not in the output",
+          result.fit.n == len(indices) and beat_fields(result.beats[weak]) == (0, 0, 65535),
+          f"(n = {result.fit.n}, energy share {share:.3f})")
+    floor = pm.above_floor
+    pm.above_floor = lambda *arguments: True
+    unfloored = pm.response(4096, m, SEED, THETA, 0, symbols)
+    pm.above_floor = floor
+    share = sum(value * value for value in beat_fields(unfloored.beats[weak])[:2]) / 2 ** 44
+    check("  without the floor it would take most of the energy", share > 0.5,
+          f"(energy share {share:.3f})")
 
 
 def check_full_scale():
@@ -337,7 +360,8 @@ def main():
         print(f"fault injected: {arguments.inject_fault}")
 
     for step in (check_lfsr, check_cordic, check_timing, check_noise_ratio,
-                 check_degenerate, check_full_scale, check_header_and_enables):
+                 check_degenerate, check_equalize_floor, check_full_scale,
+                 check_header_and_enables):
         try:
             step()
         except AssertionError as error:

@@ -330,10 +330,10 @@ def noise_ratio(m, p_sum, e, s, rm):
     d = m * p_sum * 4096 - e
     if d <= 0:
         return 0
-    dn = (d << s) >> 24
-    if dn >= 1 << 18:
+    dn = (d << s) >> 20
+    if dn >= 1 << 22:
         return 65535
-    return min((dn * rm + (1 << 16)) >> 17, 65535)
+    return min((dn * rm + (1 << 20)) >> 21, 65535)
 
 
 def equalize_slot(i_sum, q_sum, p_sum, m, phi):
@@ -344,7 +344,13 @@ def equalize_slot(i_sum, q_sum, p_sum, m, phi):
     return c_i, c_q, noise_ratio(m, p_sum, e, s, rm)
 
 
-def equalize_pass(slots, n_size, m, theta, fit):
+def above_floor(i_sum, q_sum, m, power, floor_shift):
+    """Equalize floor: the slot's power is within 2^f of the response's mean."""
+    e = i_sum * i_sum + q_sum * q_sum
+    return (e << floor_shift) >= (m * m * power) << 15
+
+
+def equalize_pass(slots, n_size, m, theta, fit, floor_shift=8):
     """Return the (C_I, C_Q, NR) of every visited slot and the energy."""
     theta_angle = fit.intercept % (1 << 24)
     equalized = []
@@ -352,7 +358,8 @@ def equalize_pass(slots, n_size, m, theta, fit):
     for k in range(n_size):
         i_sum, q_sum, p_sum = slots[k]
         phi = theta_angle >> 8
-        if not fit.failed and included(i_sum, q_sum, p_sum, m, theta):
+        if (not fit.failed and included(i_sum, q_sum, p_sum, m, theta)
+                and above_floor(i_sum, q_sum, m, fit.power, floor_shift)):
             c_i, c_q, nr = equalize_slot(i_sum, q_sum, p_sum, m, phi)
             energy += c_i * c_i + c_q * c_q
         else:
@@ -416,17 +423,23 @@ class Response:
     beats: list = field(default_factory=list)
 
 
-def response(n_size, m, seed, theta, sequence, symbols, channel=0):
-    """Model one response from its M probe symbols of (index, I, Q)."""
+def response(n_size, m, seed, threshold, sequence, symbols, channel=0):
+    """Model one response from its M probe symbols of (index, I, Q).
+
+    threshold is the THRESHOLD register: theta in bits 7:0 and the equalize
+    floor shift in bits 11:8.
+    """
     assert n_size in (2048, 4096) and 1 <= m <= 16 and len(symbols) == m
-    assert 0 <= theta < 256
+    assert 0 <= threshold < 1 << 12
+    theta = threshold & 0xFF
+    floor_shift = threshold >> 8 & 0xF
     slots = accumulate(seed, symbols)
     accumulated_words = words_of([pack_accumulated(*slot) for slot in slots])
 
     sums = fit_pass(slots, n_size, m, theta)
     fit = fit_solve(sums, m)
 
-    equalized, energy = equalize_pass(slots, n_size, m, theta, fit)
+    equalized, energy = equalize_pass(slots, n_size, m, theta, fit, floor_shift)
     equalized_slots = [pack_equalized(*slot) for slot in equalized]
     equalized_slots += [pack_accumulated(*slot) for slot in slots[n_size:]]
     equalized_words = words_of(equalized_slots)
