@@ -24,7 +24,7 @@ fi
 python3 tests/unit/tile/ingest_cases.py "$work/cases" >"$work/cases.list"
 runs[ingest]=$(for name in $(cat "$work/cases.list"); do echo "+case=$work/cases/$name"; done)
 
-tests=${*:-sram banks ingest}
+tests=${*:-sram banks ingest regs}
 passed=0
 failed=0
 
