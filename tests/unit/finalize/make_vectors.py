@@ -4,12 +4,23 @@
 # ===========================================================================
 
 import argparse
+import cmath
+import importlib.util
+import math
 import os
 import random
-import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), '..', '..', '..', 'model'))
-import ppe_model as model  # noqa: E402
+MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model', 'ppe_model.py')
+
+
+def load_model(path):
+    spec = importlib.util.spec_from_file_location('ppe_model', path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+model = None
 
 LIMIT = 16 * 32767
 
@@ -61,15 +72,96 @@ def reciprocal_vectors(rng, count):
     return lines
 
 
+# Responses: probe symbols of (k, I, Q) as they arrive, pattern applied
+def channel_symbols(rng, seed, indices, m, amplitude, delay, phase, noise):
+    symbols = []
+    for _ in range(m):
+        symbol = []
+        for k in indices:
+            h = amplitude * cmath.exp(2j * math.pi * (phase - delay * k / 4096.0))
+            h += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            i = max(-32767, min(32767, int(round(h.real))))
+            q = max(-32767, min(32767, int(round(h.imag))))
+            if model.pattern_bit(seed, k):
+                i, q = -i, -q
+            symbol.append((k, i, q))
+        symbols.append(symbol)
+    return symbols
+
+
+def random_symbols(rng, indices, m, scale):
+    return [[(k, rng.randint(-scale, scale), rng.randint(-scale, scale)) for k in indices]
+            for _ in range(m)]
+
+
+def response_cases(rng):
+    cases = []
+    seed = 3071
+
+    # Smooth channel, band edges and an interior band excluded
+    indices = [k for k in range(100, 1948) if not 900 <= k < 960]
+    cases.append((2048, 2, seed, 0x840, 17, channel_symbols(rng, seed, indices, 2, 9000, 12.0, 0.3, 300)))
+
+    # Full band at N = 4096, another seed and threshold
+    cases.append((4096, 1, 1234, 0xF28, 65535,
+                  channel_symbols(rng, 1234, range(4096), 1, 20000, -37.5, -0.1, 900)))
+
+    # A single included slot, so the fit fails
+    cases.append((2048, 1, seed, 0x840, 5, channel_symbols(rng, seed, [700], 1, 12000, 0.0, 0.2, 0)))
+
+    # Random responses at full scale, M = 16
+    cases.append((2048, 16, seed, 0x303, 300, random_symbols(rng, range(2048), 16, 32767)))
+
+    # Zero, near-zero and weak slots among full-scale ones
+    symbols = channel_symbols(rng, seed, range(2048), 2, 30000, 3.0, 0.0, 50)
+    for k, pair in ((10, (16000, 0)), (11, (1, 0)), (12, (46, 0)), (13, (0, 1))):
+        for n, symbol in enumerate(symbols):
+            i, q = pair if n == 0 else ((-pair[0], -pair[1]) if k == 10 else pair)
+            if model.pattern_bit(seed, k):
+                i, q = -i, -q
+            symbol[k] = (k, i, q)
+    cases.append((2048, 2, seed, 0x800, 4242, symbols))
+    cases.append((2048, 2, seed, 0xC00, 4243, symbols))
+
+    # Random phases over a narrow band, large steps for the unwrap
+    cases.append((4096, 3, 77, 0x480, 9, random_symbols(rng, range(1000, 3100), 3, 2000)))
+    return cases
+
+
+def hex_lines(values, digits):
+    return ['%0*x' % (digits, value) for value in values]
+
+
+def write_case(folder, n_size, m, seed, threshold, sequence, symbols):
+    os.makedirs(folder, exist_ok=True)
+    result = model.response(n_size, m, seed, threshold, sequence, symbols)
+    config = (threshold >> 8) << 30 | (n_size == 4096) << 29 | m << 24 | (threshold & 0xFF) << 16 | sequence
+    write_lines(os.path.join(folder, 'config.hex'), ['%09x' % config])
+    write_lines(os.path.join(folder, 'memory.hex'), hex_lines(result.accumulated_words, 32))
+    write_lines(os.path.join(folder, 'equalized.hex'), hex_lines(result.equalized_words, 32))
+    beats = [result.header] + result.beats
+    flagged = [beat | (n == len(beats) - 1) << 64 for n, beat in enumerate(beats)]
+    write_lines(os.path.join(folder, 'beats.hex'), hex_lines(flagged, 17))
+    write_lines(os.path.join(folder, 'ranging.hex'), ['%013x' % result.tile_ranging])
+    return result
+
+
 def main():
+    global model
     parser = argparse.ArgumentParser()
     parser.add_argument('folder')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--model', default=MODEL)
     arguments = parser.parse_args()
+    model = load_model(arguments.model)
     rng = random.Random(arguments.seed)
     os.makedirs(arguments.folder, exist_ok=True)
     write_lines(os.path.join(arguments.folder, 'cordic.hex'), cordic_vectors(rng, 4000))
     write_lines(os.path.join(arguments.folder, 'reciprocal.hex'), reciprocal_vectors(rng, 4000))
+    for number, case in enumerate(response_cases(rng)):
+        result = write_case(os.path.join(arguments.folder, 'case%d' % number), *case)
+        print('case%d n=%d failed=%d timing=%d power=%d' % (
+            number, result.fit.n, result.fit.failed, result.fit.timing, result.fit.power))
 
 
 if __name__ == '__main__':

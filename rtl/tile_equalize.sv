@@ -1,0 +1,418 @@
+// ===========================================================================
+// tile_equalize.sv   Pass 2: reciprocal, noise ratio and energy
+// ===========================================================================
+
+module tile_equalize (
+  input  logic               clk,
+  input  logic               clear,
+  input  logic               fit_failed,
+  input  logic signed [24:0] slope,
+  input  logic        [23:0] intercept,
+  input  logic        [4:0]  m_value,
+  input  logic        [3:0]  floor_shift,
+  input  logic        [15:0] power,
+  input  logic               slot_load,
+  output logic        [15:0] angle,
+  input  logic        [39:0] energy_3,
+  input  logic               valid_4,
+  input  logic               included_4,
+  input  logic signed [41:0] excess_4,
+  input  logic signed [23:0] rotated_x_7,
+  input  logic signed [23:0] rotated_y_7,
+  output logic               write_enable,
+  output logic        [10:0] write_word,
+  output logic       [127:0] write_data,
+  output logic        [58:0] energy_sum
+);
+
+  // ---------------------------------------------------------------------------
+  // Rotation angle
+  // ---------------------------------------------------------------------------
+
+  // The accumulator holds 255 - th, whose upper 16 bits are -phi modulo 2^16.
+  logic [23:0] angle_accumulator;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      angle_accumulator <= 24'd255 - intercept;
+    end else if (slot_load) begin
+      angle             <= angle_accumulator[23:8];
+      angle_accumulator <= angle_accumulator - slope[23:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Floor against the mean power
+  // ---------------------------------------------------------------------------
+
+  // (E << f) >= (M M power) << 15 is E >= (M M power) << (15 - f), exactly.
+  // These registers settle within three cycles of the pass start, long
+  // before the first slot reaches the compare.
+  logic [9:0]  m_square;
+  logic [24:0] floor_product;
+  logic [39:0] floor_energy;
+
+  always_ff @(posedge clk) begin
+    m_square      <= m_value * m_value;
+    floor_product <= m_square[8:0] * power;
+    floor_energy  <= {15'd0, floor_product} << (4'd15 - floor_shift);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Normalization of |H|^2
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] leading_zeros;
+
+  always_comb begin
+    leading_zeros = 6'd0;
+    for (int b = 0; b < 40; b++)
+      if (energy_3[b])
+        leading_zeros = 6'(39 - b);
+  end
+
+  logic [39:0] energy_4;
+  logic [5:0]  shift_4;
+
+  always_ff @(posedge clk) begin
+    energy_4 <= energy_3;
+    shift_4  <= leading_zeros;
+  end
+
+  logic [39:0]        normalized_4;
+  logic               valid_5;
+  logic               included_5;
+  logic signed [41:0] excess_5;
+  logic [15:0]        mantissa_5;
+  logic [5:0]         right_5;
+
+  assign normalized_4 = energy_4 << shift_4;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_5 <= 1'b0;
+    else
+      valid_5 <= valid_4;
+    included_5 <= included_4 & ~fit_failed & (energy_4 >= floor_energy);
+    excess_5   <= excess_4;
+    mantissa_5 <= normalized_4[39:24];
+    right_5    <= 6'd39 - shift_4;
+  end
+
+  // Noise ratio numerator dn = (D << s) >> 20
+  logic signed [60:0] excess_shifted_5;
+  logic               valid_6;
+  logic               included_6;
+  logic [5:0]         right_6;
+  logic               nonpositive_6;
+  logic               overflow_6;
+  logic [21:0]        excess_norm_6;
+
+  assign excess_shifted_5 = $signed({excess_5, 19'd0}) >>> right_5;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_6 <= 1'b0;
+    else
+      valid_6 <= valid_5;
+    included_6    <= included_5;
+    right_6       <= right_5;
+    nonpositive_6 <= excess_5[41] || excess_5 == 42'sd0;
+    overflow_6    <= excess_shifted_5[60:22] != 39'd0;
+    excess_norm_6 <= excess_shifted_5[21:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reciprocal and alignment with the rotation
+  // ---------------------------------------------------------------------------
+
+  logic [16:0] reciprocal_13;
+
+  tile_reciprocal u_reciprocal (
+    .clk        (clk),
+    .mantissa   (mantissa_5),
+    .reciprocal (reciprocal_13)
+  );
+
+  localparam int DELAY = 7;
+
+  logic        delay_valid       [DELAY];
+  logic        delay_included    [DELAY];
+  logic [5:0]  delay_right       [DELAY];
+  logic        delay_nonpositive [DELAY];
+  logic        delay_overflow    [DELAY];
+  logic [21:0] delay_excess      [DELAY];
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      delay_valid[0] <= 1'b0;
+    else
+      delay_valid[0] <= valid_6;
+    delay_included[0]    <= included_6;
+    delay_right[0]       <= right_6;
+    delay_nonpositive[0] <= nonpositive_6;
+    delay_overflow[0]    <= overflow_6;
+    delay_excess[0]      <= excess_norm_6;
+    for (int d = 1; d < DELAY; d++) begin
+      if (clear)
+        delay_valid[d] <= 1'b0;
+      else
+        delay_valid[d] <= delay_valid[d-1];
+      delay_included[d]    <= delay_included[d-1];
+      delay_right[d]       <= delay_right[d-1];
+      delay_nonpositive[d] <= delay_nonpositive[d-1];
+      delay_overflow[d]    <= delay_overflow[d-1];
+      delay_excess[d]      <= delay_excess[d-1];
+    end
+  end
+
+  // Rotated response, with -Y formed on the way
+  localparam int ROTATED_DELAY = 6;
+
+  logic signed [24:0] delay_x [ROTATED_DELAY];
+  logic signed [24:0] delay_y [ROTATED_DELAY];
+
+  always_ff @(posedge clk) begin
+    delay_x[0] <= 25'(rotated_x_7);
+    delay_y[0] <= -25'(rotated_y_7);
+    for (int d = 1; d < ROTATED_DELAY; d++) begin
+      delay_x[d] <= delay_x[d-1];
+      delay_y[d] <= delay_y[d-1];
+    end
+  end
+
+  logic               valid_13;
+  logic               included_13;
+  logic signed [24:0] x_13;
+  logic signed [24:0] y_13;
+
+  assign valid_13    = delay_valid[DELAY-1];
+  assign included_13 = delay_included[DELAY-1];
+  assign x_13        = delay_x[ROTATED_DELAY-1];
+  assign y_13        = delay_y[ROTATED_DELAY-1];
+
+  // ---------------------------------------------------------------------------
+  // Products with the reciprocal
+  // ---------------------------------------------------------------------------
+
+  logic               valid_14;
+  logic               included_14;
+  logic [5:0]         right_14;
+  logic               nonpositive_14;
+  logic               overflow_14;
+  logic signed [34:0] x_low_14;
+  logic signed [33:0] x_high_14;
+  logic signed [34:0] y_low_14;
+  logic signed [33:0] y_high_14;
+  logic [30:0]        excess_low_14;
+  logic [29:0]        excess_high_14;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_14 <= 1'b0;
+    else
+      valid_14 <= valid_13;
+    included_14    <= included_13;
+    right_14       <= delay_right[DELAY-1];
+    nonpositive_14 <= delay_nonpositive[DELAY-1];
+    overflow_14    <= delay_overflow[DELAY-1];
+    x_low_14       <= x_13 * $signed({1'b0, reciprocal_13[8:0]});
+    x_high_14      <= x_13 * $signed({1'b0, reciprocal_13[16:9]});
+    y_low_14       <= y_13 * $signed({1'b0, reciprocal_13[8:0]});
+    y_high_14      <= y_13 * $signed({1'b0, reciprocal_13[16:9]});
+    excess_low_14  <= delay_excess[DELAY-1] * reciprocal_13[8:0];
+    excess_high_14 <= delay_excess[DELAY-1] * reciprocal_13[16:9];
+  end
+
+  logic               valid_15;
+  logic               included_15;
+  logic [5:0]         right_15;
+  logic               nonpositive_15;
+  logic               overflow_15;
+  logic signed [41:0] x_product_15;
+  logic signed [41:0] y_product_15;
+  logic [38:0]        excess_product_15;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_15 <= 1'b0;
+    else
+      valid_15 <= valid_14;
+    included_15       <= included_14;
+    right_15          <= right_14;
+    nonpositive_15    <= nonpositive_14;
+    overflow_15       <= overflow_14;
+    x_product_15      <= 42'(x_low_14) + {x_high_14[32:0], 9'd0};
+    y_product_15      <= 42'(y_low_14) + {y_high_14[32:0], 9'd0};
+    excess_product_15 <= {8'd0, excess_low_14} + {excess_high_14, 9'd0};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rounding shift and saturation
+  // ---------------------------------------------------------------------------
+
+  // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s.
+  // For t <= 10 the added half lies below every set bit, as a left shift needs.
+  logic               valid_16;
+  logic               included_16;
+  logic               nonpositive_16;
+  logic               overflow_16;
+  logic signed [24:0] x_word_16;
+  logic               x_fits_16;
+  logic               x_negative_16;
+  logic signed [24:0] y_word_16;
+  logic               y_fits_16;
+  logic               y_negative_16;
+  logic [17:0]        ratio_16;
+
+  logic signed [51:0] x_wide_15;
+  logic signed [51:0] y_wide_15;
+  logic signed [51:0] x_right_15;
+  logic signed [51:0] y_right_15;
+  logic [39:0]        ratio_sum_15;
+
+  assign x_wide_15    = {x_product_15[40:0], 11'd0};
+  assign y_wide_15    = {y_product_15[40:0], 11'd0};
+  assign x_right_15   = x_wide_15 >>> right_15;
+  assign y_right_15   = y_wide_15 >>> right_15;
+  assign ratio_sum_15 = {1'b0, excess_product_15} + 40'h100000;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_16 <= 1'b0;
+    else
+      valid_16 <= valid_15;
+    included_16    <= included_15;
+    nonpositive_16 <= nonpositive_15;
+    overflow_16    <= overflow_15;
+    x_word_16      <= x_right_15[24:0];
+    x_fits_16      <= x_right_15[51:24] == {28{x_right_15[24]}};
+    x_negative_16  <= x_right_15[51];
+    y_word_16      <= y_right_15[24:0];
+    y_fits_16      <= y_right_15[51:24] == {28{y_right_15[24]}};
+    y_negative_16  <= y_right_15[51];
+    ratio_16       <= ratio_sum_15[38:21];
+  end
+
+  logic signed [23:0] coefficient_x_16;
+  logic signed [23:0] coefficient_y_16;
+  logic        [15:0] noise_ratio_16;
+
+  tile_round u_round_x (
+    .word     (x_word_16),
+    .fits     (x_fits_16),
+    .negative (x_negative_16),
+    .result   (coefficient_x_16)
+  );
+
+  tile_round u_round_y (
+    .word     (y_word_16),
+    .fits     (y_fits_16),
+    .negative (y_negative_16),
+    .result   (coefficient_y_16)
+  );
+
+  assign noise_ratio_16 = nonpositive_16 ? 16'd0
+                        : (overflow_16 || ratio_16[17:16] != 2'd0) ? 16'hFFFF
+                        : ratio_16[15:0];
+
+  logic               valid_17;
+  logic               odd_17;
+  logic signed [23:0] x_17;
+  logic signed [23:0] y_17;
+  logic        [63:0] slot_17;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      valid_17 <= 1'b0;
+      odd_17   <= 1'b1;
+    end else begin
+      valid_17 <= valid_16;
+      if (valid_16)
+        odd_17 <= ~odd_17;
+    end
+    x_17    <= included_16 ? coefficient_x_16 : 24'sd0;
+    y_17    <= included_16 ? coefficient_y_16 : 24'sd0;
+    slot_17 <= included_16 ? {noise_ratio_16, coefficient_y_16, coefficient_x_16} : {16'hFFFF, 48'd0};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write back
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] even_slot;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_enable <= 1'b0;
+      write_word   <= 11'h7FF;
+    end else begin
+      write_enable <= valid_17 & odd_17;
+      if (valid_17 && odd_17)
+        write_word <= write_word + 11'd1;
+    end
+    if (valid_17 && !odd_17)
+      even_slot <= slot_17;
+    if (valid_17 && odd_17)
+      write_data <= {slot_17, even_slot};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Energy of the coefficients
+  // ---------------------------------------------------------------------------
+
+  logic        [23:0] x_high_square_18;
+  logic signed [24:0] x_cross_18;
+  logic        [23:0] x_low_square_18;
+  logic        [23:0] y_high_square_18;
+  logic signed [24:0] y_cross_18;
+  logic        [23:0] y_low_square_18;
+  logic signed [11:0] x_high_17;
+  logic signed [11:0] y_high_17;
+
+  assign x_high_17 = x_17[23:12];
+  assign y_high_17 = y_17[23:12];
+
+  logic valid_18;
+  logic valid_19;
+  logic valid_20;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      valid_18 <= 1'b0;
+      valid_19 <= 1'b0;
+      valid_20 <= 1'b0;
+    end else begin
+      valid_18 <= valid_17;
+      valid_19 <= valid_18;
+      valid_20 <= valid_19;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_high_square_18 <= 24'(x_high_17 * x_high_17);
+    x_cross_18       <= x_high_17 * $signed({1'b0, x_17[11:0]});
+    x_low_square_18  <= x_17[11:0] * x_17[11:0];
+    y_high_square_18 <= 24'(y_high_17 * y_high_17);
+    y_cross_18       <= y_high_17 * $signed({1'b0, y_17[11:0]});
+    y_low_square_18  <= y_17[11:0] * y_17[11:0];
+  end
+
+  logic [47:0] x_square_19;
+  logic [47:0] y_square_19;
+  logic [48:0] square_20;
+
+  always_ff @(posedge clk) begin
+    x_square_19 <= {x_high_square_18, x_low_square_18} + 48'({{10{x_cross_18[24]}}, x_cross_18, 13'd0});
+    y_square_19 <= {y_high_square_18, y_low_square_18} + 48'({{10{y_cross_18[24]}}, y_cross_18, 13'd0});
+    square_20   <= {1'b0, x_square_19} + {1'b0, y_square_19};
+  end
+
+  tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (
+    .clk    (clk),
+    .clear  (clear),
+    .addend (valid_20 ? {10'd0, square_20} : 59'd0),
+    .total  (energy_sum)
+  );
+
+endmodule
