@@ -28,19 +28,15 @@ module top_arbiter (
     // Round robin
     //
     // Channels above the one last granted come first, then the rest from
-    // channel 0 up.
-    logic [2:0] last_granted;
+    // channel 0 up. The mask of channels above is kept as a register.
+    logic [7:0] above_mask;
     logic [7:0] above;
     logic [7:0] first_pick;
     logic [7:0] wrap_pick;
     logic [7:0] pick;
     logic [2:0] pick_channel;
 
-    always_comb begin
-        for (int c = 0; c < 8; c++) begin
-            above[c] = request[c] & (3'(c) > last_granted);
-        end
-    end
+    assign above = request & above_mask;
 
     always_comb begin
         first_pick = 8'd0;
@@ -110,11 +106,21 @@ module top_arbiter (
             grant <= grant_next;
     end
 
+    // Channels above the pick
+    logic [7:0] pick_above;
+
+    always_comb begin
+        pick_above[0] = 1'b0;
+        for (int c = 1; c < 8; c++) begin
+            pick_above[c] = pick_above[c-1] | pick[c-1];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst)
-            last_granted <= 3'd7;
+            above_mask <= 8'd0;
         else if (state == PICK && pick != 8'd0)
-            last_granted <= pick_channel;
+            above_mask <= pick_above;
     end
 
     always_ff @(posedge clk) begin

@@ -18,48 +18,50 @@ module top_output_fifo (
 );
 
     // Pointers and fill level
-    logic [4:0] write_pointer;
-    logic [4:0] read_pointer;
-    logic [5:0] count;
-    logic [5:0] count_next;
-    logic       push;
-    logic       pop;
-    logic       head_valid;
-    logic       head_taken;
+    logic [4:0]  write_pointer;
+    logic [31:0] read_select;
+    logic [5:0]  count;
+    logic        push;
+    logic        pop;
+    logic        head_valid;
+    logic        head_taken;
 
     assign push = in_valid & in_ready;
     assign pop  = head_valid & head_taken;
 
-    always_comb begin
-        if (push & ~pop)
-            count_next = count + 6'd1;
-        else if (pop & ~push)
-            count_next = count - 6'd1;
-        else
-            count_next = count;
-    end
-
     always_ff @(posedge clk) begin
         if (rst)
             count <= 6'd0;
-        else
-            count <= count_next;
+        else if (push & ~pop)
+            count <= count + 6'd1;
+        else if (pop & ~push)
+            count <= count - 6'd1;
     end
 
-    // Full and empty are registered so that neither ready nor the head's
-    // valid waits on the count.
+    // Full and empty are registered and decoded from the count before the
+    // push and pop of the cycle, which come last.
+    logic count_zero;
+    logic count_one;
+    logic count_31;
+    logic count_32;
+
+    assign count_zero = count == 6'd0;
+    assign count_one  = count == 6'd1;
+    assign count_31   = count == 6'd31;
+    assign count_32   = count == 6'd32;
+
     always_ff @(posedge clk) begin
         if (rst)
             in_ready <= 1'b0;
         else
-            in_ready <= count_next != 6'd32;
+            in_ready <= ~((count_32 & ~pop) | (count_31 & push & ~pop));
     end
 
     always_ff @(posedge clk) begin
         if (rst)
             head_valid <= 1'b0;
         else
-            head_valid <= count_next != 6'd0;
+            head_valid <= push | (~count_zero & ~count_one) | (count_one & ~pop);
     end
 
     always_ff @(posedge clk) begin
@@ -69,14 +71,16 @@ module top_output_fifo (
             write_pointer <= write_pointer + 5'd1;
     end
 
+    // The read side selects one-hot, so the head is a single AND-OR level
     always_ff @(posedge clk) begin
         if (rst)
-            read_pointer <= 5'd0;
+            read_select <= 32'd1;
         else if (pop)
-            read_pointer <= read_pointer + 5'd1;
+            read_select <= {read_select[30:0], read_select[31]};
     end
 
     // Storage, one gated row per entry
+    logic [67:0] head;
     logic [67:0] storage [32];
 
     for (genvar e = 0; e < 32; e++) begin : g_entry
@@ -97,6 +101,13 @@ module top_output_fifo (
         assign storage[e] = entry;
     end
 
+    always_comb begin
+        head = 68'd0;
+        for (int e = 0; e < 32; e++) begin
+            head = head | (storage[e] & {68{read_select[e]}});
+        end
+    end
+
     // East registers
     logic [67:0] stream_data;
 
@@ -108,7 +119,7 @@ module top_output_fifo (
         .scan_en   (scan_en),
         .in_valid  (head_valid),
         .in_ready  (head_taken),
-        .in_data   (storage[read_pointer]),
+        .in_data   (head),
         .out_valid (m_axis_tvalid),
         .out_ready (m_axis_tready),
         .out_data  (stream_data)
