@@ -108,11 +108,13 @@ module top_arbiter (
 
     // Channels above the pick
     logic [7:0] pick_above;
+    logic       pick_below;
 
     always_comb begin
-        pick_above[0] = 1'b0;
-        for (int c = 1; c < 8; c++) begin
-            pick_above[c] = pick_above[c-1] | pick[c-1];
+        pick_below = 1'b0;
+        for (int c = 0; c < 8; c++) begin
+            pick_above[c] = pick_below;
+            pick_below    = pick_below | pick[c];
         end
     end
 
