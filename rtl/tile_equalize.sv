@@ -6,7 +6,7 @@ module tile_equalize (
   input  logic               clk,
   input  logic               clear,
   input  logic               fit_failed,
-  input  logic signed [24:0] slope,
+  input  logic        [23:0] slope,
   input  logic        [23:0] intercept,
   input  logic        [4:0]  m_value,
   input  logic        [3:0]  floor_shift,
@@ -37,7 +37,7 @@ module tile_equalize (
       angle_accumulator <= 24'd255 - intercept;
     end else if (slot_load) begin
       angle             <= angle_accumulator[23:8];
-      angle_accumulator <= angle_accumulator - slope[23:0];
+      angle_accumulator <= angle_accumulator - slope;
     end
   end
 

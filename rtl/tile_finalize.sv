@@ -60,6 +60,9 @@ module tile_finalize (
   logic output_active;
   logic fit_done;
   logic gain_done;
+  logic fit_start;
+  logic gain_start;
+  logic output_done;
 
   assign streaming = state == FIT_STREAM || state == FIT_DRAIN_WAIT
                   || state == EQUALIZE_STREAM || state == EQUALIZE_DRAIN_WAIT;
@@ -107,9 +110,6 @@ module tile_finalize (
   logic [10:0] stream_rd_word;
   logic        stream_last;
   logic [4:0]  drain;
-  logic        fit_start;
-  logic        gain_start;
-  logic        output_done;
   logic        fit_clear;
   logic        equalize_clear;
 
@@ -299,7 +299,7 @@ module tile_finalize (
 
   tile_fit u_fit (
     .clk            (stream_clk),
-    .clear          (fit_clear),
+    .clear          (rst | fit_clear),
     .power_valid    (valid_delay[3] & ~rotate),
     .power_included (included_4),
     .power          (power_4),
@@ -362,9 +362,9 @@ module tile_finalize (
 
   tile_equalize u_equalize (
     .clk          (stream_clk),
-    .clear        (equalize_clear),
+    .clear        (rst | equalize_clear),
     .fit_failed   (fit_failed),
-    .slope        (slope),
+    .slope        (slope[23:0]),
     .intercept    (intercept),
     .m_value      (working_m),
     .floor_shift  (working_floor),
