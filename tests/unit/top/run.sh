@@ -14,8 +14,10 @@ sources[fft_capture]="$gates rtl/top_fft_capture.sv"
 sources[ranging]="$gates rtl/top_ranging.sv"
 sources[stream]="$gates rtl/top_skid_buffer.sv rtl/top_arbiter.sv rtl/top_output_fifo.sv"
 sources[ring_master]="$gates rtl/ppe_sync.sv rtl/top_ring_master.sv rtl/top_regs.sv tests/unit/top/ring_node_model.sv"
+sources[top]="$gates rtl/ppe_sync.sv rtl/ppe_reset_sync.sv tests/unit/top/tile_model.sv
+    $(grep -v '^-f' rtl/ppe_top.f | tr '\n' ' ')"
 
-tests=${*:-fft_capture ranging stream ring_master}
+tests=${*:-fft_capture ranging stream ring_master top}
 passed=0
 failed=0
 
