@@ -211,7 +211,11 @@ write affects the next response, never the current one. Read-only registers
 other than ID are core-domain values that the ring side samples at least
 once every 8 ``ring_clk`` cycles, so a read returns a value at most that old.
 Counters wrap. ``DROP_COUNT``, ``RESPONSE_COUNT``, ``SEQUENCE`` and
-``RESPONSES`` clear at a core reset.
+``RESPONSES`` clear at a core reset. The core side's copy of ``TILE_ENABLE``
+returns to 0x00FF at a core reset and takes the ring's value again within 8
+``ring_clk`` cycles, while the tiles are still clearing. A start of a probe
+whose first symbol carries no probe subcarrier is not forwarded, so such a
+probe is ignored.
 
 5 Contention and ordering
 =========================
