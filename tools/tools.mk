@@ -1,0 +1,80 @@
+# ===========================================================================
+# tools.mk   Synthesis, layout and equivalence tool commands
+# ===========================================================================
+
+ifndef tools_mk_included
+tools_mk_included := 1
+
+TOOLS_DIR       ?= tools
+
+SYNTH           := gatesyn
+LAYOUT          := laypnr
+EQUIVALENCE     := eqcheck
+SIMULATOR       := poppy
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synthesize,LOG): runs the synthesis script on the exported DESIGN,
+# RTL_FILES, SDC_FILE and SYNTH_DIR.
+synthesize = $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1
+
+# $(call reference,TOP,FILES,BLACKBOXES,REMOVED_PORTS,OUT): the RTL as a flat
+# word-level reference for the equivalence check.
+reference = $(SYNTH) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) \
+    $(foreach lib,$(LIBS) $(MACRO_LIBS),--lib $(lib)) \
+    $(foreach port,$(4),--remove-port $(port)) -o $(5) $(2)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG): one stage in a fresh session. The threads are
+# pinned so that a stage repeats exactly.
+layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# $(call equivalence_rules,TARGET,TOP,NETLIST,SYNTH_DIR,FOLDER): proves a
+# laid-out netlist equal to the RTL, with scan held off. The RTL's scan_out
+# is tied low, so it leaves the reference as it has left the netlist. The
+# checker refuses inputs in its own folder and paths through links, so the
+# inputs are copied one folder below the real path of FOLDER.
+define equivalence_rules
+$(5)/in/reference.v: $(RTL_FILES) $(3)
+	mkdir -p $(5)/in
+	$(SYNTH) ref --top $(2) $$(foreach lib,$$(LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	    --remove-port scan_out -o $$@ $(RTL_FILES) > $(5)/reference.log 2>&1
+	cp $(3) $(5)/in/netlist.v
+	rm -rf $(5)/in/hints && cp -r $(4)/hints $(5)/in/hints
+
+$(5)/job.yaml: $(5)/in/reference.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: $(2)" \
+	    "verilog_design2_top: $(2)" \
+	    "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(strip $$(LIBS) $$(MACRO_LIBS)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [core_clk, ring_clk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/hints']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" > $$@
+
+$(1): $(5)/job.yaml
+	cd -P $(5) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -20 equivalence.log; exit 1; }
+	tail -3 $(5)/equivalence.log
+endef
+
+comma := ,
+
+endif
