@@ -1,0 +1,1765 @@
+// ===========================================================================
+// ppe_tb.sv   Self-checking top-level testbench of Itacare-PPE
+// ===========================================================================
+`timescale 1ns/1ps
+
+module ppe_tb;
+
+  import ppe_ref_pkg::*;
+  import ppe_stim_pkg::*;
+
+  localparam int ACCEPT = 0;
+  localparam int DROP = 1;
+  localparam int UNSEEN = 2;
+
+  localparam int KIND_EXACT = 0;
+  localparam int KIND_READ = 1;
+
+  localparam int TOP_NODE = 0;
+  localparam int REG_ID = 8'h00;
+  localparam int REG_TILE_ENABLE = 8'h01;
+  localparam int REG_RESPONSES = 8'h02;
+  localparam int REG_PROBE_CONFIG = 8'h01;
+  localparam int REG_SEED = 8'h02;
+  localparam int REG_THRESHOLD = 8'h03;
+  localparam int REG_STATUS = 8'h04;
+  localparam int REG_DROP_COUNT = 8'h05;
+  localparam int REG_RESPONSE_COUNT = 8'h06;
+  localparam int REG_SEQUENCE = 8'h07;
+
+  localparam int STATE_IDLE = 1;
+  localparam int STATE_ACCUMULATE = 2;
+  localparam int STATE_FIT = 3;
+  localparam int STATE_EQUALIZE = 4;
+  localparam int STATE_OUTPUT = 5;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        fft_valid = 1'b0;
+  logic [49:0] fft_data = '0;
+  logic        rng_valid;
+  logic [51:0] rng_data;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic [2:0]  m_axis_tid;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  ppe_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fft_valid      (fft_valid),
+    .fft_data       (fft_data),
+    .rng_valid      (rng_valid),
+    .rng_data       (rng_data),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tid     (m_axis_tid),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period = 0.9765625;
+  real ring_period = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.25;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Errors and verdict
+  // ==========================================================================
+
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %t: %s", $realtime, text);
+    if (errors == 40)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      $display("test %s done at %t, core cycle %0d", test_name, $realtime, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Expected state of the design
+  // ==========================================================================
+
+  ppe_response expected [8][$];
+  ppe_response records [8][$];
+  bit checked [8];
+  int sequence_next [8];
+  int drops [8];
+  int completed [8];
+  int pending [8];
+  int responses_total = 0;
+  bit tile_enabled [8];
+
+  // Ring-side register copies
+  int config_m [8];
+  int config_seed [8];
+  int config_threshold [8];
+  int tile_enable_mask = 8'hFF;
+
+  // Bank enables since the last core reset
+  longint unsigned bank_base_reads = 0;
+  longint unsigned bank_base_writes = 0;
+  longint bank_expected_reads = 0;
+  longint bank_expected_writes = 0;
+  bit bank_defined = 0;
+
+  function automatic void reset_core_model();
+    for (int c = 0; c < 8; c++) begin
+      expected[c].delete();
+      records[c].delete();
+      sequence_next[c] = 0;
+      drops[c] = 0;
+      completed[c] = 0;
+      pending[c] = 0;
+    end
+    responses_total = 0;
+  endfunction
+
+  function automatic void reset_ring_model();
+    for (int c = 0; c < 8; c++) begin
+      config_m[c] = 4;
+      config_seed[c] = 3071;
+      config_threshold[c] = 12'h840;
+      tile_enabled[c] = 1;
+    end
+    tile_enable_mask = 8'hFF;
+  endfunction
+
+  initial begin
+    for (int c = 0; c < 8; c++)
+      checked[c] = 1;
+    reset_core_model();
+    reset_ring_model();
+  end
+
+  // ==========================================================================
+  // Core-domain edge bookkeeping, monitors and drivers
+  // ==========================================================================
+
+  longint core_cycle = 0;
+  int core_low = 0;
+  int core_high = 0;
+  bit core_started = 0;
+
+  // FFT bus queue
+  typedef struct packed {
+    logic        mark;
+    logic        valid;
+    logic [49:0] data;
+  } bus_word_t;
+
+  bus_word_t bus_queue [$];
+  int bus_hold = 0;
+  bit bus_hold_reset = 0;
+  bit bus_filler = 0;
+  int filler_channel = 0;
+  int channel_size [8];
+  longint mark_cycle = 0;
+  longint probe_words_sent = 0;
+
+  // Output ready
+  int ready_mode = 0;
+  int ready_percent = 100;
+  int ready_stall = 0;
+
+  // Stream monitor
+  bit axis_busy = 0;
+  int axis_channel = 0;
+  int axis_beat = 0;
+  int axis_size = 0;
+  int axis_errors = 0;
+  ppe_response axis_expect;
+  bit axis_stalled = 0;
+  logic [67:0] axis_held;
+  int grants [$];
+  longint done_cycle [8];
+  int done_count [8];
+  longint beats_total = 0;
+  int records_total = 0;
+  longint rng_cycle [8];
+
+  initial begin
+    for (int c = 0; c < 8; c++) begin
+      done_cycle[c] = -100000;
+      done_count[c] = 0;
+      channel_size[c] = 2048;
+      rng_cycle[c] = 0;
+    end
+  end
+
+  function automatic string coefficient_text(bit [63:0] beat);
+    return $sformatf("c_I %0d c_Q %0d NR %0d", $signed(beat[23:0]), $signed(beat[47:24]), beat[63:48]);
+  endfunction
+
+  function automatic string header_text(bit [63:0] header);
+    return $sformatf("seq %0d failed %0d n4096 %0d M %0d n %0d timing %0d top %0h", header[15:0], header[16], header[17],
+                     header[22:18], header[35:23], $signed(header[51:36]), header[63:52]);
+  endfunction
+
+  function automatic string record_text(bit [51:0] record);
+    return $sformatf("ch %0d failed %0d timing %0d phase %0d power %0d", record[2:0], record[3], $signed(record[19:4]),
+                     record[35:20], record[51:36]);
+  endfunction
+
+  function automatic void stream_beat();
+    logic [63:0] data;
+    data = m_axis_tdata;
+    beats_total++;
+    if (!axis_busy) begin
+      axis_busy = 1;
+      axis_channel = m_axis_tid;
+      axis_beat = 0;
+      axis_errors = 0;
+      axis_size = data[17] ? 4096 : 2048;
+      grants.push_back(m_axis_tid);
+      axis_expect = null;
+      if (m_axis_tlast)
+        fail($sformatf("channel %0d: tlast on a header beat", m_axis_tid));
+      if (data[63:52] != 0)
+        fail($sformatf("channel %0d: header bits 63:52 are %0h", m_axis_tid, data[63:52]));
+      if (checked[m_axis_tid]) begin
+        if (expected[m_axis_tid].size() == 0) begin
+          fail($sformatf("channel %0d: unexpected response, header %s", m_axis_tid, header_text(data)));
+        end else begin
+          axis_expect = expected[m_axis_tid].pop_front();
+          if (!axis_expect.record_seen)
+            fail($sformatf("channel %0d %s: header before its ranging record", m_axis_tid, axis_expect.name));
+          if (data != axis_expect.header)
+            fail($sformatf("channel %0d %s: header %s, expected %s", m_axis_tid, axis_expect.name, header_text(data),
+                           header_text(axis_expect.header)));
+        end
+      end
+      if (m_axis_tlast)
+        axis_busy = 0;
+    end else begin
+      if (m_axis_tid != axis_channel)
+        fail($sformatf("tid changed from %0d to %0d inside a response", axis_channel, m_axis_tid));
+      if (axis_expect != null && axis_beat < axis_expect.size && data != axis_expect.beats[axis_beat]) begin
+        axis_errors++;
+        if (axis_errors <= 4)
+          fail($sformatf("channel %0d %s: beat %0d is %s, expected %s", axis_channel, axis_expect.name, axis_beat,
+                         coefficient_text(data), coefficient_text(axis_expect.beats[axis_beat])));
+      end
+      axis_beat++;
+      if (m_axis_tlast !== (axis_beat == axis_size))
+        fail($sformatf("channel %0d: tlast %0d at coefficient beat %0d of %0d", axis_channel, m_axis_tlast, axis_beat,
+                       axis_size));
+      if (m_axis_tlast || axis_beat == axis_size) begin
+        if (axis_errors > 4)
+          fail($sformatf("channel %0d: %0d beats differ in all", axis_channel, axis_errors));
+        axis_busy = 0;
+        done_cycle[axis_channel] = core_cycle;
+        done_count[axis_channel]++;
+        if (pending[axis_channel] > 0)
+          pending[axis_channel]--;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_stream();
+    logic [67:0] now;
+    if (!core_started)
+      return;
+    if (core_low >= 4) begin
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not low in core reset");
+      axis_stalled = 0;
+      return;
+    end
+    now = {m_axis_tlast, m_axis_tid, m_axis_tdata};
+    if ($isunknown(m_axis_tvalid))
+      fail("m_axis_tvalid is unknown");
+    if (axis_stalled && (m_axis_tvalid !== 1'b1 || now !== axis_held))
+      fail("a stream beat changed or was withdrawn before it moved");
+    axis_stalled = 0;
+    if (m_axis_tvalid === 1'b1) begin
+      if ($isunknown(now))
+        fail("stream beat is unknown while valid");
+      if (m_axis_tready) begin
+        stream_beat();
+      end else begin
+        axis_stalled = 1;
+        axis_held = now;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_ranging();
+    int channel;
+    ppe_response expect_record;
+    if (!core_started)
+      return;
+    if (core_low >= 4) begin
+      if (rng_valid !== 1'b0)
+        fail("rng_valid is not low in core reset");
+      return;
+    end
+    if ($isunknown(rng_valid))
+      fail("rng_valid is unknown");
+    if (rng_valid !== 1'b1)
+      return;
+    if ($isunknown(rng_data))
+      fail("rng_data is unknown while valid");
+    channel = rng_data[2:0];
+    records_total++;
+    rng_cycle[channel] = core_cycle;
+    if (!checked[channel])
+      return;
+    if (records[channel].size() == 0) begin
+      fail($sformatf("unexpected ranging record %s", record_text(rng_data)));
+      return;
+    end
+    expect_record = records[channel].pop_front();
+    expect_record.record_seen = 1;
+    if (rng_data != expect_record.record)
+      fail($sformatf("channel %0d %s: ranging record %s, expected %s", channel, expect_record.name, record_text(rng_data),
+                     record_text(expect_record.record)));
+  endfunction
+
+  function automatic void queue_data_symbol(int channel);
+    bus_word_t word;
+    int size;
+    size = channel_size[channel];
+    for (int k = 0; k < size; k++) begin
+      word.mark = 0;
+      word.valid = 1;
+      word.data = {1'b0, k == size - 1, 1'b0, channel[2:0], k[11:0], 16'($urandom), 16'($urandom)};
+      bus_queue.push_back(word);
+    end
+  endfunction
+
+  function automatic void drive_fft();
+    bus_word_t word;
+    if (bus_queue.size() == 0 && bus_filler) begin
+      queue_data_symbol(filler_channel);
+      filler_channel = (filler_channel + 1) % 8;
+    end
+    // A held queue waits for a core reset, then for the edge before the one given
+    if (bus_hold > 0 && core_low > 0)
+      bus_hold_reset = 1;
+    if (bus_queue.size() > 0 && !(bus_hold > 0 && (!bus_hold_reset || core_high < bus_hold - 1))) begin
+      word = bus_queue.pop_front();
+      fft_valid <= word.valid;
+      fft_data <= word.data;
+      if (word.mark)
+        mark_cycle = core_cycle + 1;
+      if (word.valid && word.data[49])
+        probe_words_sent++;
+    end else begin
+      fft_valid <= 1'b0;
+      fft_data <= {$urandom, $urandom};
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    if (ready_stall > 0) begin
+      ready_stall--;
+      m_axis_tready <= 1'b0;
+    end else if (ready_mode == 0) begin
+      m_axis_tready <= 1'b1;
+    end else if (ready_mode == 1) begin
+      m_axis_tready <= ($urandom_range(99, 0) < ready_percent);
+      if ($urandom_range(999, 0) == 0)
+        ready_stall = $urandom_range(300, 50);
+    end else begin
+      m_axis_tready <= 1'b0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      core_low++;
+      core_high = 0;
+      if (core_low == 4)
+        core_started = 1;
+    end else begin
+      core_low = 0;
+      if (core_high < 1000000)
+        core_high++;
+    end
+    monitor_stream();
+    monitor_ranging();
+    if (core_low == 3) begin
+      axis_busy = 0;
+      axis_stalled = 0;
+      reset_core_model();
+    end
+    drive_fft();
+    drive_ready();
+  end
+
+  // ==========================================================================
+  // Ring-domain edge bookkeeping, monitor and driver
+  // ==========================================================================
+
+  longint ring_cycle = 0;
+  int ring_low = 0;
+  int ring_high = 0;
+  bit ring_started = 0;
+
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] data;
+    logic [31:0] tag;
+  } ring_word_t;
+
+  typedef struct packed {
+    logic [63:0] edge_number;
+    logic [15:0] data;
+    logic        kind;
+    logic [31:0] tag;
+  } ring_expect_t;
+
+  ring_word_t ring_queue [$];
+  ring_expect_t ring_expect [$];
+  int ring_hold = 0;
+  bit ring_hold_reset = 0;
+  int ring_in_tag = 0;
+  int ring_taken = 0;
+  logic [15:0] ring_header = '0;
+  int ring_tag_next = 0;
+  int ring_done_tag = 0;
+  int ring_value [int];
+  longint ring_words_out = 0;
+
+  function automatic void monitor_ring();
+    ring_expect_t item;
+    if (!ring_started)
+      return;
+    if (ring_low >= 4) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low in ring reset");
+      return;
+    end
+    if ($isunknown(ring_out_valid))
+      fail("ring_out_valid is unknown");
+    while (ring_expect.size() > 0 && ring_expect[0].edge_number < ring_cycle) begin
+      item = ring_expect.pop_front();
+      fail($sformatf("ring word %04h did not leave at ring cycle %0d", item.data, item.edge_number));
+    end
+    if (ring_expect.size() > 0 && ring_expect[0].edge_number == ring_cycle) begin
+      item = ring_expect.pop_front();
+      ring_words_out++;
+      if (ring_out_valid !== 1'b1) begin
+        fail($sformatf("ring word %04h missing 11 cycles after it entered", item.data));
+      end else if (item.kind == KIND_EXACT) begin
+        if (ring_out_data !== item.data)
+          fail($sformatf("ring word out %04h, expected %04h", ring_out_data, item.data));
+      end else begin
+        if ($isunknown(ring_out_data))
+          fail("ring read data is unknown");
+        ring_value[item.tag] = ring_out_data;
+      end
+      if (item.tag != 0)
+        ring_done_tag = item.tag;
+    end else if (ring_out_valid !== 1'b0) begin
+      fail($sformatf("unexpected ring word %04h", ring_out_data));
+    end
+  endfunction
+
+  function automatic void take_ring_word();
+    ring_expect_t item;
+    logic [3:0] node;
+    if (!(ring_low == 0 && ring_high >= 5) || ring_in_valid !== 1'b1)
+      return;
+    item.edge_number = ring_cycle + 11;
+    item.tag = ring_in_tag;
+    item.kind = KIND_EXACT;
+    item.data = ring_in_data;
+    if (ring_taken % 2 == 0) begin
+      ring_header = ring_in_data;
+      node = ring_in_data[14:11];
+      item.data[14:11] = (node > 8) ? node - 8 : 4'd0;
+    end else if (!ring_header[15] && ring_header[14:11] <= 8) begin
+      item.kind = KIND_READ;
+    end
+    ring_taken++;
+    ring_expect.push_back(item);
+  endfunction
+
+  function automatic void drive_ring();
+    ring_word_t word;
+    if (ring_hold > 0 && ring_low > 0)
+      ring_hold_reset = 1;
+    if (ring_queue.size() > 0 && !(ring_hold > 0 && (!ring_hold_reset || ring_high < ring_hold - 1))) begin
+      word = ring_queue.pop_front();
+      ring_in_valid <= word.valid;
+      ring_in_data <= word.data;
+      ring_in_tag <= word.tag;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'($urandom);
+      ring_in_tag <= 0;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_low++;
+      ring_high = 0;
+      if (ring_low == 4)
+        ring_started = 1;
+    end else begin
+      ring_low = 0;
+      if (ring_high < 1000000)
+        ring_high++;
+    end
+    monitor_ring();
+    if (ring_low == 3) begin
+      ring_expect.delete();
+      ring_taken = 0;
+    end
+    take_ring_word();
+    drive_ring();
+  end
+
+  // ==========================================================================
+  // Ring accesses
+  // ==========================================================================
+
+  function automatic int ring_frame(bit write, int node, int address, int data, int gap);
+    ring_word_t word;
+    word.valid = 1;
+    word.data = {write, node[3:0], 3'b000, address[7:0]};
+    word.tag = 0;
+    ring_queue.push_back(word);
+    for (int i = 0; i < gap; i++) begin
+      word.valid = 0;
+      word.data = 16'($urandom);
+      ring_queue.push_back(word);
+    end
+    ring_tag_next++;
+    word.valid = 1;
+    word.data = data[15:0];
+    word.tag = ring_tag_next;
+    ring_queue.push_back(word);
+    return ring_tag_next;
+  endfunction
+
+  task automatic ring_wait(int tag);
+    while (ring_done_tag < tag)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_read(int node, int address, output int value);
+    int tag;
+    tag = ring_frame(0, node, address, $urandom_range(65535, 0), 0);
+    ring_wait(tag);
+    value = ring_value[tag];
+  endtask
+
+  task automatic ring_write(int node, int address, int value);
+    int tag;
+    tag = ring_frame(1, node, address, value, 0);
+    ring_wait(tag);
+  endtask
+
+  task automatic expect_register(int node, int address, int value, string what);
+    int got;
+    ring_read(node, address, got);
+    if (got != value)
+      fail($sformatf("%s: node %0d register %02h reads %04h, expected %04h", what, node, address, got, value));
+  endtask
+
+  task automatic settle_ring(int cycles);
+    repeat (cycles)
+      @(negedge ring_clk);
+  endtask
+
+  // Writes the configuration of tile c and waits for it to reach the core side
+  task automatic configure_tile(int c, int m, int seed, int theta, int floor_shift = 8);
+    int tag;
+    tag = ring_frame(1, c + 1, REG_PROBE_CONFIG, m - 1, 0);
+    tag = ring_frame(1, c + 1, REG_SEED, seed, 0);
+    tag = ring_frame(1, c + 1, REG_THRESHOLD, (floor_shift << 8) | theta, 0);
+    ring_wait(tag);
+    settle_ring(10);
+    config_m[c] = m;
+    config_seed[c] = seed;
+    config_threshold[c] = (floor_shift << 8) | theta;
+  endtask
+
+  task automatic enable_tiles(int mask);
+    ring_write(TOP_NODE, REG_TILE_ENABLE, mask);
+    settle_ring(12);
+    tile_enable_mask = mask & 8'hFF;
+    for (int c = 0; c < 8; c++)
+      tile_enabled[c] = mask[c];
+  endtask
+
+  // Reads every count and state register and compares them with the model
+  task automatic check_counters(string where);
+    int tags [8][4];
+    int top_tag;
+    int value;
+    for (int c = 0; c < 8; c++) begin
+      tags[c][0] = ring_frame(0, c + 1, REG_STATUS, 0, 0);
+      tags[c][1] = ring_frame(0, c + 1, REG_DROP_COUNT, 0, 0);
+      tags[c][2] = ring_frame(0, c + 1, REG_RESPONSE_COUNT, 0, 0);
+      tags[c][3] = ring_frame(0, c + 1, REG_SEQUENCE, 0, 0);
+    end
+    top_tag = ring_frame(0, TOP_NODE, REG_RESPONSES, 0, 0);
+    ring_wait(top_tag);
+    for (int c = 0; c < 8; c++) begin
+      if (ring_value[tags[c][0]] != STATE_IDLE)
+        fail($sformatf("%s: tile %0d STATUS %0d, expected IDLE", where, c, ring_value[tags[c][0]]));
+      if (ring_value[tags[c][1]] != (drops[c] & 16'hFFFF))
+        fail($sformatf("%s: tile %0d DROP_COUNT %0d, expected %0d", where, c, ring_value[tags[c][1]], drops[c]));
+      if (ring_value[tags[c][2]] != (completed[c] & 16'hFFFF))
+        fail($sformatf("%s: tile %0d RESPONSE_COUNT %0d, expected %0d", where, c, ring_value[tags[c][2]], completed[c]));
+      if (ring_value[tags[c][3]] != (sequence_next[c] & 16'hFFFF))
+        fail($sformatf("%s: tile %0d SEQUENCE %0d, expected %0d", where, c, ring_value[tags[c][3]], sequence_next[c]));
+    end
+    if (ring_value[top_tag] != (responses_total & 16'hFFFF))
+      fail($sformatf("%s: RESPONSES %0d, expected %0d", where, ring_value[top_tag], responses_total));
+  endtask
+
+  // ==========================================================================
+  // Bank enables
+  // ==========================================================================
+
+  function automatic void bank_baseline();
+    bank_base_reads = ppe_bench_pkg::bank_reads;
+    bank_base_writes = ppe_bench_pkg::bank_writes;
+    bank_expected_reads = 0;
+    bank_expected_writes = 8 * 2048;
+    bank_defined = 1;
+  endfunction
+
+  task automatic check_banks(string where);
+    longint reads;
+    longint writes;
+    @(negedge core_clk);
+    reads = longint'(ppe_bench_pkg::bank_reads - bank_base_reads);
+    writes = longint'(ppe_bench_pkg::bank_writes - bank_base_writes);
+    if (!bank_defined)
+      return;
+    if (reads != bank_expected_reads || writes != bank_expected_writes)
+      fail($sformatf("%s: bank enables %0d reads and %0d writes, expected %0d and %0d", where, reads, writes,
+                     bank_expected_reads, bank_expected_writes));
+    else
+      $display("%s: bank enables %0d reads and %0d writes as counted", where, reads, writes);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (24)
+          @(negedge core_clk);
+        bank_baseline();
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (10)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    reset_ring_model();
+    repeat (400)
+      @(negedge core_clk);
+    while (ring_high < 6)
+      @(negedge ring_clk);
+  endtask
+
+  // Core reset of the given length in core_clk cycles, asserted and released between edges
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge core_clk);
+      if (i == 4)
+        bank_baseline();
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    reset_ring_model();
+  endtask
+
+  // The next queued word is sampled at the given edge after the coming reset ends
+  function automatic void hold_bus(int edge_number);
+    bus_hold = edge_number;
+    bus_hold_reset = 0;
+  endfunction
+
+  function automatic void hold_ring(int edge_number);
+    ring_hold = edge_number;
+    ring_hold_reset = 0;
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Probes
+  // ==========================================================================
+
+  function automatic ppe_response begin_probe(int c, int size, int fate, string name);
+    ppe_response response;
+    response = null;
+    channel_size[c] = size;
+    if (fate == ACCEPT) begin
+      response = new(c, config_m[c], config_seed[c], config_threshold[c]);
+      response.size = size;
+      response.sequence_number = sequence_next[c];
+      response.name = name;
+    end
+    if (fate != UNSEEN)
+      sequence_next[c]++;
+    if (fate == DROP)
+      drops[c]++;
+    return response;
+  endfunction
+
+  // Queues one probe symbol; the pattern follows the given seed
+  function automatic void queue_probe_symbol(int c, ppe_stimulus stimulus, int symbol, bit start, int seed,
+                                             ppe_response response, bit mark);
+    bus_word_t word;
+    int i;
+    int q;
+    int touched;
+    int last_probe;
+    int size;
+    size = stimulus.size;
+    last_probe = -1;
+    for (int k = 0; k < size; k++)
+      if (stimulus.probe[k])
+        last_probe = k;
+    for (int k = 0; k < size; k++) begin
+      if (stimulus.sparse && !stimulus.probe[k] && k != 0 && k != size - 1)
+        continue;
+      if (stimulus.probe[k]) begin
+        stimulus.sample(symbol, k, pattern(seed, k), i, q);
+        if (response != null)
+          response.add(k, i, q);
+      end else begin
+        i = $urandom_range(65535, 0);
+        q = $urandom_range(65535, 0);
+      end
+      word.mark = mark && (k == last_probe);
+      word.valid = 1;
+      word.data = {stimulus.probe[k], k == size - 1, start && k == 0, c[2:0], k[11:0], q[15:0], i[15:0]};
+      bus_queue.push_back(word);
+    end
+    if (response != null) begin
+      touched = 0;
+      for (int w = 0; w < size / 2; w++)
+        if (stimulus.probe[2 * w] || stimulus.probe[2 * w + 1])
+          touched++;
+      response.end_symbol(touched);
+    end
+  endfunction
+
+  function automatic void end_probe(ppe_response response);
+    if (response == null)
+      return;
+    response.finalize();
+    expected[response.channel].push_back(response);
+    records[response.channel].push_back(response);
+    bank_expected_reads += response.bank_reads();
+    bank_expected_writes += response.bank_writes();
+    completed[response.channel]++;
+    pending[response.channel]++;
+    responses_total++;
+  endfunction
+
+  // Whole probe of M symbols, with data symbols of the same channel between them
+  function automatic ppe_response send_probe(int c, ppe_stimulus stimulus, int fate, int data_between, string name);
+    ppe_response response;
+    int m;
+    int seed;
+    m = config_m[c];
+    seed = config_seed[c];
+    response = begin_probe(c, stimulus.size, fate, name);
+    for (int j = 0; j < m; j++) begin
+      queue_probe_symbol(c, stimulus, j, j == 0, seed, response, j == m - 1);
+      if (j < m - 1)
+        for (int d = 0; d < data_between; d++)
+          queue_data_symbol(c);
+    end
+    end_probe(response);
+    return response;
+  endfunction
+
+  task automatic wait_bus_empty();
+    while (bus_queue.size() > 0)
+      @(negedge core_clk);
+    wait_core(2);
+  endtask
+
+  function automatic bit tile_idle(int c);
+    return pending[c] == 0 && core_cycle - done_cycle[c] > 64;
+  endfunction
+
+  // Waits for every expected record and response, at most 100,000 cycles after the bus is empty
+  task automatic wait_responses(string where);
+    bit pending;
+    int cycles;
+    pending = 1;
+    cycles = 0;
+    while (pending) begin
+      @(negedge core_clk);
+      if (bus_queue.size() == 0)
+        cycles++;
+      pending = axis_busy;
+      for (int c = 0; c < 8; c++)
+        if (expected[c].size() > 0 || records[c].size() > 0)
+          pending = 1;
+      if (pending && cycles > 100000) begin
+        for (int c = 0; c < 8; c++)
+          if (expected[c].size() > 0 || records[c].size() > 0)
+            fail($sformatf("%s: channel %0d still awaits %0d ranging records and %0d responses (%s)", where, c,
+                           records[c].size(), expected[c].size(),
+                           expected[c].size() > 0 ? expected[c][0].name : records[c][0].name));
+        for (int c = 0; c < 8; c++) begin
+          expected[c].delete();
+          records[c].delete();
+        end
+        pending = 0;
+      end
+    end
+    wait_core(80);
+  endtask
+
+  function automatic ppe_stimulus channel_stimulus(int size);
+    ppe_stimulus stimulus;
+    stimulus = new(size);
+    stimulus.randomize_channel(4000.0, 12000.0);
+    stimulus.noise = stimulus.amplitude / 60.0;
+    return stimulus;
+  endfunction
+
+  // ==========================================================================
+  // Background ring traffic
+  // ==========================================================================
+
+  bit poller_on = 0;
+
+  task automatic ring_poller();
+    int value;
+    int node;
+    node = 0;
+    while (poller_on) begin
+      ring_read(node, REG_ID, value);
+      if (value != (node == 0 ? 16'h5050 : 16'h5054))
+        fail($sformatf("node %0d ID reads %04h", node, value));
+      ring_read(node, node == 0 ? REG_TILE_ENABLE : REG_STATUS, value);
+      node = (node + 1) % 9;
+      settle_ring(4);
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Block-wise schedule of probe and data symbols over the channels in turn
+  task automatic run_schedule(bit active [8], int rounds, output longint first_cycle, output longint last_cycle);
+    int started [8];
+    int symbol [8];
+    ppe_response current [8];
+    ppe_stimulus stimulus [8];
+    int channel;
+    bit busy;
+    bit placed;
+    channel = 0;
+    first_cycle = -1;
+    for (int c = 0; c < 8; c++) begin
+      started[c] = 0;
+      symbol[c] = -1;
+    end
+    busy = 1;
+    while (busy) begin
+      while (bus_queue.size() > 32)
+        @(negedge core_clk);
+      placed = 0;
+      for (int i = 0; i < 8 && !placed; i++) begin
+        int c;
+        c = (channel + i) % 8;
+        if (!active[c])
+          continue;
+        if (symbol[c] >= 0) begin
+          queue_probe_symbol(c, stimulus[c], symbol[c], symbol[c] == 0, config_seed[c], current[c],
+                             symbol[c] == config_m[c] - 1);
+          symbol[c]++;
+          if (symbol[c] == config_m[c]) begin
+            end_probe(current[c]);
+            symbol[c] = -1;
+          end
+          placed = 1;
+          channel = (c + 1) % 8;
+        end else if (started[c] < rounds && tile_idle(c)) begin
+          stimulus[c] = channel_stimulus(channel_size[c]);
+          if (c % 3 == 1)
+            stimulus[c].exclude(0, 40 + c);
+          current[c] = begin_probe(c, channel_size[c], ACCEPT, $sformatf("round %0d", started[c]));
+          if (first_cycle < 0)
+            first_cycle = core_cycle;
+          started[c]++;
+          queue_probe_symbol(c, stimulus[c], 0, 1, config_seed[c], current[c], config_m[c] == 1);
+          symbol[c] = 1;
+          if (config_m[c] == 1) begin
+            end_probe(current[c]);
+            symbol[c] = -1;
+          end
+          placed = 1;
+          channel = (c + 1) % 8;
+        end
+      end
+      if (!placed) begin
+        queue_data_symbol(channel);
+        channel = (channel + 1) % 8;
+      end
+      busy = 0;
+      for (int c = 0; c < 8; c++)
+        if (active[c] && (started[c] < rounds || symbol[c] >= 0))
+          busy = 1;
+    end
+    wait_responses("schedule");
+    last_cycle = 0;
+    for (int c = 0; c < 8; c++)
+      if (active[c] && done_cycle[c] > last_cycle)
+        last_cycle = done_cycle[c];
+  endtask
+
+  task automatic setup_mixed_channels();
+    for (int c = 0; c < 8; c++) begin
+      channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
+      configure_tile(c, (c % 3 == 0) ? 2 : 1, $urandom_range(4095, 1), 64);
+    end
+  endtask
+
+  task automatic test_workload();
+    bit active [8];
+    longint first_cycle;
+    longint last_cycle;
+    longint words_before;
+    int responses;
+    power_on();
+    setup_mixed_channels();
+    for (int c = 0; c < 8; c++)
+      active[c] = 1;
+    poller_on = 1;
+    fork
+      ring_poller();
+    join_none
+    words_before = probe_words_sent;
+    run_schedule(active, 2, first_cycle, last_cycle);
+    poller_on = 0;
+    responses = 0;
+    for (int c = 0; c < 8; c++)
+      responses += done_count[c];
+    $display("FIGURE cycles %0d", last_cycle - first_cycle);
+    $display("FIGURE workload_responses %0d", responses);
+    $display("FIGURE workload_probe_subcarriers_per_kcycle %0d",
+             (probe_words_sent - words_before) * 1000 / (last_cycle - first_cycle));
+    $display("FIGURE workload_beats_per_kcycle %0d", beats_total * 1000 / (last_cycle - first_cycle));
+    if (responses != 16)
+      fail($sformatf("workload finished %0d responses, expected 16", responses));
+    check_banks("workload");
+    settle_ring(20);
+    check_counters("workload");
+  endtask
+
+  task automatic test_idle();
+    power_on();
+    for (int c = 0; c < 8; c++)
+      channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
+    poller_on = 1;
+    fork
+      ring_poller();
+    join_none
+    bus_filler = 1;
+    wait_core(24000);
+    bus_filler = 0;
+    poller_on = 0;
+    wait_bus_empty();
+    settle_ring(30);
+    if (beats_total != 0 || records_total != 0)
+      fail($sformatf("idle: %0d beats and %0d ranging records left the block", beats_total, records_total));
+    check_banks("idle");
+    check_counters("idle");
+  endtask
+
+  task automatic test_two_channels();
+    bit active [8];
+    longint first_cycle;
+    longint last_cycle;
+    power_on();
+    setup_mixed_channels();
+    for (int c = 0; c < 8; c++)
+      active[c] = (c == 3 || c == 4);
+    poller_on = 1;
+    fork
+      ring_poller();
+    join_none
+    run_schedule(active, 2, first_cycle, last_cycle);
+    poller_on = 0;
+    $display("FIGURE two_channel_cycles %0d", last_cycle - first_cycle);
+    check_banks("two channels");
+    settle_ring(20);
+    check_counters("two channels");
+  endtask
+
+  task automatic test_turnaround();
+    ppe_stimulus stimulus;
+    ppe_response response;
+    longint figure;
+    power_on();
+    configure_tile(3, 1, 1234, 64);
+    stimulus = new(4096);
+    stimulus.amplitude = 9000.0;
+    stimulus.delay = 6.5;
+    stimulus.phase = 0.3;
+    stimulus.noise = 150.0;
+    response = send_probe(3, stimulus, ACCEPT, 0, "full band 4096");
+    wait_responses("turnaround");
+    figure = done_cycle[3] - mark_cycle;
+    $display("FIGURE finalize_cycles %0d", figure);
+    if (figure >= 12800)
+      fail($sformatf("turnaround of %0d cycles, limit 12,800", figure));
+    check_banks("turnaround");
+    check_counters("turnaround");
+  endtask
+
+  task automatic test_exclusions();
+    ppe_stimulus stimulus [8];
+    ppe_response response;
+    ppe_response noisy;
+    ppe_stimulus later;
+    real predicted;
+    real mean;
+    int count;
+    power_on();
+    configure_tile(0, 2, 1001, 64);
+    configure_tile(1, 1, 2002, 64);
+    configure_tile(2, 2, 3003, 64, 12);
+    configure_tile(3, 1, 4004, 64);
+    configure_tile(4, 1, 505, 64);
+    configure_tile(5, 16, 606, 64);
+    configure_tile(6, 4, 707, 32);
+
+    // Band edges and an interior band, across which the phase turns about once
+    stimulus[0] = new(2048);
+    stimulus[0].amplitude = 7000.0;
+    stimulus[0].delay = 17.3;
+    stimulus[0].noise = 100.0;
+    stimulus[0].exclude(0, 99);
+    stimulus[0].exclude(700, 819);
+    stimulus[0].exclude(1948, 2047);
+    response = send_probe(0, stimulus[0], ACCEPT, 1, "band edges and interior band");
+
+    // Full band, followed later by an excluded band on the same channel
+    stimulus[1] = new(2048);
+    stimulus[1].amplitude = 11000.0;
+    stimulus[1].delay = -9.0;
+    stimulus[1].noise = 200.0;
+    response = send_probe(1, stimulus[1], ACCEPT, 0, "full band before an excluded band");
+
+    // Zero and near-zero slots among full-scale ones
+    stimulus[2] = new(2048);
+    stimulus[2].amplitude = 30000.0;
+    stimulus[2].delay = 2.0;
+    stimulus[2].noise = 50.0;
+    for (int k = 100; k < 200; k++) begin
+      stimulus[2].force_slot(k, 16000, 0, 0);
+      stimulus[2].alternate[k] = 1;
+    end
+    stimulus[2].force_slot(500, 1, 0, 0);
+    for (int j = 1; j <= 40; j++)
+      stimulus[2].force_slot(600 + j, 6 * j, 2 * j, 0);
+    response = send_probe(2, stimulus[2], ACCEPT, 0, "zero and near-zero slots");
+
+    // One included slot
+    stimulus[3] = new(2048);
+    stimulus[3].sparse = 1;
+    stimulus[3].only(10, 20);
+    for (int k = 10; k <= 20; k++)
+      stimulus[3].force_slot(k, 0, 0, 1);
+    stimulus[3].force_slot(15, 5000, 3000, 0);
+    response = send_probe(3, stimulus[3], ACCEPT, 0, "one included slot");
+
+    // No included slot
+    stimulus[4] = new(2048);
+    stimulus[4].sparse = 1;
+    stimulus[4].only(300, 330);
+    for (int k = 300; k <= 330; k++)
+      stimulus[4].force_slot(k, 0, 0, 1);
+    response = send_probe(4, stimulus[4], ACCEPT, 0, "no included slot");
+
+    // M = 16 at full scale, with -32,768 under every -1 pattern bit
+    stimulus[5] = new(2048);
+    stimulus[5].sparse = 1;
+    stimulus[5].only(1000, 1199);
+    for (int k = 1000; k < 1200; k++) begin
+      if (pattern(606, k))
+        stimulus[5].force_slot(k, -32768, -32768, 1);
+      else
+        stimulus[5].force_slot(k, 32767, (k % 7 == 0) ? -32768 : 32767, 1);
+    end
+    response = send_probe(5, stimulus[5], ACCEPT, 0, "M = 16 at full scale");
+
+    // Known noise
+    stimulus[6] = new(2048);
+    stimulus[6].amplitude = 8000.0;
+    stimulus[6].delay = 3.0;
+    stimulus[6].noise = 800.0;
+    noisy = send_probe(6, stimulus[6], ACCEPT, 0, "known noise");
+    predicted = 2.0 * 800.0 * 800.0 * 3.0 / (4.0 * 8000.0 * 8000.0 + 2.0 * 800.0 * 800.0) * 16384.0;
+    mean = 0.0;
+    count = 0;
+    for (int k = 0; k < 2048; k++)
+      if (noisy.beats[k][63:48] != 65535) begin
+        mean += real'(noisy.beats[k][63:48]);
+        count++;
+      end
+    mean = mean / real'(count);
+    $display("known noise: mean noise ratio %0.1f over %0d slots, predicted %0.1f", mean, count, predicted);
+    if (mean < 0.75 * predicted || mean > 1.25 * predicted)
+      fail($sformatf("reference noise ratio %0.1f is far from the injected %0.1f", mean, predicted));
+
+    // The excluded band must read zero, not the previous response
+    while (!tile_idle(1))
+      @(negedge core_clk);
+    later = new(2048);
+    later.amplitude = 5000.0;
+    later.delay = 4.0;
+    later.noise = 100.0;
+    later.exclude(1000, 1099);
+    later.exclude(0, 20);
+    response = send_probe(1, later, ACCEPT, 0, "excluded band after a full band");
+
+    wait_responses("exclusions");
+    check_banks("exclusions");
+    check_counters("exclusions");
+  endtask
+
+  // Eight tiles finishing together under random backpressure
+  task automatic test_backpressure();
+    bus_word_t words [8][$];
+    bus_word_t saved [$];
+    ppe_stimulus stimulus;
+    ppe_response response;
+    int order [8] = '{6, 7, 0, 1, 2, 3, 4, 5};
+    int expect_order [8] = '{5, 6, 7, 0, 1, 2, 3, 4};
+    int first_grant;
+    bit left;
+    power_on();
+    for (int c = 0; c < 8; c++)
+      configure_tile(c, 1, 100 + 37 * c, 64);
+    ready_mode = 1;
+    ready_percent = 70;
+
+    // Each channel's symbol is built apart, then merged word by word
+    saved = bus_queue;
+    bus_queue.delete();
+    for (int c = 0; c < 8; c++) begin
+      stimulus = channel_stimulus(2048);
+      stimulus.sparse = 1;
+      stimulus.only(400 + 8 * c, 700 + 8 * c);
+      response = send_probe(c, stimulus, ACCEPT, 0, "finishing together");
+      words[c] = bus_queue;
+      bus_queue.delete();
+    end
+    bus_queue = saved;
+    for (int i = 0; i < 40; i++)
+      bus_queue.push_back(words[5].pop_front());
+    left = 1;
+    while (left) begin
+      left = 0;
+      for (int i = 0; i < 8; i++)
+        if (words[order[i]].size() > 0) begin
+          bus_queue.push_back(words[order[i]].pop_front());
+          left = 1;
+        end
+    end
+    first_grant = grants.size();
+    wait_responses("backpressure");
+    if (grants.size() != first_grant + 8) begin
+      fail($sformatf("backpressure: %0d responses, expected 8", grants.size() - first_grant));
+    end else begin
+      for (int i = 0; i < 8; i++)
+        if (grants[first_grant + i] != expect_order[i])
+          fail($sformatf("backpressure: response %0d is from channel %0d, round-robin gives %0d", i,
+                         grants[first_grant + i], expect_order[i]));
+    end
+    ready_mode = 0;
+    check_banks("backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // Register ring: every node, all fields, writes during a response
+  task automatic test_ring();
+    int value;
+    int tag;
+    int tags [$];
+    ppe_stimulus stimulus;
+    ppe_response response;
+    power_on();
+
+    // Reset values
+    expect_register(TOP_NODE, REG_ID, 16'h5050, "top ID");
+    expect_register(TOP_NODE, REG_TILE_ENABLE, 16'h00FF, "TILE_ENABLE reset value");
+    expect_register(TOP_NODE, REG_RESPONSES, 0, "RESPONSES reset value");
+    for (int c = 0; c < 8; c++) begin
+      expect_register(c + 1, REG_ID, 16'h5054, "tile ID");
+      expect_register(c + 1, REG_PROBE_CONFIG, 3, "PROBE_CONFIG reset value");
+      expect_register(c + 1, REG_SEED, 16'h0BFF, "SEED reset value");
+      expect_register(c + 1, REG_THRESHOLD, 16'h0840, "THRESHOLD reset value");
+    end
+    check_counters("after reset");
+
+    // Unmapped addresses, nodes beyond the chain, idle words inside frames
+    for (int node = 0; node < 16; node++) begin
+      tag = ring_frame(0, node, 8'h08 + node, 16'hA5A5, node % 3);
+      ring_wait(tag);
+      if (node <= 8 && ring_value[tag] != 0)
+        fail($sformatf("node %0d unmapped address reads %04h", node, ring_value[tag]));
+      if (node > 8 && ring_value.exists(tag))
+        fail($sformatf("a read to node field %0d was answered", node));
+      tag = ring_frame(1, node, 8'hF0, 16'h1234, 0);
+    end
+    expect_register(2, 8'hFF, 0, "address FF");
+    expect_register(2, 8'hF0, 0, "written unmapped address");
+
+    // Unused bits and read-only registers
+    ring_write(5, REG_PROBE_CONFIG, 16'hFFFF);
+    ring_write(5, REG_SEED, 16'hFFFF);
+    ring_write(5, REG_THRESHOLD, 16'hFFFF);
+    ring_write(5, REG_ID, 16'h0000);
+    ring_write(5, REG_STATUS, 16'h0007);
+    ring_write(5, REG_DROP_COUNT, 16'h0011);
+    ring_write(5, REG_RESPONSE_COUNT, 16'h0022);
+    ring_write(5, REG_SEQUENCE, 16'h0033);
+    ring_write(TOP_NODE, REG_ID, 16'h0000);
+    ring_write(TOP_NODE, REG_RESPONSES, 16'h0044);
+    expect_register(5, REG_PROBE_CONFIG, 16'h000F, "PROBE_CONFIG unused bits");
+    expect_register(5, REG_SEED, 16'h0FFF, "SEED unused bits");
+    expect_register(5, REG_THRESHOLD, 16'h0FFF, "THRESHOLD unused bits");
+    expect_register(5, REG_ID, 16'h5054, "tile ID after a write");
+    expect_register(TOP_NODE, REG_ID, 16'h5050, "top ID after a write");
+    settle_ring(12);
+    check_counters("after writes to read-only registers");
+    ring_write(TOP_NODE, REG_TILE_ENABLE, 16'hFF5A);
+    expect_register(TOP_NODE, REG_TILE_ENABLE, 16'h005A, "TILE_ENABLE unused bits");
+
+    // Back-to-back frames to every tile
+    for (int c = 0; c < 8; c++)
+      void'(ring_frame(1, c + 1, REG_SEED, 16'h0100 + c, 0));
+    for (int c = 0; c < 8; c++)
+      tags.push_back(ring_frame(0, c + 1, REG_SEED, 0, 0));
+    ring_wait(tags[7]);
+    for (int c = 0; c < 8; c++)
+      if (ring_value[tags[c]] != 16'h0100 + c)
+        fail($sformatf("tile %0d SEED reads %04h after back-to-back writes", c, ring_value[tags[c]]));
+
+    // Disabled, idle tile: configuration written while disabled, then used
+    enable_tiles(8'hBF);
+    configure_tile(6, 1, 2500, 48);
+    stimulus = channel_stimulus(2048);
+    response = send_probe(6, stimulus, UNSEEN, 0, "disabled");
+    wait_bus_empty();
+    wait_core(3000);
+    enable_tiles(8'hFF);
+    stimulus = channel_stimulus(2048);
+    response = send_probe(6, stimulus, ACCEPT, 0, "configured while disabled");
+    wait_responses("disabled tile");
+
+    // Busy tile: writes during accumulation affect only the next response
+    configure_tile(2, 2, 3333, 64);
+    stimulus = channel_stimulus(2048);
+    response = begin_probe(2, 2048, ACCEPT, "written during accumulation");
+    queue_probe_symbol(2, stimulus, 0, 1, 3333, response, 0);
+    wait_bus_empty();
+    expect_register(3, REG_STATUS, STATE_ACCUMULATE, "STATUS in ACCUMULATE");
+    tag = ring_frame(1, 3, REG_PROBE_CONFIG, 0, 0);
+    tag = ring_frame(1, 3, REG_SEED, 777, 0);
+    tag = ring_frame(1, 3, REG_THRESHOLD, 100, 1);
+    ring_wait(tag);
+    settle_ring(12);
+    queue_probe_symbol(2, stimulus, 1, 0, 3333, response, 1);
+    ready_mode = 2;
+    end_probe(response);
+    wait_bus_empty();
+    wait_core(500);
+    expect_register(3, REG_STATUS, STATE_FIT, "STATUS in FIT");
+    while (records[2].size() > 0)
+      @(negedge core_clk);
+    wait_core(500);
+    expect_register(3, REG_STATUS, STATE_EQUALIZE, "STATUS in EQUALIZE");
+    wait_core(6000);
+    expect_register(3, REG_STATUS, STATE_OUTPUT, "STATUS in OUTPUT with the stream stalled");
+    ready_mode = 0;
+    wait_responses("busy tile");
+    config_m[2] = 1;
+    config_seed[2] = 777;
+    config_threshold[2] = 100;
+    expect_register(3, REG_PROBE_CONFIG, 0, "PROBE_CONFIG after writes");
+    stimulus = channel_stimulus(2048);
+    response = send_probe(2, stimulus, ACCEPT, 0, "after writes during a response");
+    wait_responses("next response");
+    check_banks("ring");
+    settle_ring(12);
+    check_counters("ring");
+  endtask
+
+  // Probes dropped during finalize and accumulation, and a tile enabled in mid-probe
+  task automatic test_drop();
+    ppe_stimulus stimulus;
+    ppe_stimulus repeated;
+    ppe_response response;
+    ppe_response dropped;
+    power_on();
+    configure_tile(3, 1, 1500, 64);
+    configure_tile(4, 2, 1600, 64);
+
+    // Probe B starts during the FIT pass of probe A; its second symbol comes after A
+    stimulus = channel_stimulus(2048);
+    response = send_probe(3, stimulus, ACCEPT, 0, "before a drop");
+    wait_bus_empty();
+    wait_core(300);
+    stimulus = channel_stimulus(2048);
+    stimulus.sparse = 1;
+    stimulus.only(100, 400);
+    dropped = begin_probe(3, 2048, DROP, "dropped");
+    queue_probe_symbol(3, stimulus, 0, 1, 1500, null, 0);
+    wait_responses("drop during finalize");
+    queue_probe_symbol(3, stimulus, 1, 0, 1500, null, 0);
+    wait_bus_empty();
+    wait_core(3000);
+    stimulus = channel_stimulus(2048);
+    response = send_probe(3, stimulus, ACCEPT, 0, "after a drop");
+    wait_responses("realigned");
+
+    // A start during ACCUMULATE: counted, and the response goes on
+    stimulus = channel_stimulus(2048);
+    stimulus.noise = 0.0;
+    response = begin_probe(4, 2048, ACCEPT, "start during accumulation");
+    queue_probe_symbol(4, stimulus, 0, 1, 1600, response, 0);
+    queue_data_symbol(4);
+    sequence_next[4]++;
+    drops[4]++;
+    queue_probe_symbol(4, stimulus, 1, 1, 1600, response, 1);
+    queue_probe_symbol(4, stimulus, 1, 0, 1600, null, 0);
+    end_probe(response);
+    wait_responses("start during accumulation");
+
+    // Enabled in mid-probe: the rest of that probe is ignored
+    enable_tiles(8'hBF);
+    configure_tile(6, 2, 1700, 64);
+    stimulus = channel_stimulus(2048);
+    response = send_probe(6, stimulus, UNSEEN, 0, "enabled in mid-probe");
+    wait_core(300);
+    enable_tiles(8'hFF);
+    wait_bus_empty();
+    wait_core(3000);
+    stimulus = channel_stimulus(2048);
+    stimulus.exclude(0, 64);
+    response = send_probe(6, stimulus, ACCEPT, 1, "after enabling");
+    wait_responses("enabled in mid-probe");
+    check_banks("drop");
+    check_counters("drop");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic ppe_response sparse_probe(int c, int first, int last, int fate, string name);
+    ppe_stimulus stimulus;
+    stimulus = channel_stimulus(2048);
+    stimulus.sparse = 1;
+    stimulus.only(first, last);
+    return send_probe(c, stimulus, fate, 0, name);
+  endfunction
+
+  // Random words and symbols on the bus, random backpressure; nothing is compared
+  task automatic random_bus(int cycles);
+    bus_word_t word;
+    int c;
+    int size;
+    int first;
+    for (int i = 0; i < 8; i++)
+      checked[i] = 0;
+    bank_defined = 0;
+    ready_mode = 1;
+    ready_percent = 60;
+    for (int t = 0; t < cycles; t++) begin
+      if (bus_queue.size() < 16) begin
+        c = $urandom_range(7, 0);
+        size = $urandom_range(1, 0) ? 4096 : 2048;
+        first = $urandom_range(size - 200, 0);
+        for (int k = 0; k < size; k++) begin
+          if (k != 0 && k != size - 1 && (k < first || k > first + 150))
+            continue;
+          word.mark = 0;
+          word.valid = $urandom_range(7, 0) != 0;
+          word.data = {$urandom_range(3, 0) != 0, k == size - 1, k == 0 && $urandom_range(1, 0) == 1, c[2:0], k[11:0],
+                       16'($urandom), 16'($urandom)};
+          if ($urandom_range(40, 0) == 0)
+            word.data = {$urandom, $urandom};
+          bus_queue.push_back(word);
+        end
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Random ring frames, fire and forget: reads anywhere, writes of small configurations
+  bit ring_traffic_on = 0;
+
+  task automatic random_ring();
+    int c;
+    while (ring_traffic_on) begin
+      if (ring_queue.size() < 6) begin
+        c = $urandom_range(7, 0);
+        case ($urandom_range(5, 0))
+          0: begin
+            void'(ring_frame(1, c + 1, REG_PROBE_CONFIG, $urandom_range(1, 0), $urandom_range(2, 0)));
+            config_m[c] = ring_queue[$].data[3:0] + 1;
+          end
+          1: begin
+            void'(ring_frame(1, c + 1, REG_SEED, $urandom_range(4095, 1), 0));
+            config_seed[c] = ring_queue[$].data[11:0];
+          end
+          default:
+            void'(ring_frame(0, $urandom_range(15, 0), $urandom_range(9, 0), $urandom_range(65535, 0), $urandom_range(1, 0)));
+        endcase
+      end
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic stop_ring_traffic();
+    ring_traffic_on = 0;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    settle_ring(14);
+  endtask
+
+  task automatic restore_checks();
+    for (int c = 0; c < 8; c++)
+      checked[c] = 1;
+    ready_mode = 0;
+  endtask
+
+  // Both resets with the crossings of a ring write in flight: tile c sees the write c ring cycles later than tile 7 does
+  task automatic sweep_step(bit ring_kind, bit core_kind, int base, int step);
+    int new_seed [8];
+    int tags [8];
+    ppe_response response;
+    for (int c = 0; c < 8; c++)
+      new_seed[c] = 16 + 512 * step + 37 * c;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    @(negedge ring_clk);
+    for (int c = 7; c >= 0; c--)
+      void'(ring_frame(1, c + 1, REG_SEED, new_seed[c], 0));
+    repeat (2 + base)
+      @(negedge ring_clk);
+    fork
+      begin
+        if (ring_kind) begin
+          ring_rst_n = 1'b0;
+          repeat (8)
+            @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (core_kind) begin
+          wait_core($urandom_range(9, 0));
+          core_reset(16);
+        end
+      end
+    join
+    if (ring_kind)
+      reset_ring_model();
+    else
+      for (int c = 0; c < 8; c++)
+        config_seed[c] = new_seed[c];
+    while (ring_high < 6)
+      @(negedge ring_clk);
+    wait_core(400);
+    for (int c = 0; c < 8; c++)
+      tags[c] = ring_frame(0, c + 1, REG_SEED, 0, 0);
+    ring_wait(tags[7]);
+    for (int c = 0; c < 8; c++)
+      if (ring_value[tags[c]] != config_seed[c])
+        fail($sformatf("sweep %0d: tile %0d SEED reads %0d, expected %0d", step, c, ring_value[tags[c]], config_seed[c]));
+    if (ring_kind)
+      for (int c = 0; c < 8; c++)
+        configure_tile(c, 1, config_seed[c], 64);
+    for (int c = 0; c < 8; c++)
+      response = sparse_probe(c, 200, 263, ACCEPT, $sformatf("sweep %0d", step));
+    while (records[0].size() + records[1].size() + records[2].size() + records[3].size() + records[4].size() +
+           records[5].size() + records[6].size() + records[7].size() > 0)
+      @(negedge core_clk);
+    core_reset(16);
+    wait_core(400);
+  endtask
+
+  task automatic test_resets();
+    ppe_response response;
+    int value;
+    power_on();
+    for (int c = 0; c < 8; c++)
+      configure_tile(c, 1, 300 + 11 * c, 64);
+
+    // Core reset alone, in mid-traffic, with ring frames crossing it; a start in the first cycle after it
+    ring_traffic_on = 1;
+    fork
+      random_ring();
+    join_none
+    random_bus(3000 + $urandom_range(500, 0));
+    bus_queue.delete();
+    hold_bus(5);
+    // The model counts the drop once the reset has cleared it
+    response = sparse_probe(0, 0, 40, UNSEEN, "start in the first cycle after a core reset");
+    core_reset(16);
+    sequence_next[0]++;
+    drops[0]++;
+    restore_checks();
+    wait_core(300);
+    hold_bus(0);
+    stop_ring_traffic();
+    wait_core(200);
+    response = sparse_probe(0, 100, 180, ACCEPT, "after a core reset");
+    response = sparse_probe(5, 1500, 1530, ACCEPT, "stale words after a core reset");
+    wait_responses("core reset");
+    check_banks("core reset");
+    check_counters("core reset");
+
+    // A start one cycle too early is ignored
+    hold_bus(4);
+    response = sparse_probe(2, 0, 0, UNSEEN, "start in the last ignored cycle");
+    core_reset(16);
+    restore_checks();
+    wait_core(400);
+    hold_bus(0);
+    check_counters("start in the last ignored cycle");
+
+    // Ring reset alone during a response; a read in the first ring cycle after it
+    enable_tiles(8'h7F);
+    configure_tile(1, 2, 1234, 80);
+    response = begin_probe(1, 2048, ACCEPT, "across a ring reset");
+    begin
+      ppe_stimulus stimulus;
+      stimulus = channel_stimulus(2048);
+      queue_probe_symbol(1, stimulus, 0, 1, 1234, response, 0);
+      wait_bus_empty();
+      for (int c = 0; c < 6; c++)
+        void'(ring_frame(c % 2, c + 1, REG_THRESHOLD, 99, 0));
+      settle_ring(3 + $urandom_range(3, 0));
+      ring_queue.delete();
+      hold_ring(5);
+      value = ring_frame(0, 3, REG_SEED, 0, 0);
+      ring_reset(8);
+      ring_wait(value);
+      if (ring_value[value] != 16'h0BFF)
+        fail($sformatf("SEED reads %04h in the first ring cycle after a ring reset", ring_value[value]));
+      hold_ring(0);
+      queue_probe_symbol(1, stimulus, 1, 0, 1234, response, 1);
+      end_probe(response);
+    end
+    wait_responses("ring reset");
+    response = sparse_probe(1, 50, 90, ACCEPT, "reset configuration after a ring reset");
+    response = sparse_probe(7, 1900, 1999, ACCEPT, "enabled by a ring reset");
+    wait_responses("ring reset values");
+    check_banks("ring reset");
+    check_counters("ring reset");
+
+    // A ring word one cycle too early is ignored
+    hold_ring(4);
+    void'(ring_frame(0, 1, REG_ID, 16'h1111, 0));
+    value = ring_frame(0, 4, REG_THRESHOLD, 0, 0);
+    ring_queue.delete(1);
+    ring_reset(8);
+    ring_wait(value);
+    if (ring_value[value] != 16'h0840)
+      fail($sformatf("THRESHOLD reads %04h after a ring word in the last ignored cycle", ring_value[value]));
+    hold_ring(0);
+
+    // Both resets, overlapping, from random traffic; first accesses on both sides
+    configure_tile(4, 2, 2222, 64);
+    ring_traffic_on = 1;
+    fork
+      random_ring();
+    join_none
+    random_bus(2500 + $urandom_range(500, 0));
+    ring_traffic_on = 0;
+    ring_queue.delete();
+    bus_queue.delete();
+    hold_bus(5);
+    hold_ring(5);
+    response = sparse_probe(4, 0, 30, UNSEEN, "start after both resets");
+    value = ring_frame(0, TOP_NODE, REG_TILE_ENABLE, 0, 0);
+    fork
+      ring_reset(8);
+      begin
+        wait_core($urandom_range(30, 2));
+        core_reset(16);
+      end
+    join
+    sequence_next[4]++;
+    drops[4]++;
+    restore_checks();
+    ring_wait(value);
+    if (ring_value[value] != 16'h00FF)
+      fail($sformatf("TILE_ENABLE reads %04h in the first ring cycle after both resets", ring_value[value]));
+    wait_core(400);
+    hold_bus(0);
+    hold_ring(0);
+    settle_ring(14);
+    response = sparse_probe(4, 300, 340, ACCEPT, "reset configuration after both resets");
+    wait_responses("both resets");
+    check_banks("both resets");
+    check_counters("both resets");
+
+    // Core reset with the stream stalled in the output pass
+    configure_tile(3, 1, 999, 64);
+    ready_mode = 2;
+    response = sparse_probe(3, 10, 900, ACCEPT, "stalled in the output pass");
+    while (records[3].size() > 0)
+      @(negedge core_clk);
+    wait_core(3500);
+    if (!axis_stalled)
+      fail("the stream is not stalled before the core reset");
+    fork
+      core_reset(16);
+      begin
+        while (core_rst_n)
+          @(negedge core_clk);
+        while (!core_rst_n)
+          @(negedge core_clk);
+        ready_mode = 0;
+      end
+    join
+    wait_core(400);
+    response = sparse_probe(3, 1000, 1100, ACCEPT, "after a reset in the output pass");
+    wait_responses("stalled output");
+    check_banks("stalled output");
+    check_counters("stalled output");
+
+    // Reset starts swept over a ring write's crossing to the core
+    for (int c = 0; c < 8; c++)
+      configure_tile(c, 1, 3000 + c, 64);
+    sweep_step(1, 0, 16, 0);
+    sweep_step(1, 0, 24, 1);
+    sweep_step(0, 1, 16, 2);
+    sweep_step(0, 1, 24, 3);
+    for (int c = 0; c < 8; c++)
+      configure_tile(c, 1, 3000 + c, 64);
+    sweep_step(1, 1, 16, 4);
+    sweep_step(1, 1, 24, 5);
+    check_counters("sweeps");
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  longint watchdog_ns = 3000000;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(real'(watchdog_ns));
+        $display("BENCH FAIL: watchdog after %0d ns in test %s", watchdog_ns, test_name);
+        $finish;
+      end
+    join_none
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "two_channels": test_two_channels();
+      "turnaround":   test_turnaround();
+      "exclusions":   test_exclusions();
+      "backpressure": test_backpressure();
+      "ring":         test_ring();
+      "drop":         test_drop();
+      "resets":       test_resets();
+      default:        fail($sformatf("no test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
