@@ -4,7 +4,9 @@
 
 module tile_equalize (
   input  logic               clk,
+  input  logic               product_clk,
   input  logic               clear,
+  input  logic               scaling,
   input  logic               fit_failed,
   input  logic        [23:0] slope,
   input  logic        [23:0] intercept,
@@ -19,6 +21,12 @@ module tile_equalize (
   input  logic signed [41:0] excess_4,
   input  logic signed [23:0] rotated_x_7,
   input  logic signed [23:0] rotated_y_7,
+  input  logic signed [23:0] scale_i,
+  input  logic signed [23:0] scale_q,
+  input  logic        [16:0] gain,
+  input  logic        [4:0]  gain_shift,
+  output logic signed [23:0] scaled_i,
+  output logic signed [23:0] scaled_q,
   output logic               write_enable,
   output logic        [10:0] write_word,
   output logic       [127:0] write_data,
@@ -181,15 +189,21 @@ module tile_equalize (
     end
   end
 
+  // Pass 3 scales its coefficients on the same products and rounding, with
+  // the gain in place of the reciprocal and a shift fixed for the pass.
   logic               valid_13;
   logic               included_13;
   logic signed [24:0] x_13;
   logic signed [24:0] y_13;
+  logic        [16:0] factor_13;
+  logic        [5:0]  right_13;
 
   assign valid_13    = delay_valid[DELAY-1];
   assign included_13 = delay_included[DELAY-1];
-  assign x_13        = delay_x[ROTATED_DELAY-1];
-  assign y_13        = delay_y[ROTATED_DELAY-1];
+  assign x_13        = scaling ? 25'(scale_i) : delay_x[ROTATED_DELAY-1];
+  assign y_13        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
+  assign factor_13   = scaling ? gain : reciprocal_13;
+  assign right_13    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
 
   // ---------------------------------------------------------------------------
   // Products with the reciprocal
@@ -213,15 +227,18 @@ module tile_equalize (
     else
       valid_14 <= valid_13;
     included_14    <= included_13;
-    right_14       <= delay_right[DELAY-1];
     nonpositive_14 <= delay_nonpositive[DELAY-1];
     overflow_14    <= delay_overflow[DELAY-1];
-    x_low_14       <= x_13 * $signed({1'b0, reciprocal_13[8:0]});
-    x_high_14      <= x_13 * $signed({1'b0, reciprocal_13[16:9]});
-    y_low_14       <= y_13 * $signed({1'b0, reciprocal_13[8:0]});
-    y_high_14      <= y_13 * $signed({1'b0, reciprocal_13[16:9]});
     excess_low_14  <= delay_excess[DELAY-1] * reciprocal_13[8:0];
     excess_high_14 <= delay_excess[DELAY-1] * reciprocal_13[16:9];
+  end
+
+  always_ff @(posedge product_clk) begin
+    right_14  <= right_13;
+    x_low_14  <= x_13 * $signed({1'b0, factor_13[8:0]});
+    x_high_14 <= x_13 * $signed({1'b0, factor_13[16:9]});
+    y_low_14  <= y_13 * $signed({1'b0, factor_13[8:0]});
+    y_high_14 <= y_13 * $signed({1'b0, factor_13[16:9]});
   end
 
   logic               valid_15;
@@ -239,20 +256,24 @@ module tile_equalize (
     else
       valid_15 <= valid_14;
     included_15       <= included_14;
-    right_15          <= right_14;
     nonpositive_15    <= nonpositive_14;
     overflow_15       <= overflow_14;
-    x_product_15      <= 42'(x_low_14) + {x_high_14[32:0], 9'd0};
-    y_product_15      <= 42'(y_low_14) + {y_high_14[32:0], 9'd0};
     excess_product_15 <= {8'd0, excess_low_14} + {excess_high_14, 9'd0};
+  end
+
+  always_ff @(posedge product_clk) begin
+    right_15     <= right_14;
+    x_product_15 <= 42'(x_low_14) + {x_high_14[32:0], 9'd0};
+    y_product_15 <= 42'(y_low_14) + {y_high_14[32:0], 9'd0};
   end
 
   // ---------------------------------------------------------------------------
   // Rounding shift and saturation
   // ---------------------------------------------------------------------------
 
-  // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s.
-  // For t <= 10 the added half lies below every set bit, as a left shift needs.
+  // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s,
+  // and rnd(v, 25 - e2/2) of pass 3 with t = 35 - e2/2. For t <= 10 the added
+  // half lies below every set bit, as a left shift needs.
   logic               valid_16;
   logic               included_16;
   logic               nonpositive_16;
@@ -285,13 +306,16 @@ module tile_equalize (
     included_16    <= included_15;
     nonpositive_16 <= nonpositive_15;
     overflow_16    <= overflow_15;
-    x_word_16      <= x_right_15[24:0];
-    x_fits_16      <= x_right_15[51:24] == {28{x_right_15[24]}};
-    x_negative_16  <= x_right_15[51];
-    y_word_16      <= y_right_15[24:0];
-    y_fits_16      <= y_right_15[51:24] == {28{y_right_15[24]}};
-    y_negative_16  <= y_right_15[51];
     ratio_16       <= ratio_sum_15[38:21];
+  end
+
+  always_ff @(posedge product_clk) begin
+    x_word_16     <= x_right_15[24:0];
+    x_fits_16     <= x_right_15[51:24] == {28{x_right_15[24]}};
+    x_negative_16 <= x_right_15[51];
+    y_word_16     <= y_right_15[24:0];
+    y_fits_16     <= y_right_15[51:24] == {28{y_right_15[24]}};
+    y_negative_16 <= y_right_15[51];
   end
 
   logic signed [23:0] coefficient_x_16;
@@ -311,6 +335,9 @@ module tile_equalize (
     .negative (y_negative_16),
     .result   (coefficient_y_16)
   );
+
+  assign scaled_i = coefficient_x_16;
+  assign scaled_q = coefficient_y_16;
 
   assign noise_ratio_16 = nonpositive_16 ? 16'd0
                         : (overflow_16 || ratio_16[17:16] != 2'd0) ? 16'hFFFF

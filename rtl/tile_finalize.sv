@@ -55,6 +55,7 @@ module tile_finalize (
   logic stream_clk;
   logic solver_clk;
   logic output_clk;
+  logic product_clk;
   logic streaming;
   logic solver_busy;
   logic output_active;
@@ -87,6 +88,14 @@ module tile_finalize (
     .enable    (rst | fit_start | gain_start | solver_busy | fit_done | gain_done),
     .scan_en   (scan_en),
     .gated_clk (solver_clk)
+  );
+
+  // The products and rounding of pass 2 also serve the scaling of pass 3.
+  ppe_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (rst | streaming | output_active),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
   );
 
   ppe_clock_gate u_output_gate (
@@ -356,13 +365,19 @@ module tile_finalize (
   // Pass 2
   // ---------------------------------------------------------------------------
 
-  logic         equalize_wr_en;
-  logic [10:0]  equalize_wr_word;
-  logic [127:0] equalize_wr_data;
+  logic               equalize_wr_en;
+  logic [10:0]        equalize_wr_word;
+  logic [127:0]       equalize_wr_data;
+  logic signed [23:0] scale_i;
+  logic signed [23:0] scale_q;
+  logic signed [23:0] scaled_i;
+  logic signed [23:0] scaled_q;
 
   tile_equalize u_equalize (
     .clk          (stream_clk),
+    .product_clk  (product_clk),
     .clear        (rst | equalize_clear),
+    .scaling      (output_active),
     .fit_failed   (fit_failed),
     .slope        (slope[23:0]),
     .intercept    (intercept),
@@ -377,6 +392,12 @@ module tile_finalize (
     .excess_4     (excess_4),
     .rotated_x_7  (rotated_x),
     .rotated_y_7  (rotated_y),
+    .scale_i      (scale_i),
+    .scale_q      (scale_q),
+    .gain         (gain),
+    .gain_shift   (gain_shift),
+    .scaled_i     (scaled_i),
+    .scaled_q     (scaled_q),
     .write_enable (equalize_wr_en),
     .write_word   (equalize_wr_word),
     .write_data   (equalize_wr_data),
@@ -403,8 +424,6 @@ module tile_finalize (
     .start        (gain_done),
     .n4k          (working_n4k),
     .header       (header),
-    .gain         (gain),
-    .gain_shift   (gain_shift),
     .record_load  (fit_done),
     .record       (record),
     .active       (output_active),
@@ -420,6 +439,10 @@ module tile_finalize (
     .rgr_valid    (rgr_valid),
     .rgr_ready    (rgr_ready),
     .rgr_data     (rgr_data),
+    .scale_i      (scale_i),
+    .scale_q      (scale_q),
+    .scaled_i     (scaled_i),
+    .scaled_q     (scaled_q),
     .done         (output_done)
   );
 

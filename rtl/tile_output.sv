@@ -3,29 +3,31 @@
 // ===========================================================================
 
 module tile_output (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         start,
-  input  logic         n4k,
-  input  logic [63:0]  header,
-  input  logic [16:0]  gain,
-  input  logic [4:0]   gain_shift,
-  input  logic         record_load,
-  input  logic [48:0]  record,
-  output logic         active,
-  output logic         bank_rd_en,
-  output logic [10:0]  bank_rd_word,
-  input  logic [127:0] bank_rd_data,
-  output logic         bank_wr_en,
-  output logic [10:0]  bank_wr_word,
-  output logic         res_valid,
-  input  logic         res_ready,
-  output logic [63:0]  res_data,
-  output logic         res_last,
-  output logic         rgr_valid,
-  input  logic         rgr_ready,
-  output logic [48:0]  rgr_data,
-  output logic         done
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                start,
+  input  logic                n4k,
+  input  logic        [63:0]  header,
+  input  logic                record_load,
+  input  logic        [48:0]  record,
+  output logic                active,
+  output logic                bank_rd_en,
+  output logic        [10:0]  bank_rd_word,
+  input  logic        [127:0] bank_rd_data,
+  output logic                bank_wr_en,
+  output logic        [10:0]  bank_wr_word,
+  output logic                res_valid,
+  input  logic                res_ready,
+  output logic        [63:0]  res_data,
+  output logic                res_last,
+  output logic                rgr_valid,
+  input  logic                rgr_ready,
+  output logic        [48:0]  rgr_data,
+  output logic signed [23:0]  scale_i,
+  output logic signed [23:0]  scale_q,
+  input  logic signed [23:0]  scaled_i,
+  input  logic signed [23:0]  scaled_q,
+  output logic                done
 );
 
   // ---------------------------------------------------------------------------
@@ -111,27 +113,20 @@ module tile_output (
   // ---------------------------------------------------------------------------
 
   // Slot 0 is taken in the cycle its word arrives and slot 1 in the next,
-  // while the capture register still holds the word.
+  // while the capture register still holds the word. The products and the
+  // rounding are those of pass 2, three cycles from the slot to the result.
+  logic               take;
+  logic [63:0]        slot;
   logic               valid_1;
   logic               odd_1;
+  logic               last_pending;
   logic               last_1;
   logic [15:0]        ratio_1;
-  logic signed [34:0] i_low_1;
-  logic signed [32:0] i_high_1;
-  logic signed [34:0] q_low_1;
-  logic signed [32:0] q_high_1;
-  logic               take;
-  logic               take_odd;
-  logic               last_pending;
-  logic [63:0]        slot;
-  logic signed [23:0] slot_i;
-  logic signed [23:0] slot_q;
 
-  assign take     = arrival[2] | odd_1;
-  assign take_odd = odd_1;
-  assign slot     = take_odd ? bank_rd_data[127:64] : bank_rd_data[63:0];
-  assign slot_i   = slot[23:0];
-  assign slot_q   = slot[47:24];
+  assign take    = arrival[2] | odd_1;
+  assign slot    = odd_1 ? bank_rd_data[127:64] : bank_rd_data[63:0];
+  assign scale_i = slot[23:0];
+  assign scale_q = slot[47:24];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,81 +137,30 @@ module tile_output (
       odd_1   <= arrival[2];
     end
     last_pending <= arrival_last[2];
-    last_1   <= odd_1 & last_pending;
-    ratio_1  <= slot[63:48];
-    i_low_1  <= slot_i * $signed({1'b0, gain[8:0]});
-    i_high_1 <= slot_i * $signed({1'b0, gain[16:9]});
-    q_low_1  <= slot_q * $signed({1'b0, gain[8:0]});
-    q_high_1 <= slot_q * $signed({1'b0, gain[16:9]});
+    last_1       <= odd_1 & last_pending;
+    ratio_1      <= slot[63:48];
   end
 
-  logic               valid_2;
-  logic               last_2;
-  logic [15:0]        ratio_2;
-  logic signed [40:0] i_product_2;
-  logic signed [40:0] q_product_2;
+  logic        valid_2;
+  logic        last_2;
+  logic [15:0] ratio_2;
+  logic        valid_3;
+  logic        last_3;
+  logic [15:0] ratio_3;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       valid_2 <= 1'b0;
-    else
-      valid_2 <= valid_1;
-    last_2      <= last_1;
-    ratio_2     <= ratio_1;
-    i_product_2 <= 41'(i_low_1) + {i_high_1[31:0], 9'd0};
-    q_product_2 <= 41'(q_low_1) + {q_high_1[31:0], 9'd0};
-  end
-
-  // rnd(v, 25 - e2/2) as (((v << 7) >> t) + 1) >> 1 with t = 31 - e2/2
-  logic [4:0]         right;
-  logic signed [47:0] i_right_2;
-  logic signed [47:0] q_right_2;
-
-  assign right     = 5'd31 - gain_shift;
-  assign i_right_2 = $signed({i_product_2, 7'd0}) >>> right;
-  assign q_right_2 = $signed({q_product_2, 7'd0}) >>> right;
-
-  logic               valid_3;
-  logic               last_3;
-  logic [15:0]        ratio_3;
-  logic signed [24:0] i_word_3;
-  logic               i_fits_3;
-  logic               i_negative_3;
-  logic signed [24:0] q_word_3;
-  logic               q_fits_3;
-  logic               q_negative_3;
-
-  always_ff @(posedge clk) begin
-    if (rst)
       valid_3 <= 1'b0;
-    else
+    end else begin
+      valid_2 <= valid_1;
       valid_3 <= valid_2;
-    last_3       <= last_2;
-    ratio_3      <= ratio_2;
-    i_word_3     <= i_right_2[24:0];
-    i_fits_3     <= i_right_2[47:24] == {24{i_right_2[24]}};
-    i_negative_3 <= i_right_2[47];
-    q_word_3     <= q_right_2[24:0];
-    q_fits_3     <= q_right_2[47:24] == {24{q_right_2[24]}};
-    q_negative_3 <= q_right_2[47];
+    end
+    last_2  <= last_1;
+    ratio_2 <= ratio_1;
+    last_3  <= last_2;
+    ratio_3 <= ratio_2;
   end
-
-  logic signed [23:0] scaled_i;
-  logic signed [23:0] scaled_q;
-
-  tile_round u_round_i (
-    .word     (i_word_3),
-    .fits     (i_fits_3),
-    .negative (i_negative_3),
-    .result   (scaled_i)
-  );
-
-  tile_round u_round_q (
-    .word     (q_word_3),
-    .fits     (q_fits_3),
-    .negative (q_negative_3),
-    .result   (scaled_q)
-  );
 
   // ---------------------------------------------------------------------------
   // Beat buffer and output register
