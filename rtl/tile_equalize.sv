@@ -6,6 +6,7 @@ module tile_equalize (
   input  logic               clk,
   input  logic               product_clk,
   input  logic               clear,
+  input  logic               rotate,
   input  logic               scaling,
   input  logic               fit_failed,
   input  logic        [23:0] slope,
@@ -21,6 +22,9 @@ module tile_equalize (
   input  logic signed [41:0] excess_4,
   input  logic signed [23:0] rotated_x_7,
   input  logic signed [23:0] rotated_y_7,
+  input  logic signed [19:0] fit_u,
+  input  logic        [11:0] fit_index,
+  output logic signed [31:0] fit_product,
   input  logic signed [23:0] scale_i,
   input  logic signed [23:0] scale_q,
   input  logic        [16:0] gain,
@@ -189,8 +193,9 @@ module tile_equalize (
     end
   end
 
-  // Pass 3 scales its coefficients on the same products and rounding, with
-  // the gain in place of the reciprocal and a shift fixed for the pass.
+  // Pass 1 forms k u on the same products. Pass 3 scales its coefficients
+  // on them and on the rounding, with the gain in place of the reciprocal
+  // and a shift fixed for the pass.
   logic               valid_13;
   logic               included_13;
   logic signed [24:0] x_13;
@@ -200,9 +205,9 @@ module tile_equalize (
 
   assign valid_13    = delay_valid[DELAY-1];
   assign included_13 = delay_included[DELAY-1];
-  assign x_13        = scaling ? 25'(scale_i) : delay_x[ROTATED_DELAY-1];
+  assign x_13        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
   assign y_13        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
-  assign factor_13   = scaling ? gain : reciprocal_13;
+  assign factor_13   = scaling ? gain : rotate ? reciprocal_13 : {5'd0, fit_index};
   assign right_13    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
 
   // ---------------------------------------------------------------------------
@@ -266,6 +271,8 @@ module tile_equalize (
     x_product_15 <= 42'(x_low_14) + {x_high_14[32:0], 9'd0};
     y_product_15 <= 42'(y_low_14) + {y_high_14[32:0], 9'd0};
   end
+
+  assign fit_product = x_product_15[31:0];
 
   // ---------------------------------------------------------------------------
   // Rounding shift and saturation

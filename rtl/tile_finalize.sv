@@ -90,7 +90,7 @@ module tile_finalize (
     .gated_clk (solver_clk)
   );
 
-  // The products and rounding of pass 2 also serve the scaling of pass 3.
+  // The products of pass 2 also serve k u in pass 1 and the scaling of pass 3.
   ppe_clock_gate u_product_gate (
     .clk       (clk),
     .enable    (rst | streaming | output_active),
@@ -305,6 +305,9 @@ module tile_finalize (
   logic signed [31:0] sum_u;
   logic signed [43:0] sum_ku;
   logic [35:0]        sum_p;
+  logic signed [19:0] product_u;
+  logic [11:0]        product_index;
+  logic signed [31:0] product;
 
   tile_fit u_fit (
     .clk            (stream_clk),
@@ -315,6 +318,9 @@ module tile_finalize (
     .slot_valid     (valid_delay[6] & ~rotate),
     .slot_included  (included_delay[2]),
     .slot_phase     (phase),
+    .product_u      (product_u),
+    .product_index  (product_index),
+    .product        (product),
     .count          (count),
     .sum_k          (sum_k),
     .sum_kk         (sum_kk),
@@ -377,6 +383,7 @@ module tile_finalize (
     .clk          (stream_clk),
     .product_clk  (product_clk),
     .clear        (rst | equalize_clear),
+    .rotate       (rotate),
     .scaling      (output_active),
     .fit_failed   (fit_failed),
     .slope        (slope[23:0]),
@@ -392,6 +399,9 @@ module tile_finalize (
     .excess_4     (excess_4),
     .rotated_x_7  (rotated_x),
     .rotated_y_7  (rotated_y),
+    .fit_u        (product_u),
+    .fit_index    (product_index),
+    .fit_product  (product),
     .scale_i      (scale_i),
     .scale_q      (scale_q),
     .gain         (gain),

@@ -11,6 +11,9 @@ module tile_fit (
   input  logic               slot_valid,
   input  logic               slot_included,
   input  logic        [11:0] slot_phase,
+  output logic signed [19:0] product_u,
+  output logic        [11:0] product_index,
+  input  logic signed [31:0] product,
   output logic        [12:0] count,
   output logic        [22:0] sum_k,
   output logic        [34:0] sum_kk,
@@ -19,31 +22,17 @@ module tile_fit (
   output logic        [35:0] sum_p
 );
 
-  // Index and its square
-  logic [11:0] next_index;
-  logic [23:0] next_square;
   logic        valid_1;
   logic        included_1;
   logic [11:0] phase_1;
-  logic [11:0] index_1;
-  logic [23:0] square_1;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      next_index  <= 12'd0;
-      next_square <= 24'd0;
-      valid_1     <= 1'b0;
-    end else begin
+    if (clear)
+      valid_1 <= 1'b0;
+    else
       valid_1 <= slot_valid;
-      if (slot_valid) begin
-        next_index  <= next_index + 12'd1;
-        next_square <= next_square + {11'd0, next_index, 1'b1};
-      end
-    end
     included_1 <= slot_included;
     phase_1    <= slot_phase;
-    index_1    <= next_index;
-    square_1   <= next_square;
   end
 
   // Phase times 260 for the prediction
@@ -51,8 +40,6 @@ module tile_fit (
   logic        included_2;
   logic [11:0] phase_2;
   logic [19:0] phase_260_2;
-  logic [11:0] index_2;
-  logic [23:0] square_2;
 
   always_ff @(posedge clk) begin
     if (clear)
@@ -62,8 +49,6 @@ module tile_fit (
     included_2  <= included_1;
     phase_2     <= phase_1;
     phase_260_2 <= {phase_1, 8'd0} + {6'd0, phase_1, 2'd0};
-    index_2     <= index_1;
-    square_2    <= square_1;
   end
 
   // ---------------------------------------------------------------------------
@@ -105,8 +90,6 @@ module tile_fit (
   logic              turn_up_3;
   logic              turn_down_3;
   logic [11:0]       phase_3;
-  logic [11:0]       index_3;
-  logic [23:0]       square_3;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -132,8 +115,6 @@ module tile_fit (
     turn_up_3   <= turn_up;
     turn_down_3 <= turn_down;
     phase_3     <= phase_2;
-    index_3     <= index_2;
-    square_3    <= square_2;
   end
 
   // ---------------------------------------------------------------------------
@@ -152,18 +133,30 @@ module tile_fit (
   assign turned_high      = 8'((reference + {{4{step[23]}}, step} + turn) >> 20);
   assign unwrapped        = first_3 ? {{8{phase_3[11]}}, phase_3} : {turned_high, phase_3};
 
-  logic               take_4;
-  logic signed [19:0] u_4;
-  logic        [11:0] index_4;
-  logic        [23:0] square_4;
+  // Index and its square, counted over every slot
+  logic [11:0] index;
+  logic [23:0] square;
+  logic        take_4;
+  logic        take_5;
+  logic        take_6;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       reference <= 28'd0;
       step      <= 24'd0;
+      index     <= 12'd0;
+      square    <= 24'd0;
       take_4    <= 1'b0;
+      take_5    <= 1'b0;
+      take_6    <= 1'b0;
     end else begin
       take_4 <= valid_3 & included_3;
+      take_5 <= take_4;
+      take_6 <= take_5;
+      if (valid_3) begin
+        index  <= index + 12'd1;
+        square <= square + {11'd0, index, 1'b1};
+      end
       if (valid_3 && !included_3) begin
         reference <= predicted;
       end else if (valid_3) begin
@@ -172,75 +165,41 @@ module tile_fit (
           step <= step + {{10{error_3[11]}}, error_3, 2'd0};
       end
     end
-    u_4      <= unwrapped;
-    index_4  <= index_3;
-    square_4 <= square_3;
+    product_u     <= unwrapped;
+    product_index <= index;
   end
 
   // ---------------------------------------------------------------------------
   // Sums
   // ---------------------------------------------------------------------------
 
-  // k u in two partial products
-  logic               take_5;
-  logic signed [19:0] u_5;
-  logic        [11:0] index_5;
-  logic        [23:0] square_5;
-  logic signed [25:0] product_low_5;
-  logic signed [25:0] product_high_5;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      take_5 <= 1'b0;
-    else
-      take_5 <= take_4;
-    u_5            <= u_4;
-    index_5        <= index_4;
-    square_5       <= square_4;
-    product_low_5  <= u_4 * $signed({1'b0, index_4[5:0]});
-    product_high_5 <= u_4 * $signed({1'b0, index_4[11:6]});
-  end
-
-  logic               take_6;
-  logic signed [19:0] u_6;
-  logic        [11:0] index_6;
-  logic        [23:0] square_6;
-  logic signed [31:0] product_6;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      take_6 <= 1'b0;
-    else
-      take_6 <= take_5;
-    u_6       <= u_5;
-    index_6   <= index_5;
-    square_6  <= square_5;
-    product_6 <= 32'(product_low_5) + {product_high_5, 6'd0};
-  end
-
+  // k u returns from the shared products two cycles after take_4.
   always_ff @(posedge clk) begin
     if (clear) begin
       count <= 13'd0;
       sum_k <= 23'd0;
       sum_u <= 32'sd0;
-    end else if (take_6) begin
-      count <= count + 13'd1;
-      sum_k <= sum_k + {11'd0, index_6};
-      sum_u <= sum_u + 32'(u_6);
+    end else begin
+      if (valid_3 && included_3) begin
+        count <= count + 13'd1;
+        sum_k <= sum_k + {11'd0, index};
+      end
+      if (take_4)
+        sum_u <= sum_u + 32'(product_u);
     end
   end
 
   tile_accumulator #(.WIDTH(35), .LOW(20)) u_sum_kk (
     .clk    (clk),
     .clear  (clear),
-    .addend (take_6 ? {11'd0, square_6} : 35'd0),
+    .addend (valid_3 && included_3 ? {11'd0, square} : 35'd0),
     .total  (sum_kk)
   );
 
   tile_accumulator #(.WIDTH(44), .LOW(22)) u_sum_ku (
     .clk    (clk),
     .clear  (clear),
-    .addend (take_6 ? 44'(product_6) : 44'd0),
+    .addend (take_6 ? 44'(product) : 44'd0),
     .total  (sum_ku)
   );
 
