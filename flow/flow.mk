@@ -1,0 +1,182 @@
+# ===========================================================================
+# flow.mk   Synthesis, layout stages, pictures and CI targets
+# ===========================================================================
+
+BUILD_DIR       ?= build
+FLOW_DIR        ?= flow
+THREADS         := 4
+
+TOOLS_DIR       ?= tools
+include $(TOOLS_DIR)/tools.mk
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS         := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+VT_FLAVOURS     := LVT RVT SLVT
+LIBS            := $(foreach vt,$(VT_FLAVOURS), \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# The kit ships one view of the bank, at the typical corner.
+BANK_LEF        := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BANK_LIB        := $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7*
+
+export PLATFORM_DIR SIGNOFF_SDC_DIR TECH_LEF SC_LEFS LIBS DONT_USE THREADS FLOW_DIR
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+
+TILE_LEF        := $(BUILD_DIR)/ppe_tile/ppe_tile.lef
+TILE_LIB        := $(BUILD_DIR)/ppe_tile/ppe_tile_ss.lib
+
+ppe_tile_MACRO_LEFS := $(BANK_LEF)
+ppe_tile_MACRO_LIBS := $(BANK_LIB)
+ppe_tile_BOXES      :=
+ppe_tile_STAGES     := tile_floorplan tile_banks tile_pins tile_grid
+
+ppe_top_MACRO_LEFS  := $(TILE_LEF)
+ppe_top_MACRO_LIBS  := $(TILE_LIB)
+ppe_top_BOXES       := ppe_tile
+ppe_top_STAGES      := top_floorplan top_tiles top_pins top_grid
+
+# Databases in the order of the stages; each stage reads the one before.
+DATABASES       := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+SHARED_STAGES   := scan_swap global_place scan_stitch detail_place
+
+# ---------------------------------------------------------------------------
+# Rules of one level
+# ---------------------------------------------------------------------------
+
+# $(call stage_rule,LEVEL,INDEX): the first stage reads the netlist, the
+# others the database of the stage before.
+define stage_rule
+$(1)_DB$(2) := $$($(1)_DIR)/$$(word $(2),$(DATABASES)).odb
+$$($(1)_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl
+$$($(1)_DB$(2)): STAGE_INPUT := $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7))
+$$($(1)_DB$(2)): $$(or $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7)),$$($(1)_NETLIST))
+$$($(1)_DB$(2)): $(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl
+endef
+
+define level_rules
+$(1)_DIR     := $(BUILD_DIR)/$(1)
+$(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
+$(1)_SCRIPTS := $$($(1)_STAGES) $(SHARED_STAGES)
+
+$$($(1)_DIR)/%: export DESIGN     := $(1)
+$$($(1)_DIR)/%: export SDC_FILE   := constraints/$(1).func.sdc
+$$($(1)_DIR)/%: export MACRO_LEFS := $$($(1)_MACRO_LEFS)
+$$($(1)_DIR)/%: export MACRO_LIBS := $$($(1)_MACRO_LIBS)
+$$($(1)_DIR)/%: export NETLIST    := $$($(1)_NETLIST)
+$$($(1)_DIR)/%: export BLACKBOXES := $$($(1)_BOXES)
+
+# Synthesis
+$$($(1)_NETLIST): $(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS)
+	mkdir -p $$(@D)
+	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)
+
+# Layout stages
+$$(foreach index,1 2 3 4 5 6 7 8,$$(eval $$(call stage_rule,$(1),$$(index))))
+
+$$(foreach database,$(DATABASES),$$($(1)_DIR)/$$(database).odb): \
+        $(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc
+	mkdir -p $$(@D)/logs
+	$$(if $$(STAGE_INPUT),IN_DB=$$(STAGE_INPUT)) OUT_DB=$$@ \
+	    $$(call layout,$$(STAGE_SCRIPT),$$(@D)/logs/$$(basename $$(@F)).log)
+endef
+
+$(foreach level,ppe_tile ppe_top,$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Targets by level
+# ---------------------------------------------------------------------------
+
+PICTURE_RESOLUTION := 0.1
+
+$(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(FLOW_DIR)/picture.tcl
+	DEF_FILE=$(BUILD_DIR)/$*/8_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
+
+# The top places the tile from its own LEF and timing view.
+$(TILE_LEF) $(TILE_LIB) &: $(ppe_tile_DB8) $(FLOW_DIR)/tile_views.tcl
+	IN_DB=$< OUT_LEF=$(TILE_LEF) OUT_LIB=$(TILE_LIB) \
+	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views.log)
+
+.PHONY: synth floorplan place pictures synth-tile synth-top floorplan-tile floorplan-top \
+        place-tile place-top picture-tile picture-top tile-views
+
+synth-tile: $(ppe_tile_NETLIST)
+synth-top: $(ppe_top_NETLIST)
+floorplan-tile: $(ppe_tile_DB4)
+floorplan-top: $(ppe_top_DB4)
+place-tile: $(ppe_tile_DB8)
+place-top: $(ppe_top_DB8)
+picture-tile: $(BUILD_DIR)/ppe_tile/picture.png
+picture-top: $(BUILD_DIR)/ppe_top/picture.png
+tile-views: $(TILE_LEF) $(TILE_LIB)
+
+synth: synth-tile synth-top
+floorplan: floorplan-tile floorplan-top
+place: place-tile place-top
+pictures: picture-tile picture-top
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# The tile through global placement and scan stitching, held to its
+# constraints, macros and supplies; then the floorplan and scan check.
+CI_DIR := $(BUILD_DIR)/ppe_tile/ci
+
+.PHONY: ci-place eqcheck floorplan-check floorplan-check-test
+
+# The netlist of the CI flow against the RTL
+$(BUILD_DIR)/ppe_tile/eqcheck/%: export MACRO_LIBS := $(BANK_LIB)
+$(eval $(call equivalence_rules,eqcheck,ppe_tile,$(CI_DIR)/ppe_tile.v,$(BUILD_DIR)/ppe_tile/synth,$(BUILD_DIR)/ppe_tile/eqcheck))
+
+CHECK_LEFS := $(TECH_LEF) $(SC_LEFS) $(BANK_LEF)
+
+ci-place: $(CI_DIR)/checks.rpt
+	python3 scripts/floorplan_check.py --global ppe_tile $(CI_DIR)/ppe_tile.def $(FLOW_DIR)/settings/ppe_tile.tcl \
+	    signoff/ppe_tile.limits.toml $(CHECK_LEFS)
+
+$(CI_DIR)/checks.rpt $(CI_DIR)/ppe_tile.v $(CI_DIR)/ppe_tile.def &: $(ppe_tile_DB7) $(FLOW_DIR)/ci_checks.tcl \
+        constraints/ppe_tile.shift.sdc
+	mkdir -p $(CI_DIR)
+	IN_DB=$< SHIFT_SDC_FILE=constraints/ppe_tile.shift.sdc OUT_REPORT=$(CI_DIR)/checks.rpt \
+	    OUT_NETLIST=$(CI_DIR)/ppe_tile.v OUT_DEF=$(CI_DIR)/ppe_tile.def \
+	    $(call layout,$(FLOW_DIR)/ci_checks.tcl,$(CI_DIR)/checks.log) \
+	    || { grep FAULT $(CI_DIR)/checks.log; rm -f $(CI_DIR)/checks.rpt; exit 1; }
+
+# The placed levels against their floorplan and scan targets
+floorplan-check: $(ppe_tile_DB8) $(ppe_top_DB8)
+	python3 scripts/floorplan_check.py ppe_tile $(BUILD_DIR)/ppe_tile/8_detail_place.def \
+	    $(FLOW_DIR)/settings/ppe_tile.tcl signoff/ppe_tile.limits.toml $(CHECK_LEFS)
+	python3 scripts/floorplan_check.py ppe_top $(BUILD_DIR)/ppe_top/8_detail_place.def \
+	    $(FLOW_DIR)/settings/ppe_top.tcl signoff/ppe_top.limits.toml $(TECH_LEF) $(SC_LEFS) $(TILE_LEF)
+
+# The check must fail on a tile with a turned bank, a pin on the wrong
+# edge, a cell in a halo, no grid and a chain across both clocks.
+FLOORPLAN_CASE := tests/cases/floorplan/misplaced_tile
+
+floorplan-check-test:
+	mkdir -p $(BUILD_DIR)/tests
+	! python3 scripts/floorplan_check.py ppe_tile $(FLOORPLAN_CASE).def $(FLOW_DIR)/settings/ppe_tile.tcl \
+	    signoff/ppe_tile.limits.toml $(CHECK_LEFS) > $(BUILD_DIR)/tests/misplaced_tile.out
+	grep -F -x -f $(FLOORPLAN_CASE).expected $(BUILD_DIR)/tests/misplaced_tile.out | diff - $(FLOORPLAN_CASE).expected

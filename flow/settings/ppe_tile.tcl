@@ -1,0 +1,67 @@
+# ===========================================================================
+# ppe_tile.tcl   Tile layout settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set site_name           asap7sc7p5t
+set utilization         0.53       ;# cells and taps over the free core
+set core_margin         0.54       ;# um, die edge to core on every side
+set bank_master         fakeram_256x128
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25.0       ;# um between taps along a row
+set utilization_growth  0.07       ;# what placement and repair may add
+
+# ---------------------------------------------------------------------------
+# Bank row
+# ---------------------------------------------------------------------------
+
+set bank_channel        9.0        ;# um, between the pin edges of a pair
+set bank_halo_x         1.0        ;# um, left and right of each bank
+set bank_halo_y         1.0        ;# um, below each bank
+set bank_pin_pitch      0.048      ;# um, M4 track pitch of the bank pins
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_edge            bottom
+set pin_layer           M5
+set pin_corner_keepout  4.0        ;# um from each corner
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.018
+set strap_m5_width      0.12
+set strap_m5_spacing    0.072
+set strap_m5_pitch      5.4
+set strap_m5_offset     0.30
+set strap_m6_width      0.288
+set strap_m6_spacing    0.096
+set strap_m6_pitch      5.4
+set strap_m6_offset     0.513
+set bank_strap_pitch    2.7        ;# um, M5 straps over each bank
+set bank_strap_offset   1.0
+set supply_pin_layer    M6
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+set place_density       0.62
+set place_seed          1
+set setup_margin        10.0       ;# ps kept in hand by the placement repair
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains         {core_clk {0 1 2 3 4 5 6} ring_clk {7}}
+set scan_tail_ports     {}
+set scan_band_height    4.0        ;# um, band of a chain's serpentine

@@ -1,0 +1,83 @@
+# ===========================================================================
+# ppe_top.tcl   Top layout settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set site_name           asap7sc7p5t
+set tile_master         ppe_tile
+set tile_channel        10.0       ;# um between neighbouring tiles
+set tile_edge           5.0        ;# um from the die edge to the tiles
+set aspect              0.5        ;# die height over width
+set core_margin         0.54       ;# um, die edge to core on every side
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25.0       ;# um between taps along a row
+set tile_pitch_x        0.432      ;# um, tile x on the site and M5 grids
+set row_height_grid     0.27       ;# um, tile y on the rows
+
+# ---------------------------------------------------------------------------
+# Tiles
+# ---------------------------------------------------------------------------
+
+set tile_halo_x         5.0        ;# um, half a channel
+set tile_halo_y         2.0        ;# um towards the spine
+set west_region_ports   {fft_valid fft_data[*] rng_valid rng_data[*]}
+set west_region_width   20.0       ;# um, west port registers
+set east_region_cells   {u_output_fifo.*}
+set east_region_width   40.0       ;# um, output FIFO and stream registers
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set west_layer          M4
+set east_layer          M4
+set south_layer         M5
+set pin_corner_keepout  10.0       ;# um from each corner
+set pin_sides           {left {core_clk core_rst_n fft_* rng_*} right {m_axis_*} bottom {ring_* scan_*}}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.018
+set strap_m5_width      0.12
+set strap_m5_spacing    0.072
+set strap_m5_pitch      5.4
+set strap_m5_offset     0.30
+set strap_m6_width      0.288
+set strap_m6_spacing    0.096
+set strap_m6_pitch      5.4
+set strap_m6_offset     0.513
+set strap_m7_width      0.544
+set strap_m7_spacing    0.128
+set strap_m7_pitch      10.8
+set strap_m7_offset     2.0
+set mesh_width          1.6        ;# um, M8 and M9 straps
+set mesh_spacing        4.0        ;# um between the VDD and VSS strap of a pair
+set bump_pitch          50.0       ;# um, bumps alternate VDD and VSS
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set place_density       0.55
+set place_seed          1
+set setup_margin        10.0       ;# ps kept in hand by the placement repair
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 7 run through the tiles and are joined in the RTL. The top's
+# own registers form chain 8 (core_clk) and chain 9 (ring_clk), and the
+# west port registers close chain 8.
+set scan_chains         {core_clk {8} ring_clk {9}}
+set scan_tail_ports     {fft_valid fft_data[*] rng_valid rng_data[*]}
+set scan_band_height    4.0        ;# um, band of a chain's serpentine
