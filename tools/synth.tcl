@@ -13,7 +13,7 @@ set_thread_count $::env(THREADS)
 
 # Slow corner in LVT, RVT and SLVT. The first file sets the time unit (ps),
 # so the banks' view, in ns, comes last.
-foreach lib $::env(SYNTH_LIBS) {
+foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 foreach lib $::env(MACRO_LIBS) {
