@@ -350,11 +350,9 @@ module tile_equalize (
                         : (overflow_16 || ratio_16[17:16] != 2'd0) ? 16'hFFFF
                         : ratio_16[15:0];
 
-  logic               valid_17;
-  logic               odd_17;
-  logic signed [23:0] x_17;
-  logic signed [23:0] y_17;
-  logic        [63:0] slot_17;
+  logic        valid_17;
+  logic        odd_17;
+  logic [63:0] slot_17;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -365,8 +363,6 @@ module tile_equalize (
       if (valid_16)
         odd_17 <= ~odd_17;
     end
-    x_17    <= included_16 ? coefficient_x_16 : 24'sd0;
-    y_17    <= included_16 ? coefficient_y_16 : 24'sd0;
     slot_17 <= included_16 ? {noise_ratio_16, coefficient_y_16, coefficient_x_16} : {16'hFFFF, 48'd0};
   end
 
@@ -374,8 +370,8 @@ module tile_equalize (
   // Write back
   // ---------------------------------------------------------------------------
 
-  logic [63:0] even_slot;
-
+  // The even slot waits in the low half of the write data, which the next
+  // even slot replaces only after the write.
   always_ff @(posedge clk) begin
     if (clear) begin
       write_enable <= 1'b0;
@@ -386,9 +382,9 @@ module tile_equalize (
         write_word <= write_word + 11'd1;
     end
     if (valid_17 && !odd_17)
-      even_slot <= slot_17;
+      write_data[63:0] <= slot_17;
     if (valid_17 && odd_17)
-      write_data <= {slot_17, even_slot};
+      write_data[127:64] <= slot_17;
   end
 
   // ---------------------------------------------------------------------------
@@ -401,9 +397,13 @@ module tile_equalize (
   logic        [23:0] y_high_square_18;
   logic signed [24:0] y_cross_18;
   logic        [23:0] y_low_square_18;
+  logic signed [23:0] x_17;
+  logic signed [23:0] y_17;
   logic signed [11:0] x_high_17;
   logic signed [11:0] y_high_17;
 
+  assign x_17      = slot_17[23:0];
+  assign y_17      = slot_17[47:24];
   assign x_high_17 = x_17[23:12];
   assign y_high_17 = y_17[23:12];
 
