@@ -27,7 +27,6 @@ module tile_magnitude (
   logic signed [20:0] q_cross;
   logic        [19:0] q_low_square;
   logic        [12:0] theta_m;
-  logic        [28:0] m_power_1;
   logic        [23:0] power_1;
 
   assign i_high = in_i[19:10];
@@ -43,7 +42,6 @@ module tile_magnitude (
     q_cross       <= q_high * $signed({1'b0, q_low});
     q_low_square  <= q_low * q_low;
     theta_m       <= theta * m_value;
-    m_power_1     <= m_value * in_power;
     power_1       <= in_power;
   end
 
@@ -52,7 +50,6 @@ module tile_magnitude (
   logic [39:0] q_square;
   logic [24:0] threshold_low;
   logic [24:0] threshold_high;
-  logic [28:0] m_power_2;
   logic [23:0] power_2;
 
   always_ff @(posedge clk) begin
@@ -60,7 +57,6 @@ module tile_magnitude (
     q_square       <= {q_high_square, q_low_square} + 40'({{8{q_cross[20]}}, q_cross, 11'd0});
     threshold_low  <= theta_m * power_1[11:0];
     threshold_high <= theta_m * power_1[23:12];
-    m_power_2      <= m_power_1;
     power_2        <= power_1;
   end
 
@@ -72,7 +68,7 @@ module tile_magnitude (
   always_ff @(posedge clk) begin
     energy    <= i_square + q_square;
     threshold <= 36'({threshold_high, 12'd0}) + 36'(threshold_low);
-    m_power_3 <= m_power_2;
+    m_power_3 <= m_value * power_2;
     power_3   <= power_2;
   end
 
