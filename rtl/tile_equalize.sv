@@ -74,7 +74,8 @@ module tile_equalize (
   // Normalization of |H|^2
   // ---------------------------------------------------------------------------
 
-  logic [5:0] leading_zeros;
+  logic [5:0]  leading_zeros;
+  logic [39:0] normalized_3;
 
   always_comb begin
     leading_zeros = 6'd0;
@@ -83,67 +84,51 @@ module tile_equalize (
         leading_zeros = 6'(39 - b);
   end
 
-  logic [39:0] energy_4;
-  logic [5:0]  shift_4;
+  assign normalized_3 = energy_3 << leading_zeros;
+
+  logic [15:0] mantissa_4;
+  logic [5:0]  right_4;
+  logic        above_floor_4;
 
   always_ff @(posedge clk) begin
-    energy_4 <= energy_3;
-    shift_4  <= leading_zeros;
+    mantissa_4    <= normalized_3[39:24];
+    right_4       <= 6'd39 - leading_zeros;
+    above_floor_4 <= energy_3 >= floor_energy;
   end
 
-  logic [39:0]        normalized_4;
+  // Noise ratio numerator dn = (D << s) >> 20
+  logic signed [60:0] excess_shifted_4;
   logic               valid_5;
   logic               included_5;
-  logic signed [41:0] excess_5;
-  logic [15:0]        mantissa_5;
   logic [5:0]         right_5;
+  logic               nonpositive_5;
+  logic               overflow_5;
+  logic [21:0]        excess_norm_5;
 
-  assign normalized_4 = energy_4 << shift_4;
+  assign excess_shifted_4 = $signed({excess_4, 19'd0}) >>> right_4;
 
   always_ff @(posedge clk) begin
     if (clear)
       valid_5 <= 1'b0;
     else
       valid_5 <= valid_4;
-    included_5 <= included_4 & ~fit_failed & (energy_4 >= floor_energy);
-    excess_5   <= excess_4;
-    mantissa_5 <= normalized_4[39:24];
-    right_5    <= 6'd39 - shift_4;
-  end
-
-  // Noise ratio numerator dn = (D << s) >> 20
-  logic signed [60:0] excess_shifted_5;
-  logic               valid_6;
-  logic               included_6;
-  logic [5:0]         right_6;
-  logic               nonpositive_6;
-  logic               overflow_6;
-  logic [21:0]        excess_norm_6;
-
-  assign excess_shifted_5 = $signed({excess_5, 19'd0}) >>> right_5;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      valid_6 <= 1'b0;
-    else
-      valid_6 <= valid_5;
-    included_6    <= included_5;
-    right_6       <= right_5;
-    nonpositive_6 <= excess_5[41] || excess_5 == 42'sd0;
-    overflow_6    <= excess_shifted_5[60:22] != 39'd0;
-    excess_norm_6 <= excess_shifted_5[21:0];
+    included_5    <= included_4 & ~fit_failed & above_floor_4;
+    right_5       <= right_4;
+    nonpositive_5 <= excess_4[41] || excess_4 == 42'sd0;
+    overflow_5    <= excess_shifted_4[60:22] != 39'd0;
+    excess_norm_5 <= excess_shifted_4[21:0];
   end
 
   // ---------------------------------------------------------------------------
   // Reciprocal and alignment with the rotation
   // ---------------------------------------------------------------------------
 
-  logic [16:0] reciprocal_13;
+  logic [16:0] reciprocal_12;
 
   tile_reciprocal u_reciprocal (
     .clk        (clk),
-    .mantissa   (mantissa_5),
-    .reciprocal (reciprocal_13)
+    .mantissa   (mantissa_4),
+    .reciprocal (reciprocal_12)
   );
 
   localparam int DELAY = 7;
@@ -159,12 +144,12 @@ module tile_equalize (
     if (clear)
       delay_valid[0] <= 1'b0;
     else
-      delay_valid[0] <= valid_6;
-    delay_included[0]    <= included_6;
-    delay_right[0]       <= right_6;
-    delay_nonpositive[0] <= nonpositive_6;
-    delay_overflow[0]    <= overflow_6;
-    delay_excess[0]      <= excess_norm_6;
+      delay_valid[0] <= valid_5;
+    delay_included[0]    <= included_5;
+    delay_right[0]       <= right_5;
+    delay_nonpositive[0] <= nonpositive_5;
+    delay_overflow[0]    <= overflow_5;
+    delay_excess[0]      <= excess_norm_5;
     for (int d = 1; d < DELAY; d++) begin
       if (clear)
         delay_valid[d] <= 1'b0;
@@ -179,7 +164,7 @@ module tile_equalize (
   end
 
   // Rotated response, with -Y formed on the way
-  localparam int ROTATED_DELAY = 6;
+  localparam int ROTATED_DELAY = 5;
 
   logic signed [24:0] delay_x [ROTATED_DELAY];
   logic signed [24:0] delay_y [ROTATED_DELAY];
@@ -196,83 +181,83 @@ module tile_equalize (
   // Pass 1 forms k u on the same products. Pass 3 scales its coefficients
   // on them and on the rounding, with the gain in place of the reciprocal
   // and a shift fixed for the pass.
-  logic               valid_13;
-  logic               included_13;
-  logic signed [24:0] x_13;
-  logic signed [24:0] y_13;
-  logic        [16:0] factor_13;
-  logic        [5:0]  right_13;
+  logic               valid_12;
+  logic               included_12;
+  logic signed [24:0] x_12;
+  logic signed [24:0] y_12;
+  logic        [16:0] factor_12;
+  logic        [5:0]  right_12;
 
-  assign valid_13    = delay_valid[DELAY-1];
-  assign included_13 = delay_included[DELAY-1];
-  assign x_13        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
-  assign y_13        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
-  assign factor_13   = scaling ? gain : rotate ? reciprocal_13 : {5'd0, fit_index};
-  assign right_13    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
+  assign valid_12    = delay_valid[DELAY-1];
+  assign included_12 = delay_included[DELAY-1];
+  assign x_12        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
+  assign y_12        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
+  assign factor_12   = scaling ? gain : rotate ? reciprocal_12 : {5'd0, fit_index};
+  assign right_12    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
 
   // ---------------------------------------------------------------------------
   // Products with the reciprocal
   // ---------------------------------------------------------------------------
+
+  logic               valid_13;
+  logic               included_13;
+  logic [5:0]         right_13;
+  logic               nonpositive_13;
+  logic               overflow_13;
+  logic signed [34:0] x_low_13;
+  logic signed [33:0] x_high_13;
+  logic signed [34:0] y_low_13;
+  logic signed [33:0] y_high_13;
+  logic [30:0]        excess_low_13;
+  logic [29:0]        excess_high_13;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_13 <= 1'b0;
+    else
+      valid_13 <= valid_12;
+    included_13    <= included_12;
+    nonpositive_13 <= delay_nonpositive[DELAY-1];
+    overflow_13    <= delay_overflow[DELAY-1];
+    excess_low_13  <= delay_excess[DELAY-1] * reciprocal_12[8:0];
+    excess_high_13 <= delay_excess[DELAY-1] * reciprocal_12[16:9];
+  end
+
+  always_ff @(posedge product_clk) begin
+    right_13  <= right_12;
+    x_low_13  <= x_12 * $signed({1'b0, factor_12[8:0]});
+    x_high_13 <= x_12 * $signed({1'b0, factor_12[16:9]});
+    y_low_13  <= y_12 * $signed({1'b0, factor_12[8:0]});
+    y_high_13 <= y_12 * $signed({1'b0, factor_12[16:9]});
+  end
 
   logic               valid_14;
   logic               included_14;
   logic [5:0]         right_14;
   logic               nonpositive_14;
   logic               overflow_14;
-  logic signed [34:0] x_low_14;
-  logic signed [33:0] x_high_14;
-  logic signed [34:0] y_low_14;
-  logic signed [33:0] y_high_14;
-  logic [30:0]        excess_low_14;
-  logic [29:0]        excess_high_14;
+  logic signed [41:0] x_product_14;
+  logic signed [41:0] y_product_14;
+  logic [38:0]        excess_product_14;
 
   always_ff @(posedge clk) begin
     if (clear)
       valid_14 <= 1'b0;
     else
       valid_14 <= valid_13;
-    included_14    <= included_13;
-    nonpositive_14 <= delay_nonpositive[DELAY-1];
-    overflow_14    <= delay_overflow[DELAY-1];
-    excess_low_14  <= delay_excess[DELAY-1] * reciprocal_13[8:0];
-    excess_high_14 <= delay_excess[DELAY-1] * reciprocal_13[16:9];
+    included_14       <= included_13;
+    nonpositive_14    <= nonpositive_13;
+    overflow_14       <= overflow_13;
+    excess_product_14 <= {8'd0, excess_low_13} + {excess_high_13, 9'd0};
   end
 
   always_ff @(posedge product_clk) begin
-    right_14  <= right_13;
-    x_low_14  <= x_13 * $signed({1'b0, factor_13[8:0]});
-    x_high_14 <= x_13 * $signed({1'b0, factor_13[16:9]});
-    y_low_14  <= y_13 * $signed({1'b0, factor_13[8:0]});
-    y_high_14 <= y_13 * $signed({1'b0, factor_13[16:9]});
+    right_14     <= right_13;
+    x_product_14 <= 42'(x_low_13) + {x_high_13[32:0], 9'd0};
+    y_product_14 <= 42'(y_low_13) + {y_high_13[32:0], 9'd0};
   end
 
-  logic               valid_15;
-  logic               included_15;
-  logic [5:0]         right_15;
-  logic               nonpositive_15;
-  logic               overflow_15;
-  logic signed [41:0] x_product_15;
-  logic signed [41:0] y_product_15;
-  logic [38:0]        excess_product_15;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      valid_15 <= 1'b0;
-    else
-      valid_15 <= valid_14;
-    included_15       <= included_14;
-    nonpositive_15    <= nonpositive_14;
-    overflow_15       <= overflow_14;
-    excess_product_15 <= {8'd0, excess_low_14} + {excess_high_14, 9'd0};
-  end
-
-  always_ff @(posedge product_clk) begin
-    right_15     <= right_14;
-    x_product_15 <= 42'(x_low_14) + {x_high_14[32:0], 9'd0};
-    y_product_15 <= 42'(y_low_14) + {y_high_14[32:0], 9'd0};
-  end
-
-  assign fit_product = x_product_15[31:0];
+  assign fit_product = x_product_14[31:0];
 
   // ---------------------------------------------------------------------------
   // Rounding shift and saturation
@@ -281,89 +266,54 @@ module tile_equalize (
   // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s,
   // and rnd(v, 25 - e2/2) of pass 3 with t = 35 - e2/2. For t <= 10 the added
   // half lies below every set bit, as a left shift needs.
-  logic               valid_16;
-  logic               included_16;
-  logic               nonpositive_16;
-  logic               overflow_16;
-  logic signed [24:0] x_word_16;
-  logic               x_fits_16;
-  logic               x_negative_16;
-  logic signed [24:0] y_word_16;
-  logic               y_fits_16;
-  logic               y_negative_16;
-  logic [17:0]        ratio_16;
+  logic signed [51:0] x_right_14;
+  logic signed [51:0] y_right_14;
+  logic [39:0]        ratio_sum_14;
+  logic [17:0]        ratio_14;
+  logic signed [23:0] coefficient_x_14;
+  logic signed [23:0] coefficient_y_14;
+  logic        [15:0] noise_ratio_14;
 
-  logic signed [51:0] x_wide_15;
-  logic signed [51:0] y_wide_15;
-  logic signed [51:0] x_right_15;
-  logic signed [51:0] y_right_15;
-  logic [39:0]        ratio_sum_15;
-
-  assign x_wide_15    = {x_product_15[40:0], 11'd0};
-  assign y_wide_15    = {y_product_15[40:0], 11'd0};
-  assign x_right_15   = x_wide_15 >>> right_15;
-  assign y_right_15   = y_wide_15 >>> right_15;
-  assign ratio_sum_15 = {1'b0, excess_product_15} + 40'h100000;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      valid_16 <= 1'b0;
-    else
-      valid_16 <= valid_15;
-    included_16    <= included_15;
-    nonpositive_16 <= nonpositive_15;
-    overflow_16    <= overflow_15;
-    ratio_16       <= ratio_sum_15[38:21];
-  end
-
-  always_ff @(posedge product_clk) begin
-    x_word_16     <= x_right_15[24:0];
-    x_fits_16     <= x_right_15[51:24] == {28{x_right_15[24]}};
-    x_negative_16 <= x_right_15[51];
-    y_word_16     <= y_right_15[24:0];
-    y_fits_16     <= y_right_15[51:24] == {28{y_right_15[24]}};
-    y_negative_16 <= y_right_15[51];
-  end
-
-  logic signed [23:0] coefficient_x_16;
-  logic signed [23:0] coefficient_y_16;
-  logic        [15:0] noise_ratio_16;
+  assign x_right_14   = $signed({x_product_14[40:0], 11'd0}) >>> right_14;
+  assign y_right_14   = $signed({y_product_14[40:0], 11'd0}) >>> right_14;
+  assign ratio_sum_14 = {1'b0, excess_product_14} + 40'h100000;
+  assign ratio_14     = ratio_sum_14[38:21];
 
   tile_round u_round_x (
-    .word     (x_word_16),
-    .fits     (x_fits_16),
-    .negative (x_negative_16),
-    .result   (coefficient_x_16)
+    .word     (x_right_14[24:0]),
+    .fits     (x_right_14[51:24] == {28{x_right_14[24]}}),
+    .negative (x_right_14[51]),
+    .result   (coefficient_x_14)
   );
 
   tile_round u_round_y (
-    .word     (y_word_16),
-    .fits     (y_fits_16),
-    .negative (y_negative_16),
-    .result   (coefficient_y_16)
+    .word     (y_right_14[24:0]),
+    .fits     (y_right_14[51:24] == {28{y_right_14[24]}}),
+    .negative (y_right_14[51]),
+    .result   (coefficient_y_14)
   );
 
-  assign scaled_i = coefficient_x_16;
-  assign scaled_q = coefficient_y_16;
+  assign scaled_i = coefficient_x_14;
+  assign scaled_q = coefficient_y_14;
 
-  assign noise_ratio_16 = nonpositive_16 ? 16'd0
-                        : (overflow_16 || ratio_16[17:16] != 2'd0) ? 16'hFFFF
-                        : ratio_16[15:0];
+  assign noise_ratio_14 = nonpositive_14 ? 16'd0
+                        : (overflow_14 || ratio_14[17:16] != 2'd0) ? 16'hFFFF
+                        : ratio_14[15:0];
 
-  logic        valid_17;
-  logic        odd_17;
-  logic [63:0] slot_17;
+  logic        valid_15;
+  logic        odd_15;
+  logic [63:0] slot_15;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      valid_17 <= 1'b0;
-      odd_17   <= 1'b1;
+      valid_15 <= 1'b0;
+      odd_15   <= 1'b1;
     end else begin
-      valid_17 <= valid_16;
-      if (valid_16)
-        odd_17 <= ~odd_17;
+      valid_15 <= valid_14;
+      if (valid_14)
+        odd_15 <= ~odd_15;
     end
-    slot_17 <= included_16 ? {noise_ratio_16, coefficient_y_16, coefficient_x_16} : {16'hFFFF, 48'd0};
+    slot_15 <= included_14 ? {noise_ratio_14, coefficient_y_14, coefficient_x_14} : {16'hFFFF, 48'd0};
   end
 
   // ---------------------------------------------------------------------------
@@ -377,75 +327,75 @@ module tile_equalize (
       write_enable <= 1'b0;
       write_word   <= 11'h7FF;
     end else begin
-      write_enable <= valid_17 & odd_17;
-      if (valid_17 && odd_17)
+      write_enable <= valid_15 & odd_15;
+      if (valid_15 && odd_15)
         write_word <= write_word + 11'd1;
     end
-    if (valid_17 && !odd_17)
-      write_data[63:0] <= slot_17;
-    if (valid_17 && odd_17)
-      write_data[127:64] <= slot_17;
+    if (valid_15 && !odd_15)
+      write_data[63:0] <= slot_15;
+    if (valid_15 && odd_15)
+      write_data[127:64] <= slot_15;
   end
 
   // ---------------------------------------------------------------------------
   // Energy of the coefficients
   // ---------------------------------------------------------------------------
 
-  logic        [23:0] x_high_square_18;
-  logic signed [24:0] x_cross_18;
-  logic        [23:0] x_low_square_18;
-  logic        [23:0] y_high_square_18;
-  logic signed [24:0] y_cross_18;
-  logic        [23:0] y_low_square_18;
-  logic signed [23:0] x_17;
-  logic signed [23:0] y_17;
-  logic signed [11:0] x_high_17;
-  logic signed [11:0] y_high_17;
+  logic        [23:0] x_high_square_16;
+  logic signed [24:0] x_cross_16;
+  logic        [23:0] x_low_square_16;
+  logic        [23:0] y_high_square_16;
+  logic signed [24:0] y_cross_16;
+  logic        [23:0] y_low_square_16;
+  logic signed [23:0] x_15;
+  logic signed [23:0] y_15;
+  logic signed [11:0] x_high_15;
+  logic signed [11:0] y_high_15;
 
-  assign x_17      = slot_17[23:0];
-  assign y_17      = slot_17[47:24];
-  assign x_high_17 = x_17[23:12];
-  assign y_high_17 = y_17[23:12];
+  assign x_15      = slot_15[23:0];
+  assign y_15      = slot_15[47:24];
+  assign x_high_15 = x_15[23:12];
+  assign y_high_15 = y_15[23:12];
 
+  logic valid_16;
+  logic valid_17;
   logic valid_18;
-  logic valid_19;
-  logic valid_20;
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      valid_16 <= 1'b0;
+      valid_17 <= 1'b0;
       valid_18 <= 1'b0;
-      valid_19 <= 1'b0;
-      valid_20 <= 1'b0;
     end else begin
+      valid_16 <= valid_15;
+      valid_17 <= valid_16;
       valid_18 <= valid_17;
-      valid_19 <= valid_18;
-      valid_20 <= valid_19;
     end
   end
 
   always_ff @(posedge clk) begin
-    x_high_square_18 <= 24'(x_high_17 * x_high_17);
-    x_cross_18       <= x_high_17 * $signed({1'b0, x_17[11:0]});
-    x_low_square_18  <= x_17[11:0] * x_17[11:0];
-    y_high_square_18 <= 24'(y_high_17 * y_high_17);
-    y_cross_18       <= y_high_17 * $signed({1'b0, y_17[11:0]});
-    y_low_square_18  <= y_17[11:0] * y_17[11:0];
+    x_high_square_16 <= 24'(x_high_15 * x_high_15);
+    x_cross_16       <= x_high_15 * $signed({1'b0, x_15[11:0]});
+    x_low_square_16  <= x_15[11:0] * x_15[11:0];
+    y_high_square_16 <= 24'(y_high_15 * y_high_15);
+    y_cross_16       <= y_high_15 * $signed({1'b0, y_15[11:0]});
+    y_low_square_16  <= y_15[11:0] * y_15[11:0];
   end
 
-  logic [47:0] x_square_19;
-  logic [47:0] y_square_19;
-  logic [48:0] square_20;
+  logic [47:0] x_square_17;
+  logic [47:0] y_square_17;
+  logic [48:0] square_18;
 
   always_ff @(posedge clk) begin
-    x_square_19 <= {x_high_square_18, x_low_square_18} + 48'({{10{x_cross_18[24]}}, x_cross_18, 13'd0});
-    y_square_19 <= {y_high_square_18, y_low_square_18} + 48'({{10{y_cross_18[24]}}, y_cross_18, 13'd0});
-    square_20   <= {1'b0, x_square_19} + {1'b0, y_square_19};
+    x_square_17 <= {x_high_square_16, x_low_square_16} + 48'({{10{x_cross_16[24]}}, x_cross_16, 13'd0});
+    y_square_17 <= {y_high_square_16, y_low_square_16} + 48'({{10{y_cross_16[24]}}, y_cross_16, 13'd0});
+    square_18   <= {1'b0, x_square_17} + {1'b0, y_square_17};
   end
 
   tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (
     .clk    (clk),
     .clear  (clear),
-    .addend (valid_20 ? {10'd0, square_20} : 59'd0),
+    .addend (valid_18 ? {10'd0, square_18} : 59'd0),
     .total  (energy_sum)
   );
 

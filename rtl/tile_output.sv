@@ -115,7 +115,7 @@ module tile_output (
 
   // Slot 0 is taken in the cycle its word arrives and slot 1 in the next,
   // while the capture register still holds the word. The products and the
-  // rounding are those of pass 2, three cycles from the slot to the result.
+  // rounding are those of pass 2, two cycles from the slot to the result.
   logic               take;
   logic [63:0]        slot;
   logic               valid_1;
@@ -145,22 +145,14 @@ module tile_output (
   logic        valid_2;
   logic        last_2;
   logic [15:0] ratio_2;
-  logic        valid_3;
-  logic        last_3;
-  logic [15:0] ratio_3;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-    end else begin
+    else
       valid_2 <= valid_1;
-      valid_3 <= valid_2;
-    end
     last_2  <= last_1;
     ratio_2 <= ratio_1;
-    last_3  <= last_2;
-    ratio_3 <= ratio_2;
   end
 
   // ---------------------------------------------------------------------------
@@ -175,8 +167,8 @@ module tile_output (
   logic [64:0] push_beat;
   logic        pop;
 
-  assign push      = valid_3 | header_push;
-  assign push_beat = header_push ? {1'b0, header} : {last_3, ratio_3, scaled_q, scaled_i};
+  assign push      = valid_2 | header_push;
+  assign push_beat = header_push ? {1'b0, header} : {last_2, ratio_2, scaled_q, scaled_i};
   assign pop       = buffered != 4'd0 && (!res_valid || res_ready);
 
   always_ff @(posedge clk) begin
