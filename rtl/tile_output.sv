@@ -50,9 +50,9 @@ module tile_output (
   // ---------------------------------------------------------------------------
 
   // A word is read only when the buffer and output register have room for
-  // both of its beats, counting every beat still in the pipeline. Ten
+  // both of its beats, counting every beat still in the pipeline. Nine
   // entries are the fewest at which the reads keep one beat per cycle.
-  localparam int DEPTH    = 10;
+  localparam int DEPTH    = 9;
   localparam int CAPACITY = DEPTH + 1;
 
   logic        reading;
