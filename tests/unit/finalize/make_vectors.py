@@ -72,6 +72,44 @@ def reciprocal_vectors(rng, count):
     return lines
 
 
+# Solver: m(5) n(13) sk(23) skk(35) su(32) sku(44) sp(36) energy(59), then
+# failed(1) slope(25) intercept(24) timing(16) power(16) gain(17) shift(5)
+def solver_vectors(rng, count):
+    lines = []
+    for index in range(count):
+        m = rng.randint(1, 16)
+        n_size = rng.choice([2048, 4096])
+        n = [0, 1, 2, 3][index] if index < 4 else rng.choice([2, 3, 5, 40, rng.randint(2, n_size)])
+        indices = sorted(rng.sample(range(n_size), n))
+        if index % 7 == 6:
+            # Neighbours with a wide phase step, so the slope saturates
+            first = rng.randrange(n_size - 1)
+            indices = [first, first + 1]
+        slope = rng.uniform(-0.02, 0.02) * rng.choice([1, 0.01, 20])
+        start = rng.uniform(-4000, 4000)
+        noise = 400000 if index % 7 == 6 else rng.choice([0, 3, 300, 100000])
+        sums = model.FitSums()
+        for k in indices:
+            u = int(start + slope * k * 4096 + rng.uniform(-noise, noise))
+            u = max(-(1 << 19), min((1 << 19) - 1, u))
+            sums.n += 1
+            sums.sk += k
+            sums.skk += k * k
+            sums.su += u
+            sums.sku += k * u
+            sums.sp += rng.randrange(1 << rng.randint(1, 24))
+        fit = model.fit_solve(sums, m)
+        energy = rng.choice([0, 1, rng.randrange(1 << rng.randint(1, 59))])
+        gain, e2 = model.output_gain(energy)
+        word = m
+        for value, bits in ((sums.n, 13), (sums.sk, 23), (sums.skk, 35), (sums.su, 32), (sums.sku, 44),
+                            (sums.sp, 36), (energy, 59), (int(fit.failed), 1), (fit.slope, 25),
+                            (fit.intercept, 24), (fit.timing, 16), (fit.power, 16), (gain, 17), (e2 // 2, 5)):
+            word = word << bits | field(value, bits)
+        lines.append('%088x' % word)
+    return lines
+
+
 # Responses: probe symbols of (k, I, Q) as they arrive, pattern applied
 def channel_symbols(rng, seed, indices, m, amplitude, delay, phase, noise):
     symbols = []
@@ -158,6 +196,7 @@ def main():
     os.makedirs(arguments.folder, exist_ok=True)
     write_lines(os.path.join(arguments.folder, 'cordic.hex'), cordic_vectors(rng, 4000))
     write_lines(os.path.join(arguments.folder, 'reciprocal.hex'), reciprocal_vectors(rng, 4000))
+    write_lines(os.path.join(arguments.folder, 'solver.hex'), solver_vectors(random.Random(arguments.seed), 2000))
     for number, case in enumerate(response_cases(rng)):
         result = write_case(os.path.join(arguments.folder, 'case%d' % number), *case)
         print('case%d n=%d failed=%d timing=%d power=%d' % (

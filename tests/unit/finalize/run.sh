@@ -19,6 +19,10 @@ verilator $flags --top-module tb_cordic -Mdir "$work/obj_cordic" \
     rtl/tile_cordic.sv rtl/tile_reciprocal.sv tests/unit/finalize/tb_cordic.sv >"$work/cordic.build.log" 2>&1
 (cd "$work" && ./obj_cordic/Vtb_cordic) | tee "$work/cordic.log" | grep -E "PASS|FAIL" || status=1
 
+verilator $flags --top-module tb_solver -Mdir "$work/obj_solver" \
+    rtl/tile_solver.sv tests/unit/finalize/tb_solver.sv >"$work/solver.build.log" 2>&1
+(cd "$work" && ./obj_solver/Vtb_solver) | tee "$work/solver.log" | grep -E "solver:|PASS|FAIL" || status=1
+
 verilator $flags --top-module tb_finalize -Mdir "$work/obj_finalize" \
     $finalize tests/unit/finalize/tb_finalize.sv >"$work/finalize.build.log" 2>&1
 cases=$(ls -d "$work"/case[0-9]* | wc -l)
