@@ -11,9 +11,7 @@ module tile_equalize (
   input  logic               fit_failed,
   input  logic        [23:0] slope,
   input  logic        [23:0] intercept,
-  input  logic        [4:0]  m_value,
-  input  logic        [3:0]  floor_shift,
-  input  logic        [15:0] power,
+  input  logic        [39:0] floor_energy,
   input  logic               slot_load,
   output logic        [15:0] angle,
   input  logic        [39:0] energy_3,
@@ -54,23 +52,6 @@ module tile_equalize (
   end
 
   // ---------------------------------------------------------------------------
-  // Floor against the mean power
-  // ---------------------------------------------------------------------------
-
-  // (E << f) >= (M M power) << 15 is E >= (M M power) << (15 - f), exactly.
-  // These registers settle within three cycles of the pass start, long
-  // before the first slot reaches the compare.
-  logic [9:0]  m_square;
-  logic [24:0] floor_product;
-  logic [39:0] floor_energy;
-
-  always_ff @(posedge clk) begin
-    m_square      <= m_value * m_value;
-    floor_product <= m_square[8:0] * power;
-    floor_energy  <= {15'd0, floor_product} << (4'd15 - floor_shift);
-  end
-
-  // ---------------------------------------------------------------------------
   // Normalization of |H|^2
   // ---------------------------------------------------------------------------
 
@@ -86,6 +67,7 @@ module tile_equalize (
 
   assign normalized_3 = energy_3 << leading_zeros;
 
+  // (E << f) >= (M M power) << 15 is E >= (M M power) << (15 - f), exactly.
   logic [15:0] mantissa_4;
   logic [5:0]  right_4;
   logic        above_floor_4;

@@ -338,33 +338,36 @@ module tile_finalize (
   logic [23:0]        intercept;
   logic [15:0]        timing;
   logic [15:0]        power;
+  logic [39:0]        floor_energy;
   logic [58:0]        energy_sum;
   logic [16:0]        gain;
   logic [4:0]         gain_shift;
 
   tile_solver u_solver (
-    .clk        (solver_clk),
-    .rst        (rst),
-    .fit_start  (fit_start),
-    .gain_start (gain_start),
-    .m_value    (working_m),
-    .count      (count),
-    .sum_k      (sum_k),
-    .sum_kk     (sum_kk),
-    .sum_u      (sum_u),
-    .sum_ku     (sum_ku),
-    .sum_p      (sum_p),
-    .energy     (energy_sum),
-    .busy       (solver_busy),
-    .fit_done   (fit_done),
-    .fit_failed (fit_failed),
-    .slope      (slope),
-    .intercept  (intercept),
-    .timing     (timing),
-    .power      (power),
-    .gain_done  (gain_done),
-    .gain       (gain),
-    .gain_shift (gain_shift)
+    .clk          (solver_clk),
+    .rst          (rst),
+    .fit_start    (fit_start),
+    .gain_start   (gain_start),
+    .m_value      (working_m),
+    .floor_shift  (working_floor),
+    .count        (count),
+    .sum_k        (sum_k),
+    .sum_kk       (sum_kk),
+    .sum_u        (sum_u),
+    .sum_ku       (sum_ku),
+    .sum_p        (sum_p),
+    .energy       (energy_sum),
+    .busy         (solver_busy),
+    .fit_done     (fit_done),
+    .fit_failed   (fit_failed),
+    .slope        (slope),
+    .intercept    (intercept),
+    .timing       (timing),
+    .power        (power),
+    .floor_energy (floor_energy),
+    .gain_done    (gain_done),
+    .gain         (gain),
+    .gain_shift   (gain_shift)
   );
 
   // ---------------------------------------------------------------------------
@@ -388,9 +391,7 @@ module tile_finalize (
     .fit_failed   (fit_failed),
     .slope        (slope[23:0]),
     .intercept    (intercept),
-    .m_value      (working_m),
-    .floor_shift  (working_floor),
-    .power        (power),
+    .floor_energy (floor_energy),
     .slot_load    (slot_load),
     .angle        (angle),
     .energy_3     (energy_3),

@@ -8,6 +8,7 @@ module tile_solver (
   input  logic               fit_start,
   input  logic               gain_start,
   input  logic        [4:0]  m_value,
+  input  logic        [3:0]  floor_shift,
   input  logic        [12:0] count,
   input  logic        [22:0] sum_k,
   input  logic        [34:0] sum_kk,
@@ -22,6 +23,7 @@ module tile_solver (
   output logic        [23:0] intercept,
   output logic        [15:0] timing,
   output logic        [15:0] power,
+  output logic        [39:0] floor_energy,
   output logic               gain_done,
   output logic        [16:0] gain,
   output logic        [4:0]  gain_shift
@@ -70,7 +72,8 @@ module tile_solver (
 
   assign sum_a       = 47'(high_a) + (multiplier[0] ? 47'(multiplicand_a) : 47'sd0);
   assign sum_b       = 47'(high_b) + (multiplier[0] ? 47'(multiplicand_b) : 47'sd0);
-  assign multiplying = state == PRODUCT_N || state == PRODUCT_K || state == PRODUCT_SLOPE;
+  assign multiplying = state == PRODUCT_N || state == PRODUCT_K || state == PRODUCT_SLOPE
+                    || (state == INTERCEPT_DIVIDE && steps != 6'd0);
 
   // ---------------------------------------------------------------------------
   // Wide restoring divider
@@ -112,6 +115,21 @@ module tile_solver (
   assign narrow_trial  = {1'b0, narrow_remainder, narrow_bits[47]} - {2'b00, narrow_divisor};
   assign power_product = count * m_value;
   assign power_divisor = {power_product, 3'd0};
+
+  // ---------------------------------------------------------------------------
+  // Equalize floor (M M power) << (15 - f)
+  // ---------------------------------------------------------------------------
+
+  // The product runs on the multiplier beside the intercept division and
+  // stays in its registers through pass 2, until the next fit.
+  logic [15:0] power_value;
+  logic [9:0]  m_square;
+  logic [23:0] floor_factor;
+
+  assign power_value  = power_saturated ? 16'hFFFF : narrow_quotient[15:0];
+  assign m_square     = m_value * m_value;
+  assign floor_factor = {15'd0, m_square[8:0]} << (4'd15 - floor_shift);
+  assign floor_energy = {high_a[23:0], low_a[22:7]};
 
   // ---------------------------------------------------------------------------
   // Square root and leading zeros
@@ -201,12 +219,15 @@ module tile_solver (
         OFFSET: state <= OFFSET_MAGNITUDE;
 
         OFFSET_MAGNITUDE: begin
+          steps        <= 6'd16;
           narrow_steps <= 6'd47;
           narrow_run   <= 1'b1;
           state        <= INTERCEPT_DIVIDE;
         end
 
         INTERCEPT_DIVIDE: begin
+          if (steps != 6'd0)
+            steps <= steps - 6'd1;
           if (narrow_steps == 6'd0)
             state <= FINISH_FIT;
         end
@@ -329,7 +350,10 @@ module tile_solver (
       end
 
       OFFSET_MAGNITUDE: begin
-        power            <= power_saturated ? 16'hFFFF : narrow_quotient[15:0];
+        power            <= power_value;
+        multiplier       <= {7'd0, power_value};
+        multiplicand_a   <= {21'd0, floor_factor};
+        high_a           <= 46'sd0;
         offset_negative  <= offset[48];
         narrow_remainder <= 20'd0;
         narrow_divisor   <= {7'd0, count};

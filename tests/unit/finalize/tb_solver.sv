@@ -18,6 +18,7 @@ module tb_solver;
   logic               fit_start;
   logic               gain_start;
   logic        [4:0]  m_value;
+  logic        [3:0]  floor_shift;
   logic        [12:0] count;
   logic        [22:0] sum_k;
   logic        [34:0] sum_kk;
@@ -32,33 +33,36 @@ module tb_solver;
   logic        [23:0] intercept;
   logic        [15:0] timing;
   logic        [15:0] power;
+  logic        [39:0] floor_energy;
   logic               gain_done;
   logic        [16:0] gain;
   logic        [4:0]  gain_shift;
 
   tile_solver dut (
-    .clk        (clk),
-    .rst        (rst),
-    .fit_start  (fit_start),
-    .gain_start (gain_start),
-    .m_value    (m_value),
-    .count      (count),
-    .sum_k      (sum_k),
-    .sum_kk     (sum_kk),
-    .sum_u      (sum_u),
-    .sum_ku     (sum_ku),
-    .sum_p      (sum_p),
-    .energy     (energy),
-    .busy       (busy),
-    .fit_done   (fit_done),
-    .fit_failed (fit_failed),
-    .slope      (slope),
-    .intercept  (intercept),
-    .timing     (timing),
-    .power      (power),
-    .gain_done  (gain_done),
-    .gain       (gain),
-    .gain_shift (gain_shift)
+    .clk          (clk),
+    .rst          (rst),
+    .fit_start    (fit_start),
+    .gain_start   (gain_start),
+    .m_value      (m_value),
+    .floor_shift  (floor_shift),
+    .count        (count),
+    .sum_k        (sum_k),
+    .sum_kk       (sum_kk),
+    .sum_u        (sum_u),
+    .sum_ku       (sum_ku),
+    .sum_p        (sum_p),
+    .energy       (energy),
+    .busy         (busy),
+    .fit_done     (fit_done),
+    .fit_failed   (fit_failed),
+    .slope        (slope),
+    .intercept    (intercept),
+    .timing       (timing),
+    .power        (power),
+    .floor_energy (floor_energy),
+    .gain_done    (gain_done),
+    .gain         (gain),
+    .gain_shift   (gain_shift)
   );
 
   int errors       = 0;
@@ -79,6 +83,7 @@ module tb_solver;
       int           cycles;
       v = vector[n];
       {m_value, count, sum_k, sum_kk, sum_u, sum_ku, sum_p, energy} = v[350:104];
+      floor_shift = 4'(n);
 
       // Fit solve
       fit_start = 1'b1;
@@ -99,6 +104,13 @@ module tb_solver;
           $display("FAIL fit %0d: got %b %h %h %h %h expected %b %h %h %h %h", n,
                    fit_failed, slope, intercept, timing, power,
                    v[103], v[102:78], v[77:54], v[53:38], v[37:22]);
+      end
+
+      // The equalize floor, (M M power) << (15 - f), after a fit that holds
+      if (!fit_failed && floor_energy !== (40'(m_value * m_value) * 40'(power)) << (4'd15 - floor_shift)) begin
+        errors++;
+        if (errors < 10)
+          $display("FAIL floor %0d: got %h", n, floor_energy);
       end
 
       // Gain solve
