@@ -34,13 +34,11 @@ module tile_solver (
     PRODUCT_N,
     STORE_N,
     PRODUCT_K,
-    DIFFERENCE,
     MAGNITUDE,
     CHECK,
     DIVIDE,
     SLOPE,
     PRODUCT_SLOPE,
-    OFFSET,
     OFFSET_MAGNITUDE,
     INTERCEPT_DIVIDE,
     FINISH_FIT,
@@ -59,19 +57,23 @@ module tile_solver (
   // Shift-add multiplier, two products at once
   // ---------------------------------------------------------------------------
 
+  // A value P loaded into the high half ends as P + multiplicand x multiplier
+  // after 23 steps, because the low half's initial bits only shift out. So
+  // den, num and v = Su 4096 - slope Sk leave the multiplier without a
+  // subtraction of their own.
   logic        [22:0] multiplier;
   logic signed [44:0] multiplicand_a;
   logic signed [44:0] multiplicand_b;
-  logic signed [45:0] high_a;
+  logic signed [48:0] high_a;
   logic        [22:0] low_a;
-  logic signed [45:0] high_b;
+  logic signed [56:0] high_b;
   logic        [22:0] low_b;
-  logic signed [46:0] sum_a;
-  logic signed [46:0] sum_b;
+  logic signed [49:0] sum_a;
+  logic signed [57:0] sum_b;
   logic               multiplying;
 
-  assign sum_a       = 47'(high_a) + (multiplier[0] ? 47'(multiplicand_a) : 47'sd0);
-  assign sum_b       = 47'(high_b) + (multiplier[0] ? 47'(multiplicand_b) : 47'sd0);
+  assign sum_a       = 50'(high_a) + (multiplier[0] ? 50'(multiplicand_a) : 50'sd0);
+  assign sum_b       = 58'(high_b) + (multiplier[0] ? 58'(multiplicand_b) : 58'sd0);
   assign multiplying = state == PRODUCT_N || state == PRODUCT_K || state == PRODUCT_SLOPE
                     || (state == INTERCEPT_DIVIDE && steps != 6'd0);
 
@@ -79,8 +81,6 @@ module tile_solver (
   // Wide restoring divider
   // ---------------------------------------------------------------------------
 
-  logic        [47:0] product_nkk;
-  logic signed [56:0] product_nku;
   logic        [47:0] denominator;
   logic signed [56:0] numerator;
   logic        [56:0] numerator_magnitude;
@@ -94,6 +94,9 @@ module tile_solver (
   logic signed [48:0] offset;
   logic               offset_negative;
 
+  assign denominator     = {high_a[24:0], low_a};
+  assign numerator       = {high_b[33:0], low_b};
+  assign offset          = {high_a[25:0], low_a};
   assign trial           = {1'b0, remainder, dividend_bits[23]} - {1'b0, denominator};
   assign slope_magnitude = saturated ? 24'hFFFFFF : quotient;
 
@@ -188,15 +191,13 @@ module tile_solver (
         PRODUCT_N, PRODUCT_K, PRODUCT_SLOPE: begin
           steps <= steps - 6'd1;
           if (steps == 6'd0)
-            state <= state == PRODUCT_N ? STORE_N : (state == PRODUCT_K ? DIFFERENCE : OFFSET);
+            state <= state == PRODUCT_N ? STORE_N : (state == PRODUCT_K ? MAGNITUDE : OFFSET_MAGNITUDE);
         end
 
         STORE_N: begin
           steps <= 6'd22;
           state <= PRODUCT_K;
         end
-
-        DIFFERENCE: state <= MAGNITUDE;
 
         MAGNITUDE: state <= CHECK;
 
@@ -215,8 +216,6 @@ module tile_solver (
           steps <= 6'd22;
           state <= PRODUCT_SLOPE;
         end
-
-        OFFSET: state <= OFFSET_MAGNITUDE;
 
         OFFSET_MAGNITUDE: begin
           steps        <= 6'd16;
@@ -278,9 +277,9 @@ module tile_solver (
   always_ff @(posedge clk) begin
     // Multiplier and narrow divider steps
     if (multiplying) begin
-      high_a     <= sum_a[46:1];
+      high_a     <= sum_a[49:1];
       low_a      <= {sum_a[0], low_a[22:1]};
-      high_b     <= sum_b[46:1];
+      high_b     <= sum_b[57:1];
       low_b      <= {sum_b[0], low_b[22:1]};
       multiplier <= {1'b0, multiplier[22:1]};
     end
@@ -297,8 +296,8 @@ module tile_solver (
           multiplier       <= {10'd0, count};
           multiplicand_a   <= {10'd0, sum_kk};
           multiplicand_b   <= 45'(sum_ku);
-          high_a           <= 46'sd0;
-          high_b           <= 46'sd0;
+          high_a           <= 49'sd0;
+          high_b           <= 57'sd0;
           narrow_remainder <= sum_p[35:16];
           narrow_divisor   <= power_divisor;
           narrow_bits      <= {sum_p[15:0], 32'd0};
@@ -307,18 +306,11 @@ module tile_solver (
       end
 
       STORE_N: begin
-        product_nkk    <= {high_a[34:0], low_a[22:10]};
-        product_nku    <= {high_b[43:0], low_b[22:10]};
         multiplier     <= sum_k;
-        multiplicand_a <= {22'd0, sum_k};
-        multiplicand_b <= 45'(sum_u);
-        high_a         <= 46'sd0;
-        high_b         <= 46'sd0;
-      end
-
-      DIFFERENCE: begin
-        denominator <= product_nkk - {high_a[24:0], low_a};
-        numerator   <= product_nku - $signed({high_b[33:0], low_b});
+        multiplicand_a <= -45'(sum_k);
+        multiplicand_b <= -45'(sum_u);
+        high_a         <= {high_a[35:0], low_a[22:10]};
+        high_b         <= {high_b[43:0], low_b[22:10]};
       end
 
       MAGNITUDE: begin
@@ -341,19 +333,15 @@ module tile_solver (
       SLOPE: begin
         slope          <= numerator_negative ? -$signed({1'b0, slope_magnitude}) : $signed({1'b0, slope_magnitude});
         multiplier     <= sum_k;
-        multiplicand_a <= numerator_negative ? -45'(slope_magnitude) : 45'(slope_magnitude);
-        high_a         <= 46'sd0;
-      end
-
-      OFFSET: begin
-        offset <= $signed({{5{sum_u[31]}}, sum_u, 12'd0}) - $signed({high_a[25:0], low_a});
+        multiplicand_a <= numerator_negative ? 45'(slope_magnitude) : -45'(slope_magnitude);
+        high_a         <= {{5{sum_u[31]}}, sum_u, 12'd0};
       end
 
       OFFSET_MAGNITUDE: begin
         power            <= power_value;
         multiplier       <= {7'd0, power_value};
         multiplicand_a   <= {21'd0, floor_factor};
-        high_a           <= 46'sd0;
+        high_a           <= 49'sd0;
         offset_negative  <= offset[48];
         narrow_remainder <= 20'd0;
         narrow_divisor   <= {7'd0, count};
