@@ -96,6 +96,15 @@ set_input_delay {*}$core_reference -min 0 $ranging_inputs
 set_output_delay {*}$core_reference -max $core_outside $ranging_outputs
 set_output_delay {*}$core_reference -min 0 $ranging_outputs
 
+# Chains 0 to 6 hold core_clk registers. Their ends carry no data while
+# scan_en is low, but keep the budget of the other ports.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference -max $core_outside $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max $core_outside $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+
 # ---------------------------------------------------------------------------
 # ring_clk interfaces
 # ---------------------------------------------------------------------------
@@ -111,14 +120,13 @@ set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
-# ---------------------------------------------------------------------------
-# Scan data
-# ---------------------------------------------------------------------------
-
-# Scan data moves only while scan_en is high, which the shift constraints
-# time, so the chain ends carry no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Chain 7 holds the ring_clk registers
+set ring_scan_inputs [get_ports {scan_in[7]}]
+set ring_scan_outputs [get_ports {scan_out[7]}]
+set_input_delay {*}$ring_reference -max $ring_outside $ring_scan_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_reference -max $ring_outside $ring_scan_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_scan_outputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs and clock crossings

@@ -83,13 +83,27 @@ set_output_delay {*}$ring_reference -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # ---------------------------------------------------------------------------
-# Scan data
+# Scan chain ends
 # ---------------------------------------------------------------------------
 
-# Scan data moves only while scan_en is high, which the shift constraints
-# time, so the chain ends carry no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chain ends carry no data while scan_en is low. They keep a nominal
+# fifth of their clock's period each way, so that no endpoint goes untimed,
+# and the route from the south pins to the first and last tile fits in it.
+set core_scan_outside [expr {$core_period / 5}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
+set_input_delay {*}$core_reference -max $core_scan_outside $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max $core_scan_outside $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+
+set ring_scan_outside [expr {$ring_period / 5}]
+set ring_scan_inputs [get_ports {scan_in[7] scan_in[9]}]
+set ring_scan_outputs [get_ports {scan_out[7] scan_out[9]}]
+set_input_delay {*}$ring_reference -max $ring_scan_outside $ring_scan_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_reference -max $ring_scan_outside $ring_scan_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_scan_outputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs and clock crossings
