@@ -91,14 +91,17 @@ module tile_solver (
   logic        [23:0] quotient;
   logic        [48:0] trial;
   logic        [23:0] slope_magnitude;
+  logic signed [24:0] slope_negated;
   logic signed [48:0] offset;
   logic               offset_negative;
 
-  assign denominator     = {high_a[24:0], low_a};
-  assign numerator       = {high_b[33:0], low_b};
-  assign offset          = {high_a[25:0], low_a};
-  assign trial           = {1'b0, remainder, dividend_bits[23]} - {1'b0, denominator};
-  assign slope_magnitude = saturated ? 24'hFFFFFF : quotient;
+  assign denominator         = {high_a[24:0], low_a};
+  assign numerator           = {high_b[33:0], low_b};
+  assign offset              = {high_a[25:0], low_a};
+  assign numerator_magnitude = numerator[56] ? 57'(-numerator) : 57'(numerator);
+  assign trial               = {1'b0, remainder, dividend_bits[23]} - {1'b0, denominator};
+  assign slope_magnitude     = saturated ? 24'hFFFFFF : quotient;
+  assign slope_negated       = -$signed({1'b0, slope_magnitude});
 
   // ---------------------------------------------------------------------------
   // Narrow restoring divider for power, intercept and gain
@@ -314,14 +317,13 @@ module tile_solver (
       end
 
       MAGNITUDE: begin
-        numerator_negative  <= numerator[56];
-        numerator_magnitude <= numerator[56] ? 57'(-numerator) : 57'(numerator);
+        numerator_negative <= numerator[56];
+        remainder          <= {2'd0, numerator_magnitude[56:12]};
+        dividend_bits      <= {numerator_magnitude[11:0], 12'd0};
       end
 
       CHECK: begin
-        saturated     <= {3'd0, numerator_magnitude[56:12]} >= denominator;
-        remainder     <= {2'd0, numerator_magnitude[56:12]};
-        dividend_bits <= {numerator_magnitude[11:0], 12'd0};
+        saturated <= {3'd0, remainder[44:0]} >= denominator;
       end
 
       DIVIDE: begin
@@ -331,9 +333,9 @@ module tile_solver (
       end
 
       SLOPE: begin
-        slope          <= numerator_negative ? -$signed({1'b0, slope_magnitude}) : $signed({1'b0, slope_magnitude});
+        slope          <= numerator_negative ? slope_negated : $signed({1'b0, slope_magnitude});
         multiplier     <= sum_k;
-        multiplicand_a <= numerator_negative ? 45'(slope_magnitude) : -45'(slope_magnitude);
+        multiplicand_a <= numerator_negative ? 45'(slope_magnitude) : 45'(slope_negated);
         high_a         <= {{5{sum_u[31]}}, sum_u, 12'd0};
       end
 
