@@ -341,17 +341,14 @@ module tile_equalize (
 
   logic valid_16;
   logic valid_17;
-  logic valid_18;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       valid_16 <= 1'b0;
       valid_17 <= 1'b0;
-      valid_18 <= 1'b0;
     end else begin
       valid_16 <= valid_15;
       valid_17 <= valid_16;
-      valid_18 <= valid_17;
     end
   end
 
@@ -364,20 +361,18 @@ module tile_equalize (
     y_low_square_16  <= y_15[11:0] * y_15[11:0];
   end
 
-  logic [47:0] x_square_17;
-  logic [47:0] y_square_17;
-  logic [48:0] square_18;
+  // Six partial products in one sum
+  logic [48:0] square_17;
 
   always_ff @(posedge clk) begin
-    x_square_17 <= {x_high_square_16, x_low_square_16} + 48'({{10{x_cross_16[24]}}, x_cross_16, 13'd0});
-    y_square_17 <= {y_high_square_16, y_low_square_16} + 48'({{10{y_cross_16[24]}}, y_cross_16, 13'd0});
-    square_18   <= {1'b0, x_square_17} + {1'b0, y_square_17};
+    square_17 <= 49'({x_high_square_16, x_low_square_16}) + 49'({y_high_square_16, y_low_square_16})
+               + 49'({{11{x_cross_16[24]}}, x_cross_16, 13'd0}) + 49'({{11{y_cross_16[24]}}, y_cross_16, 13'd0});
   end
 
   tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (
     .clk    (clk),
     .clear  (clear),
-    .addend (valid_18 ? {10'd0, square_18} : 59'd0),
+    .addend (valid_17 ? {10'd0, square_17} : 59'd0),
     .total  (energy_sum)
   );
 

@@ -32,7 +32,7 @@ module tile_finalize (
 
   // Cycles from the last read of a pass to settled sums
   localparam logic [4:0] FIT_DRAIN      = 5'd20;
-  localparam logic [4:0] EQUALIZE_DRAIN = 5'd24;
+  localparam logic [4:0] EQUALIZE_DRAIN = 5'd23;
 
   typedef enum logic [2:0] {
     IDLE,
