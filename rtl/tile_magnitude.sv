@@ -26,7 +26,6 @@ module tile_magnitude (
   logic        [19:0] q_high_square;
   logic signed [20:0] q_cross;
   logic        [19:0] q_low_square;
-  logic        [12:0] theta_m;
   logic        [23:0] power_1;
 
   assign i_high = in_i[19:10];
@@ -41,23 +40,20 @@ module tile_magnitude (
     q_high_square <= 20'(q_high * q_high);
     q_cross       <= q_high * $signed({1'b0, q_low});
     q_low_square  <= q_low * q_low;
-    theta_m       <= theta * m_value;
     power_1       <= in_power;
   end
 
-  // Squares and threshold halves
+  // Squares and M P
   logic [39:0] i_square;
   logic [39:0] q_square;
-  logic [24:0] threshold_low;
-  logic [24:0] threshold_high;
+  logic [28:0] m_power_2;
   logic [23:0] power_2;
 
   always_ff @(posedge clk) begin
-    i_square       <= {i_high_square, i_low_square} + 40'({{8{i_cross[20]}}, i_cross, 11'd0});
-    q_square       <= {q_high_square, q_low_square} + 40'({{8{q_cross[20]}}, q_cross, 11'd0});
-    threshold_low  <= theta_m * power_1[11:0];
-    threshold_high <= theta_m * power_1[23:12];
-    power_2        <= power_1;
+    i_square    <= {i_high_square, i_low_square} + 40'({{8{i_cross[20]}}, i_cross, 11'd0});
+    q_square    <= {q_high_square, q_low_square} + 40'({{8{q_cross[20]}}, q_cross, 11'd0});
+    m_power_2   <= m_value * power_1;
+    power_2     <= power_1;
   end
 
   // Energy and threshold
@@ -67,8 +63,8 @@ module tile_magnitude (
 
   always_ff @(posedge clk) begin
     energy    <= i_square + q_square;
-    threshold <= 36'({threshold_high, 12'd0}) + 36'(threshold_low);
-    m_power_3 <= m_value * power_2;
+    threshold <= 36'(theta * m_power_2);
+    m_power_3 <= m_power_2;
     power_3   <= power_2;
   end
 
