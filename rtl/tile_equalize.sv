@@ -14,10 +14,10 @@ module tile_equalize (
   input  logic        [39:0] floor_energy,
   input  logic               slot_load,
   output logic        [15:0] angle,
-  input  logic        [39:0] energy_3,
-  input  logic               valid_4,
-  input  logic               included_4,
-  input  logic signed [41:0] excess_4,
+  input  logic        [39:0] energy_2,
+  input  logic               valid_3,
+  input  logic               included_3,
+  input  logic signed [41:0] excess_3,
   input  logic signed [23:0] rotated_x_7,
   input  logic signed [23:0] rotated_y_7,
   input  logic signed [19:0] fit_u,
@@ -56,61 +56,61 @@ module tile_equalize (
   // ---------------------------------------------------------------------------
 
   logic [5:0]  leading_zeros;
-  logic [39:0] normalized_3;
+  logic [39:0] normalized_2;
 
   always_comb begin
     leading_zeros = 6'd0;
     for (int b = 0; b < 40; b++)
-      if (energy_3[b])
+      if (energy_2[b])
         leading_zeros = 6'(39 - b);
   end
 
-  assign normalized_3 = energy_3 << leading_zeros;
+  assign normalized_2 = energy_2 << leading_zeros;
 
   // (E << f) >= (M M power) << 15 is E >= (M M power) << (15 - f), exactly.
-  logic [15:0] mantissa_4;
-  logic [5:0]  right_4;
-  logic        above_floor_4;
+  logic [15:0] mantissa_3;
+  logic [5:0]  right_3;
+  logic        above_floor_3;
 
   always_ff @(posedge clk) begin
-    mantissa_4    <= normalized_3[39:24];
-    right_4       <= 6'd39 - leading_zeros;
-    above_floor_4 <= energy_3 >= floor_energy;
+    mantissa_3    <= normalized_2[39:24];
+    right_3       <= 6'd39 - leading_zeros;
+    above_floor_3 <= energy_2 >= floor_energy;
   end
 
   // Noise ratio numerator dn = (D << s) >> 20
-  logic signed [60:0] excess_shifted_4;
-  logic               valid_5;
-  logic               included_5;
-  logic [5:0]         right_5;
-  logic               nonpositive_5;
-  logic               overflow_5;
-  logic [21:0]        excess_norm_5;
+  logic signed [60:0] excess_shifted_3;
+  logic               valid_4;
+  logic               included_4;
+  logic [5:0]         right_4;
+  logic               nonpositive_4;
+  logic               overflow_4;
+  logic [21:0]        excess_norm_4;
 
-  assign excess_shifted_4 = $signed({excess_4, 19'd0}) >>> right_4;
+  assign excess_shifted_3 = $signed({excess_3, 19'd0}) >>> right_3;
 
   always_ff @(posedge clk) begin
     if (clear)
-      valid_5 <= 1'b0;
+      valid_4 <= 1'b0;
     else
-      valid_5 <= valid_4;
-    included_5    <= included_4 & ~fit_failed & above_floor_4;
-    right_5       <= right_4;
-    nonpositive_5 <= excess_4[41] || excess_4 == 42'sd0;
-    overflow_5    <= excess_shifted_4[60:22] != 39'd0;
-    excess_norm_5 <= excess_shifted_4[21:0];
+      valid_4 <= valid_3;
+    included_4    <= included_3 & ~fit_failed & above_floor_3;
+    right_4       <= right_3;
+    nonpositive_4 <= excess_3[41] || excess_3 == 42'sd0;
+    overflow_4    <= excess_shifted_3[60:22] != 39'd0;
+    excess_norm_4 <= excess_shifted_3[21:0];
   end
 
   // ---------------------------------------------------------------------------
   // Reciprocal and alignment with the rotation
   // ---------------------------------------------------------------------------
 
-  logic [16:0] reciprocal_12;
+  logic [16:0] reciprocal_11;
 
   tile_reciprocal u_reciprocal (
     .clk        (clk),
-    .mantissa   (mantissa_4),
-    .reciprocal (reciprocal_12)
+    .mantissa   (mantissa_3),
+    .reciprocal (reciprocal_11)
   );
 
   localparam int DELAY = 7;
@@ -126,12 +126,12 @@ module tile_equalize (
     if (clear)
       delay_valid[0] <= 1'b0;
     else
-      delay_valid[0] <= valid_5;
-    delay_included[0]    <= included_5;
-    delay_right[0]       <= right_5;
-    delay_nonpositive[0] <= nonpositive_5;
-    delay_overflow[0]    <= overflow_5;
-    delay_excess[0]      <= excess_norm_5;
+      delay_valid[0] <= valid_4;
+    delay_included[0]    <= included_4;
+    delay_right[0]       <= right_4;
+    delay_nonpositive[0] <= nonpositive_4;
+    delay_overflow[0]    <= overflow_4;
+    delay_excess[0]      <= excess_norm_4;
     for (int d = 1; d < DELAY; d++) begin
       if (clear)
         delay_valid[d] <= 1'b0;
@@ -146,7 +146,7 @@ module tile_equalize (
   end
 
   // Rotated response, with -Y formed on the way
-  localparam int ROTATED_DELAY = 5;
+  localparam int ROTATED_DELAY = 4;
 
   logic signed [24:0] delay_x [ROTATED_DELAY];
   logic signed [24:0] delay_y [ROTATED_DELAY];
@@ -163,83 +163,83 @@ module tile_equalize (
   // Pass 1 forms k u on the same products. Pass 3 scales its coefficients
   // on them and on the rounding, with the gain in place of the reciprocal
   // and a shift fixed for the pass.
-  logic               valid_12;
-  logic               included_12;
-  logic signed [24:0] x_12;
-  logic signed [24:0] y_12;
-  logic        [16:0] factor_12;
-  logic        [5:0]  right_12;
+  logic               valid_11;
+  logic               included_11;
+  logic signed [24:0] x_11;
+  logic signed [24:0] y_11;
+  logic        [16:0] factor_11;
+  logic        [5:0]  right_11;
 
-  assign valid_12    = delay_valid[DELAY-1];
-  assign included_12 = delay_included[DELAY-1];
-  assign x_12        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
-  assign y_12        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
-  assign factor_12   = scaling ? gain : rotate ? reciprocal_12 : {5'd0, fit_index};
-  assign right_12    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
+  assign valid_11    = delay_valid[DELAY-1];
+  assign included_11 = delay_included[DELAY-1];
+  assign x_11        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
+  assign y_11        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
+  assign factor_11   = scaling ? gain : rotate ? reciprocal_11 : {5'd0, fit_index};
+  assign right_11    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
 
   // ---------------------------------------------------------------------------
   // Products with the reciprocal
   // ---------------------------------------------------------------------------
+
+  logic               valid_12;
+  logic               included_12;
+  logic [5:0]         right_12;
+  logic               nonpositive_12;
+  logic               overflow_12;
+  logic signed [34:0] x_low_12;
+  logic signed [33:0] x_high_12;
+  logic signed [34:0] y_low_12;
+  logic signed [33:0] y_high_12;
+  logic [30:0]        excess_low_12;
+  logic [29:0]        excess_high_12;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      valid_12 <= 1'b0;
+    else
+      valid_12 <= valid_11;
+    included_12    <= included_11;
+    nonpositive_12 <= delay_nonpositive[DELAY-1];
+    overflow_12    <= delay_overflow[DELAY-1];
+    excess_low_12  <= delay_excess[DELAY-1] * reciprocal_11[8:0];
+    excess_high_12 <= delay_excess[DELAY-1] * reciprocal_11[16:9];
+  end
+
+  always_ff @(posedge product_clk) begin
+    right_12  <= right_11;
+    x_low_12  <= x_11 * $signed({1'b0, factor_11[8:0]});
+    x_high_12 <= x_11 * $signed({1'b0, factor_11[16:9]});
+    y_low_12  <= y_11 * $signed({1'b0, factor_11[8:0]});
+    y_high_12 <= y_11 * $signed({1'b0, factor_11[16:9]});
+  end
 
   logic               valid_13;
   logic               included_13;
   logic [5:0]         right_13;
   logic               nonpositive_13;
   logic               overflow_13;
-  logic signed [34:0] x_low_13;
-  logic signed [33:0] x_high_13;
-  logic signed [34:0] y_low_13;
-  logic signed [33:0] y_high_13;
-  logic [30:0]        excess_low_13;
-  logic [29:0]        excess_high_13;
+  logic signed [41:0] x_product_13;
+  logic signed [41:0] y_product_13;
+  logic [38:0]        excess_product_13;
 
   always_ff @(posedge clk) begin
     if (clear)
       valid_13 <= 1'b0;
     else
       valid_13 <= valid_12;
-    included_13    <= included_12;
-    nonpositive_13 <= delay_nonpositive[DELAY-1];
-    overflow_13    <= delay_overflow[DELAY-1];
-    excess_low_13  <= delay_excess[DELAY-1] * reciprocal_12[8:0];
-    excess_high_13 <= delay_excess[DELAY-1] * reciprocal_12[16:9];
+    included_13       <= included_12;
+    nonpositive_13    <= nonpositive_12;
+    overflow_13       <= overflow_12;
+    excess_product_13 <= {8'd0, excess_low_12} + {excess_high_12, 9'd0};
   end
 
   always_ff @(posedge product_clk) begin
-    right_13  <= right_12;
-    x_low_13  <= x_12 * $signed({1'b0, factor_12[8:0]});
-    x_high_13 <= x_12 * $signed({1'b0, factor_12[16:9]});
-    y_low_13  <= y_12 * $signed({1'b0, factor_12[8:0]});
-    y_high_13 <= y_12 * $signed({1'b0, factor_12[16:9]});
+    right_13     <= right_12;
+    x_product_13 <= 42'(x_low_12) + {x_high_12[32:0], 9'd0};
+    y_product_13 <= 42'(y_low_12) + {y_high_12[32:0], 9'd0};
   end
 
-  logic               valid_14;
-  logic               included_14;
-  logic [5:0]         right_14;
-  logic               nonpositive_14;
-  logic               overflow_14;
-  logic signed [41:0] x_product_14;
-  logic signed [41:0] y_product_14;
-  logic [38:0]        excess_product_14;
-
-  always_ff @(posedge clk) begin
-    if (clear)
-      valid_14 <= 1'b0;
-    else
-      valid_14 <= valid_13;
-    included_14       <= included_13;
-    nonpositive_14    <= nonpositive_13;
-    overflow_14       <= overflow_13;
-    excess_product_14 <= {8'd0, excess_low_13} + {excess_high_13, 9'd0};
-  end
-
-  always_ff @(posedge product_clk) begin
-    right_14     <= right_13;
-    x_product_14 <= 42'(x_low_13) + {x_high_13[32:0], 9'd0};
-    y_product_14 <= 42'(y_low_13) + {y_high_13[32:0], 9'd0};
-  end
-
-  assign fit_product = x_product_14[31:0];
+  assign fit_product = x_product_13[31:0];
 
   // ---------------------------------------------------------------------------
   // Rounding shift and saturation
@@ -248,131 +248,128 @@ module tile_equalize (
   // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s,
   // and rnd(v, 25 - e2/2) of pass 3 with t = 35 - e2/2. For t <= 10 the added
   // half lies below every set bit, as a left shift needs.
-  logic signed [51:0] x_right_14;
-  logic signed [51:0] y_right_14;
-  logic [39:0]        ratio_sum_14;
-  logic [17:0]        ratio_14;
-  logic signed [23:0] coefficient_x_14;
-  logic signed [23:0] coefficient_y_14;
-  logic        [15:0] noise_ratio_14;
+  logic signed [51:0] x_right_13;
+  logic signed [51:0] y_right_13;
+  logic [39:0]        ratio_sum_13;
+  logic [17:0]        ratio_13;
+  logic signed [23:0] coefficient_x_13;
+  logic signed [23:0] coefficient_y_13;
+  logic        [15:0] noise_ratio_13;
 
-  assign x_right_14   = $signed({x_product_14[40:0], 11'd0}) >>> right_14;
-  assign y_right_14   = $signed({y_product_14[40:0], 11'd0}) >>> right_14;
-  assign ratio_sum_14 = {1'b0, excess_product_14} + 40'h100000;
-  assign ratio_14     = ratio_sum_14[38:21];
+  assign x_right_13   = $signed({x_product_13[40:0], 11'd0}) >>> right_13;
+  assign y_right_13   = $signed({y_product_13[40:0], 11'd0}) >>> right_13;
+  assign ratio_sum_13 = {1'b0, excess_product_13} + 40'h100000;
+  assign ratio_13     = ratio_sum_13[38:21];
 
   tile_round u_round_x (
-    .word     (x_right_14[24:0]),
-    .fits     (x_right_14[51:24] == {28{x_right_14[24]}}),
-    .negative (x_right_14[51]),
-    .result   (coefficient_x_14)
+    .word     (x_right_13[24:0]),
+    .fits     (x_right_13[51:24] == {28{x_right_13[24]}}),
+    .negative (x_right_13[51]),
+    .result   (coefficient_x_13)
   );
 
   tile_round u_round_y (
-    .word     (y_right_14[24:0]),
-    .fits     (y_right_14[51:24] == {28{y_right_14[24]}}),
-    .negative (y_right_14[51]),
-    .result   (coefficient_y_14)
+    .word     (y_right_13[24:0]),
+    .fits     (y_right_13[51:24] == {28{y_right_13[24]}}),
+    .negative (y_right_13[51]),
+    .result   (coefficient_y_13)
   );
 
-  assign scaled_i = coefficient_x_14;
-  assign scaled_q = coefficient_y_14;
+  assign scaled_i = coefficient_x_13;
+  assign scaled_q = coefficient_y_13;
 
-  assign noise_ratio_14 = nonpositive_14 ? 16'd0
-                        : (overflow_14 || ratio_14[17:16] != 2'd0) ? 16'hFFFF
-                        : ratio_14[15:0];
+  assign noise_ratio_13 = nonpositive_13 ? 16'd0
+                        : (overflow_13 || ratio_13[17:16] != 2'd0) ? 16'hFFFF
+                        : ratio_13[15:0];
 
-  logic        valid_15;
-  logic        odd_15;
-  logic [63:0] slot_15;
+  logic [63:0] slot_13;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      valid_15 <= 1'b0;
-      odd_15   <= 1'b1;
-    end else begin
-      valid_15 <= valid_14;
-      if (valid_14)
-        odd_15 <= ~odd_15;
-    end
-    slot_15 <= included_14 ? {noise_ratio_14, coefficient_y_14, coefficient_x_14} : {16'hFFFF, 48'd0};
-  end
+  assign slot_13 = included_13 ? {noise_ratio_13, coefficient_y_13, coefficient_x_13} : {16'hFFFF, 48'd0};
 
   // ---------------------------------------------------------------------------
   // Write back
   // ---------------------------------------------------------------------------
 
-  // The even slot waits in the low half of the write data, which the next
-  // even slot replaces only after the write.
+  // Each slot goes straight into its half of the write data. The even half
+  // is replaced by the next even slot only after the write.
+  logic valid_14;
+  logic odd_13;
+
   always_ff @(posedge clk) begin
     if (clear) begin
+      valid_14     <= 1'b0;
+      odd_13       <= 1'b0;
       write_enable <= 1'b0;
       write_word   <= 11'h7FF;
     end else begin
-      write_enable <= valid_15 & odd_15;
-      if (valid_15 && odd_15)
+      valid_14     <= valid_13;
+      write_enable <= valid_13 & odd_13;
+      if (valid_13)
+        odd_13 <= ~odd_13;
+      if (valid_13 && odd_13)
         write_word <= write_word + 11'd1;
     end
-    if (valid_15 && !odd_15)
-      write_data[63:0] <= slot_15;
-    if (valid_15 && odd_15)
-      write_data[127:64] <= slot_15;
+    if (valid_13 && !odd_13)
+      write_data[63:0] <= slot_13;
+    if (valid_13 && odd_13)
+      write_data[127:64] <= slot_13;
   end
 
   // ---------------------------------------------------------------------------
   // Energy of the coefficients
   // ---------------------------------------------------------------------------
 
-  logic        [23:0] x_high_square_16;
-  logic signed [24:0] x_cross_16;
-  logic        [23:0] x_low_square_16;
-  logic        [23:0] y_high_square_16;
-  logic signed [24:0] y_cross_16;
-  logic        [23:0] y_low_square_16;
-  logic signed [23:0] x_15;
-  logic signed [23:0] y_15;
-  logic signed [11:0] x_high_15;
-  logic signed [11:0] y_high_15;
+  // The slot loaded last is even while odd_13 stands at 1.
+  logic        [23:0] x_high_square_15;
+  logic signed [24:0] x_cross_15;
+  logic        [23:0] x_low_square_15;
+  logic        [23:0] y_high_square_15;
+  logic signed [24:0] y_cross_15;
+  logic        [23:0] y_low_square_15;
+  logic signed [23:0] x_14;
+  logic signed [23:0] y_14;
+  logic signed [11:0] x_high_14;
+  logic signed [11:0] y_high_14;
 
-  assign x_15      = slot_15[23:0];
-  assign y_15      = slot_15[47:24];
-  assign x_high_15 = x_15[23:12];
-  assign y_high_15 = y_15[23:12];
+  assign x_14      = odd_13 ? write_data[23:0] : write_data[87:64];
+  assign y_14      = odd_13 ? write_data[47:24] : write_data[111:88];
+  assign x_high_14 = x_14[23:12];
+  assign y_high_14 = y_14[23:12];
 
+  logic valid_15;
   logic valid_16;
-  logic valid_17;
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      valid_15 <= 1'b0;
       valid_16 <= 1'b0;
-      valid_17 <= 1'b0;
     end else begin
+      valid_15 <= valid_14;
       valid_16 <= valid_15;
-      valid_17 <= valid_16;
     end
   end
 
   always_ff @(posedge clk) begin
-    x_high_square_16 <= 24'(x_high_15 * x_high_15);
-    x_cross_16       <= x_high_15 * $signed({1'b0, x_15[11:0]});
-    x_low_square_16  <= x_15[11:0] * x_15[11:0];
-    y_high_square_16 <= 24'(y_high_15 * y_high_15);
-    y_cross_16       <= y_high_15 * $signed({1'b0, y_15[11:0]});
-    y_low_square_16  <= y_15[11:0] * y_15[11:0];
+    x_high_square_15 <= 24'(x_high_14 * x_high_14);
+    x_cross_15       <= x_high_14 * $signed({1'b0, x_14[11:0]});
+    x_low_square_15  <= x_14[11:0] * x_14[11:0];
+    y_high_square_15 <= 24'(y_high_14 * y_high_14);
+    y_cross_15       <= y_high_14 * $signed({1'b0, y_14[11:0]});
+    y_low_square_15  <= y_14[11:0] * y_14[11:0];
   end
 
   // Six partial products in one sum
-  logic [48:0] square_17;
+  logic [48:0] square_16;
 
   always_ff @(posedge clk) begin
-    square_17 <= 49'({x_high_square_16, x_low_square_16}) + 49'({y_high_square_16, y_low_square_16})
-               + 49'({{11{x_cross_16[24]}}, x_cross_16, 13'd0}) + 49'({{11{y_cross_16[24]}}, y_cross_16, 13'd0});
+    square_16 <= 49'({x_high_square_15, x_low_square_15}) + 49'({y_high_square_15, y_low_square_15})
+               + 49'({{11{x_cross_15[24]}}, x_cross_15, 13'd0}) + 49'({{11{y_cross_15[24]}}, y_cross_15, 13'd0});
   end
 
   tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (
     .clk    (clk),
     .clear  (clear),
-    .addend (valid_17 ? {10'd0, square_17} : 59'd0),
+    .addend (valid_16 ? {10'd0, square_16} : 59'd0),
     .total  (energy_sum)
   );
 

@@ -32,7 +32,7 @@ module tile_finalize (
 
   // Cycles from the last read of a pass to settled sums
   localparam logic [4:0] FIT_DRAIN      = 5'd20;
-  localparam logic [4:0] EQUALIZE_DRAIN = 5'd23;
+  localparam logic [4:0] EQUALIZE_DRAIN = 5'd22;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -249,10 +249,10 @@ module tile_finalize (
   end
 
   // Slot magnitude and inclusion
-  logic [39:0]        energy_3;
-  logic               included_4;
-  logic signed [41:0] excess_4;
-  logic [23:0]        power_4;
+  logic [39:0]        energy_2;
+  logic               included_3;
+  logic signed [41:0] excess_3;
+  logic [23:0]        power_3;
 
   tile_magnitude u_magnitude (
     .clk      (stream_clk),
@@ -261,21 +261,21 @@ module tile_finalize (
     .in_power (slot_power),
     .theta    (working_theta),
     .m_value  (working_m),
-    .energy   (energy_3),
-    .included (included_4),
-    .excess   (excess_4),
-    .power    (power_4)
+    .energy   (energy_2),
+    .included (included_3),
+    .excess   (excess_3),
+    .power    (power_3)
   );
 
   logic [6:0] valid_delay;
-  logic [2:0] included_delay;
+  logic [3:0] included_delay;
 
   always_ff @(posedge stream_clk) begin
     if (rst || fit_clear || equalize_clear)
       valid_delay <= 7'd0;
     else
       valid_delay <= {valid_delay[5:0], valid_0};
-    included_delay <= {included_delay[1:0], included_4};
+    included_delay <= {included_delay[2:0], included_3};
   end
 
   // Shared CORDIC
@@ -312,11 +312,11 @@ module tile_finalize (
   tile_fit u_fit (
     .clk            (stream_clk),
     .clear          (rst | fit_clear),
-    .power_valid    (valid_delay[3] & ~rotate),
-    .power_included (included_4),
-    .power          (power_4),
+    .power_valid    (valid_delay[2] & ~rotate),
+    .power_included (included_3),
+    .power          (power_3),
     .slot_valid     (valid_delay[6] & ~rotate),
-    .slot_included  (included_delay[2]),
+    .slot_included  (included_delay[3]),
     .slot_phase     (phase),
     .product_u      (product_u),
     .product_index  (product_index),
@@ -394,10 +394,10 @@ module tile_finalize (
     .floor_energy (floor_energy),
     .slot_load    (slot_load),
     .angle        (angle),
-    .energy_3     (energy_3),
-    .valid_4      (valid_delay[3] & rotate),
-    .included_4   (included_4),
-    .excess_4     (excess_4),
+    .energy_2     (energy_2),
+    .valid_3      (valid_delay[2] & rotate),
+    .included_3   (included_3),
+    .excess_3     (excess_3),
     .rotated_x_7  (rotated_x),
     .rotated_y_7  (rotated_y),
     .fit_u        (product_u),
