@@ -98,7 +98,8 @@ dict for {clock indices} $scan_chains {
     }]]
     set count [llength $flops]
     set strips [llength $indices]
-    foreach index $indices strip [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 $strips-1] {
+    set strip 0
+    foreach index $indices {
         set first [expr {$strip * $count / $strips}]
         set last [expr {($strip + 1) * $count / $strips - 1}]
         set members [lmap entry [lrange $flops $first $last] { lindex $entry 0 }]
@@ -109,13 +110,15 @@ dict for {clock indices} $scan_chains {
         set ends [lmap inst $order { expr {[dict exists $tail $inst] ? $inst : [continue]} }]
         set order [concat $body $ends]
 
-        # A synchronizer's first stage steps back from the end.
+        # A synchronizer's first stage gives the end to the nearest flop
+        # before it that is none.
         set position [expr {[llength $order] - 1}]
         while {$position > 0 && [first_stage [lindex $order $position]]} {
-            set order [lreplace $order $position-1 $position [lindex $order $position] [lindex $order $position-1]]
             incr position -1
         }
+        set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
         dict set chains $index [list $clock $order]
+        incr strip
     }
 }
 
