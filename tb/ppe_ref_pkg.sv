@@ -42,7 +42,7 @@ package ppe_ref_pkg;
     longint root;
     longint bit_value;
     root = 0;
-    bit_value = longint'(1) <<< 32;
+    bit_value = longint'(1) <<< 24;
     while (bit_value > 0) begin
       if ((root + bit_value) * (root + bit_value) <= w)
         root = root + bit_value;

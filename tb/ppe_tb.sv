@@ -1404,6 +1404,16 @@ module ppe_tb;
     response = send_probe(3, stimulus, ACCEPT, 0, "after a drop");
     wait_responses("realigned");
 
+    // A start on a symbol without probe subcarriers is not forwarded, so its probe is ignored
+    stimulus = channel_stimulus(2048);
+    stimulus.sparse = 1;
+    stimulus.only(1, 0);
+    repeated = channel_stimulus(2048);
+    queue_probe_symbol(3, stimulus, 0, 1, 1500, null, 0);
+    queue_probe_symbol(3, repeated, 0, 0, 1500, null, 0);
+    wait_bus_empty();
+    wait_core(3000);
+
     // A start during ACCUMULATE: counted, and the response goes on
     stimulus = channel_stimulus(2048);
     stimulus.noise = 0.0;
@@ -1689,8 +1699,10 @@ module ppe_tb;
     check_banks("both resets");
     check_counters("both resets");
 
-    // Core reset with the stream stalled in the output pass
+    // Core reset with the stream stalled in the output pass; the core side enables every tile until the
+    // ring's TILE_ENABLE reaches it again
     configure_tile(3, 1, 999, 64);
+    enable_tiles(8'hFE);
     ready_mode = 2;
     response = sparse_probe(3, 10, 900, ACCEPT, "stalled in the output pass");
     while (records[3].size() > 0)
@@ -1698,6 +1710,8 @@ module ppe_tb;
     wait_core(3500);
     if (!axis_stalled)
       fail("the stream is not stalled before the core reset");
+    hold_bus(5);
+    response = sparse_probe(0, 0, 20, UNSEEN, "start on a disabled channel after a core reset");
     fork
       core_reset(16);
       begin
@@ -1708,7 +1722,13 @@ module ppe_tb;
         ready_mode = 0;
       end
     join
+    sequence_next[0]++;
+    drops[0]++;
     wait_core(400);
+    hold_bus(0);
+    response = sparse_probe(0, 500, 600, UNSEEN, "disabled again after a core reset");
+    wait_bus_empty();
+    enable_tiles(8'hFF);
     response = sparse_probe(3, 1000, 1100, ACCEPT, "after a reset in the output pass");
     wait_responses("stalled output");
     check_banks("stalled output");
@@ -1726,6 +1746,116 @@ module ppe_tb;
     sweep_step(1, 1, 16, 4);
     sweep_step(1, 1, 24, 5);
     check_counters("sweeps");
+  endtask
+
+  // ==========================================================================
+  // Golden cases of the reference model
+  // ==========================================================================
+
+  logic [31:0] golden_parameters [0:6];
+  logic [49:0] golden_stimulus [0:65535];
+  logic [63:0] golden_expected [0:4097];
+
+  // Queues one golden case and replaces the bench's own expectation by the file's
+  task automatic replay_golden(string base);
+    ppe_response response;
+    bus_word_t word;
+    int c;
+    int size;
+    int m;
+    int threshold;
+    int last_probe;
+    int touched;
+    bit word_touched [2048];
+    longint file_enables;
+    $readmemh({base, "_parameters.hex"}, golden_parameters);
+    c = golden_parameters[0];
+    size = golden_parameters[1];
+    m = golden_parameters[2];
+    threshold = golden_parameters[4];
+    file_enables = golden_parameters[6];
+    $readmemh({base, "_stimulus.hex"}, golden_stimulus, 0, size * m - 1);
+    $readmemh({base, "_expected.hex"}, golden_expected, 0, size + 1);
+    configure_tile(c, m, golden_parameters[3], threshold & 255, (threshold >> 8) & 15);
+    response = begin_probe(c, size, ACCEPT, base);
+    if (response.sequence_number != golden_parameters[5])
+      fail($sformatf("%s: the file gives sequence %0d, the bench expects %0d", base, golden_parameters[5],
+                     response.sequence_number));
+    last_probe = 0;
+    for (int n = 0; n < size * m; n++)
+      if (golden_stimulus[n][49])
+        last_probe = n;
+    for (int w = 0; w < 2048; w++)
+      word_touched[w] = 0;
+    for (int n = 0; n < size * m; n++) begin
+      word.mark = (n == last_probe);
+      word.valid = 1;
+      word.data = golden_stimulus[n];
+      bus_queue.push_back(word);
+      if (word.data[49]) begin
+        response.add(word.data[43:32], $signed(word.data[15:0]), $signed(word.data[31:16]));
+        word_touched[word.data[43:33]] = 1;
+      end
+      if (word.data[48]) begin
+        touched = 0;
+        for (int w = 0; w < 2048; w++) begin
+          touched += word_touched[w];
+          word_touched[w] = 0;
+        end
+        response.end_symbol(touched);
+      end
+    end
+    end_probe(response);
+
+    // The bench's reference against the file
+    if (response.record != golden_expected[0][51:0])
+      fail($sformatf("%s: bench reference record %s, file %s", base, record_text(response.record),
+                     record_text(golden_expected[0][51:0])));
+    if (response.header != golden_expected[1])
+      fail($sformatf("%s: bench reference header %s, file %s", base, header_text(response.header),
+                     header_text(golden_expected[1])));
+    for (int k = 0; k < size; k++)
+      if (response.beats[k] != golden_expected[k + 2]) begin
+        fail($sformatf("%s: bench reference beat %0d is %s, file %s", base, k, coefficient_text(response.beats[k]),
+                       coefficient_text(golden_expected[k + 2])));
+        break;
+      end
+    if (response.bank_reads() + response.bank_writes() != file_enables)
+      fail($sformatf("%s: bench counts %0d bank enables, the file %0d", base,
+                     response.bank_reads() + response.bank_writes(), file_enables));
+
+    response.record = golden_expected[0][51:0];
+    response.header = golden_expected[1];
+    for (int k = 0; k < size; k++)
+      response.beats[k] = golden_expected[k + 2];
+  endtask
+
+  task automatic test_golden();
+    string base;
+    int file;
+    int found;
+    power_on();
+    found = 0;
+    for (int c = 0; c < 8; c++)
+      for (int size = 2048; size <= 4096; size += 2048)
+        for (int m = 1; m <= 16; m++)
+          for (int failed = 0; failed < 2; failed++) begin
+            base = $sformatf("tests/cases/golden/channel%0d_n%0d_m%0d", c, size, m);
+            if (failed)
+              base = {base, "_failed"};
+            file = $fopen({base, "_parameters.hex"}, "r");
+            if (file == 0)
+              continue;
+            $fclose(file);
+            $display("golden case %s", base);
+            replay_golden(base);
+            found++;
+          end
+    if (found == 0)
+      fail("no golden case found under tests/cases/golden");
+    wait_responses("golden");
+    check_banks("golden");
+    check_counters("golden");
   endtask
 
   // ==========================================================================
@@ -1757,6 +1887,7 @@ module ppe_tb;
       "ring":         test_ring();
       "drop":         test_drop();
       "resets":       test_resets();
+      "golden":       test_golden();
       default:        fail($sformatf("no test %s", test_name));
     endcase
     finish_test();
