@@ -78,8 +78,11 @@ module tile_equalize (
     above_floor_3 <= energy_2 >= floor_energy;
   end
 
-  // Noise ratio numerator dn = (D << s) >> 20
-  logic signed [60:0] excess_shifted_3;
+  // Noise ratio numerator dn = (D << s) >> 20. Its overflow, dn >= 2^22,
+  // is a set bit of D at t + 3 or above, found without the upper shifter
+  // bits. It matters only for a positive D.
+  logic [60:0]        excess_shifted_3;
+  logic [41:0]        excess_mask_3;
   logic               valid_4;
   logic               included_4;
   logic [5:0]         right_4;
@@ -87,7 +90,9 @@ module tile_equalize (
   logic               overflow_4;
   logic [21:0]        excess_norm_4;
 
-  assign excess_shifted_3 = $signed({excess_3, 19'd0}) >>> right_3;
+  assign excess_shifted_3 = {excess_3, 19'd0} >> right_3;
+
+  assign excess_mask_3    = {42{1'b1}} << (right_3 + 6'd3);
 
   always_ff @(posedge clk) begin
     if (clear)
@@ -97,7 +102,7 @@ module tile_equalize (
     included_4    <= included_3 & ~fit_failed & above_floor_3;
     right_4       <= right_3;
     nonpositive_4 <= excess_3[41] || excess_3 == 42'sd0;
-    overflow_4    <= excess_shifted_3[60:22] != 39'd0;
+    overflow_4    <= (excess_3 & excess_mask_3) != 42'd0;
     excess_norm_4 <= excess_shifted_3[21:0];
   end
 
@@ -247,9 +252,13 @@ module tile_equalize (
 
   // rnd(v, 29 - s) is taken as (((v << 11) >> t) + 1) >> 1 with t = 39 - s,
   // and rnd(v, 25 - e2/2) of pass 3 with t = 35 - e2/2. For t <= 10 the added
-  // half lies below every set bit, as a left shift needs.
+  // half lies below every set bit, as a left shift needs. The result fits
+  // when the product's bits from 13 + t up all equal its sign.
   logic signed [51:0] x_right_13;
   logic signed [51:0] y_right_13;
+  logic        [40:0] fits_mask_13;
+  logic               x_fits_13;
+  logic               y_fits_13;
   logic [39:0]        ratio_sum_13;
   logic [17:0]        ratio_13;
   logic signed [23:0] coefficient_x_13;
@@ -258,19 +267,22 @@ module tile_equalize (
 
   assign x_right_13   = $signed({x_product_13[40:0], 11'd0}) >>> right_13;
   assign y_right_13   = $signed({y_product_13[40:0], 11'd0}) >>> right_13;
+  assign fits_mask_13 = {41{1'b1}} << (right_13 + 6'd13);
+  assign x_fits_13    = ((x_product_13[40:0] ^ {41{x_product_13[40]}}) & fits_mask_13) == 41'd0;
+  assign y_fits_13    = ((y_product_13[40:0] ^ {41{y_product_13[40]}}) & fits_mask_13) == 41'd0;
   assign ratio_sum_13 = {1'b0, excess_product_13} + 40'h100000;
   assign ratio_13     = ratio_sum_13[38:21];
 
   tile_round u_round_x (
     .word     (x_right_13[24:0]),
-    .fits     (x_right_13[51:24] == {28{x_right_13[24]}}),
+    .fits     (x_fits_13),
     .negative (x_right_13[51]),
     .result   (coefficient_x_13)
   );
 
   tile_round u_round_y (
     .word     (y_right_13[24:0]),
-    .fits     (y_right_13[51:24] == {28{y_right_13[24]}}),
+    .fits     (y_fits_13),
     .negative (y_right_13[51]),
     .result   (coefficient_y_13)
   );
