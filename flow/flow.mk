@@ -107,7 +107,9 @@ $(foreach level,ppe_tile ppe_top,$(eval $(call level_rules,$(level))))
 # Targets by level
 # ---------------------------------------------------------------------------
 
+# um a pixel, for pictures of about 1,500 pixels across
 PICTURE_RESOLUTION := 0.1
+$(BUILD_DIR)/ppe_top/picture.png: PICTURE_RESOLUTION := 0.5
 
 $(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(FLOW_DIR)/picture.tcl
 	DEF_FILE=$(BUILD_DIR)/$*/8_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
