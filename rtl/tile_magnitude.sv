@@ -15,34 +15,17 @@ module tile_magnitude (
   output logic        [23:0] power       // three cycles
 );
 
-  // Partial squares and M P
-  logic signed [9:0]  i_high;
-  logic        [9:0]  i_low;
-  logic signed [9:0]  q_high;
-  logic        [9:0]  q_low;
-  logic        [19:0] i_high_square;
-  logic signed [20:0] i_cross;
-  logic        [19:0] i_low_square;
-  logic        [19:0] q_high_square;
-  logic signed [20:0] q_cross;
-  logic        [19:0] q_low_square;
-  logic        [28:0] m_power_1;
-  logic        [23:0] power_1;
-
-  assign i_high = in_i[19:10];
-  assign i_low  = in_i[9:0];
-  assign q_high = in_q[19:10];
-  assign q_low  = in_q[9:0];
+  // Squares and M P
+  logic [39:0] i_square;
+  logic [39:0] q_square;
+  logic [28:0] m_power_1;
+  logic [23:0] power_1;
 
   always_ff @(posedge clk) begin
-    i_high_square <= 20'(i_high * i_high);
-    i_cross       <= i_high * $signed({1'b0, i_low});
-    i_low_square  <= i_low * i_low;
-    q_high_square <= 20'(q_high * q_high);
-    q_cross       <= q_high * $signed({1'b0, q_low});
-    q_low_square  <= q_low * q_low;
-    m_power_1     <= m_value * in_power;
-    power_1       <= in_power;
+    i_square  <= 40'(in_i * in_i);
+    q_square  <= 40'(in_q * in_q);
+    m_power_1 <= m_value * in_power;
+    power_1   <= in_power;
   end
 
   // Energy in one sum, and the threshold
@@ -51,8 +34,7 @@ module tile_magnitude (
   logic [23:0] power_2;
 
   always_ff @(posedge clk) begin
-    energy    <= 40'({i_high_square, i_low_square}) + 40'({q_high_square, q_low_square})
-               + 40'({{8{i_cross[20]}}, i_cross, 11'd0}) + 40'({{8{q_cross[20]}}, q_cross, 11'd0});
+    energy    <= i_square + q_square;
     threshold <= 36'(theta * m_power_1);
     m_power_2 <= m_power_1;
     power_2   <= power_1;
