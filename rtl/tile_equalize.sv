@@ -332,24 +332,16 @@ module tile_equalize (
   // ---------------------------------------------------------------------------
 
   // The slot loaded last is even while odd_13 stands at 1.
-  logic        [23:0] x_high_square_15;
-  logic signed [24:0] x_cross_15;
-  logic        [23:0] x_low_square_15;
-  logic        [23:0] y_high_square_15;
-  logic signed [24:0] y_cross_15;
-  logic        [23:0] y_low_square_15;
   logic signed [23:0] x_14;
   logic signed [23:0] y_14;
-  logic signed [11:0] x_high_14;
-  logic signed [11:0] y_high_14;
+  logic        [47:0] x_square_15;
+  logic        [47:0] y_square_15;
+  logic        [48:0] square_16;
+  logic               valid_15;
+  logic               valid_16;
 
-  assign x_14      = odd_13 ? write_data[23:0] : write_data[87:64];
-  assign y_14      = odd_13 ? write_data[47:24] : write_data[111:88];
-  assign x_high_14 = x_14[23:12];
-  assign y_high_14 = y_14[23:12];
-
-  logic valid_15;
-  logic valid_16;
+  assign x_14 = odd_13 ? write_data[23:0] : write_data[87:64];
+  assign y_14 = odd_13 ? write_data[47:24] : write_data[111:88];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -359,23 +351,9 @@ module tile_equalize (
       valid_15 <= valid_14;
       valid_16 <= valid_15;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    x_high_square_15 <= 24'(x_high_14 * x_high_14);
-    x_cross_15       <= x_high_14 * $signed({1'b0, x_14[11:0]});
-    x_low_square_15  <= x_14[11:0] * x_14[11:0];
-    y_high_square_15 <= 24'(y_high_14 * y_high_14);
-    y_cross_15       <= y_high_14 * $signed({1'b0, y_14[11:0]});
-    y_low_square_15  <= y_14[11:0] * y_14[11:0];
-  end
-
-  // Six partial products in one sum
-  logic [48:0] square_16;
-
-  always_ff @(posedge clk) begin
-    square_16 <= 49'({x_high_square_15, x_low_square_15}) + 49'({y_high_square_15, y_low_square_15})
-               + 49'({{11{x_cross_15[24]}}, x_cross_15, 13'd0}) + 49'({{11{y_cross_15[24]}}, y_cross_15, 13'd0});
+    x_square_15 <= 48'(x_14 * x_14);
+    y_square_15 <= 48'(y_14 * y_14);
+    square_16   <= {1'b0, x_square_15} + {1'b0, y_square_15};
   end
 
   tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (

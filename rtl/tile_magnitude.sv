@@ -28,7 +28,7 @@ module tile_magnitude (
     power_1   <= in_power;
   end
 
-  // Energy in one sum, and the threshold
+  // Energy and threshold
   logic [35:0] threshold;
   logic [28:0] m_power_2;
   logic [23:0] power_2;
