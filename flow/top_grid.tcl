@@ -61,20 +61,31 @@ pdngen
 # ---------------------------------------------------------------------------
 
 # Bumps stand on a bump_pitch grid over the whole die, VDD and VSS in turn.
-# Each lands on the M9 strap of its own net in the pair below it; the list
-# gives the feed points for the IR analysis.
+# Each lands on the nearest M9 strap of its own net; the list gives these
+# feed points for the IR analysis.
+set strap_x [dict create]
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                dict lappend strap_x $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+}
+
 set bumps [open [file dirname $::env(OUT_DB)]/bumps.tsv w]
 puts $bumps "net\tlayer\tx_um\ty_um"
-set half_pair [expr {($mesh_spacing + $mesh_width) / 2}]
 for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
     for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
         set x [expr {($column + 0.5) * $bump_pitch}]
         set y [expr {($row + 0.5) * $bump_pitch}]
-        if {($column + $row) % 2 == 0} {
-            puts $bumps [format "VDD\tM9\t%.3f\t%.3f" [expr {$x - $half_pair}] $y]
-        } else {
-            puts $bumps [format "VSS\tM9\t%.3f\t%.3f" [expr {$x + $half_pair}] $y]
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set nearest ""
+        foreach candidate [dict get $strap_x $net_name] {
+            if {$nearest eq "" || abs($candidate - $x) < abs($nearest - $x)} { set nearest $candidate }
         }
+        puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net_name $nearest $y]
     }
 }
 close $bumps
