@@ -38,70 +38,68 @@ module tile_ingest (
 
     logic        pending_valid;
     logic [10:0] pending_word;
-    logic [2:0]  pending_age;
-    logic [4:0]  due;
+    logic [5:0]  close_slot;
+    logic [5:0]  due;
+    logic [5:0]  due_next;
     logic [10:0] sum_word;
     logic        same_word;
     logic        close_pending;
     logic        complete_now;
-    logic [2:0]  close_offset;
-    logic [4:0]  due_next;
     logic        write_blocked;
+    logic        read_request;
+    logic [10:0] read_request_word;
 
     assign same_word     = pending_valid & (index[11:1] == pending_word);
     assign close_pending = pending_valid & ((probe & ~same_word) | (marker & ~probe));
     assign complete_now  = probe & index[0];
 
-    // A word that ends on its own slot 1 is written five cycles later, after
-    // its last add. A word closed by a later arrival is written once its last
-    // add is done, but never before the next cycle.
-    always_comb begin
-        case (pending_age)
-            3'd1:    close_offset = 3'd4;
-            3'd2:    close_offset = 3'd3;
-            3'd3:    close_offset = 3'd2;
-            default: close_offset = 3'd1;
-        endcase
-    end
-
     assign write_blocked = rd_en & (rd_word[2:0] == sum_word[2:0]);
 
+    // Bit n of due writes the word in n cycles. A word that ends on its own
+    // slot 1 is written six cycles on, after its last add. A word closed by
+    // a later arrival is written once its last add is done (close_slot walks
+    // down as the pending word ages), but never before two cycles on. A write
+    // that meets a read of its bank waits one cycle.
     always_comb begin
-        due_next = {1'b0, due[4:1]};
+        due_next = {1'b0, due[5:1]};
         if (due[0] & write_blocked)
             due_next[0] = 1'b1;
         if (close_pending)
-            due_next[close_offset - 3'd1] = 1'b1;
+            due_next = due_next | close_slot;
         if (complete_now)
-            due_next[4] = 1'b1;
+            due_next[5] = 1'b1;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             pending_valid <= 1'b0;
-            pending_age   <= '0;
+            close_slot    <= '0;
             due           <= '0;
+            read_request  <= 1'b0;
             rd_en         <= 1'b0;
         end else begin
             if (probe & ~index[0]) begin
                 pending_valid <= 1'b1;
-                pending_age   <= 3'd1;
+                close_slot    <= 6'b010000;
             end else begin
                 if (complete_now | close_pending)
                     pending_valid <= 1'b0;
-                if (pending_age != 3'd4)
-                    pending_age <= pending_age + 3'd1;
+                if (!close_slot[1])
+                    close_slot <= close_slot >> 1;
             end
-            due   <= due_next;
-            rd_en <= probe & ~same_word & ~first_symbol;
+            due          <= due_next;
+            read_request <= probe & ~same_word & ~first_symbol;
+            rd_en        <= read_request;
         end
     end
 
     always_ff @(posedge clk) begin
         if (probe & ~same_word) begin
-            pending_word <= index[11:1];
-            rd_word      <= index[11:1];
+            pending_word      <= index[11:1];
+            read_request_word <= index[11:1];
         end
+        if (read_request)
+            rd_word <= read_request_word;
     end
 
     assign wr_en   = due[0] & ~write_blocked;
@@ -133,9 +131,9 @@ module tile_ingest (
         return clamped[15] ? 15'(-clamped) : clamped[14:0];
     endfunction
 
-    tile_pattern #(.FIRST_BIT(0)) u_pattern_low (
+    tile_pattern #(.FIRST_BIT(0), .BITS(2)) u_pattern_0 (
         .state_in   (seed),
-        .index_bits (index[2:0]),
+        .index_bits (index[1:0]),
         .state_out  (front_state)
     );
 
@@ -158,26 +156,35 @@ module tile_ingest (
     end
 
     // ======================================================================
-    // Stage 2: partial squares
+    // Stage 2: digit products
     // ======================================================================
 
+    // Each magnitude splits into three 5-bit digits, m = 1024 a + 32 b + c, so
+    // m m = a a 2^20 + a b 2^16 + (b b + 2 a c) 2^10 + b c 2^6 + c c, and no
+    // stage holds more than a 5 x 5 product or one short sum.
     logic               stage2_valid;
     logic               stage2_merge;
     logic               stage2_zero;
     logic [11:0]        stage2_index;
     logic signed [15:0] stage2_i;
     logic signed [15:0] stage2_q;
-    logic [21:0]        stage2_high_i;
-    logic [22:0]        stage2_low_i;
-    logic [21:0]        stage2_high_q;
-    logic [22:0]        stage2_low_q;
+    logic [9:0]         stage2_aa [2];
+    logic [9:0]         stage2_ab [2];
+    logic [9:0]         stage2_ac [2];
+    logic [9:0]         stage2_bb [2];
+    logic [9:0]         stage2_bc [2];
+    logic [9:0]         stage2_cc [2];
     logic [11:0]        stage2_state;
     logic [11:0]        stage1_next_state;
+    logic [14:0]        stage1_magnitude [2];
     logic               stage2_clk;
 
-    tile_pattern #(.FIRST_BIT(3)) u_pattern_middle (
+    assign stage1_magnitude[0] = stage1_magnitude_i;
+    assign stage1_magnitude[1] = stage1_magnitude_q;
+
+    tile_pattern #(.FIRST_BIT(2), .BITS(3)) u_pattern_1 (
         .state_in   (stage1_state),
-        .index_bits (stage1_index[5:3]),
+        .index_bits (stage1_index[4:2]),
         .state_out  (stage1_next_state)
     );
 
@@ -188,22 +195,25 @@ module tile_ingest (
         .gated_clk (stage2_clk)
     );
 
-    // Each square is split as m (256 h + l), so no stage holds a full multiply.
     always_ff @(posedge stage2_clk) begin
-        stage2_merge  <= stage1_merge;
-        stage2_zero   <= stage1_zero;
-        stage2_index  <= stage1_index;
-        stage2_i      <= stage1_i;
-        stage2_q      <= stage1_q;
-        stage2_high_i <= stage1_magnitude_i * stage1_magnitude_i[14:8];
-        stage2_low_i  <= stage1_magnitude_i * stage1_magnitude_i[7:0];
-        stage2_high_q <= stage1_magnitude_q * stage1_magnitude_q[14:8];
-        stage2_low_q  <= stage1_magnitude_q * stage1_magnitude_q[7:0];
-        stage2_state  <= stage1_next_state;
+        stage2_merge <= stage1_merge;
+        stage2_zero  <= stage1_zero;
+        stage2_index <= stage1_index;
+        stage2_i     <= stage1_i;
+        stage2_q     <= stage1_q;
+        stage2_state <= stage1_next_state;
+        for (int n = 0; n < 2; n++) begin
+            stage2_aa[n] <= stage1_magnitude[n][14:10] * stage1_magnitude[n][14:10];
+            stage2_ab[n] <= stage1_magnitude[n][14:10] * stage1_magnitude[n][9:5];
+            stage2_ac[n] <= stage1_magnitude[n][14:10] * stage1_magnitude[n][4:0];
+            stage2_bb[n] <= stage1_magnitude[n][9:5] * stage1_magnitude[n][9:5];
+            stage2_bc[n] <= stage1_magnitude[n][9:5] * stage1_magnitude[n][4:0];
+            stage2_cc[n] <= stage1_magnitude[n][4:0] * stage1_magnitude[n][4:0];
+        end
     end
 
     // ======================================================================
-    // Stage 3: sums of the partial squares
+    // Stage 3: sums by weight
     // ======================================================================
 
     logic               stage3_valid;
@@ -212,15 +222,19 @@ module tile_ingest (
     logic [11:0]        stage3_index;
     logic signed [15:0] stage3_i;
     logic signed [15:0] stage3_q;
-    logic [22:0]        stage3_high;
-    logic [15:0]        stage3_low;
+    logic [10:0]        stage3_weight_20;
+    logic [10:0]        stage3_weight_16;
+    logic [10:0]        stage3_weight_10;
+    logic [10:0]        stage3_weight_11;
+    logic [10:0]        stage3_weight_6;
+    logic [11:0]        stage3_weight_0;
     logic [11:0]        stage3_state;
     logic [11:0]        stage2_next_state;
     logic               stage3_clk;
 
-    tile_pattern #(.FIRST_BIT(6)) u_pattern_upper (
+    tile_pattern #(.FIRST_BIT(5), .BITS(3)) u_pattern_2 (
         .state_in   (stage2_state),
-        .index_bits (stage2_index[8:6]),
+        .index_bits (stage2_index[7:5]),
         .state_out  (stage2_next_state)
     );
 
@@ -231,20 +245,24 @@ module tile_ingest (
         .gated_clk (stage3_clk)
     );
 
-    // Rounding constant of the power enters with the low sum
+    // The rounding constant of the power enters with the lowest weight
     always_ff @(posedge stage3_clk) begin
-        stage3_merge <= stage2_merge;
-        stage3_zero  <= stage2_zero;
-        stage3_index <= stage2_index;
-        stage3_i     <= stage2_i;
-        stage3_q     <= stage2_q;
-        stage3_high  <= 23'(stage2_high_i) + 23'(stage2_high_q);
-        stage3_low   <= 16'((24'(stage2_low_i) + 24'(stage2_low_q) + 24'd2048) >> 8);
-        stage3_state <= stage2_next_state;
+        stage3_merge     <= stage2_merge;
+        stage3_zero      <= stage2_zero;
+        stage3_index     <= stage2_index;
+        stage3_i         <= stage2_i;
+        stage3_q         <= stage2_q;
+        stage3_state     <= stage2_next_state;
+        stage3_weight_20 <= 11'(stage2_aa[0]) + 11'(stage2_aa[1]);
+        stage3_weight_16 <= 11'(stage2_ab[0]) + 11'(stage2_ab[1]);
+        stage3_weight_10 <= 11'(stage2_bb[0]) + 11'(stage2_bb[1]);
+        stage3_weight_11 <= 11'(stage2_ac[0]) + 11'(stage2_ac[1]);
+        stage3_weight_6  <= 11'(stage2_bc[0]) + 11'(stage2_bc[1]);
+        stage3_weight_0  <= 12'(stage2_cc[0]) + 12'(stage2_cc[1]) + 12'd2048;
     end
 
     // ======================================================================
-    // Stage 4: power and pattern bit
+    // Stage 4: upper and lower parts
     // ======================================================================
 
     logic               stage4_valid;
@@ -253,19 +271,17 @@ module tile_ingest (
     logic [11:0]        stage4_index;
     logic signed [15:0] stage4_i;
     logic signed [15:0] stage4_q;
-    logic [18:0]        stage4_power;
-    logic               stage4_negate;
+    logic [21:0]        stage4_upper;
+    logic [11:0]        stage4_lower;
+    logic [11:0]        stage4_state;
     logic [11:0]        stage3_next_state;
-    logic [10:0]        unused_stage3_state;
     logic               stage4_clk;
 
-    tile_pattern #(.FIRST_BIT(9)) u_pattern_top (
+    tile_pattern #(.FIRST_BIT(8), .BITS(2)) u_pattern_3 (
         .state_in   (stage3_state),
-        .index_bits (stage3_index[11:9]),
+        .index_bits (stage3_index[9:8]),
         .state_out  (stage3_next_state)
     );
-
-    assign unused_stage3_state = stage3_next_state[10:0];
 
     ppe_clock_gate u_stage4_gate (
         .clk       (clk),
@@ -274,14 +290,60 @@ module tile_ingest (
         .gated_clk (stage4_clk)
     );
 
+    // Upper part in units of 2^10. The lower part's bits below 2^10 cannot
+    // carry past bit 11 of the power and are dropped.
     always_ff @(posedge stage4_clk) begin
-        stage4_merge  <= stage3_merge;
-        stage4_zero   <= stage3_zero;
-        stage4_index  <= stage3_index;
-        stage4_i      <= stage3_i;
-        stage4_q      <= stage3_q;
-        stage4_power  <= 19'((stage3_high + 23'(stage3_low)) >> 4);
-        stage4_negate <= stage3_next_state[11];
+        stage4_merge <= stage3_merge;
+        stage4_zero  <= stage3_zero;
+        stage4_index <= stage3_index;
+        stage4_i     <= stage3_i;
+        stage4_q     <= stage3_q;
+        stage4_state <= stage3_next_state;
+        stage4_upper <= {1'b0, stage3_weight_20, 10'd0} + {5'd0, stage3_weight_16, 6'd0}
+                        + 22'(stage3_weight_10);
+        stage4_lower <= 12'(({stage3_weight_11, 11'd0} + {5'd0, stage3_weight_6, 6'd0}
+                             + 22'(stage3_weight_0)) >> 10);
+    end
+
+    // ======================================================================
+    // Stage 5: power and pattern bit
+    // ======================================================================
+
+    logic               stage5_valid;
+    logic               stage5_merge;
+    logic               stage5_zero;
+    logic [11:0]        stage5_index;
+    logic signed [15:0] stage5_i;
+    logic signed [15:0] stage5_q;
+    logic [18:0]        stage5_power;
+    logic               stage5_negate;
+    logic [11:0]        stage4_next_state;
+    logic [10:0]        unused_stage4_state;
+    logic               stage5_clk;
+
+    tile_pattern #(.FIRST_BIT(10), .BITS(2)) u_pattern_4 (
+        .state_in   (stage4_state),
+        .index_bits (stage4_index[11:10]),
+        .state_out  (stage4_next_state)
+    );
+
+    assign unused_stage4_state = stage4_next_state[10:0];
+
+    ppe_clock_gate u_stage5_gate (
+        .clk       (clk),
+        .enable    (stage4_valid | rst),
+        .scan_en   (scan_en),
+        .gated_clk (stage5_clk)
+    );
+
+    always_ff @(posedge stage5_clk) begin
+        stage5_merge  <= stage4_merge;
+        stage5_zero   <= stage4_zero;
+        stage5_index  <= stage4_index;
+        stage5_i      <= stage4_i;
+        stage5_q      <= stage4_q;
+        stage5_power  <= 19'((stage4_upper + 22'(stage4_lower)) >> 2);
+        stage5_negate <= stage4_next_state[11];
     end
 
     always_ff @(posedge clk) begin
@@ -290,16 +352,18 @@ module tile_ingest (
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             stage4_valid <= 1'b0;
+            stage5_valid <= 1'b0;
         end else begin
             stage1_valid <= probe;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
             stage4_valid <= stage3_valid;
+            stage5_valid <= stage4_valid;
         end
     end
 
     // ======================================================================
-    // Stage 5: accumulate into the word
+    // Stage 6: accumulate into the word
     // ======================================================================
 
     logic [127:0] sum;
@@ -314,34 +378,34 @@ module tile_ingest (
     logic         sum_clk;
 
     always_comb begin
-        if (stage4_merge)
+        if (stage5_merge)
             base = sum;
-        else if (stage4_zero)
+        else if (stage5_zero)
             base = '0;
         else
             base = rd_data;
     end
 
-    assign slot_old = stage4_index[0] ? base[127:64] : base[63:0];
+    assign slot_old = stage5_index[0] ? base[127:64] : base[63:0];
 
     // Pattern bit 1 subtracts: add the inverted sample and a carry
-    assign operand_i = {{4{stage4_i[15]}}, stage4_i} ^ {20{stage4_negate}};
-    assign operand_q = {{4{stage4_q[15]}}, stage4_q} ^ {20{stage4_negate}};
-    assign sum_i     = slot_old[19:0] + operand_i + 20'(stage4_negate);
-    assign sum_q     = slot_old[39:20] + operand_q + 20'(stage4_negate);
-    assign sum_power = slot_old[63:40] + 24'(stage4_power);
+    assign operand_i = {{4{stage5_i[15]}}, stage5_i} ^ {20{stage5_negate}};
+    assign operand_q = {{4{stage5_q[15]}}, stage5_q} ^ {20{stage5_negate}};
+    assign sum_i     = slot_old[19:0] + operand_i + 20'(stage5_negate);
+    assign sum_q     = slot_old[39:20] + operand_q + 20'(stage5_negate);
+    assign sum_power = slot_old[63:40] + 24'(stage5_power);
     assign slot_new  = {sum_power, sum_q, sum_i};
 
     ppe_clock_gate u_sum_gate (
         .clk       (clk),
-        .enable    (stage4_valid | rst),
+        .enable    (stage5_valid | rst),
         .scan_en   (scan_en),
         .gated_clk (sum_clk)
     );
 
     always_ff @(posedge sum_clk) begin
-        sum_word <= stage4_index[11:1];
-        if (stage4_index[0])
+        sum_word <= stage5_index[11:1];
+        if (stage5_index[0])
             sum <= {slot_new, base[63:0]};
         else
             sum <= {base[127:64], slot_new};
@@ -349,19 +413,19 @@ module tile_ingest (
 
     assign wr_data = sum;
 
-    assign idle = ~(pending_valid | (|due) | rd_en | stage1_valid | stage2_valid
-                    | stage3_valid | stage4_valid);
+    assign idle = ~(pending_valid | (|due) | read_request | rd_en | stage1_valid
+                    | stage2_valid | stage3_valid | stage4_valid | stage5_valid);
 
     // ======================================================================
     // Checks
     // ======================================================================
 
     // Indices rise within a symbol, so a word never sees slot 0 twice.
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(probe && same_word && !index[0]));
 
     // A deferred write never meets the next scheduled one.
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(due[0] && write_blocked && due[1]));
 
 endmodule

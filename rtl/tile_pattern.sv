@@ -1,12 +1,13 @@
 // ===========================================================================
-// tile_pattern.sv   Pattern generator jump-ahead by three index bits
+// tile_pattern.sv   Pattern generator jump-ahead over a few index bits
 // ===========================================================================
 module tile_pattern #(
-    parameter int FIRST_BIT = 0
+    parameter int FIRST_BIT = 0,
+    parameter int BITS      = 3
 ) (
-    input  logic [11:0] state_in,
-    input  logic [2:0]  index_bits,
-    output logic [11:0] state_out
+    input  logic [11:0]     state_in,
+    input  logic [BITS-1:0] index_bits,
+    output logic [11:0]     state_out
 );
 
     // One step of x^12 + x^9 + x^8 + x^5 + 1
@@ -19,33 +20,29 @@ module tile_pattern #(
         return result;
     endfunction
 
-    // Columns of the jump matrix A^(2^bit)
-    function automatic logic [143:0] jump_columns(input int bit_position);
-        logic [143:0] columns;
-        for (int i = 0; i < 12; i++) begin
-            columns[12*i +: 12] = advance(12'(1) << i, 1 << bit_position);
+    // Columns of A^(v 2^FIRST_BIT) for every value v of the index bits, so
+    // that the stage applies one selected matrix instead of a chain.
+    function automatic logic [(2**BITS)*144-1:0] jump_table();
+        logic [(2**BITS)*144-1:0] table_columns;
+        for (int v = 0; v < 2**BITS; v++) begin
+            for (int i = 0; i < 12; i++) begin
+                table_columns[144*v + 12*i +: 12] = advance(12'(1) << i, v << FIRST_BIT);
+            end
         end
-        return columns;
+        return table_columns;
     endfunction
 
-    localparam logic [143:0] JUMP_0 = jump_columns(FIRST_BIT);
-    localparam logic [143:0] JUMP_1 = jump_columns(FIRST_BIT + 1);
-    localparam logic [143:0] JUMP_2 = jump_columns(FIRST_BIT + 2);
+    localparam logic [(2**BITS)*144-1:0] JUMPS = jump_table();
 
-    function automatic logic [11:0] apply(input logic [143:0] columns, input logic [11:0] state);
-        logic [11:0] result;
-        result = '0;
+    logic [143:0] columns;
+
+    assign columns = JUMPS[144*index_bits +: 144];
+
+    always_comb begin
+        state_out = '0;
         for (int i = 0; i < 12; i++) begin
-            result = result ^ (columns[12*i +: 12] & {12{state[i]}});
+            state_out = state_out ^ (columns[12*i +: 12] & {12{state_in[i]}});
         end
-        return result;
-    endfunction
-
-    logic [11:0] after_first;
-    logic [11:0] after_second;
-
-    assign after_first  = index_bits[0] ? apply(JUMP_0, state_in) : state_in;
-    assign after_second = index_bits[1] ? apply(JUMP_1, after_first) : after_first;
-    assign state_out    = index_bits[2] ? apply(JUMP_2, after_second) : after_second;
+    end
 
 endmodule

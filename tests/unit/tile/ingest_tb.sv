@@ -63,7 +63,8 @@ module ingest_tb;
         .wr_en         (ingest_wr_en),
         .wr_word       (ingest_wr_word),
         .wr_data       (ingest_wr_data),
-        .rd_data       (rd_data)
+        .rd_data       (rd_data),
+        .busy          ()
     );
 
     initial begin
