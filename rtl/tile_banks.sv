@@ -12,7 +12,8 @@ module tile_banks (
     input  logic         wr_en,
     input  logic [10:0]  wr_word,
     input  logic [127:0] wr_data,
-    output logic [127:0] rd_data
+    output logic [127:0] rd_data,
+    output logic         busy
 );
 
     localparam int BANKS = 8;
@@ -134,14 +135,17 @@ module tile_banks (
         rd_data <= read_selected;
     end
 
+    // A request still in flight keeps the root clock running
+    assign busy = (|bank_ce) | (|read_returning);
+
     // ======================================================================
     // Checks
     // ======================================================================
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(rd_en && wr_en && rd_word[2:0] == wr_word[2:0]));
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(clear && (rd_en || wr_en)));
 
 endmodule

@@ -13,7 +13,7 @@ module tile_regs (
     output logic [15:0] ring_out_data,
     output logic [3:0]  m_minus_one,
     output logic [11:0] seed,
-    output logic [7:0]  threshold,
+    output logic [11:0] threshold,
     input  logic [2:0]  state,
     input  logic [15:0] drop_count,
     input  logic [15:0] response_count,
@@ -23,7 +23,7 @@ module tile_regs (
     localparam logic [15:0] TILE_ID          = 16'h5054;
     localparam logic [3:0]  M_MINUS_ONE_RESET = 4'd3;
     localparam logic [11:0] SEED_RESET        = 12'd3071;
-    localparam logic [7:0]  THRESHOLD_RESET   = 8'd64;
+    localparam logic [11:0] THRESHOLD_RESET   = 12'h840;
 
     localparam logic [10:0] ADDRESS_ID             = 11'h000;
     localparam logic [10:0] ADDRESS_PROBE_CONFIG   = 11'h001;
@@ -52,7 +52,7 @@ module tile_regs (
 
     logic [3:0]  ring_m_minus_one;
     logic [11:0] ring_seed;
-    logic [7:0]  ring_threshold;
+    logic [11:0] ring_threshold;
     logic [50:0] ring_status;
 
     assign header         = ring_in_valid & ~expect_data;
@@ -65,7 +65,7 @@ module tile_regs (
             ADDRESS_ID:             read_value = TILE_ID;
             ADDRESS_PROBE_CONFIG:   read_value = {12'd0, ring_m_minus_one};
             ADDRESS_SEED:           read_value = {4'd0, ring_seed};
-            ADDRESS_THRESHOLD:      read_value = {8'd0, ring_threshold};
+            ADDRESS_THRESHOLD:      read_value = {4'd0, ring_threshold};
             ADDRESS_STATUS:         read_value = {13'd0, ring_status[50:48]};
             ADDRESS_DROP_COUNT:     read_value = ring_status[47:32];
             ADDRESS_RESPONSE_COUNT: read_value = ring_status[31:16];
@@ -147,7 +147,7 @@ module tile_regs (
             if (claimed_address == ADDRESS_SEED)
                 ring_seed <= ring_in_data[11:0];
             if (claimed_address == ADDRESS_THRESHOLD)
-                ring_threshold <= ring_in_data[7:0];
+                ring_threshold <= ring_in_data[11:0];
         end
     end
 
@@ -161,7 +161,7 @@ module tile_regs (
     logic        acknowledge;
     logic        acknowledge_ring;
     logic        free;
-    logic [23:0] transfer;
+    logic [27:0] transfer;
     logic        handshake_clk;
 
     ppe_sync u_acknowledge_sync (
@@ -233,9 +233,9 @@ module tile_regs (
             threshold   <= THRESHOLD_RESET;
             status_hold <= '0;
         end else begin
-            m_minus_one <= transfer[23:20];
-            seed        <= transfer[19:8];
-            threshold   <= transfer[7:0];
+            m_minus_one <= transfer[27:24];
+            seed        <= transfer[23:12];
+            threshold   <= transfer[11:0];
             status_hold <= {state, drop_count, response_count, sequence_number};
         end
     end

@@ -37,7 +37,8 @@ module banks_tb;
         .wr_en         (wr_en),
         .wr_word       (wr_word),
         .wr_data       (wr_data),
-        .rd_data       (rd_data)
+        .rd_data       (rd_data),
+        .busy          ()
     );
 
     // Expected read data three cycles after each request

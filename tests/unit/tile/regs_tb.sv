@@ -14,7 +14,7 @@ module regs_tb;
     logic [15:0] ring_out_data;
     logic [3:0]  m_minus_one;
     logic [11:0] seed;
-    logic [7:0]  threshold;
+    logic [11:0] threshold;
     logic [2:0]  state = 3'd1;
     logic [15:0] drop_count = 16'd0;
     logic [15:0] response_count = 16'd0;
@@ -111,11 +111,11 @@ module regs_tb;
         read(11'h000, 16'h5054, "ID");
         read(11'h001, 16'h0003, "PROBE_CONFIG reset");
         read(11'h002, 16'h0bff, "SEED reset");
-        read(11'h003, 16'h0040, "THRESHOLD reset");
+        read(11'h003, 16'h0840, "THRESHOLD reset");
         read(11'h004, 16'h0001, "STATUS");
         read(11'h008, 16'h0000, "unmapped");
         read(11'h101, 16'h0000, "nonzero high address bits");
-        if (m_minus_one !== 4'd3 || seed !== 12'd3071 || threshold !== 8'd64) begin
+        if (m_minus_one !== 4'd3 || seed !== 12'd3071 || threshold !== 12'h840) begin
             $display("FAIL core reset values");
             errors++;
         end
@@ -143,13 +143,13 @@ module regs_tb;
         write(11'h003, 16'hff81);
         write(11'h104, 16'h0005);
         repeat (8) @(negedge ring_clk);
-        if (m_minus_one !== 4'ha || seed !== 12'h123 || threshold !== 8'h81) begin
+        if (m_minus_one !== 4'ha || seed !== 12'h123 || threshold !== 12'hf81) begin
             $display("FAIL core copies %h %h %h", m_minus_one, seed, threshold);
             errors++;
         end
         read(11'h001, 16'h000a, "PROBE_CONFIG");
         read(11'h002, 16'h0123, "SEED");
-        read(11'h003, 16'h0081, "THRESHOLD");
+        read(11'h003, 16'h0f81, "THRESHOLD");
 
         // Writes to read-only registers change nothing
         write(11'h000, 16'h1111);
@@ -195,7 +195,7 @@ module regs_tb;
         ring_rst <= 1'b0;
         settle();
         read(11'h002, 16'h0bff, "SEED after ring reset");
-        if (seed !== 12'd3071 || m_minus_one !== 4'd3 || threshold !== 8'd64) begin
+        if (seed !== 12'd3071 || m_minus_one !== 4'd3 || threshold !== 12'h840) begin
             $display("FAIL: core did not take the ring's reset values");
             errors++;
         end

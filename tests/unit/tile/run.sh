@@ -24,7 +24,9 @@ fi
 python3 tests/unit/tile/ingest_cases.py "$work/cases" >"$work/cases.list"
 runs[ingest]=$(for name in $(cat "$work/cases.list"); do echo "+case=$work/cases/$name"; done)
 
-tests=${*:-sram banks ingest regs}
+runs[tile]=$(for name in tests/cases/golden/*_parameters.hex; do echo "+case=${name%_parameters.hex}"; done)
+
+tests=${*:-sram banks ingest regs tile}
 passed=0
 failed=0
 
