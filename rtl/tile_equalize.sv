@@ -153,11 +153,11 @@ module tile_equalize (
   // Rotated response, with -Y formed on the way
   localparam int ROTATED_DELAY = 4;
 
-  logic signed [24:0] delay_x [ROTATED_DELAY];
+  logic signed [23:0] delay_x [ROTATED_DELAY];
   logic signed [24:0] delay_y [ROTATED_DELAY];
 
   always_ff @(posedge clk) begin
-    delay_x[0] <= 25'(rotated_x_7);
+    delay_x[0] <= rotated_x_7;
     delay_y[0] <= -25'(rotated_y_7);
     for (int d = 1; d < ROTATED_DELAY; d++) begin
       delay_x[d] <= delay_x[d-1];
@@ -177,7 +177,7 @@ module tile_equalize (
 
   assign valid_11    = delay_valid[DELAY-1];
   assign included_11 = delay_included[DELAY-1];
-  assign x_11        = scaling ? 25'(scale_i) : rotate ? delay_x[ROTATED_DELAY-1] : 25'(fit_u);
+  assign x_11        = scaling ? 25'(scale_i) : rotate ? 25'(delay_x[ROTATED_DELAY-1]) : 25'(fit_u);
   assign y_11        = scaling ? 25'(scale_q) : delay_y[ROTATED_DELAY-1];
   assign factor_11   = scaling ? gain : rotate ? reciprocal_11 : {5'd0, fit_index};
   assign right_11    = scaling ? 6'd35 - {1'b0, gain_shift} : delay_right[DELAY-1];
@@ -191,12 +191,16 @@ module tile_equalize (
   logic [5:0]         right_12;
   logic               nonpositive_12;
   logic               overflow_12;
-  logic signed [34:0] x_low_12;
-  logic signed [33:0] x_high_12;
-  logic signed [34:0] y_low_12;
-  logic signed [33:0] y_high_12;
-  logic [30:0]        excess_low_12;
+  logic signed [32:0] x_low_12;
+  logic signed [32:0] x_high_12;
+  logic signed [32:0] y_low_12;
+  logic signed [32:0] y_high_12;
+  logic [30:0]        excess_low_11;
+  logic [21:0]        excess_low_12;
   logic [29:0]        excess_high_12;
+
+  // The low product's bits 8:0 reach only the unused low bits of the sum.
+  assign excess_low_11 = delay_excess[DELAY-1] * reciprocal_11[8:0];
 
   always_ff @(posedge clk) begin
     if (clear)
@@ -206,7 +210,7 @@ module tile_equalize (
     included_12    <= included_11;
     nonpositive_12 <= delay_nonpositive[DELAY-1];
     overflow_12    <= delay_overflow[DELAY-1];
-    excess_low_12  <= delay_excess[DELAY-1] * reciprocal_11[8:0];
+    excess_low_12  <= excess_low_11[30:9];
     excess_high_12 <= delay_excess[DELAY-1] * reciprocal_11[16:9];
   end
 
@@ -223,9 +227,13 @@ module tile_equalize (
   logic [5:0]         right_13;
   logic               nonpositive_13;
   logic               overflow_13;
-  logic signed [41:0] x_product_13;
-  logic signed [41:0] y_product_13;
-  logic [38:0]        excess_product_13;
+  logic signed [40:0] x_product_13;
+  logic signed [40:0] y_product_13;
+  logic [29:0]        excess_sum_12;
+  logic [18:0]        excess_product_13;
+
+  // Bits 38:20 of dn rm, all that the rounded ratio takes
+  assign excess_sum_12 = {8'd0, excess_low_12} + excess_high_12;
 
   always_ff @(posedge clk) begin
     if (clear)
@@ -235,13 +243,13 @@ module tile_equalize (
     included_13       <= included_12;
     nonpositive_13    <= nonpositive_12;
     overflow_13       <= overflow_12;
-    excess_product_13 <= {8'd0, excess_low_12} + {excess_high_12, 9'd0};
+    excess_product_13 <= excess_sum_12[29:11];
   end
 
   always_ff @(posedge product_clk) begin
     right_13     <= right_12;
-    x_product_13 <= 42'(x_low_12) + {x_high_12[32:0], 9'd0};
-    y_product_13 <= 42'(y_low_12) + {y_high_12[32:0], 9'd0};
+    x_product_13 <= 41'(x_low_12) + {x_high_12[31:0], 9'd0};
+    y_product_13 <= 41'(y_low_12) + {y_high_12[31:0], 9'd0};
   end
 
   assign fit_product = x_product_13[31:0];
@@ -259,7 +267,7 @@ module tile_equalize (
   logic        [40:0] fits_mask_13;
   logic               x_fits_13;
   logic               y_fits_13;
-  logic [39:0]        ratio_sum_13;
+  logic [19:0]        ratio_sum_13;
   logic [17:0]        ratio_13;
   logic signed [23:0] coefficient_x_13;
   logic signed [23:0] coefficient_y_13;
@@ -270,8 +278,8 @@ module tile_equalize (
   assign fits_mask_13 = {41{1'b1}} << (right_13 + 6'd13);
   assign x_fits_13    = ((x_product_13[40:0] ^ {41{x_product_13[40]}}) & fits_mask_13) == 41'd0;
   assign y_fits_13    = ((y_product_13[40:0] ^ {41{y_product_13[40]}}) & fits_mask_13) == 41'd0;
-  assign ratio_sum_13 = {1'b0, excess_product_13} + 40'h100000;
-  assign ratio_13     = ratio_sum_13[38:21];
+  assign ratio_sum_13 = {1'b0, excess_product_13} + 20'd1;
+  assign ratio_13     = ratio_sum_13[18:1];
 
   tile_round u_round_x (
     .word     (x_right_13[24:0]),
@@ -334,9 +342,9 @@ module tile_equalize (
   // The slot loaded last is even while odd_13 stands at 1.
   logic signed [23:0] x_14;
   logic signed [23:0] y_14;
-  logic        [47:0] x_square_15;
-  logic        [47:0] y_square_15;
-  logic        [48:0] square_16;
+  logic        [45:0] x_square_15;
+  logic        [45:0] y_square_15;
+  logic        [46:0] square_16;
   logic               valid_15;
   logic               valid_16;
 
@@ -351,15 +359,15 @@ module tile_equalize (
       valid_15 <= valid_14;
       valid_16 <= valid_15;
     end
-    x_square_15 <= 48'(x_14 * x_14);
-    y_square_15 <= 48'(y_14 * y_14);
+    x_square_15 <= 46'(x_14 * x_14);
+    y_square_15 <= 46'(y_14 * y_14);
     square_16   <= {1'b0, x_square_15} + {1'b0, y_square_15};
   end
 
   tile_accumulator #(.WIDTH(59), .LOW(30)) u_energy (
     .clk    (clk),
     .clear  (clear),
-    .addend (valid_16 ? {10'd0, square_16} : 59'd0),
+    .addend (valid_16 ? {12'd0, square_16} : 59'd0),
     .total  (energy_sum)
   );
 

@@ -16,14 +16,14 @@ module tile_magnitude (
 );
 
   // Squares and M P
-  logic [39:0] i_square;
-  logic [39:0] q_square;
+  logic [38:0] i_square;
+  logic [38:0] q_square;
   logic [28:0] m_power_1;
   logic [23:0] power_1;
 
   always_ff @(posedge clk) begin
-    i_square  <= 40'(in_i * in_i);
-    q_square  <= 40'(in_q * in_q);
+    i_square  <= 39'(in_i * in_i);
+    q_square  <= 39'(in_q * in_q);
     m_power_1 <= m_value * in_power;
     power_1   <= in_power;
   end
@@ -34,7 +34,7 @@ module tile_magnitude (
   logic [23:0] power_2;
 
   always_ff @(posedge clk) begin
-    energy    <= i_square + q_square;
+    energy    <= {1'b0, i_square} + {1'b0, q_square};
     threshold <= 36'(theta * m_power_1);
     m_power_2 <= m_power_1;
     power_2   <= power_1;

@@ -62,8 +62,8 @@ module tile_solver (
   // den, num and v = Su 4096 - slope Sk leave the multiplier without a
   // subtraction of their own.
   logic        [22:0] multiplier;
-  logic signed [44:0] multiplicand_a;
-  logic signed [44:0] multiplicand_b;
+  logic signed [35:0] multiplicand_a;
+  logic signed [43:0] multiplicand_b;
   logic signed [48:0] high_a;
   logic        [22:0] low_a;
   logic signed [56:0] high_b;
@@ -87,7 +87,7 @@ module tile_solver (
   logic               numerator_negative;
   logic               saturated;
   logic        [46:0] remainder;
-  logic        [23:0] dividend_bits;
+  logic        [11:0] dividend_bits;
   logic        [23:0] quotient;
   logic        [48:0] trial;
   logic        [23:0] slope_magnitude;
@@ -99,7 +99,7 @@ module tile_solver (
   assign numerator           = {high_b[33:0], low_b};
   assign offset              = {high_a[25:0], low_a};
   assign numerator_magnitude = numerator[56] ? 57'(-numerator) : 57'(numerator);
-  assign trial               = {1'b0, remainder, dividend_bits[23]} - {1'b0, denominator};
+  assign trial               = {1'b0, remainder, dividend_bits[11]} - {1'b0, denominator};
   assign slope_magnitude     = saturated ? 24'hFFFFFF : quotient;
   assign slope_negated       = -$signed({1'b0, slope_magnitude});
 
@@ -297,8 +297,8 @@ module tile_solver (
         if (fit_start) begin
           fit_failed       <= count < 13'd2;
           multiplier       <= {10'd0, count};
-          multiplicand_a   <= {10'd0, sum_kk};
-          multiplicand_b   <= 45'(sum_ku);
+          multiplicand_a   <= {1'b0, sum_kk};
+          multiplicand_b   <= sum_ku;
           high_a           <= 49'sd0;
           high_b           <= 57'sd0;
           narrow_remainder <= sum_p[35:16];
@@ -310,8 +310,8 @@ module tile_solver (
 
       STORE_N: begin
         multiplier     <= sum_k;
-        multiplicand_a <= -45'(sum_k);
-        multiplicand_b <= -45'(sum_u);
+        multiplicand_a <= -36'(sum_k);
+        multiplicand_b <= -44'(sum_u);
         high_a         <= {high_a[35:0], low_a[22:10]};
         high_b         <= {high_b[43:0], low_b[22:10]};
       end
@@ -319,7 +319,7 @@ module tile_solver (
       MAGNITUDE: begin
         numerator_negative <= numerator[56];
         remainder          <= {2'd0, numerator_magnitude[56:12]};
-        dividend_bits      <= {numerator_magnitude[11:0], 12'd0};
+        dividend_bits      <= numerator_magnitude[11:0];
       end
 
       CHECK: begin
@@ -327,22 +327,22 @@ module tile_solver (
       end
 
       DIVIDE: begin
-        remainder     <= trial[48] ? {remainder[45:0], dividend_bits[23]} : trial[46:0];
+        remainder     <= trial[48] ? {remainder[45:0], dividend_bits[11]} : trial[46:0];
         quotient      <= {quotient[22:0], ~trial[48]};
-        dividend_bits <= {dividend_bits[22:0], 1'b0};
+        dividend_bits <= {dividend_bits[10:0], 1'b0};
       end
 
       SLOPE: begin
         slope          <= numerator_negative ? slope_negated : $signed({1'b0, slope_magnitude});
         multiplier     <= sum_k;
-        multiplicand_a <= numerator_negative ? 45'(slope_magnitude) : 45'(slope_negated);
+        multiplicand_a <= numerator_negative ? 36'(slope_magnitude) : 36'(slope_negated);
         high_a         <= {{5{sum_u[31]}}, sum_u, 12'd0};
       end
 
       OFFSET_MAGNITUDE: begin
         power            <= power_value;
         multiplier       <= {7'd0, power_value};
-        multiplicand_a   <= {21'd0, floor_factor};
+        multiplicand_a   <= {12'd0, floor_factor};
         high_a           <= 49'sd0;
         offset_negative  <= offset[48];
         narrow_remainder <= 20'd0;
