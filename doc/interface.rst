@@ -168,7 +168,8 @@ top registers the port on both sides, so a word leaves ``ring_out`` exactly 11
 except as stated here. A node that a write frame addresses loads the data word
 into the register, if the register is writable. A node that a read frame
 addresses replaces the data word with the register's value, and an unmapped
-address reads zero. Each node counts valid words from its ring reset, so the
+address reads zero. A header whose bits 10:8 are not zero is taken as an
+unmapped address. Each node counts valid words from its ring reset, so the
 first valid word after a ring reset is a header.
 
 4.2 Top registers

@@ -123,8 +123,9 @@ for the whole response. A configuration write or a ring reset during a
 response therefore affects only the next one. A probe start in any other
 state drops that probe whole. The drop is counted (``DROP_COUNT``) and the
 tile ignores every word until it is back in IDLE and sees the next start. A
-probe start during ACCUMULATE is counted the same way and the current
-response goes on.
+probe start during ACCUMULATE is counted the same way, and the current
+response goes on and takes the following symbols until it has ``M``. STATUS
+reads FIT from the ``M``-th marker until pass 1 begins.
 
 Every probe start, accepted or dropped, advances the tile's 16-bit sequence
 number, which a core reset sets to zero. The header of each response carries
@@ -164,7 +165,7 @@ A bank's ``ce_in`` is asserted only in a cycle that reads or writes it. Read
 data is valid only in the cycle after the read, so the capture register
 behind the bank mux loads in that cycle and holds through any stall. The
 kit's behavioural model of ``fakeram_256x128`` ORs each write into the stored
-word. The project's own model of the macro (``rtl/fakeram_256x128.v``, used by
+word. The project's own model of the macro (``sim/fakeram_256x128.v``, used by
 every simulation and by the sign-off configuration) overwrites, returns read
 data one cycle after a read and X in every other cycle.
 
