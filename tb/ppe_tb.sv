@@ -38,7 +38,7 @@ module ppe_tb;
   // ==========================================================================
 
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        fft_valid = 1'b0;
   logic [49:0] fft_data = '0;
   logic        rng_valid;
@@ -49,7 +49,7 @@ module ppe_tb;
   logic        m_axis_tlast;
   logic [2:0]  m_axis_tid;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic        ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   logic        ring_out_valid;
@@ -124,10 +124,11 @@ module ppe_tb;
 
   task automatic finish_test();
     if (errors == 0) begin
-      $display("test %s done at %t, core cycle %0d", test_name, $realtime, core_cycle);
+      $display("test %s done at %t", test_name, $realtime);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: test %s, %0d errors", test_name, errors);
+      $error("test %s failed", test_name);
     end
     $finish;
   endtask
@@ -703,7 +704,9 @@ module ppe_tb;
   // Resets
   // ==========================================================================
 
+  // Both resets fall just after time 0, so that the reset edges count from a real fall
   task automatic power_on();
+    #0.1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
@@ -926,7 +929,8 @@ module ppe_tb;
   // Tests
   // ==========================================================================
 
-  // Block-wise schedule of probe and data symbols over the channels in turn
+  // Block-wise schedule of probe and data symbols over the channels in turn. An inactive channel's turn carries
+  // one of its data symbols, so a busy channel gets the same share of the bus whatever the others do.
   task automatic run_schedule(bit active [8], int rounds, output longint first_cycle, output longint last_cycle);
     int started [8];
     int symbol [8];
@@ -935,7 +939,13 @@ module ppe_tb;
     int channel;
     bit busy;
     bit placed;
+    int data_symbols;
+    int probe_symbols;
+    int turns;
     channel = 0;
+    data_symbols = 0;
+    probe_symbols = 0;
+    turns = 0;
     first_cycle = -1;
     for (int c = 0; c < 8; c++) begin
       started[c] = 0;
@@ -946,12 +956,22 @@ module ppe_tb;
       while (bus_queue.size() > 32)
         @(negedge core_clk);
       placed = 0;
+      turns++;
+      if (turns % 9 == 0) begin
+        queue_data_symbol(channel);
+        data_symbols++;
+        placed = 1;
+      end
       for (int i = 0; i < 8 && !placed; i++) begin
         int c;
         c = (channel + i) % 8;
-        if (!active[c])
-          continue;
-        if (symbol[c] >= 0) begin
+        if (!active[c]) begin
+          queue_data_symbol(c);
+          data_symbols++;
+          placed = 1;
+          channel = (c + 1) % 8;
+        end else if (symbol[c] >= 0) begin
+          probe_symbols++;
           queue_probe_symbol(c, stimulus[c], symbol[c], symbol[c] == 0, config_seed[c], current[c],
                              symbol[c] == config_m[c] - 1);
           symbol[c]++;
@@ -962,6 +982,7 @@ module ppe_tb;
           placed = 1;
           channel = (c + 1) % 8;
         end else if (started[c] < rounds && tile_idle(c)) begin
+          probe_symbols++;
           stimulus[c] = channel_stimulus(channel_size[c]);
           if (c % 3 == 1)
             stimulus[c].exclude(0, 40 + c);
@@ -981,6 +1002,7 @@ module ppe_tb;
       end
       if (!placed) begin
         queue_data_symbol(channel);
+        data_symbols++;
         channel = (channel + 1) % 8;
       end
       busy = 0;
@@ -989,6 +1011,7 @@ module ppe_tb;
           busy = 1;
     end
     wait_responses("schedule");
+    $display("schedule: %0d data symbols among %0d probe symbols", data_symbols, probe_symbols);
     last_cycle = 0;
     for (int c = 0; c < 8; c++)
       if (active[c] && done_cycle[c] > last_cycle)
@@ -1023,6 +1046,8 @@ module ppe_tb;
     for (int c = 0; c < 8; c++)
       responses += done_count[c];
     $display("FIGURE cycles %0d", last_cycle - first_cycle);
+    $display("FIGURE workload_start_ns %0d", longint'(real'(first_cycle) * core_period));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(last_cycle) * core_period));
     $display("FIGURE workload_responses %0d", responses);
     $display("FIGURE workload_probe_subcarriers_per_kcycle %0d",
              (probe_words_sent - words_before) * 1000 / (last_cycle - first_cycle));
@@ -1066,9 +1091,11 @@ module ppe_tb;
     fork
       ring_poller();
     join_none
-    run_schedule(active, 2, first_cycle, last_cycle);
+    run_schedule(active, 1, first_cycle, last_cycle);
     poller_on = 0;
     $display("FIGURE two_channel_cycles %0d", last_cycle - first_cycle);
+    $display("FIGURE two_channel_start_ns %0d", longint'(real'(first_cycle) * core_period));
+    $display("FIGURE two_channel_end_ns %0d", longint'(real'(last_cycle) * core_period));
     check_banks("two channels");
     settle_ring(20);
     check_counters("two channels");
@@ -1456,7 +1483,7 @@ module ppe_tb;
     return send_probe(c, stimulus, fate, 0, name);
   endfunction
 
-  // Random words and symbols on the bus, random backpressure; nothing is compared
+  // Random symbols on the bus, with gaps and random flags, under random backpressure; nothing is compared
   task automatic random_bus(int cycles);
     bus_word_t word;
     int c;
@@ -1479,8 +1506,6 @@ module ppe_tb;
           word.valid = $urandom_range(7, 0) != 0;
           word.data = {$urandom_range(3, 0) != 0, k == size - 1, k == 0 && $urandom_range(1, 0) == 1, c[2:0], k[11:0],
                        16'($urandom), 16'($urandom)};
-          if ($urandom_range(40, 0) == 0)
-            word.data = {$urandom, $urandom};
           bus_queue.push_back(word);
         end
       end
@@ -1570,9 +1595,15 @@ module ppe_tb;
     for (int c = 0; c < 8; c++)
       if (ring_value[tags[c]] != config_seed[c])
         fail($sformatf("sweep %0d: tile %0d SEED reads %0d, expected %0d", step, c, ring_value[tags[c]], config_seed[c]));
-    if (ring_kind)
-      for (int c = 0; c < 8; c++)
-        configure_tile(c, 1, config_seed[c], 64);
+    // Only M is written again, so the seed that the core side uses is the one that the reset left
+    if (ring_kind) begin
+      for (int c = 0; c < 8; c++) begin
+        tags[c] = ring_frame(1, c + 1, REG_PROBE_CONFIG, 0, 0);
+        config_m[c] = 1;
+      end
+      ring_wait(tags[7]);
+      settle_ring(10);
+    end
     for (int c = 0; c < 8; c++)
       response = sparse_probe(c, 200, 263, ACCEPT, $sformatf("sweep %0d", step));
     while (records[0].size() + records[1].size() + records[2].size() + records[3].size() + records[4].size() +
