@@ -1,3 +1,6 @@
+// ===========================================================================
+// fourstate.f   Files of the four-state simulation
+// ===========================================================================
 tb/ppe_bench_pkg.sv
 sim/fakeram_256x128.v
 sim/ICGx1_ASAP7_75t_R.v
