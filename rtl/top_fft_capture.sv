@@ -117,15 +117,19 @@ module top_fft_capture (
     end
 
     // A start is held until the first word of its symbol that is sent, and
-    // dropped with the symbol's last word if none was.
+    // dropped with the symbol's last word if none was. A start seen while the
+    // channel is disabled is never held, so a tile enabled in mid-probe waits
+    // for the next whole probe.
     always_ff @(posedge decision_clk) begin
         for (int c = 0; c < 8; c++) begin
             if (rst)
                 start_pending[c] <= 1'b0;
             else if (channel_hit[c] & (send | word_last))
                 start_pending[c] <= 1'b0;
-            else if (channel_hit[c] & word_start)
+            else if (channel_hit[c] & word_start & tile_enable[c])
                 start_pending[c] <= 1'b1;
+            else if (~tile_enable[c])
+                start_pending[c] <= 1'b0;
         end
     end
 

@@ -121,8 +121,12 @@ module fft_capture_tb;
             sent[c] = 1'b1;
         if (send || word[48])
             pending[c] = 1'b0;
-        else if (word[47])
+        else if (word[47] && enable[c])
             pending[c] = 1'b1;
+        for (int other = 0; other < 8; other++) begin
+            if (!enable[other])
+                pending[other] = 1'b0;
+        end
     endtask
 
     // Checker
