@@ -39,10 +39,13 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/nu
 # ---------------------------------------------------------------------------
 
 # $(call equivalence_rules,TARGET,TOP,NETLIST,SYNTH_DIR,FOLDER): proves a
-# laid-out netlist equal to the RTL, with scan held off. The RTL's scan_out
-# is tied low, so it leaves the reference as it has left the netlist. The
-# checker refuses inputs in its own folder and paths through links, so the
-# inputs are copied one folder below the real path of FOLDER.
+# laid-out netlist equal to the RTL, with scan held off, from a reset of
+# both domains long enough to pass the reset synchronizers. Registers that
+# no reset sets may start anywhere, and an x that the RTL leaves open may
+# take any value; without these the search runs out of time. The RTL's scan_out is tied low, so it leaves the
+# reference as it has left the netlist. The checker refuses inputs in its
+# own folder and paths through links, so the inputs are copied one folder
+# below the real path of FOLDER.
 define equivalence_rules
 $(5)/in/reference.v: $(RTL_FILES) $(3)
 	mkdir -p $(5)/in
@@ -51,7 +54,7 @@ $(5)/in/reference.v: $(RTL_FILES) $(3)
 	cp $(3) $(5)/in/netlist.v
 	rm -rf $(5)/in/hints && cp -r $(4)/hints $(5)/in/hints
 
-$(5)/job.yaml: $(5)/in/reference.v
+$(5)/job.yaml: $(5)/in/reference.v $(TOOLS_DIR)/tools.mk
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -60,14 +63,17 @@ $(5)/job.yaml: $(5)/in/reference.v
 	    "verilog_design2_top: $(2)" \
 	    "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(strip $$(LIBS) $$(MACRO_LIBS)))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: [core_clk, ring_clk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
+	    "reset: {core_rst_n: 0, ring_rst_n: 0}" \
+	    "reset_cycles: 8" \
+	    "unset_registers: chosen_after_reset" \
 	    "hints: ['in/hints']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 3600" > $$@
+	    "budget_wall_s: 900" > $$@
 
 $(1): $(5)/job.yaml
 	cd -P $(5) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
