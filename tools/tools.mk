@@ -42,10 +42,10 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/nu
 # laid-out netlist equal to the RTL, with scan held off, from a reset of
 # both domains long enough to pass the reset synchronizers. Registers that
 # no reset sets may start anywhere, and an x that the RTL leaves open may
-# take any value; without these the search runs out of time. The RTL's scan_out is tied low, so it leaves the
-# reference as it has left the netlist. The checker refuses inputs in its
-# own folder and paths through links, so the inputs are copied one folder
-# below the real path of FOLDER.
+# take any value; without these the search runs out of time. The RTL's
+# scan_out is tied low, so it leaves the reference as it has left the
+# netlist. The checker refuses inputs in its own folder and paths through
+# links, so the inputs are copied one folder below the real path of FOLDER.
 define equivalence_rules
 $(5)/in/reference.v: $(RTL_FILES) $(3)
 	mkdir -p $(5)/in
@@ -61,7 +61,7 @@ $(5)/job.yaml: $(5)/in/reference.v $(TOOLS_DIR)/tools.mk
 	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	    "verilog_design1_top: $(2)" \
 	    "verilog_design2_top: $(2)" \
-	    "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(strip $$(LIBS) $$(MACRO_LIBS)))]" \
+	    "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(LIBS) $$(MACRO_LIBS)))]" \
 	    "mode: replace" \
 	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
@@ -82,5 +82,7 @@ $(1): $(5)/job.yaml
 endef
 
 comma := ,
+empty :=
+space := $(empty) $(empty)
 
 endif
