@@ -49,9 +49,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Gates for enables that the source leaves to synthesis, only where the
-# source has not gated the clock already.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
+# No inferred clock gates. An inferred gate ties its test enable low, which
+# stops its registers in scan shift, and its enable lacks the synchronized
+# reset that every gate of the source carries.
+set_clock_gating -off
 
 # ---------------------------------------------------------------------------
 # Constraints
