@@ -27,6 +27,15 @@ reference = $(SYNTH) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) \
     $(foreach port,$(4),--remove-port $(port)) -o $(5) $(2)
 
 # ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+# Command lines of the project's own checks; the scripts add the file list
+# and the top.
+SIMULATE_RTL     ?= $(SIMULATOR) sim --threads 2 --build-threads 2
+SIMULATE_NETLIST ?= $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4
+
+# ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
 
