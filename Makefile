@@ -28,8 +28,8 @@ bench-%:
 # ---------------------------------------------------------------------------
 # Flow and tools
 # ---------------------------------------------------------------------------
--include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

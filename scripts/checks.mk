@@ -7,10 +7,6 @@ CHECKS_DIR      := $(BUILD)/checks
 FLOW_HOME       ?= /opt/orfs/flow
 CELL_MODELS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Simulator command lines; the scripts add the file list and the top.
-SIMULATE_RTL     ?= $(SIMULATOR) sim --threads 2 --build-threads 2
-SIMULATE_NETLIST ?= $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4
-
 # The checks read the netlists and chain files that the flow left, so run
 # them after the layout targets.
 TILE_PLACED     := $(BUILD)/ppe_tile/8_detail_place.v
