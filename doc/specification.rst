@@ -528,3 +528,18 @@ Full load is all eight channels accumulating probe symbols and finalizing each
 response, back to back. Idle has no probe in flight while the FFT bus carries
 data symbols and the ring runs. Power is measured on the routed design at TT
 with the testbench's activity.
+
+The tile's ports face registers of the top a few tens of um away, so each
+core_clk path between the two levels is split evenly. The tile's budgets
+below are its own and are not part of the specification's locked limits.
+
+=====================================  ==========  ===========================================
+Tile ports                             Outside     Derivation
+=====================================  ==========  ===========================================
+in_*, res_*, rgr_*, scan chains 0-6    488.3 ps    half the core_clk period, from the mean
+                                                   arrival, leaving 458.3 ps inside after the
+                                                   30 ps uncertainty
+ring_*, scan chain 7                   6,000 ps    leaves 3,970 ps inside and 2 ns for the
+                                                   wire between neighbouring tiles
+every port in shift                    6,000 ps    as the ring ports
+=====================================  ==========  ===========================================
