@@ -105,9 +105,21 @@ dict for {clock indices} $scan_chains {
         set members [lmap entry [lrange $flops $first $last] { lindex $entry 0 }]
         set order [order_strip $members $scan_band_height $dbu]
 
-        # Tail registers move to the end in their own order.
+        # Tail registers move to the end in their own order. The body runs
+        # the other way round when that ends it nearer the tail, so that no
+        # hop of the chain crosses the die.
         set body [lmap inst $order { expr {[dict exists $tail $inst] ? [continue] : $inst} }]
         set ends [lmap inst $order { expr {[dict exists $tail $inst] ? $inst : [continue]} }]
+        if {[llength $ends] && [llength $body] > 1} {
+            lassign [[lindex $ends 0] getLocation] tail_x tail_y
+            lassign [[lindex $body 0] getLocation] first_x first_y
+            lassign [[lindex $body end] getLocation] last_x last_y
+            set first_distance [expr {abs($first_x - $tail_x) + abs($first_y - $tail_y)}]
+            set last_distance [expr {abs($last_x - $tail_x) + abs($last_y - $tail_y)}]
+            if {$first_distance < $last_distance} {
+                set body [lreverse $body]
+            }
+        }
         set order [concat $body $ends]
 
         # A synchronizer's first stage gives the end to the nearest flop
