@@ -576,10 +576,10 @@ module ppe_tb;
   // Ring accesses
   // ==========================================================================
 
-  function automatic int ring_frame(bit write, int node, int address, int data, int gap);
+  function automatic int ring_frame(bit write, int node, int address, int data, int gap, bit [2:0] reserved = 3'b000);
     ring_word_t word;
     word.valid = 1;
-    word.data = {write, node[3:0], 3'b000, address[7:0]};
+    word.data = {write, node[3:0], reserved, address[7:0]};
     word.tag = 0;
     ring_queue.push_back(word);
     for (int i = 0; i < gap; i++) begin
@@ -1138,6 +1138,7 @@ module ppe_tb;
     configure_tile(4, 1, 505, 64);
     configure_tile(5, 16, 606, 64);
     configure_tile(6, 4, 707, 32);
+    configure_tile(7, 2, 808, 64);
 
     // Band edges and an interior band, across which the phase turns about once
     stimulus[0] = new(2048);
@@ -1217,6 +1218,23 @@ module ppe_tb;
     $display("known noise: mean noise ratio %0.1f over %0d slots, predicted %0.1f", mean, count, predicted);
     if (mean < 0.75 * predicted || mean > 1.25 * predicted)
       fail($sformatf("reference noise ratio %0.1f is far from the injected %0.1f", mean, predicted));
+
+    // A later symbol whose index 0 is a lone probe subcarrier, before a band that starts at an odd index
+    begin
+      ppe_stimulus first;
+      ppe_stimulus lone;
+      first = channel_stimulus(4096);
+      first.sparse = 1;
+      first.only(1900, 2040);
+      lone = channel_stimulus(4096);
+      lone.sparse = 1;
+      lone.only(3565, 3600);
+      lone.probe[0] = 1;
+      response = begin_probe(7, 4096, ACCEPT, "lone index 0 in a later symbol");
+      queue_probe_symbol(7, first, 0, 1, 808, response, 0);
+      queue_probe_symbol(7, lone, 1, 0, 808, response, 1);
+      end_probe(response);
+    end
 
     // The excluded band must read zero, not the previous response
     while (!tile_idle(1))
@@ -1342,6 +1360,16 @@ module ppe_tb;
     check_counters("after writes to read-only registers");
     ring_write(TOP_NODE, REG_TILE_ENABLE, 16'hFF5A);
     expect_register(TOP_NODE, REG_TILE_ENABLE, 16'h005A, "TILE_ENABLE unused bits");
+
+    // Reserved header bits make any address unmapped
+    for (int bits = 1; bits < 8; bits++) begin
+      tag = ring_frame(0, bits % 3 == 0 ? TOP_NODE : 3, REG_ID, 16'h5A5A, 0, bits[2:0]);
+      ring_wait(tag);
+      if (ring_value[tag] != 0)
+        fail($sformatf("a read with header bits 10:8 of %0d returns %04h", bits, ring_value[tag]));
+      void'(ring_frame(1, 3, REG_SEED, 16'h0123, 0, bits[2:0]));
+    end
+    expect_register(3, REG_SEED, 16'h0BFF, "SEED after writes with reserved header bits");
 
     // Back-to-back frames to every tile
     for (int c = 0; c < 8; c++)
@@ -1494,16 +1522,18 @@ module ppe_tb;
     bank_defined = 0;
     ready_mode = 1;
     ready_percent = 60;
+    for (int i = 0; i < 8; i++)
+      channel_size[i] = $urandom_range(1, 0) ? 4096 : 2048;
     for (int t = 0; t < cycles; t++) begin
       if (bus_queue.size() < 16) begin
         c = $urandom_range(7, 0);
-        size = $urandom_range(1, 0) ? 4096 : 2048;
+        size = channel_size[c];
         first = $urandom_range(size - 200, 0);
         for (int k = 0; k < size; k++) begin
           if (k != 0 && k != size - 1 && (k < first || k > first + 150))
             continue;
           word.mark = 0;
-          word.valid = $urandom_range(7, 0) != 0;
+          word.valid = k == 0 || k == size - 1 || $urandom_range(7, 0) != 0;
           word.data = {$urandom_range(3, 0) != 0, k == size - 1, k == 0 && $urandom_range(1, 0) == 1, c[2:0], k[11:0],
                        16'($urandom), 16'($urandom)};
           bus_queue.push_back(word);
