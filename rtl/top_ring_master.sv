@@ -69,15 +69,19 @@ module top_ring_master (
             claimed <= port_data[14:11] == 4'd0;
     end
 
+    // A header with any of bits 10:8 set addresses no register.
+    logic claimed_reserved;
+
     always_ff @(posedge clk) begin
         if (header) begin
             claimed_write    <= port_data[15];
+            claimed_reserved <= |port_data[10:8];
             register_address <= port_data[7:0];
         end
     end
 
     // Register access
-    assign register_write      = data_word & claimed & claimed_write;
+    assign register_write      = data_word & claimed & claimed_write & ~claimed_reserved;
     assign register_write_data = port_data[7:0];
 
     // Node register
@@ -98,7 +102,9 @@ module top_ring_master (
     end
 
     always_ff @(posedge node_clk) begin
-        if (data_word & claimed & ~claimed_write)
+        if (data_word & claimed & ~claimed_write & claimed_reserved)
+            chain_out_data <= '0;
+        else if (data_word & claimed & ~claimed_write)
             chain_out_data <= register_read_data;
         else
             chain_out_data <= port_data;
