@@ -83,7 +83,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ppe_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ppe_tile"
   ],
   "platform": "asap7",
   "flow": null,
