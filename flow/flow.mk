@@ -21,12 +21,15 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS         := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 VT_FLAVOURS     := LVT RVT SLVT
-LIBS            := $(foreach vt,$(VT_FLAVOURS), \
-                     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                     $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-                     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# $(call corner_libs,CORNER): the cell libraries of one corner (SS, TT, FF)
+corner_libs     = $(foreach vt,$(VT_FLAVOURS), \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS            := $(call corner_libs,SS)
 
 # The kit ships one view of the bank, at the typical corner.
 BANK_LEF        := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -115,10 +118,20 @@ $(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(FLOW_DIR)/pictur
 	DEF_FILE=$(BUILD_DIR)/$*/8_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
 
-# The top places the tile from its own LEF and timing view.
+# The top places the tile from its own LEF and timing views. Each corner's
+# view is written in a session of its own, because with several corners
+# loaded the fast view takes the slow clock-to-output and hides hold misses.
 $(TILE_LEF) $(TILE_LIB) &: $(ppe_tile_DB8) $(FLOW_DIR)/tile_views.tcl
 	IN_DB=$< OUT_LEF=$(TILE_LEF) OUT_LIB=$(TILE_LIB) \
 	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views.log)
+
+$(BUILD_DIR)/ppe_tile/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
+$(BUILD_DIR)/ppe_tile/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
+$(BUILD_DIR)/ppe_tile/ppe_tile_tt.lib $(BUILD_DIR)/ppe_tile/ppe_tile_ff.lib: \
+        $(BUILD_DIR)/ppe_tile/ppe_tile_%.lib: $(ppe_tile_DB8) $(FLOW_DIR)/tile_views.tcl
+	IN_DB=$< OUT_LIB=$@ DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc MACRO_LEFS="$(BANK_LEF)" \
+	    MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
+	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views_$*.log)
 
 .PHONY: synth floorplan place pictures synth-tile synth-top floorplan-tile floorplan-top \
         place-tile place-top picture-tile picture-top tile-views
@@ -131,7 +144,7 @@ place-tile: $(ppe_tile_DB8)
 place-top: $(ppe_top_DB8)
 picture-tile: $(BUILD_DIR)/ppe_tile/picture.png
 picture-top: $(BUILD_DIR)/ppe_top/picture.png
-tile-views: $(TILE_LEF) $(TILE_LIB)
+tile-views: $(TILE_LEF) $(TILE_LIB) $(BUILD_DIR)/ppe_tile/ppe_tile_tt.lib $(BUILD_DIR)/ppe_tile/ppe_tile_ff.lib
 
 synth: synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
