@@ -1,7 +1,64 @@
-# ppe_top: sign-off configuration of the top level
+# ===========================================================================
+# ppe_top.toml   Sign-off configuration of the top level
+# ===========================================================================
+
 include = "signoff/ppe_top.limits.toml"
 design = "designs/ppe_top.json"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppe_top.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan ends in func (a fifth of each clock's period)
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]",
+        "scan_in[8]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]",
+        "scan_out[5]", "scan_out[6]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 0.1953125]
+output_ns = [0.0, 0.1953125]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_in[9]", "scan_out[7]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------------------
+# West port registers
+# ---------------------------------------------------------------------------
+
+[[timing.offset]]
+name = ["u_fft_capture.capture_*", "u_ranging.rng_*"]
+reason = "the west port registers hang on a short branch of core_clk for pin timing"
+
+# ---------------------------------------------------------------------------
+# Macros and layout
+# ---------------------------------------------------------------------------
+
+[vars]
+tile_views = "build/ppe_tile"
+
+[[macro]]
+name = "ppe_tile"
+lef = "$tile_views/ppe_tile.lef"
+lib = { slow = "$tile_views/ppe_tile_ss.lib", typical = "$tile_views/ppe_tile_tt.lib", fast = "$tile_views/ppe_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+[files]
+synth = "build/ppe_top/synth/ppe_top.v"
+def = "build/ppe_top/8_detail_place.def"
