@@ -7,7 +7,7 @@ PYTHON       ?= python3
 BUILD        ?= build
 LEVELS       := ppe_tile ppe_top
 
-.PHONY: all model bench ci signoff clean
+.PHONY: all model model-selftest bench early early-tile early-top ci signoff clean
 
 all: bench
 
@@ -17,6 +17,10 @@ all: bench
 model:
 	$(PYTHON) model/check_model.py
 
+# The self-check must fail on a model with a shifted pattern index
+model-selftest:
+	! $(PYTHON) model/check_model.py --inject-fault pattern-index > /dev/null
+
 # ---------------------------------------------------------------------------
 # Testbench at both levels
 # ---------------------------------------------------------------------------
@@ -24,6 +28,17 @@ bench: $(LEVELS:%=bench-%)
 
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/bench-$*
+
+# ---------------------------------------------------------------------------
+# Constraints and taps before routing
+# ---------------------------------------------------------------------------
+early: early-tile early-top
+
+early-tile: $(BUILD)/ppe_tile/ci/ppe_tile.def
+	signoff run signoff/ppe_tile.toml --early $< --out $(BUILD)/ci/early-ppe_tile
+
+early-top: $(BUILD)/ppe_top/synth/ppe_top.v
+	signoff run signoff/ppe_top.toml --early $< --out $(BUILD)/ci/early-ppe_top
 
 # ---------------------------------------------------------------------------
 # Flow and tools
