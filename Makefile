@@ -7,7 +7,7 @@ PYTHON       ?= python3
 BUILD        ?= build
 LEVELS       := ppe_tile ppe_top
 
-.PHONY: all model model-selftest bench early early-tile early-top ci signoff clean
+.PHONY: all model model-selftest bench early early-tile early-top doc-pictures ci signoff clean
 
 all: bench
 
@@ -26,8 +26,12 @@ model-selftest:
 # ---------------------------------------------------------------------------
 bench: $(LEVELS:%=bench-%)
 
+# The flow exports LIBS for its stages, and the bench's C++ build would take
+# it as linker input, so the sign-off runs start without it.
+SIGNOFF         := env -u LIBS -u MACRO_LIBS signoff
+
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/bench-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/bench-$*
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -35,10 +39,10 @@ bench-%:
 early: early-tile early-top
 
 early-tile: $(BUILD)/ppe_tile/ci/ppe_tile.def
-	signoff run signoff/ppe_tile.toml --early $< --out $(BUILD)/ci/early-ppe_tile
+	$(SIGNOFF) run signoff/ppe_tile.toml --early $< --out $(BUILD)/ci/early-ppe_tile
 
 early-top: $(BUILD)/ppe_top/synth/ppe_top.v
-	signoff run signoff/ppe_top.toml --early $< --out $(BUILD)/ci/early-ppe_top
+	$(SIGNOFF) run signoff/ppe_top.toml --early $< --out $(BUILD)/ci/early-ppe_top
 
 # ---------------------------------------------------------------------------
 # Flow and tools
@@ -48,3 +52,20 @@ include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------------------
+# Layout pictures for the documents, made from the placed levels
+# ---------------------------------------------------------------------------
+doc/images/ppe_tile.png: PICTURE_RESOLUTION := 0.15
+doc/images/ppe_top.png: PICTURE_RESOLUTION := 0.25
+doc/images/ppe_tile.png: MACRO_LEFS := $(BANK_LEF)
+doc/images/ppe_top.png: MACRO_LEFS := $(TILE_LEF)
+
+doc/images/%.png: $(BUILD)/%/8_detail_place.odb $(FLOW_DIR)/picture.tcl
+	mkdir -p $(@D) $(BUILD)/$*/logs
+	DEF_FILE=$(BUILD)/$*/8_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    MACRO_LEFS="$(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/logs/doc_picture.log 2>&1
+
+doc-pictures: doc/images/ppe_tile.png doc/images/ppe_top.png
+
