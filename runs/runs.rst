@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. runs.rst   Table of synthesis, placement and testbench runs
+.. ===========================================================================
+
+==================
+Itacare-PPE runs
+==================
+
+1 Run table
+===========
+
+Every run that produced a figure of the README is listed below, newest last.
+Times are in ps at SS 0.63 V 100 C, func mode, with 5% derate and 30 ps of
+setup uncertainty. Placement figures are those of the placer's own timing
+with estimated wires and ideal clocks. Hold, overflow and DRC are given only
+once the clock tree and routing have run.
+
+=====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
+Run    Commit   Level     Stage reached       WNS       TNS     Hold   Overflow  DRC    Cells, area
+=====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
+S1     c795ddb  ppe_tile  synthesis           met       0       --     --        --     43,559 cells, 8,606 flops
+S2     8d81794  ppe_tile  synthesis           +2        0       --     --        --     35,988 cells, 6,614 flops
+P1     662b466  ppe_tile  detailed placement  +22.1     0       --     --        --     40,439 placed, 55% util.
+P1     662b466  ppe_top   detailed placement  +106.4    0       --     --        --     17,689 placed
+P2     1b48ace  ppe_tile  detailed placement  +26.4     0       --     --        --     35,988 synthesized
+P2     1b48ace  ppe_top   detailed placement  -2,329.2  -2,329  --     --        --     7,330 synthesized
+P3     f807cb0  ppe_top   detailed placement  +95.4     0       --     --        --     7,330 synthesized
+P3     85fcaed  ppe_tile  detailed placement  +26.4     0       --     --        --     35,988 synthesized
+P3     85fcaed  ppe_top   detailed placement  +105.0    0       --     --        --     7,330 synthesized
+B1     8367db8  both      testbench           --        --      --     --        --     8 of 10 runs passed
+=====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
+
+Synthesis figures are the synthesis tool's own estimate of the layout. The
+trial global route of P1 used 17.8% of the tile's routing resources with no
+overflow, with a worst spot of 117% in a bank channel.
+
+2 Records
+=========
+
+The runs that decided something have a record of their own.
+
+=====================================  ===================================================
+Record                                 Decision
+=====================================  ===================================================
+``s1_cell_count.rst``                  cell count at first synthesis, LANES kept at 1,
+                                       the finalize logic made smaller
+``p2_top_scan_hop.rst``                the scan chain's body turned to end at its tail
+``b1_first_bench.rst``                 three RTL faults found by the testbench
+=====================================  ===================================================
