@@ -41,7 +41,7 @@ early: early-tile early-top
 early-tile: $(BUILD)/ppe_tile/ci/ppe_tile.def
 	$(SIGNOFF) run signoff/ppe_tile.toml --early $< --out $(BUILD)/ci/early-ppe_tile
 
-early-top: $(BUILD)/ppe_top/synth/ppe_top.v
+early-top: $(BUILD)/ppe_top/synth/ppe_top.v $(BUILD)/ppe_tile/ppe_tile_tt.lib $(BUILD)/ppe_tile/ppe_tile_ff.lib
 	$(SIGNOFF) run signoff/ppe_top.toml --early $< --out $(BUILD)/ci/early-ppe_top
 
 # ---------------------------------------------------------------------------
