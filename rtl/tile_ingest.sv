@@ -45,7 +45,6 @@ module tile_ingest (
     logic        same_word;
     logic        close_pending;
     logic        complete_now;
-    logic        write_blocked;
     logic        read_request;
     logic [10:0] read_request_word;
 
@@ -53,17 +52,12 @@ module tile_ingest (
     assign close_pending = pending_valid & ((probe & ~same_word) | (marker & ~probe));
     assign complete_now  = probe & index[0];
 
-    assign write_blocked = rd_en & (rd_word[2:0] == sum_word[2:0]);
-
     // Bit n of due writes the word in n cycles. A word that ends on its own
     // slot 1 is written six cycles on, after its last add. A word closed by
     // a later arrival is written once its last add is done (close_slot walks
-    // down as the pending word ages), but never before two cycles on. A write
-    // that meets a read of its bank waits one cycle.
+    // down as the pending word ages), but never before two cycles on.
     always_comb begin
         due_next = {1'b0, due[5:1]};
-        if (due[0] & write_blocked)
-            due_next[0] = 1'b1;
         if (close_pending)
             due_next = due_next | close_slot;
         if (complete_now)
@@ -101,9 +95,6 @@ module tile_ingest (
         if (read_request)
             rd_word <= read_request_word;
     end
-
-    assign wr_en   = due[0] & ~write_blocked;
-    assign wr_word = sum_word;
 
     // ======================================================================
     // Stage 1: saturation and magnitude
@@ -411,10 +402,100 @@ module tile_ingest (
             sum <= {base[127:64], slot_new};
     end
 
-    assign wr_data = sum;
+    // ======================================================================
+    // Write-back: held words
+    // ======================================================================
+
+    // A due word whose bank is being read, or which finds the write port
+    // taken, moves into one of two held entries, because the next arrival may
+    // overwrite the sum register in the very next cycle. After a jump in the
+    // index, such as a lone index 0 before a band, the reads of the new words
+    // can meet the due writes of the old ones for a few cycles. Held words
+    // are written first, the older one first (held_older is set when entry 1
+    // is), so none waits behind a run of due words.
+    logic         held_valid [2];
+    logic [10:0]  held_word_0;
+    logic [10:0]  held_word_1;
+    logic [127:0] held_data_0;
+    logic [127:0] held_data_1;
+    logic         held_ready [2];
+    logic         held_write [2];
+    logic         held_load [2];
+    logic         held_clk_0;
+    logic         held_clk_1;
+    logic         held_older;
+    logic         sum_ready;
+    logic         sum_write;
+    logic         sum_hold;
+
+    assign held_ready[0] = held_valid[0] & ~(rd_en & (rd_word[2:0] == held_word_0[2:0]));
+    assign held_ready[1] = held_valid[1] & ~(rd_en & (rd_word[2:0] == held_word_1[2:0]));
+    assign held_write[0] = held_ready[0] & (~held_ready[1] | ~held_older);
+    assign held_write[1] = held_ready[1] & (~held_ready[0] | held_older);
+
+    assign sum_ready = ~(rd_en & (rd_word[2:0] == sum_word[2:0]));
+    assign sum_write = due[0] & sum_ready & ~held_ready[0] & ~held_ready[1];
+    assign sum_hold  = due[0] & ~sum_write;
+
+    assign held_load[0] = sum_hold & (~held_valid[0] | held_write[0]);
+    assign held_load[1] = sum_hold & ~held_load[0];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            held_valid[0] <= 1'b0;
+            held_valid[1] <= 1'b0;
+            held_older    <= 1'b0;
+        end else begin
+            held_valid[0] <= held_load[0] | (held_valid[0] & ~held_write[0]);
+            held_valid[1] <= held_load[1] | (held_valid[1] & ~held_write[1]);
+            if (held_load[0])
+                held_older <= 1'b1;
+            else if (held_load[1])
+                held_older <= 1'b0;
+        end
+    end
+
+    ppe_clock_gate u_held_gate_0 (
+        .clk       (clk),
+        .enable    (held_load[0] | rst),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk_0)
+    );
+
+    ppe_clock_gate u_held_gate_1 (
+        .clk       (clk),
+        .enable    (held_load[1] | rst),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk_1)
+    );
+
+    always_ff @(posedge held_clk_0) begin
+        held_word_0 <= sum_word;
+        held_data_0 <= sum;
+    end
+
+    always_ff @(posedge held_clk_1) begin
+        held_word_1 <= sum_word;
+        held_data_1 <= sum;
+    end
+
+    // Write port
+    always_comb begin
+        wr_en   = sum_write | held_write[0] | held_write[1];
+        wr_word = sum_word;
+        wr_data = sum;
+        if (held_write[0]) begin
+            wr_word = held_word_0;
+            wr_data = held_data_0;
+        end else if (held_write[1]) begin
+            wr_word = held_word_1;
+            wr_data = held_data_1;
+        end
+    end
 
     assign idle = ~(pending_valid | (|due) | read_request | rd_en | stage1_valid
-                    | stage2_valid | stage3_valid | stage4_valid | stage5_valid);
+                    | stage2_valid | stage3_valid | stage4_valid | stage5_valid
+                    | held_valid[0] | held_valid[1]);
 
     // ======================================================================
     // Checks
@@ -424,8 +505,8 @@ module tile_ingest (
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(probe && same_word && !index[0]));
 
-    // A deferred write never meets the next scheduled one.
+    // A due word always finds a free held entry.
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        !(due[0] && write_blocked && due[1]));
+        !(sum_hold && held_valid[0] && !held_write[0] && held_valid[1] && !held_write[1]));
 
 endmodule

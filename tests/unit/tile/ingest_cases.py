@@ -17,19 +17,28 @@ def in_data(k, i, q, start, last, probe):
             | start << 44 | last << 45 | probe << 46)
 
 
-def schedule(symbols, n_size, rng, max_gap):
-    """Items of all symbols with cycle gaps no shorter than the FFT bus allows."""
+def schedule(symbols, n_size, rng, max_gap, sparse):
+    """Items of all symbols with cycle gaps no shorter than the FFT bus allows.
+
+    A sparse bus carries only the probe subcarriers, index 0 and the last
+    subcarrier of each symbol, so a jump in the index costs no cycles.
+    """
     items = []
     previous = None
     for number, symbol in enumerate(symbols):
         for position, (k, i, q) in enumerate(symbol):
-            shortest = 1 if previous is None else (k - previous if position else 1 + k)
+            if previous is None:
+                shortest = 1
+            elif sparse:
+                shortest = 1 if position or k == 0 else 2
+            else:
+                shortest = k - previous if position else 1 + k
             gap = shortest + rng.randint(0, max_gap)
             start = int(number == 0 and position == 0)
             items.append((gap, in_data(k, i, q, start, int(k == n_size - 1), 1)))
             previous = k
         if previous != n_size - 1:
-            gap = n_size - 1 - previous + rng.randint(0, max_gap)
+            gap = (1 if sparse else n_size - 1 - previous) + rng.randint(0, max_gap)
             items.append((gap, in_data(n_size - 1, 0, 0, 0, 1, 0)))
             previous = n_size - 1
     return items
@@ -41,15 +50,25 @@ def sample(rng, full_scale):
     return rng.randint(-32768, 32767), rng.randint(-32768, 32767)
 
 
-def case(name, n_size, m, seed, pick, rng, max_gap=2, full_scale=False):
+def case(name, n_size, m, seed, pick, rng, max_gap=2, full_scale=False, sparse=False):
+    """pick selects the probe subcarriers, or picks[n] those of symbol n."""
+    picks = pick if isinstance(pick, list) else [pick] * m
     symbols = []
-    for _ in range(m):
-        indices = [k for k in range(n_size) if pick(k)]
+    for number in range(m):
+        indices = [k for k in range(n_size) if picks[number](k)]
         symbols.append([(k, *sample(rng, full_scale)) for k in indices])
     slots = pm.accumulate(seed, symbols)
     words = pm.words_of([pm.pack_accumulated(*slot) for slot in slots])
     enables = pm.bank_enable_count(n_size, symbols) - 5 * n_size // 2
-    return name, seed, schedule(symbols, n_size, rng, max_gap), words, enables
+    return name, seed, schedule(symbols, n_size, rng, max_gap, sparse), words, enables
+
+
+def band_after_zero(k):
+    return k == 0 or 3565 <= k <= 3600
+
+
+def jumps(k):
+    return k in (0, 953, 954, 955, 956, 957, 958, 1022, 1699) or 2908 <= k <= 2928
 
 
 def main():
@@ -69,6 +88,11 @@ def main():
         case("random", 4096, 6, 555, lambda k: rng.random() < 0.5, rng, max_gap=0),
         case("bursts", 2048, 4, 1, lambda k: (k // 24) % 3 == 0 or rng.random() < 0.1, rng,
              max_gap=0),
+        case("zero_band", 4096, 3, 808, [lambda k: 1900 <= k <= 2040, band_after_zero,
+                                         band_after_zero], rng, max_gap=0, sparse=True),
+        case("jumps", 4096, 3, 3071, jumps, rng, max_gap=0, sparse=True),
+        case("sparse_bus", 4096, 3, 99, lambda k: 200 <= k < 400 and rng.random() < 0.75, rng,
+             max_gap=1, sparse=True),
     ]
     for name, seed, items, words, enables in cases:
         with open(os.path.join(out, name + ".items"), "w") as f:
