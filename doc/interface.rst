@@ -56,8 +56,10 @@ Bits        Field
 49          probe subcarrier, to be accumulated
 ==========  =====================================================
 
-A word for a disabled channel, or a word with neither the probe flag nor the
-last flag, is never forwarded. The top forwards the probe start bit as
+Every symbol is delivered whole, with indices 0 to ``N - 1`` in order, one
+word a cycle at most. Words of different channels may interleave. A word for
+a disabled channel, or a word with neither the probe flag nor the last flag,
+is never forwarded. The top forwards the probe start bit as
 described in the specification (section 3).
 
 1.3 Ranging record

@@ -400,8 +400,12 @@ with a noise ratio of 65,535.
 ===========================
 
 Ingest takes one subcarrier per cycle. A word is read when its first probe
-subcarrier arrives and written when its pair is complete, and the word after
-it lies in another bank, so the read-modify-write never stalls the bus.
+subcarrier arrives and written when its pair is complete. Consecutive words
+lie in different banks, so along a band of probe subcarriers a read and a
+write never meet on one bank. After a jump in the index a finished word can
+find its bank being read, and it then waits in one of two held entries,
+which are written back first. Because every symbol arrives whole, a word is
+never read again within a few cycles of its write.
 
 The sizing parameter ``LANES`` (planned 1, accepted 1 to 2) sets the
 subcarriers per cycle in the three passes. At ``LANES = 1`` each pass streams
