@@ -14,7 +14,8 @@ working concrete cases through it. A second set of cases was later found by
 reading the plan and the requirements. Each finding below gives its failing
 case, its severity, the fix adopted or the reason for none, and the test or
 run that covers it. The status column states the outcome of the latest run of
-that test, as recorded in the run table (``runs/runs.rst``).
+that test, named as in the run table (``runs/runs.rst``). Checks that need
+the clock tree or routing have not run yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -35,7 +36,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
        marker, and ingest computes each pattern bit from the index by
        jump-ahead.
      - bench ``exclusions``, ``golden``
-     - open
+     - passed (B2)
    * - R2
      - The kit's SRAM model ORs each write into the word and starts at X, so
        ``M = 2`` with ``I = 1`` twice reads 3.
@@ -43,7 +44,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The project's own macro model overwrites and reads X except in the
        cycle after a read; it is used in every simulation and in sign-off.
      - bench (all runs), sign-off gatesim
-     - open
+     - passed (B2); gate-level runs not yet
    * - R3
      - A response with an excluded band after a full one reads the old words
        as included subcarriers; the same after power-up or a reset.
@@ -51,7 +52,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - Pass 3 clears each word after reading it, and every core reset clears
        all 2,048 words before a probe is accepted.
      - bench ``exclusions``, ``resets``; bank-enable counts
-     - open
+     - passed (B2)
    * - R4
      - ``H = 0`` with nonzero power reaches the reciprocal; ``H = (1, 0)``
        takes almost all the energy; fewer than two slots divide by zero.
@@ -60,7 +61,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
        slots, the reciprocal saturates, and fewer than two included slots
        set fit failed with zero coefficients.
      - bench ``exclusions``; RTL assertions on solver and reciprocal outputs
-     - open
+     - passed (B2)
    * - R5
      - Unscaled power overflows 24 bits, and 16 samples of -32,768 under a -1
        pattern bit wrap the 20-bit sum.
@@ -68,7 +69,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - Stripped samples saturate at +/-32,767, and power is rounded and
        shifted right by 12 before it is summed.
      - model self-check; bench ``exclusions``
-     - open
+     - passed (B2)
    * - R6
      - A noise ratio formed in pass 3 from a 20-bit coefficient had a floor
        near -20 to -32 dB.
@@ -76,7 +77,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - Pass 2 forms the ratio from the exact sums, subtracting before any
        rounding, and stores it in place of the power sum.
      - model self-check at -6, -18 and -30 dBFS; bench ``exclusions``
-     - open
+     - passed (B2)
    * - R7
      - A closed root gate held a seed write back until the next probe; a
        gate closed in pass 3 held a stale beat through a core reset.
@@ -85,7 +86,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
        root-gate enable sit above the root gate, and the synchronized reset
        is ORed into every gate enable.
      - bench ``ring``, ``resets``; four-state simulation
-     - open
+     - passed (B2, four-state)
    * - R8
      - Eight unrotated banks with their channels do not fit a 160 um tile or
        a 700 um top.
@@ -93,7 +94,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The tile's width comes from its bank row (about 180 um) and the top's
        2:1 outline from four tiles and three channels (about 760 x 380 um).
      - floorplan check in CI
-     - open
+     - passed (P3)
    * - R9
      - West registers clocked at about 70 ps against a 265 ps spine stage
        need about 220 ps of hold delay on each FFT bit, and the ranging
@@ -102,7 +103,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The first FFT spine stage and the last ranging stage take a
        half-insertion tap, and hold cells on the FFT bits are budgeted.
      - sign-off timing at the top (hold at FF, setup at SS)
-     - open
+     - not run: needs the clock tree
    * - R10
      - The macro asks 50 ps of hold at every input, which a bank-side flop
        at FF misses on 1,104 pins a tile.
@@ -110,14 +111,14 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The bank clock pins are tapped about 30 ps ahead of the bank-side
        registers.
      - sign-off timing of the tile (hold at FF)
-     - open
+     - not run: needs the clock tree
    * - R11
      - The west budgets left out the 5% derate.
      - low
      - The budgets state 296 ps before derate for the west output and at
        least 30 ps of capture insertion for the west input.
      - sign-off timing at the top (setup at SS)
-     - open
+     - not run: needs the clock tree
    * - R12
      - Counted from the pin, east insertion and clock-to-output exceed the
        506.6 ps left after the 440 ps external delay.
@@ -126,7 +127,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
        the limits state, and the east registers lie within 5% of the period
        of that mean.
      - sign-off port budgets and port-register skew at the top
-     - open
+     - not run: needs the clock tree
    * - S1
      - Nothing marked a probe's first symbol, so after a reset in mid-probe
        every response mixed two modems.
@@ -134,7 +135,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - FFT bus bit 47 marks a probe start. The top holds it per channel and
        forwards it, and a tile begins a response only at a start.
      - bench ``drop``, ``resets``
-     - open
+     - passed (B2)
    * - S2
      - Unwrapping against the previous included slot lost a whole turn
        across a 100-subcarrier exclusion band at a 32-sample offset.
@@ -142,7 +143,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The unwrap reference advances through excluded slots by a smoothed
        step, and the next included slot is unwrapped against the prediction.
      - model self-check at known offsets; bench ``exclusions``
-     - open
+     - passed (B2)
    * - S3
      - After a dropped probe the MAC could not tell which modem a response
        belonged to.
@@ -150,7 +151,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - The header beat carries a per-tile sequence number that every probe
        start advances, dropped ones included.
      - bench ``drop``
-     - open
+     - passed (B2)
    * - S4
      - An asynchronously asserted reset fed synchronous resets and gate
        enables directly, so a ranging record could leave half cleared.
@@ -158,7 +159,7 @@ that test, as recorded in the run table (``runs/runs.rst``).
      - Each reset synchronizer is followed by two plain flops, and every
        synchronous reset and gate enable is taken from the second.
      - bench ``resets``; sign-off crossings
-     - open
+     - passed (B2); crossings not yet
    * - S5
      - A write of ``M`` or the seed during a response had no defined effect.
      - medium
@@ -166,18 +167,18 @@ that test, as recorded in the run table (``runs/runs.rst``).
        at each probe start, so writes and ring resets affect the next
        response.
      - bench ``ring``, ``resets``
-     - open
+     - passed (B2)
    * - S6
      - The rounded power made the noise ratio of a clean subcarrier negative,
        and an unsigned field wrapped to full scale.
      - medium
      - The ratio is unsigned and clamped to zero, and saturates at 4.
      - model self-check; bench ``exclusions``
-     - open
+     - passed (B2)
    * - F1
      - Eight identical hardened tiles cannot hold their own ring node number.
      - medium
      - Each tile claims node field 1 and lowers the field of every passing
        header, so tile ``c`` is node ``c + 1`` at the ring input.
      - bench ``ring``
-     - open
+     - passed (B2)

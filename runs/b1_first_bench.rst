@@ -32,12 +32,12 @@ a tile enabled in mid-probe took the start  the start flag is held only for an  
 seen while its channel was disabled         enabled channel
 the top's ring node answered a header with  such a header addresses no register         acdb06e
 bits 10:8 set
-a lone probe subcarrier at index 0 of a     open when this record was written           --
-later symbol, followed by a band from
+a lone probe subcarrier at index 0 of a     a finished word that meets a read of its    20afbe2
+later symbol, followed by a band from       bank waits in one of two held entries
 index 3565, lost word 0's write-back
 ==========================================  ==========================================  ==========
 
-The ingest fault stays listed in ``tb/pending`` until its fix lands. The
-same run also found that idle tiles missed 8 of the 2,048 clearing writes,
+With all three fixed, run B2 (commit 1f1b9e4) passed all ten runs at both
+levels, with ``bench_finalize_cycles`` unchanged at 12,533. The same run B1 also found that idle tiles missed 8 of the 2,048 clearing writes,
 because the last clearing write waited for the root gate to open; the gate
 now stays open while the banks have a request in flight.

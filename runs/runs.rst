@@ -28,6 +28,7 @@ P3     f807cb0  ppe_top   detailed placement  +95.4     0       --     --       
 P3     85fcaed  ppe_tile  detailed placement  +26.4     0       --     --        --     35,988 synthesized
 P3     85fcaed  ppe_top   detailed placement  +105.0    0       --     --        --     7,330 synthesized
 B1     8367db8  both      testbench           --        --      --     --        --     8 of 10 runs passed
+B2     1f1b9e4  both      testbench           --        --      --     --        --     10 of 10 runs passed
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Synthesis figures are the synthesis tool's own estimate of the layout. The
@@ -45,5 +46,6 @@ Record                                 Decision
 ``s1_cell_count.rst``                  cell count at first synthesis, LANES kept at 1,
                                        the finalize logic made smaller
 ``p2_top_scan_hop.rst``                the scan chain's body turned to end at its tail
-``b1_first_bench.rst``                 three RTL faults found by the testbench
+``b1_first_bench.rst``                 three RTL faults found by the testbench, fixed
+                                       by run B2
 =====================================  ===================================================
