@@ -59,7 +59,10 @@ the clock tree or routing have not run yet.
      - high
      - A coherence threshold against ``M`` times the power sum excludes such
        slots, the reciprocal saturates, and fewer than two included slots
-       set fit failed with zero coefficients.
+       set fit failed with zero coefficients. The model showed that a weak
+       but coherent slot, ``(46, 0)`` among full-scale slots, still took 99%
+       of the energy, so pass 2 also zeroes any slot more than ``2^f`` below
+       the response's mean power.
      - bench ``exclusions``; RTL assertions on solver and reciprocal outputs
      - passed (B2)
    * - R5
