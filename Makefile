@@ -22,7 +22,7 @@ model-selftest:
 	! $(PYTHON) model/check_model.py --inject-fault pattern-index > /dev/null
 
 # ---------------------------------------------------------------------------
-# Testbench at both levels
+# Testbench and its mutants at both levels
 # ---------------------------------------------------------------------------
 bench: $(LEVELS:%=bench-%)
 
@@ -31,7 +31,7 @@ bench: $(LEVELS:%=bench-%)
 SIGNOFF         := env -u LIBS -u MACRO_LIBS signoff
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/bench-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/bench-$*
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing
