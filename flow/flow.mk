@@ -34,6 +34,7 @@ LIBS            := $(call corner_libs,SS)
 # The kit ships one view of the bank, at the typical corner.
 BANK_LEF        := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 BANK_LIB        := $(KIT_LIB_DIR)/fakeram_256x128.lib
+BANK_MASTER     := fakeram_256x128
 
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -105,6 +106,77 @@ $$(foreach database,$(DATABASES),$$($(1)_DIR)/$$(database).odb): \
 endef
 
 $(foreach level,ppe_tile ppe_top,$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Tile stages after detailed placement
+# ---------------------------------------------------------------------------
+
+# These load the fast corner beside the slow one, for hold repair.
+ROUTE_DATABASES := 9_clock_tree 10_global_route 11_fill 12_detail_route 13_final
+ROUTE_SCRIPTS   := clock_tree global_route fill detail_route final
+
+# $(call route_rule,LEVEL,INDEX): the first stage reads the placed database,
+# the others the database of the stage before.
+define route_rule
+$(1)_ROUTE_DB$(2) := $$($(1)_DIR)/$$(word $(2),$(ROUTE_DATABASES)).odb
+$$($(1)_ROUTE_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$(ROUTE_SCRIPTS)).tcl
+$$($(1)_ROUTE_DB$(2)): STAGE_INPUT := $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
+$$($(1)_ROUTE_DB$(2)): $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
+$$($(1)_ROUTE_DB$(2)): $(FLOW_DIR)/$$(word $(2),$(ROUTE_SCRIPTS)).tcl
+endef
+
+$(foreach index,1 2 3 4 5,$(eval $(call route_rule,ppe_tile,$(index))))
+ppe_tile_ROUTED := $(ppe_tile_ROUTE_DB5)
+
+$(foreach database,$(ROUTE_DATABASES),$(ppe_tile_DIR)/$(database).odb): private export FAST_LIBS := $(call corner_libs,FF)
+# Detailed routing takes the most time and gets eight threads.
+$(ppe_tile_ROUTE_DB4): private THREADS := 8
+
+$(foreach database,$(ROUTE_DATABASES),$(ppe_tile_DIR)/$(database).odb): \
+        $(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/ppe_tile.tcl constraints/ppe_tile.func.sdc
+	mkdir -p $(@D)/logs
+	IN_DB=$(STAGE_INPUT) OUT_DB=$@ $(call layout,$(STAGE_SCRIPT),$(@D)/logs/$(basename $(@F)).log)
+
+# GDS from the final DEF, the kit's cells kept as instances. The bank ships
+# no layout and stays an empty cell.
+TILE_GDS := $(ppe_tile_DIR)/ppe_tile.gds
+
+$(TILE_GDS): $(ppe_tile_ROUTED) $(FLOW_DIR)/stream_gds.py
+	klayout -zz -rd design=ppe_tile -rd def_file=$(basename $<).def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)" \
+	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd empty_cells="$(BANK_MASTER)" \
+	    -r $(FLOW_DIR)/stream_gds.py > $(ppe_tile_DIR)/logs/gds.log 2>&1 || { tail $(ppe_tile_DIR)/logs/gds.log; exit 1; }
+
+# The routed tile's LEF and timing views, each corner in a session of its own
+ROUTED_VIEWS_DIR := $(ppe_tile_DIR)/routed
+ROUTED_VIEWS     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS_DIR)/ppe_tile_$(corner).lib)
+
+$(ROUTED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
+$(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
+$(ROUTED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
+
+$(ROUTED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_ROUTED) $(FLOW_DIR)/tile_views.tcl
+	mkdir -p $(@D)
+	IN_DB=$< OUT_LEF=$@ $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_lef.log)
+
+$(ROUTED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_ROUTED) $(FLOW_DIR)/tile_views.tcl
+	mkdir -p $(@D)
+	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc \
+	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
+	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_views_$*.log)
+
+$(ppe_tile_DIR)/routed.png: $(ppe_tile_ROUTED) $(FLOW_DIR)/picture.tcl
+	DEF_FILE=$(basename $<).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) MACRO_LEFS="$(BANK_LEF)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ppe_tile_DIR)/logs/routed_picture.log 2>&1
+
+.PHONY: cts-tile route-tile final-tile gds-tile routed-views-tile picture-routed-tile
+
+cts-tile: $(ppe_tile_ROUTE_DB1)
+route-tile: $(ppe_tile_ROUTE_DB4)
+final-tile: $(ppe_tile_ROUTED)
+gds-tile: $(TILE_GDS)
+routed-views-tile: $(ROUTED_VIEWS)
+picture-routed-tile: $(ppe_tile_DIR)/routed.png
 
 # ---------------------------------------------------------------------------
 # Targets by level

@@ -8,8 +8,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# Stages after the tree repair setup at the slow corner and hold at the
+# fast one, so they load both.
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(IN_DB)]} {

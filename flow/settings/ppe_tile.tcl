@@ -65,3 +65,26 @@ set setup_margin        10.0       ;# ps kept in hand by the placement repair
 set scan_chains         {core_clk {0 1 2 3 4 5 6} ring_clk {7}}
 set scan_tail_ports     {}
 set scan_band_height    4.0        ;# um, band of a chain's serpentine
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_max_skew      40.0       ;# ps between registers of one clock
+set bank_clock_pin      clk
+set bank_clock_lead     30.0       ;# ps, bank clock pins ahead of their registers
+set bank_tap_buffer     BUFx4_ASAP7_75t_L
+set hold_margin         10.0       ;# ps kept at the fast corner
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_adjustment    0.25       ;# share of global-route capacity held back
+set route_time_limit    3000       ;# s, detailed route
+set decap_cells         {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*}
+set filler_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set extraction_rules    $::env(PLATFORM_DIR)/rcx_patterns.rules

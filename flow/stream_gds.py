@@ -1,0 +1,46 @@
+# ===========================================================================
+# stream_gds.py   GDS of a routed level from its DEF
+# ===========================================================================
+
+import re
+import sys
+
+import pya
+
+# Layers as the platform's technology maps them
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# The DEF gives each cell its LEF outline and pins; the kit's GDS replaces
+# them. Vias and fill that the DEF made stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files.split():
+    layout.read(gds)
+
+# Only the level's own tree is written
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(design).copy_tree(top)
+
+allowed = re.compile("|".join(re.escape(name) for name in empty_cells.split()) or "$^")
+missing = [cell.name for cell in stream.each_cell()
+           if cell.is_empty() and not allowed.fullmatch(cell.name)]
+orphans = [cell.name for cell in stream.each_cell()
+           if cell.name != design and cell.parent_cells() == 0]
+for name in missing:
+    print(f"cell without layout: {name}")
+for name in orphans:
+    print(f"orphan cell: {name}")
+
+stream.write(out_file)
+print(f"wrote {out_file}: {sum(1 for _ in stream.each_cell())} cells")
+sys.exit(1 if missing or orphans else 0)
