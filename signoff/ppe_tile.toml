@@ -61,4 +61,5 @@ model = ["sim/fakeram_256x128.v"]
 
 [files]
 synth = "build/ppe_tile/synth/ppe_tile.v"
-def = "build/ppe_tile/8_detail_place.def"
+def = "build/ppe_tile/13_final.def"
+gds = "build/ppe_tile/ppe_tile.gds"
