@@ -35,6 +35,14 @@ reference = $(SYNTH) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) \
 SIMULATE_RTL     ?= $(SIMULATOR) sim --threads 2 --build-threads 2
 SIMULATE_NETLIST ?= $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4
 
+# $(call build_traced_bench,FOLDER,FILES): the testbench as a C++ model
+# with SAIF tracing, under the harness among FILES, as FOLDER/power_bench.
+# The flow exports LIBS, which the C++ link would take as input.
+build_traced_bench = env -u LIBS -u MACRO_LIBS $(SIMULATOR) verilate --cc --exe --build -j 2 --timing --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+    --trace-saif --trace-underscore --prefix Vbench --top-module ppe_tb -o power_bench --Mdir $(1) \
+    -Itb -Irtl $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
