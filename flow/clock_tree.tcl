@@ -142,8 +142,11 @@ read_sdc $::env(SDC_FILE)
 # Repair: setup at the slow corner, hold at the fast one
 # ---------------------------------------------------------------------------
 
+# Inputs that meet logic get a buffer of their own. The test enable is
+# constant in both modes, and its tree is repaired only when asked.
+buffer_ports -inputs
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
