@@ -1,5 +1,5 @@
 # ===========================================================================
-# checks.mk   Four-state, clock-gating and scan shift checks
+# checks.mk   Four-state, clock-gating, scan shift and power checks
 # ===========================================================================
 
 BUILD           ?= build
@@ -17,8 +17,8 @@ TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 .PHONY: checks checks-selftest check-fourstate check-fourstate-selftest \
         check-gating check-gating-selftest check-scan check-scan-selftest
 
-checks: check-fourstate check-gating check-scan
-checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest
+checks: check-fourstate check-gating check-scan check-power
+checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-power-selftest
 
 # ---------------------------------------------------------------------------
 # Four-state simulation from X
@@ -78,3 +78,61 @@ check-scan-selftest:
 	    ppe_tile:$(TILE_PLACED):$(TILE_CHAINS) > $(CHECKS_DIR)/scan_cut.out
 	cat $(CHECKS_DIR)/scan_cut.out
 	grep -q "^    3 .*BROKEN" $(CHECKS_DIR)/scan_cut.out
+
+# ---------------------------------------------------------------------------
+# Idle and two-channel power against full load
+# ---------------------------------------------------------------------------
+
+POWER_DIR       := $(BUILD)/power
+POWER_BENCH     := $(POWER_DIR)/bench/power_bench
+POWER_FILES     := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/fakeram_256x128.v \
+                   sim/ICGx1_ASAP7_75t_R.v -f rtl/ppe_top.f tb/ppe_tb.sv scripts/power_trace.cpp
+POWER_SOURCES   := $(filter-out -f,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl/*.sv)
+
+# The idle run prints no window. Its bus carries data symbols from 0.5 us to
+# the end of the run near 27.5 us, and the banks' clear after reset ends
+# within the first microsecond, so the window lies inside that.
+IDLE_WINDOW_NS  := 5000 25000
+
+# Each level's newest final layout, else its placed one. The check copies
+# it first, because a layout run may rewrite it meanwhile.
+power_layout     = $(if $(wildcard $(BUILD)/$(1)/13_final.def),13_final,8_detail_place)
+power_spef       = $(if $(wildcard $(BUILD)/$(1)/13_final.spef),$(POWER_DIR)/layout/$(1)/13_final.spef)
+TILE_POWER       = $(POWER_DIR)/layout/ppe_tile/$(call power_layout,ppe_tile)
+TOP_POWER        = $(POWER_DIR)/layout/ppe_top/$(call power_layout,ppe_top)
+TT_LIBS          = $(call corner_libs,TT)
+
+POWER_SESSION   := openroad -no_splash -exit -threads 1
+POWER_SHARES     = python3 scripts/power_shares.py --work $(POWER_DIR)
+
+.PHONY: check-power check-power-selftest power-layouts
+
+$(POWER_BENCH): $(POWER_SOURCES)
+	rm -rf $(@D) && mkdir -p $(POWER_DIR)
+	$(call build_traced_bench,$(@D),$(POWER_FILES))
+
+power-layouts:
+	rm -rf $(POWER_DIR)/layout && mkdir -p $(POWER_DIR)/layout/ppe_tile $(POWER_DIR)/layout/ppe_top
+	cp $(wildcard $(foreach kind,def v spef,$(BUILD)/ppe_tile/$(call power_layout,ppe_tile).$(kind))) \
+	    $(POWER_DIR)/layout/ppe_tile
+	cp $(wildcard $(foreach kind,def v spef,$(BUILD)/ppe_top/$(call power_layout,ppe_top).$(kind))) \
+	    $(POWER_DIR)/layout/ppe_top
+	ls -l --time-style=+%H:%M $(BUILD)/ppe_tile/$(call power_layout,ppe_tile).* $(BUILD)/ppe_top/$(call power_layout,ppe_top).*
+
+check-power: $(POWER_BENCH) power-layouts
+	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
+	    --idle-window-ns $(IDLE_WINDOW_NS) --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
+	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl \
+	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
+	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)' \
+	        'POWER_LIBS=$(strip $(TT_LIBS)) $(BUILD)/ppe_tile/ppe_tile_tt.lib'" \
+	    --tile-env "POWER_DEF=$(TILE_POWER).def POWER_SPEF=$(call power_spef,ppe_tile) \
+	        POWER_SDC=constraints/ppe_tile.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)' \
+	        'POWER_LIBS=$(strip $(TT_LIBS)) $(BANK_LIB)'"
+	set -o pipefail; $(POWER_SHARES) report | tee $(POWER_DIR)/shares.txt
+
+# Full-load activity in place of idle must break the idle target
+check-power-selftest:
+	! $(POWER_SHARES) report --substitute idle=workload > $(POWER_DIR)/selftest.txt
+	cat $(POWER_DIR)/selftest.txt
+	grep -q "^MISS idle_power_share_pct" $(POWER_DIR)/selftest.txt

@@ -1,0 +1,96 @@
+# ===========================================================================
+# power_level.tcl   Power of one level under each activity file
+# ===========================================================================
+
+foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(POWER_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(POWER_DEF)
+puts "layout: $::env(POWER_DEF)"
+
+# A routed level has its clock tree, so its clocks are propagated.
+set routed [expr {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""}]
+set ::clock_tree_built $routed
+read_sdc $::env(POWER_SDC)
+
+# Parasitics
+if {$routed} {
+    read_spef $::env(POWER_SPEF)
+    puts "parasitics: extracted, $::env(POWER_SPEF)"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement"
+}
+
+# Cells by their RTL-side name, without the netlist's escapes
+set cells [dict create]
+foreach cell [get_cells *] {
+    dict set cells [string map {\\ {}} [get_full_name $cell]] $cell
+}
+set pins [dict create]
+set register_clock_pins [all_registers -edge_triggered -clock_pins]
+# The kit's time unit is the picosecond
+set period [expr {[get_property [get_clocks core_clk] period] * 1e-12}]
+
+# ---------------------------------------------------------------------------
+# One report a scope and workload
+# ---------------------------------------------------------------------------
+
+foreach activity_file $::env(POWER_ACTIVITY) {
+    set set_pins 0
+    set missed_pins 0
+    set channel [open $activity_file]
+    while {[gets $channel line] >= 0} {
+        lassign $line kind instance pin_name activity duty
+        set density [expr {$activity / $period}]
+        if {$kind eq "port"} {
+            set port [get_ports -quiet $pin_name]
+            if {$port ne "" && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+                sta::set_power_input_port_activity $port $density $duty
+                incr set_pins
+            }
+            continue
+        }
+        if {![dict exists $cells $instance]} {
+            incr missed_pins
+            continue
+        }
+        if {![dict exists $pins $instance]} {
+            set instance_pins [dict create]
+            foreach pin [get_pins -of_objects [dict get $cells $instance]] {
+                dict set instance_pins [get_property $pin lib_pin_name] $pin
+            }
+            dict set pins $instance $instance_pins
+        }
+        if {![dict exists $pins $instance $pin_name]} {
+            incr missed_pins
+            continue
+        }
+        sta::set_power_pin_activity [dict get $pins $instance $pin_name] $density $duty
+        incr set_pins
+    }
+    close $channel
+
+    set name [file tail [file dirname $activity_file]].[file rootname [file tail $activity_file]]
+    set report [file join $::env(POWER_OUT) $name]
+    puts "$name: $set_pins pins annotated, $missed_pins not found"
+    report_power -format json > $report.json
+    report_power > $report.rpt
+    report_activity_annotation > $report.annotation
+
+    # Register clock pins by the origin of their activity: a pin behind a
+    # clock gate must take the gate's output, never the free clock.
+    set origins [dict create]
+    foreach pin $register_clock_pins {
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    set channel [open $report.clock w]
+    dict for {origin count} $origins {
+        puts $channel "$origin $count"
+    }
+    close $channel
+}
