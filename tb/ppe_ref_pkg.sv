@@ -191,6 +191,7 @@ package ppe_ref_pkg;
     int timing;
     int phase;
     int power;
+    wide_t coefficient_energy;
     bit [63:0] header;
     bit [51:0] record;
     bit [63:0] beats [];
@@ -386,6 +387,7 @@ package ppe_ref_pkg;
       end
 
       // Pass 3: unit-energy scaling
+      coefficient_energy = coef_energy;
       if (coef_energy == 0) begin
         gain = 0;
         even_shift = 0;

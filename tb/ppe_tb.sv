@@ -1127,6 +1127,7 @@ module ppe_tb;
     ppe_response response;
     ppe_response noisy;
     ppe_stimulus later;
+    ppe_stimulus faint;
     real predicted;
     real mean;
     int count;
@@ -1235,6 +1236,18 @@ module ppe_tb;
       queue_probe_symbol(7, lone, 1, 0, 808, response, 1);
       end_probe(response);
     end
+
+    // A weak response, whose coefficient energy reaches bit 47 of its sum
+    while (!tile_idle(3))
+      @(negedge core_clk);
+    faint = new(2048);
+    faint.amplitude = 1400.0;
+    faint.delay = -5.0;
+    faint.phase = 0.6;
+    faint.noise = 20.0;
+    response = send_probe(3, faint, ACCEPT, 0, "weak response");
+    if (response.coefficient_energy < (wide_t'(1) <<< 47))
+      fail($sformatf("weak response: coefficient energy %0d stays below 2^47", response.coefficient_energy));
 
     // The excluded band must read zero, not the previous response
     while (!tile_idle(1))
