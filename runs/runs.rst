@@ -29,6 +29,7 @@ P3     85fcaed  ppe_tile  detailed placement  +26.4     0       --     --       
 P3     85fcaed  ppe_top   detailed placement  +105.0    0       --     --        --     7,330 synthesized
 B1     8367db8  both      testbench           --        --      --     --        --     8 of 10 runs passed
 B2     1f1b9e4  both      testbench           --        --      --     --        --     10 of 10 runs passed
+W1     c735609  both      power at TT         --        --      --     --        --     idle 3.3%, two channels 32.2%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Synthesis figures are the synthesis tool's own estimate of the layout. The
@@ -48,4 +49,5 @@ Record                                 Decision
 ``p2_top_scan_hop.rst``                the scan chain's body turned to end at its tail
 ``b1_first_bench.rst``                 three RTL faults found by the testbench, fixed
                                        by run B2
+``w1_power_shares.rst``                first estimate of the idle and two-channel shares
 =====================================  ===================================================
