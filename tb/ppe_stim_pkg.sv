@@ -50,6 +50,9 @@ package ppe_stim_pkg;
     // Forced values change sign on odd symbols
     bit alternate [4096];
 
+    // Slots half a turn off the channel
+    bit inverted [4096];
+
     function new(int size);
       this.size = size;
       sparse = 0;
@@ -65,6 +68,7 @@ package ppe_stim_pkg;
         forced_i[k] = 0;
         forced_q[k] = 0;
         alternate[k] = 0;
+        inverted[k] = 0;
       end
     endfunction
 
@@ -116,6 +120,8 @@ package ppe_stim_pkg;
         end
         return;
       end
+      if (inverted[k])
+        sign = -sign;
       angle = TWO_PI * (phase - delay * real'(k) / real'(size));
       gain = amplitude * (1.0 + tilt * (real'(k) - real'(size) / 2.0) / real'(size));
       i = clamp16(sign * gain * $cos(angle) + noise * gauss());

@@ -211,7 +211,7 @@ module ppe_tb;
   bit bus_filler = 0;
   int filler_channel = 0;
   int channel_size [8];
-  longint mark_cycle = 0;
+  longint mark_cycle [8];
   longint probe_words_sent = 0;
 
   // Output ready
@@ -399,7 +399,7 @@ module ppe_tb;
       fft_valid <= word.valid;
       fft_data <= word.data;
       if (word.mark)
-        mark_cycle = core_cycle + 1;
+        mark_cycle[word.data[46:44]] = core_cycle + 1;
       if (word.valid && word.data[49])
         probe_words_sent++;
     end else begin
@@ -902,6 +902,9 @@ module ppe_tb;
     stimulus = new(size);
     stimulus.randomize_channel(4000.0, 12000.0);
     stimulus.noise = stimulus.amplitude / 60.0;
+    // Their rotated responses and coefficients are negative
+    for (int j = 0; j < 2; j++)
+      stimulus.inverted[$urandom_range(size - 1, 0)] = 1;
     return stimulus;
   endfunction
 
@@ -1101,23 +1104,37 @@ module ppe_tb;
     check_counters("two channels");
   endtask
 
+  // Channel 3 gives the figure. Every tile then takes its turn, each probe late enough that no two outputs meet.
   task automatic test_turnaround();
     ppe_stimulus stimulus;
     ppe_response response;
+    bus_word_t gap;
     longint figure;
+    int order [8] = '{3, 0, 1, 2, 4, 5, 6, 7};
     power_on();
-    configure_tile(3, 1, 1234, 64);
-    stimulus = new(4096);
-    stimulus.amplitude = 9000.0;
-    stimulus.delay = 6.5;
-    stimulus.phase = 0.3;
-    stimulus.noise = 150.0;
-    response = send_probe(3, stimulus, ACCEPT, 0, "full band 4096");
+    for (int c = 0; c < 8; c++)
+      configure_tile(c, 1, 1234 + 97 * c, 64);
+    gap.mark = 0;
+    gap.valid = 0;
+    gap.data = '0;
+    for (int i = 0; i < 8; i++) begin
+      stimulus = new(4096);
+      stimulus.amplitude = 9000.0 - 500.0 * i;
+      stimulus.delay = 6.5 - i;
+      stimulus.phase = 0.3 + 0.1 * i;
+      stimulus.noise = 150.0;
+      response = send_probe(order[i], stimulus, ACCEPT, 0, "full band 4096");
+      repeat (200)
+        bus_queue.push_back(gap);
+    end
     wait_responses("turnaround");
-    figure = done_cycle[3] - mark_cycle;
+    figure = done_cycle[3] - mark_cycle[3];
     $display("FIGURE finalize_cycles %0d", figure);
-    if (figure >= 12800)
-      fail($sformatf("turnaround of %0d cycles, limit 12,800", figure));
+    for (int c = 0; c < 8; c++) begin
+      figure = done_cycle[c] - mark_cycle[c];
+      if (figure >= 12800)
+        fail($sformatf("channel %0d: turnaround of %0d cycles, limit 12,800", c, figure));
+    end
     check_banks("turnaround");
     check_counters("turnaround");
   endtask
@@ -1128,6 +1145,7 @@ module ppe_tb;
     ppe_response noisy;
     ppe_stimulus later;
     ppe_stimulus faint;
+    ppe_stimulus cancelled;
     real predicted;
     real mean;
     int count;
@@ -1248,6 +1266,20 @@ module ppe_tb;
     response = send_probe(3, faint, ACCEPT, 0, "weak response");
     if (response.coefficient_energy < (wide_t'(1) <<< 47))
       fail($sformatf("weak response: coefficient energy %0d stays below 2^47", response.coefficient_energy));
+
+    // Zero sums with power at a threshold of zero, where only E != 0 excludes them
+    while (!tile_idle(5))
+      @(negedge core_clk);
+    configure_tile(5, 2, 909, 0);
+    cancelled = new(2048);
+    cancelled.amplitude = 6000.0;
+    cancelled.delay = 1.5;
+    cancelled.noise = 60.0;
+    for (int k = 300; k < 310; k++) begin
+      cancelled.force_slot(k, 12000, -5000, 0);
+      cancelled.alternate[k] = 1;
+    end
+    response = send_probe(5, cancelled, ACCEPT, 0, "zero sums at theta 0");
 
     // The excluded band must read zero, not the previous response
     while (!tile_idle(1))
