@@ -30,7 +30,7 @@ P3     85fcaed  ppe_top   detailed placement  +105.0    0       --     --       
 B1     8367db8  both      testbench           --        --      --     --        --     8 of 10 runs passed
 B2     1f1b9e4  both      testbench           --        --      --     --        --     10 of 10 runs passed
 W1     c735609  both      power at TT         --        --      --     --        --     idle 3.3%, two channels 32.2%
-R1     307ee0c  ppe_tile  GDS, sign-off       +33.2     0       +10.2  0         0      40,657 placed, 5,961 um2
+T1     307ee0c  ppe_tile  GDS, sign-off       +33.2     0       +10.2  0         0      40,657 placed, 5,961 um2
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -54,6 +54,6 @@ Record                                 Decision
 ``b1_first_bench.rst``                 three RTL faults found by the testbench, fixed
                                        by run B2
 ``w1_power_shares.rst``                first estimate of the idle and two-channel shares
-``r1_tile_first_signoff.rst``          first routed tile: layout, timing and decks pass,
+``t1_tile_first_signoff.rst``          first routed tile: layout, timing and decks pass,
                                        scan, crossing and record entries left open
 =====================================  ===================================================

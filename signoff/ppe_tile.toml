@@ -52,6 +52,60 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_first", "u_core_reset.release_second"]
+reason = "asynchronous core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_first", "u_ring_reset.release_second"]
+reason = "asynchronous ring reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge toggles of the register handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.transfer"]
+to = ["u_regs.m_minus_one", "u_regs.seed", "u_regs.threshold"]
+reason = "configuration words held stable by the ring side while the synchronized request loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+to = ["u_regs.ring_status"]
+reason = "status words held stable by the core side while the synchronized acknowledge loads them"
+
+# ---------------------------------------------------------------------------
+# Scan and synthesis
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile's clock gates take scan_en at their test pin and its resets need no bypass in shift, so scan_mode is not read inside the tile"
+
+[[retimed]]
+registers = ["u_finalize.u_equalize.u_reciprocal.*", "u_finalize.u_equalize.mantissa_3*",
+             "u_finalize.u_cordic.stage_x*", "u_finalize.u_cordic.stage_y*",
+             "u_ingest.stage4_state*", "u_banks.g_bank*.bank_write_data*"]
+reason = "synthesis renamed the divider stages of the reciprocal and merged register bits that are equal from reset on; the equivalence check of the landing script proves the netlist equal to the RTL"
+
+# ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------
 

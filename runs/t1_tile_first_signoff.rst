@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r1_tile_first_signoff.rst   First routed tile and its sign-off
+.. t1_tile_first_signoff.rst   First routed tile and its sign-off
 .. ===========================================================================
 
 ======================================
-R1: first routed tile and its sign-off
+T1: first routed tile and its sign-off
 ======================================
 
 1 What ran
@@ -23,7 +23,7 @@ platform's layer map, the cells kept as instances. The platform maps pins to
 datatype 251, so no copy from datatype 16 was needed. The routed LEF and the
 SS, TT and FF views were written in a session each.
 
-The figures of each stage come from the flow's own reports (run R1, commit
+The figures of each stage come from the flow's own reports (run T1, commit
 307ee0c). Hold is the worst over both corners.
 
 ================  ===========  =======  ======================================
@@ -56,7 +56,7 @@ No stage buffered the inputs. The tree stage now buffers the inputs and
 repairs those nets too (commit 307ee0c).
 
 ====================  =================  =================
-Item                  0e49118            R1, 307ee0c
+Item                  0e49118            T1, 307ee0c
 ====================  =================  =================
 worst scan_en slew    0.3281 ns          0.2955 ns
 unbuffered inputs     2                  0
@@ -65,7 +65,7 @@ hold, func FF         +8.8 ps            +10.2 ps
 cells, area           40,593, 5,952.6    40,657, 5,960.6
 ====================  =================  =================
 
-Run R1 passed lock, design, bench, coverage, mutants, gatesim, size,
+Run T1 passed lock, design, bench, coverage, mutants, gatesim, size,
 placement, macros, grid, routing, power (30.6 mW), ir (0.17%), drc (no
 marker outside the stock rules), lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained and exceptions. These failed::
