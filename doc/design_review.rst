@@ -114,7 +114,7 @@ the clock tree or routing have not run yet.
      - The bank clock pins are tapped about 30 ps ahead of the bank-side
        registers.
      - sign-off timing of the tile (hold at FF)
-     - not run: needs the clock tree
+     - passed (T1)
    * - R11
      - The west budgets left out the 5% derate.
      - low
