@@ -78,7 +78,7 @@ proc net_arrival {net_name} {
 
 # Each bank's clock pin gets a buffer of its own beside it, so that its load
 # stays off the tree, and the buffer goes on the tree net that brings the
-# pin closest to the lead ahead of the bank's registers. The macro asks
+# pin closest to its target advance over the bank's registers. The macro asks
 # 50 ps of hold on every input at every corner, and its read path has room.
 set tap_master [[ord::get_db] findMaster $bank_tap_buffer]
 set tap_report {}

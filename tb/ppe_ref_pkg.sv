@@ -8,7 +8,7 @@ package ppe_ref_pkg;
   localparam int ANGLE [12] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5};
 
   // ==========================================================================
-  // Integer helpers
+  // Integer functions
   // ==========================================================================
 
   function automatic longint sext(longint x, int bits);
