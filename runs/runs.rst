@@ -54,6 +54,8 @@ Record                                 Decision
 ``b1_first_bench.rst``                 three RTL faults found by the testbench, fixed
                                        by run B2
 ``w1_power_shares.rst``                first estimate of the idle and two-channel shares
+``m1_mutant_survivors.rst``            tests added for surviving mutants, and the
+                                       survivors that no port-level test can reach
 ``t1_tile_first_signoff.rst``          first routed tile: layout, timing and decks pass,
                                        scan, crossing and record entries left open
 =====================================  ===================================================

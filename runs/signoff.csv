@@ -1,0 +1,24 @@
+name,figure,value
+ppe_tile,bench_cycles,63740
+ppe_tile,bench_finalize_cycles,12533
+ppe_tile,bench_two_channel_cycles,30998
+ppe_tile,bench_two_channel_end_ns,40976
+ppe_tile,bench_two_channel_start_ns,10704
+ppe_tile,bench_workload_beats_per_kcycle,642
+ppe_tile,bench_workload_end_ns,64981
+ppe_tile,bench_workload_probe_subcarriers_per_kcycle,831
+ppe_tile,bench_workload_responses,16
+ppe_tile,bench_workload_start_ns,2735
+ppe_tile,cell_area_um2,5960.61
+ppe_tile,core_area_um2,23470.7
+ppe_tile,die_area_um2,23806.5
+ppe_tile,excepted_endpoints,340
+ppe_tile,exceptions,16
+ppe_tile,hold_slack_ns,0.010179
+ppe_tile,max_delays_ns,0.976562
+ppe_tile,period_ns,0.976562
+ppe_tile,power_mw,30.5054
+ppe_tile,setup_slack_ns,0.033231
+ppe_tile,synth_cells,36559
+ppe_tile,timed_endpoints,30104
+ppe_tile,wire_length_um,268947
