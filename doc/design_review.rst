@@ -44,7 +44,7 @@ the clock tree or routing have not run yet.
      - The project's own macro model overwrites and reads X except in the
        cycle after a read; it is used in every simulation and in sign-off.
      - bench (all runs), sign-off gatesim
-     - passed (B2); gate-level runs not yet
+     - passed (B2, gatesim of T2)
    * - R3
      - A response with an excluded band after a full one reads the old words
        as included subcarriers; the same after power-up or a reset.
@@ -114,7 +114,7 @@ the clock tree or routing have not run yet.
      - The bank clock pins are tapped about 30 ps ahead of the bank-side
        registers.
      - sign-off timing of the tile (hold at FF)
-     - passed (T1)
+     - passed (T2)
    * - R11
      - The west budgets left out the 5% derate.
      - low
@@ -162,7 +162,7 @@ the clock tree or routing have not run yet.
      - Each reset synchronizer is followed by two plain flops, and every
        synchronous reset and gate enable is taken from the second.
      - bench ``resets``; sign-off crossings
-     - passed (B2); crossings not yet
+     - passed (B2, crossings of T2)
    * - S5
      - A write of ``M`` or the seed during a response had no defined effect.
      - medium

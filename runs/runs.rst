@@ -31,6 +31,7 @@ B1     8367db8  both      testbench           --        --      --     --       
 B2     1f1b9e4  both      testbench           --        --      --     --        --     10 of 10 runs passed
 W1     c735609  both      power at TT         --        --      --     --        --     idle 3.3%, two channels 32.2%
 T1     307ee0c  ppe_tile  GDS, sign-off       +33.2     0       +10.2  0         0      40,657 placed, 5,961 um2
+T2     a797bcc  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      36,559 synthesized, 5,961 um2
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -56,6 +57,8 @@ Record                                 Decision
 ``w1_power_shares.rst``                first estimate of the idle and two-channel shares
 ``m1_mutant_survivors.rst``            tests added for surviving mutants, and the
                                        survivors that no port-level test can reach
+``t2_tile_signoff_pass.rst``           configuration entries that closed the tile's
+                                       sign-off: SIGNOFF PASS
 ``t1_tile_first_signoff.rst``          first routed tile: layout, timing and decks pass,
                                        scan, crossing and record entries left open
 =====================================  ===================================================
