@@ -57,17 +57,12 @@ set_input_delay {*}$core_reference -min 0 $east_inputs
 set_output_delay {*}$core_reference -max $outside $east_outputs
 set_output_delay {*}$core_reference -min 0 $east_outputs
 
-# West inputs count from the mean arrival like every other port in shift,
-# which the port registers on the short west branch meet with room.
+# West: the demodulator's own flops drive and capture these wires in shift
+# as in func, on the edge at the pin, and their port registers hang on the
+# short west branch. Both directions keep pin timing at the shift budget.
 set west_inputs [get_ports {fft_valid fft_data[*]}]
-set_input_delay {*}$core_reference -max $outside $west_inputs
-set_input_delay {*}$core_reference -min 0 $west_inputs
-
-# The demodulator's own flops capture the west outputs in shift as in func,
-# on the edge at the pin, while their registers hang on the short west
-# branch. Counted from the mean arrival, an output would have to hold past
-# the main tree's insertion, which the func budget leaves no room for, so
-# these keep pin timing.
+set_input_delay -clock core_clk -max $outside $west_inputs
+set_input_delay -clock core_clk -min 0 $west_inputs
 set west_outputs [get_ports {rng_valid rng_data[*]}]
 set_output_delay -clock core_clk -max $outside $west_outputs
 set_output_delay -clock core_clk -min 0 $west_outputs
