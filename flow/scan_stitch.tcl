@@ -150,12 +150,35 @@ proc port_net {block name} {
     return $net
 }
 
+# A chain starts at its scan_in port, or where the settings name a block's
+# scan output as its head, at that pin.
+proc chain_head {block index} {
+    global scan_chain_heads
+    if {![info exists scan_chain_heads] || ![dict exists $scan_chain_heads $index]} {
+        return [port_net $block "scan_in\[$index\]"]
+    }
+    lassign [dict get $scan_chain_heads $index] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "chain $index: no instance $inst_name" }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "chain $index: no pin $pin_name on $inst_name" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_head_${index}_net"]
+        $iterm connect $net
+    }
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        error "chain $index: the head $inst_name/$pin_name already drives other loads"
+    }
+    return $net
+}
+
 set report [open [file dirname $::env(OUT_DB)]/scan_chains.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
 dict for {index chain} $chains {
     lassign $chain clock order
 
-    set previous [port_net $block "scan_in\[$index\]"]
+    set previous [chain_head $block $index]
     set position 0
     foreach inst $order {
         [$inst findITerm SI] connect $previous

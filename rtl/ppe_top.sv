@@ -163,13 +163,29 @@ module ppe_top (
     // Tiles
     // ======================================================================
 
-    // Scan chains run through the tiles in channel order. The top's own
-    // chains, scan_in and scan_out bits 9:8, are stitched after placement.
-    logic [71:0] scan_chain;
+    // Each core_clk chain runs through the seven core_clk chains of one tile
+    // and then through a share of the top's own core_clk registers, which is
+    // stitched after placement and drives the chain's scan_out. Chains 0 to 6
+    // take tiles 0 to 6 and chain 8 takes tile 7, so that every core_clk chain
+    // has about the same length. Chain 7 runs through the ring_clk chains of
+    // all tiles in channel order, chain 9 through the top's own ring_clk
+    // registers, stitched after placement.
+    logic [63:0] tile_scan_in;
+    logic [63:0] tile_scan_out;
 
-    assign scan_chain[7:0] = scan_in[7:0];
-    assign scan_out[7:0]   = scan_chain[71:64];
-    assign scan_out[9:8]   = 2'b00;
+    for (genvar tile = 0; tile < 8; tile++) begin : g_scan
+        localparam int Chain = tile < 7 ? tile : 8;
+
+        assign tile_scan_in[8*tile]            = scan_in[Chain];
+        assign tile_scan_in[8*tile+6:8*tile+1] = tile_scan_out[8*tile+5:8*tile];
+        if (tile == 0) begin : g_ring_first
+            assign tile_scan_in[7] = scan_in[7];
+        end else begin : g_ring_next
+            assign tile_scan_in[8*tile+7] = tile_scan_out[8*tile-1];
+        end
+    end
+
+    assign scan_out = {2'b00, tile_scan_out[63], 7'b0000000};
 
     ppe_tile u_tile_0 (
         .core_clk       (core_clk),
@@ -191,8 +207,8 @@ module ppe_top (
         .ring_out_data  (chain_data[31:16]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[7:0]),
-        .scan_out       (scan_chain[15:8])
+        .scan_in        (tile_scan_in[7:0]),
+        .scan_out       (tile_scan_out[7:0])
     );
 
     ppe_tile u_tile_1 (
@@ -215,8 +231,8 @@ module ppe_top (
         .ring_out_data  (chain_data[47:32]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[15:8]),
-        .scan_out       (scan_chain[23:16])
+        .scan_in        (tile_scan_in[15:8]),
+        .scan_out       (tile_scan_out[15:8])
     );
 
     ppe_tile u_tile_2 (
@@ -239,8 +255,8 @@ module ppe_top (
         .ring_out_data  (chain_data[63:48]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[23:16]),
-        .scan_out       (scan_chain[31:24])
+        .scan_in        (tile_scan_in[23:16]),
+        .scan_out       (tile_scan_out[23:16])
     );
 
     ppe_tile u_tile_3 (
@@ -263,8 +279,8 @@ module ppe_top (
         .ring_out_data  (chain_data[79:64]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[31:24]),
-        .scan_out       (scan_chain[39:32])
+        .scan_in        (tile_scan_in[31:24]),
+        .scan_out       (tile_scan_out[31:24])
     );
 
     ppe_tile u_tile_4 (
@@ -287,8 +303,8 @@ module ppe_top (
         .ring_out_data  (chain_data[95:80]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[39:32]),
-        .scan_out       (scan_chain[47:40])
+        .scan_in        (tile_scan_in[39:32]),
+        .scan_out       (tile_scan_out[39:32])
     );
 
     ppe_tile u_tile_5 (
@@ -311,8 +327,8 @@ module ppe_top (
         .ring_out_data  (chain_data[111:96]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[47:40]),
-        .scan_out       (scan_chain[55:48])
+        .scan_in        (tile_scan_in[47:40]),
+        .scan_out       (tile_scan_out[47:40])
     );
 
     ppe_tile u_tile_6 (
@@ -335,8 +351,8 @@ module ppe_top (
         .ring_out_data  (chain_data[127:112]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[55:48]),
-        .scan_out       (scan_chain[63:56])
+        .scan_in        (tile_scan_in[55:48]),
+        .scan_out       (tile_scan_out[55:48])
     );
 
     ppe_tile u_tile_7 (
@@ -359,8 +375,8 @@ module ppe_top (
         .ring_out_data  (chain_data[143:128]),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
-        .scan_in        (scan_chain[63:56]),
-        .scan_out       (scan_chain[71:64])
+        .scan_in        (tile_scan_in[63:56]),
+        .scan_out       (tile_scan_out[63:56])
     );
 
     // ======================================================================

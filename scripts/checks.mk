@@ -70,10 +70,15 @@ check-gating-selftest:
 SCAN_SHIFT      = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIST)" --cells $(CELL_MODELS) \
                       --sram sim/fakeram_256x128.v --package tb/ppe_bench_pkg.sv
 
+# Each core_clk chain of the top runs through the seven core_clk chains of
+# one tile, and the core_clk chains must come within 2% of their mean.
+TOP_THROUGH     := $(foreach chain,0 1 2 3 4 5 6,--through $(chain):u_tile_$(chain):0-6) --through 8:u_tile_7:0-6
+TOP_BALANCE     := --balance 0,1,2,3,4,5,6,8 --balance-pct 2
+
 check-scan:
 	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_tile ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS)
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_top ppe_top:$(TOP_NETLIST_LAID):$(TOP_CHAINS) \
-	    ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_top $(TOP_THROUGH) $(TOP_BALANCE) \
+	    ppe_top:$(TOP_NETLIST_LAID):$(TOP_CHAINS) ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS)
 
 # One scan input cut in the middle of chain 3 of the tile
 check-scan-selftest:

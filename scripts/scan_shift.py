@@ -3,11 +3,15 @@
 # scan_shift.py   Scan shift simulation through every chain
 # ===========================================================================
 """Usage: scan_shift.py --work DIR --simulate CMD --cells DIR --sram FILE
-                     [--package FILE] [--cut-chain N] LEVEL:NETLIST:CHAINS...
+                     [--package FILE] [--cut-chain N] [--through PORT:INSTANCE:FIRST-LAST]...
+                     [--balance PORT,PORT,... --balance-pct P] LEVEL:NETLIST:CHAINS...
 
-The first LEVEL is simulated. A later LEVEL is a block that it instantiates,
-and a chain of the first level that its own CHAINS file does not list passes
-through that chain of every instance of the block in turn. CMD runs the
+The first LEVEL is simulated. A later LEVEL is a block that it instantiates.
+A chain named by --through passes through the listed chains of that block
+instance and then through the first level's own part of the chain. Any
+other chain of the first level that its own CHAINS file does not list
+passes through that chain of every instance of the block in turn. The
+chains named by --balance may be at most P percent longer than their mean. CMD runs the
 simulator on a file list (-f FILE) and a top (--top NAME). Exits 1 when a
 chain is broken or its length or polarity differs from the chain files."""
 
@@ -143,6 +147,9 @@ def main():
     parser.add_argument("--package")
     parser.add_argument("--cut-chain", type=int)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--through", action="append", default=[])
+    parser.add_argument("--balance")
+    parser.add_argument("--balance-pct", type=float, default=2.0)
     parser.add_argument("levels", nargs="+")
     options = parser.parse_args()
 
@@ -169,9 +176,23 @@ def main():
 
     # Predicted length of each chain
     blocks = [(name, sum(instance.cell == name for instance in module.instances)) for name, _, _ in levels[1:]]
+    cell_of = {instance.name.replace("\\", ""): instance.cell for instance in module.instances}
+    through = defaultdict(list)
+    for entry in options.through:
+        port, instance, span = entry.split(":")
+        first, last = (int(end) for end in span.split("-"))
+        if cell_of.get(instance) not in chains:
+            raise SystemExit(f"--through {entry}: {instance} is no instance of a listed block")
+        for block_chain in range(first, last + 1):
+            segment = chains[cell_of[instance]].get(block_chain)
+            if not segment:
+                raise SystemExit(f"--through {entry}: {cell_of[instance]} has no chain {block_chain}")
+            through[int(port)].append(len(segment))
     predicted = {}
     for port in ports:
-        if port in chains[top]:
+        if port in through:
+            predicted[port] = len(chains[top].get(port, [])) + sum(through[port])
+        elif port in chains[top]:
             predicted[port] = len(chains[top][port])
         else:
             predicted[port] = sum(count * len(chains[name].get(port, [])) for name, count in blocks)
@@ -222,7 +243,20 @@ def main():
         broken += result != "ok"
         print(f"{port:5d} {length:6d} {expected:>9} {measured:>9}  {result}")
     print(f"FIGURE scan_chains_broken {broken}")
-    return 1 if broken else 0
+
+    # Shift time follows the longest chain of a clock
+    unbalanced = 0
+    if options.balance:
+        group = [int(port) for port in options.balance.split(",")]
+        lengths = [predicted[port] for port in group]
+        excess = 100.0 * (max(lengths) / (sum(lengths) / len(lengths)) - 1.0)
+        unbalanced = excess > options.balance_pct
+        print(f"Chains {options.balance}: {min(lengths)} to {max(lengths)} flops, "
+              f"longest {excess:.2f}% over the mean (at most {options.balance_pct}%)")
+        print(f"FIGURE scan_longest_over_mean_pct {excess:.2f}")
+        if unbalanced:
+            print("MISS scan_longest_over_mean_pct")
+    return 1 if broken or unbalanced else 0
 
 
 if __name__ == "__main__":

@@ -84,10 +84,17 @@ set setup_margin        10.0       ;# ps kept in hand by the placement repair
 # Scan
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 7 run through the tiles and are joined in the RTL. The top's
-# own registers form chain 8 (core_clk) and chain 9 (ring_clk), and the
-# west port registers close chain 8.
-set scan_chains         {core_clk {8} ring_clk {9}}
+# Each core_clk chain runs through the seven core_clk chains of one tile,
+# joined in the RTL, and then through a strip of the top's own core_clk
+# registers, from the tile's last scan output. The strips are cut by x, west
+# to east, two to a column of tiles, one for its north and one for its
+# south tile.
+# Chain 7 runs through the tiles' ring_clk chains, chain 9 through the
+# top's own ring_clk registers, and the west port registers close chain 0.
+set scan_chains         {core_clk {0 8 1 6 2 5 3 4} ring_clk {9}}
+set scan_chain_heads    {0 {u_tile_0 scan_out[6]} 1 {u_tile_1 scan_out[6]} 2 {u_tile_2 scan_out[6]}
+                         3 {u_tile_3 scan_out[6]} 4 {u_tile_4 scan_out[6]} 5 {u_tile_5 scan_out[6]}
+                         6 {u_tile_6 scan_out[6]} 8 {u_tile_7 scan_out[6]}}
 set scan_tail_ports     {fft_valid fft_data[*] rng_valid rng_data[*]}
 set scan_band_height    4.0        ;# um, band of a chain's serpentine
 
@@ -104,7 +111,10 @@ set stage_tap_buffer    BUFx4_ASAP7_75t_L
 set input_stage_share   0.8        ;# taps at these shares of the main insertion
 set output_stage_share  0.5
 set reset_tap_cells     u_core_reset.*
-set hold_margin         10.0       ;# ps kept at the fast corner
+# Detailed routing took 6 ps of hold from the global route's estimate on
+# the scan hops between gated leaves, so repair keeps more in hand here
+# than the 10 ps that the top must end with.
+set hold_margin         18.0       ;# ps kept at the fast corner
 set slew_margin         10.0       ;# % of each slew limit kept in hand by repair
 set case_held_ports    {scan_en scan_mode} ;# repaired with their case analysis lifted
 

@@ -32,6 +32,7 @@ module top_tb;
     logic        scan_mode;
     logic [9:0]  scan_in;
     logic [9:0]  scan_out;
+    localparam logic [9:0] scan_in_pulse = 10'h1A5;
 
     ppe_top dut (
         .core_clk       (core_clk),
@@ -268,13 +269,29 @@ module top_tb;
         if (ring_out_data !== 16'd4)
             fail($sformatf("first ring word after reset %0d, expected 4", ring_out_data));
 
-        // Scan chains through the eight tiles
+        // Scan chains: each core_clk chain through the seven chains of its
+        // own tile, whose last one is left for the top's own registers;
+        // chain 7 through every tile in channel order. A one-cycle pulse on
+        // the chains with ones must reach the ends after exactly 7 and 8
+        // shifts.
         scan_en   = 1'b1;
         scan_mode = 1'b1;
-        scan_in   = 10'h3A5;
+        scan_in   = '0;
         repeat (8) @(negedge core_clk);
-        if (scan_out !== 10'h0A5)
-            fail($sformatf("scan_out %h", scan_out));
+        scan_in   = 10'h1A5;
+        @(negedge core_clk);
+        scan_in   = '0;
+        for (int shift = 2; shift <= 9; shift++) begin
+            @(negedge core_clk);
+            if (shift == 6 && dut.tile_scan_out[5] !== 1'b1)
+                fail("chain 0 within tile 0 shorter or longer than six");
+            if ({dut.tile_scan_out[62], dut.tile_scan_out[54], dut.tile_scan_out[46], dut.tile_scan_out[38],
+                 dut.tile_scan_out[30], dut.tile_scan_out[22], dut.tile_scan_out[14], dut.tile_scan_out[6]}
+                !== (shift == 7 ? {scan_in_pulse[8], scan_in_pulse[6:0]} : 8'h00))
+                fail($sformatf("core_clk chain ends of the tiles after %0d shifts", shift));
+            if (scan_out !== (shift == 8 ? 10'h080 : 10'h000))
+                fail($sformatf("scan_out %h after %0d shifts", scan_out, shift));
+        end
         scan_en   = 1'b0;
         scan_mode = 1'b0;
 
