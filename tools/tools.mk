@@ -64,14 +64,14 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/nu
 # netlist. The checker refuses inputs in its own folder and paths through
 # links, so the inputs are copied one folder below the real path of FOLDER.
 define equivalence_rules
-$(5)/in/reference.v: $(RTL_FILES) $(3)
+$(5)/in/reference.v: $$(call content,$(RTL_FILES)) $(3)
 	mkdir -p $(5)/in
 	$(SYNTH) ref --top $(2) $$(foreach lib,$$(LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
 	    --remove-port scan_out -o $$@ $(RTL_FILES) > $(5)/reference.log 2>&1
 	cp $(3) $(5)/in/netlist.v
 	rm -rf $(5)/in/hints && cp -r $(4)/hints $(5)/in/hints
 
-$(5)/job.yaml: $(5)/in/reference.v $(TOOLS_DIR)/tools.mk
+$(5)/job.yaml: $(5)/in/reference.v $$(call content,$(TOOLS_DIR)/tools.mk)
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
