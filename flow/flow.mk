@@ -6,6 +6,8 @@ BUILD_DIR       ?= build
 FLOW_DIR        ?= flow
 THREADS         := 4
 
+include $(FLOW_DIR)/content.mk
+
 TOOLS_DIR       ?= tools
 include $(TOOLS_DIR)/tools.mk
 
@@ -80,7 +82,7 @@ $(1)_DB$(2) := $$($(1)_DIR)/$$(word $(2),$(DATABASES)).odb
 $$($(1)_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl
 $$($(1)_DB$(2)): STAGE_INPUT := $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7))
 $$($(1)_DB$(2)): $$(or $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7)),$$($(1)_NETLIST))
-$$($(1)_DB$(2)): $(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl
+$$($(1)_DB$(2)): $$(call content,$(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl)
 endef
 
 define level_rules
@@ -96,7 +98,7 @@ $$($(1)_DIR)/%: export NETLIST    := $$($(1)_NETLIST)
 $$($(1)_DIR)/%: export BLACKBOXES := $$($(1)_BOXES)
 
 # Synthesis
-$$($(1)_NETLIST): $(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS)
+$$($(1)_NETLIST): $$(call content,$(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl) $$($(1)_MACRO_LIBS)
 	mkdir -p $$(@D)
 	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)
 
@@ -104,7 +106,7 @@ $$($(1)_NETLIST): $(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl 
 $$(foreach index,1 2 3 4 5 6 7 8,$$(eval $$(call stage_rule,$(1),$$(index))))
 
 $$(foreach database,$(DATABASES),$$($(1)_DIR)/$$(database).odb): \
-        $(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc
+        $$(call content,$(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc)
 	mkdir -p $$(@D)/logs
 	$$(if $$(STAGE_INPUT),IN_DB=$$(STAGE_INPUT)) OUT_DB=$$@ \
 	    $$(call layout,$$(STAGE_SCRIPT),$$(@D)/logs/$$(basename $$(@F)).log)
@@ -128,7 +130,7 @@ $(1)_ROUTE_DB$(2) := $$($(1)_DIR)/$$(word $(2),$(ROUTE_DATABASES)).odb
 $$($(1)_ROUTE_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$$($(1)_ROUTE_SCRIPTS)).tcl
 $$($(1)_ROUTE_DB$(2)): STAGE_INPUT := $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
 $$($(1)_ROUTE_DB$(2)): $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
-$$($(1)_ROUTE_DB$(2)): $(FLOW_DIR)/$$(word $(2),$$($(1)_ROUTE_SCRIPTS)).tcl
+$$($(1)_ROUTE_DB$(2)): $$(call content,$(FLOW_DIR)/$$(word $(2),$$($(1)_ROUTE_SCRIPTS)).tcl)
 endef
 
 define route_level
@@ -141,7 +143,7 @@ $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): private e
 $$($(1)_ROUTE_DB4): private THREADS := 8
 
 $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): \
-        $(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc
+        $$(call content,$(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc)
 	mkdir -p $$(@D)/logs
 	IN_DB=$$(STAGE_INPUT) OUT_DB=$$@ $$(call layout,$$(STAGE_SCRIPT),$$(@D)/logs/$$(basename $$(@F)).log)
 endef
@@ -150,13 +152,17 @@ $(foreach level,ppe_tile ppe_top,$(eval $(call route_level,$(level))))
 
 # The top's floorplan, chains and tree find the west port registers and the
 # stages next to them by query.
-$(ppe_top_DB2) $(ppe_top_DB7) $(ppe_top_ROUTE_DB1): $(FLOW_DIR)/west_stages.tcl
+$(ppe_top_DB2) $(ppe_top_DB7) $(ppe_top_ROUTE_DB1): $(call content,$(FLOW_DIR)/west_stages.tcl)
+
+# The tile's floorplan and the flop swap of both levels take the scan twins
+# of the kit's flip-flops.
+$(ppe_tile_DB1) $(ppe_tile_DB5) $(ppe_top_DB5): $(call content,$(FLOW_DIR)/scan_cells.tcl)
 
 # GDS from the final DEF, the kit's cells kept as instances. The bank ships
 # no layout and stays an empty cell.
 TILE_GDS := $(ppe_tile_DIR)/ppe_tile.gds
 
-$(TILE_GDS): $(ppe_tile_ROUTED) $(FLOW_DIR)/stream_gds.py
+$(TILE_GDS): $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/stream_gds.py)
 	klayout -zz -rd design=ppe_tile -rd def_file=$(basename $<).def -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd empty_cells="$(BANK_MASTER)" \
@@ -165,7 +171,7 @@ $(TILE_GDS): $(ppe_tile_ROUTED) $(FLOW_DIR)/stream_gds.py
 # The top's GDS takes the tile's GDS in for each tile instance.
 TOP_GDS := $(ppe_top_DIR)/ppe_top.gds
 
-$(TOP_GDS): $(ppe_top_ROUTED) $(TILE_GDS) $(TILE_LEF) $(FLOW_DIR)/stream_gds.py
+$(TOP_GDS): $(ppe_top_ROUTED) $(TILE_GDS) $(TILE_LEF) $(call content,$(FLOW_DIR)/stream_gds.py)
 	klayout -zz -rd design=ppe_top -rd def_file=$(basename $<).def -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(abspath $(TILE_LEF))" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -180,22 +186,22 @@ $(ROUTED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
 $(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
 $(ROUTED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
 
-$(ROUTED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_ROUTED) $(FLOW_DIR)/tile_views.tcl
+$(ROUTED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	mkdir -p $(@D)
 	IN_DB=$< OUT_LEF=$@ $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_lef.log)
 
-$(ROUTED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_ROUTED) $(FLOW_DIR)/tile_views.tcl
+$(ROUTED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	mkdir -p $(@D)
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc \
 	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
 	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_views_$*.log)
 
-$(ppe_tile_DIR)/routed.png: $(ppe_tile_ROUTED) $(FLOW_DIR)/picture.tcl
+$(ppe_tile_DIR)/routed.png: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/picture.tcl)
 	DEF_FILE=$(basename $<).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) MACRO_LEFS="$(BANK_LEF)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ppe_tile_DIR)/logs/routed_picture.log 2>&1
 
 $(ppe_top_DIR)/routed.png: PICTURE_RESOLUTION := 0.5
-$(ppe_top_DIR)/routed.png: $(ppe_top_ROUTED) $(FLOW_DIR)/picture.tcl
+$(ppe_top_DIR)/routed.png: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/picture.tcl)
 	DEF_FILE=$(basename $<).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) MACRO_LEFS="$(TILE_LEF)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ppe_top_DIR)/logs/routed_picture.log 2>&1
 
@@ -222,7 +228,7 @@ picture-routed-top: $(ppe_top_DIR)/routed.png
 PICTURE_RESOLUTION := 0.1
 $(BUILD_DIR)/ppe_top/picture.png: PICTURE_RESOLUTION := 0.5
 
-$(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(FLOW_DIR)/picture.tcl
+$(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(call content,$(FLOW_DIR)/picture.tcl)
 	DEF_FILE=$(BUILD_DIR)/$*/8_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
 
@@ -237,10 +243,10 @@ $(PLACED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
 $(PLACED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
 $(PLACED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
 
-$(PLACED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_DB8) $(FLOW_DIR)/tile_views.tcl
+$(PLACED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_DB8) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	IN_DB=$< OUT_LEF=$@ $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views.log)
 
-$(PLACED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_DB8) $(FLOW_DIR)/tile_views.tcl
+$(PLACED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_DB8) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	IN_DB=$< OUT_LIB=$@ DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc MACRO_LEFS="$(BANK_LEF)" \
 	    MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
 	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views_$*.log)
@@ -273,8 +279,8 @@ CI_TOP_NETLIST := $(BUILD_DIR)/ppe_top/ci/synth/ppe_top.v
 
 $(CI_TOP_NETLIST): export MACRO_LIBS := $(PLACED_VIEWS_DIR)/ppe_tile_ss.lib
 $(CI_TOP_NETLIST): export MACRO_LEFS := $(PLACED_VIEWS_DIR)/ppe_tile.lef
-$(CI_TOP_NETLIST): $(RTL_FILES) constraints/ppe_top.func.sdc $(TOOLS_DIR)/synth.tcl $(PLACED_VIEWS_DIR)/ppe_tile_ss.lib \
-        $(PLACED_VIEWS_DIR)/ppe_tile.lef
+$(CI_TOP_NETLIST): $(call content,$(RTL_FILES) constraints/ppe_top.func.sdc $(TOOLS_DIR)/synth.tcl) \
+        $(PLACED_VIEWS_DIR)/ppe_tile_ss.lib $(PLACED_VIEWS_DIR)/ppe_tile.lef
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) $(call synthesize,$(@D)/synth.log)
 
@@ -294,8 +300,8 @@ ci-place: $(CI_DIR)/checks.rpt
 	python3 scripts/floorplan_check.py --global ppe_tile $(CI_DIR)/ppe_tile.def $(FLOW_DIR)/settings/ppe_tile.tcl \
 	    signoff/ppe_tile.limits.toml $(CHECK_LEFS)
 
-$(CI_DIR)/checks.rpt $(CI_DIR)/ppe_tile.v $(CI_DIR)/ppe_tile.def &: $(ppe_tile_DB7) $(FLOW_DIR)/ci_checks.tcl \
-        constraints/ppe_tile.shift.sdc
+$(CI_DIR)/checks.rpt $(CI_DIR)/ppe_tile.v $(CI_DIR)/ppe_tile.def &: $(ppe_tile_DB7) \
+        $(call content,$(FLOW_DIR)/ci_checks.tcl constraints/ppe_tile.shift.sdc)
 	mkdir -p $(CI_DIR)
 	IN_DB=$< SHIFT_SDC_FILE=constraints/ppe_tile.shift.sdc OUT_REPORT=$(CI_DIR)/checks.rpt \
 	    OUT_NETLIST=$(CI_DIR)/ppe_tile.v OUT_DEF=$(CI_DIR)/ppe_tile.def \

@@ -80,12 +80,16 @@ check-scan:
 	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_top $(TOP_THROUGH) $(TOP_BALANCE) \
 	    ppe_top:$(TOP_NETLIST_LAID):$(TOP_CHAINS) ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS)
 
-# One scan input cut in the middle of chain 3 of the tile
+# One scan input cut in the middle of chain 3 of the tile, and the tile's
+# core_clk chain 0 against its far shorter ring_clk chain 7
 check-scan-selftest:
 	! $(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_cut --cut-chain 3 \
 	    ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS) > $(CHECKS_DIR)/scan_cut.out
 	cat $(CHECKS_DIR)/scan_cut.out
 	grep -q "^    3 .*BROKEN" $(CHECKS_DIR)/scan_cut.out
+	! $(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_unbalanced --balance 0,7 --balance-pct 2 \
+	    ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS) > $(CHECKS_DIR)/scan_unbalanced.out
+	grep "^MISS scan_longest_over_mean_pct" $(CHECKS_DIR)/scan_unbalanced.out
 
 # ---------------------------------------------------------------------------
 # Idle and two-channel power against full load
@@ -115,7 +119,7 @@ POWER_SHARES     = python3 scripts/power_shares.py --work $(POWER_DIR)
 
 .PHONY: check-power check-power-selftest power-layouts
 
-$(POWER_BENCH): $(POWER_SOURCES)
+$(POWER_BENCH): $(call content,$(POWER_SOURCES))
 	rm -rf $(@D) && mkdir -p $(POWER_DIR)
 	$(call build_traced_bench,$(@D),$(POWER_FILES))
 

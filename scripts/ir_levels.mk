@@ -57,7 +57,7 @@ ir_inputs        = for file in $(1); do test -s $$file || { echo "IR FAIL: missi
 # ---------------------------------------------------------------------------
 
 # The load files keep their date when their contents stay the same.
-$(IR_DIR)/load.json: $(wildcard $(IR_TILE_POWER) $(IR_TOP_POWER)) scripts/ir_levels.py
+$(IR_DIR)/load.json: $(wildcard $(IR_TILE_POWER) $(IR_TOP_POWER)) $(call content,scripts/ir_levels.py)
 	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER))
 	$(IR_LEVELS) load --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) \
 	    --scale $(IR_SCALE) --bank-master $(BANK_MASTER) --bank-mw $(IR_BANK_MW)
@@ -66,7 +66,7 @@ $(IR_DIR)/ppe_tile/load.tsv $(IR_DIR)/ppe_top/load.tsv: $(IR_DIR)/load.json ;
 
 # Each level's layout is copied first, because a layout run may rewrite it
 # meanwhile.
-$(IR_DIR)/ppe_tile/session.log: $(IR_DIR)/ppe_tile/load.tsv $(wildcard $(IR_TILE_DEF)) scripts/ir_grid.tcl
+$(IR_DIR)/ppe_tile/session.log: $(IR_DIR)/ppe_tile/load.tsv $(wildcard $(IR_TILE_DEF)) $(call content,scripts/ir_grid.tcl)
 	@$(call ir_inputs,$(IR_TILE_DEF))
 	cp $(IR_TILE_DEF) $(@D)/layout.def
 	IR_LEFS="$(IR_TILE_LEFS)" IR_DEF=$(@D)/layout.def IR_LOAD=$(@D)/load.tsv IR_VOLTS=$(IR_SUPPLY_V) \
@@ -74,7 +74,8 @@ $(IR_DIR)/ppe_tile/session.log: $(IR_DIR)/ppe_tile/load.tsv $(wildcard $(IR_TILE
 	    || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
 
-$(IR_DIR)/ppe_top/session.log: $(IR_DIR)/ppe_top/load.tsv $(wildcard $(IR_TOP_DEF) $(IR_BUMPS)) scripts/ir_grid.tcl
+$(IR_DIR)/ppe_top/session.log: $(IR_DIR)/ppe_top/load.tsv $(wildcard $(IR_TOP_DEF) $(IR_BUMPS)) \
+        $(call content,scripts/ir_grid.tcl)
 	@$(call ir_inputs,$(IR_TOP_DEF) $(IR_BUMPS))
 	cp $(IR_TOP_DEF) $(@D)/layout.def
 	IR_LEFS="$(IR_TOP_LEFS)" IR_DEF=$(@D)/layout.def IR_LOAD=$(@D)/load.tsv IR_VOLTS=$(IR_SUPPLY_V) \
