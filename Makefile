@@ -16,6 +16,7 @@ all: bench
 # Flow, tools and project checks
 # ---------------------------------------------------------------------------
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/ir_levels.mk
@@ -64,24 +65,31 @@ early-top: $(CI_TOP_NETLIST) $(PLACED_VIEWS)
 
 # The top's power sources are its bumps. The committed list must match the
 # one that the power grid stage writes.
-signoff/ppe_top.sources.toml: $(BUILD)/ppe_top/4_grid.odb scripts/bump_sources.py
+signoff/ppe_top.sources.toml: $(BUILD)/ppe_top/4_grid.odb $(call content,scripts/bump_sources.py)
 	$(PYTHON) scripts/bump_sources.py $(BUILD)/ppe_top/bumps.tsv $@
 
-check-sources: $(BUILD)/ppe_top/4_grid.odb scripts/bump_sources.py
+check-sources: $(BUILD)/ppe_top/4_grid.odb $(call content,scripts/bump_sources.py)
 	$(PYTHON) scripts/bump_sources.py $(BUILD)/ppe_top/bumps.tsv $(BUILD)/ppe_top/sources.toml
 	diff signoff/ppe_top.sources.toml $(BUILD)/ppe_top/sources.toml
 
 SIGNOFF_JOBS    := 8
+SIGNOFF_FLAGS   ?=
 
-# Each level is rebuilt to its GDS and run whole, the tile first, since the
-# top's run needs the tile's verdict. The project's own checks follow.
+# Each level is rebuilt to its GDS and run whole. The top's run reads the
+# tile's verdict, so it starts only once the tile's run has ended; the top's
+# layout is built meanwhile. The hand-off views and the project's own
+# checks follow. A release is
+# make signoff SIGNOFF_FLAGS="--release --record".
 signoff-tile: final-tile gds-tile routed-views-tile
-	$(SIGNOFF) run signoff/ppe_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ppe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top gds-top check-sources
-	$(SIGNOFF) run signoff/ppe_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-tile signoff-top
+signoff:
+	$(MAKE) signoff-tile final-top gds-top check-sources
+	$(MAKE) signoff-top
+	$(MAKE) views views-check
 	$(MAKE) checks
 
 clean:
@@ -95,7 +103,7 @@ doc/images/ppe_top.png: PICTURE_RESOLUTION := 0.5
 doc/images/ppe_tile.png: MACRO_LEFS := $(BANK_LEF)
 doc/images/ppe_top.png: MACRO_LEFS := $(TILE_LEF)
 
-doc/images/%.png: $(BUILD)/%/13_final.odb $(FLOW_DIR)/picture.tcl
+doc/images/%.png: $(BUILD)/%/13_final.odb $(call content,$(FLOW_DIR)/picture.tcl)
 	mkdir -p $(@D) $(BUILD)/$*/logs
 	DEF_FILE=$(BUILD)/$*/13_final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    MACRO_LEFS="$(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \

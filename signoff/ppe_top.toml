@@ -97,7 +97,7 @@ reason = "response count held stable by the core side while the synchronized ack
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, the top's own chains 8 and 9 are stitched by location and the tiles' chains are joined through them"
+reason = "scan flops are swapped in after the floorplan; the top's own registers are stitched by location into chain 9 (ring_clk) and behind each tile's core_clk chains into chains 0 to 6 and 8, which then drive scan_out"
 
 # ---------------------------------------------------------------------------
 # Macros and layout

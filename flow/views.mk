@@ -1,0 +1,185 @@
+# ===========================================================================
+# views.mk   Hand-off views of both routed levels
+# ===========================================================================
+
+VIEWS_DIR       ?= $(BUILD_DIR)/views
+VIEWS_WORK      := $(VIEWS_DIR)/work
+VIEW_CORNERS    := ss tt ff
+kit_corner_ss   := SS
+kit_corner_tt   := TT
+kit_corner_ff   := FF
+
+# $(call view_files,LEVEL): every file that the level hands off
+view_files      = $(addprefix $(VIEWS_DIR)/$(1)/$(1), .gds .lef $(VIEW_CORNERS:%=_%.lib) .v .pg.v .spef \
+                      .func.sdc .shift.sdc)
+
+.PHONY: views views-check views-check-selftest
+
+views: $(VIEWS_DIR)/ppe_tile/manifest.tsv $(VIEWS_DIR)/ppe_top/manifest.tsv
+
+# ---------------------------------------------------------------------------
+# Copies of the final stage's files and the constraints
+# ---------------------------------------------------------------------------
+
+$(VIEWS_DIR)/ppe_tile/ppe_tile.gds: $(TILE_GDS)
+$(VIEWS_DIR)/ppe_top/ppe_top.gds: $(TOP_GDS)
+$(VIEWS_DIR)/ppe_tile/ppe_tile.lef: $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+$(VIEWS_DIR)/ppe_tile/ppe_tile.gds $(VIEWS_DIR)/ppe_top/ppe_top.gds $(VIEWS_DIR)/ppe_tile/ppe_tile.lef:
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ppe_tile/ppe_tile.spef: $(ppe_tile_ROUTED)
+$(VIEWS_DIR)/ppe_top/ppe_top.spef: $(ppe_top_ROUTED)
+$(VIEWS_DIR)/ppe_tile/ppe_tile.spef $(VIEWS_DIR)/ppe_top/ppe_top.spef:
+	mkdir -p $(@D)
+	cp $(basename $<).spef $@
+
+$(foreach level,ppe_tile ppe_top,$(foreach mode,func shift,$(VIEWS_DIR)/$(level)/$(level).$(mode).sdc)): \
+        $(VIEWS_DIR)/%: $(call content,$(foreach level,ppe_tile ppe_top,$(foreach mode,func shift,constraints/$(level).$(mode).sdc)))
+	mkdir -p $(@D)
+	cp constraints/$(notdir $@) $@
+
+# ---------------------------------------------------------------------------
+# Abstract and netlists
+# ---------------------------------------------------------------------------
+
+$(VIEWS_DIR)/ppe_tile/ppe_tile.v $(VIEWS_DIR)/ppe_tile/ppe_tile.pg.v &: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/views.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	IN_DB=$< OUT_NETLIST=$(@D)/ppe_tile.v OUT_SUPPLY_NETLIST=$(@D)/ppe_tile.pg.v DESIGN=ppe_tile \
+	    SDC_FILE=constraints/ppe_tile.func.sdc MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_tile_netlists.log)
+
+# The top's timing views are written without the input drivers, as the
+# tile's are, because a timing model may count a port's driver into every
+# arc. Its sessions read a copy of the constraints without them.
+TOP_VIEW_SDC    := $(VIEWS_WORK)/ppe_top.func.sdc
+
+$(TOP_VIEW_SDC): $(call content,constraints/ppe_top.func.sdc)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell ' constraints/ppe_top.func.sdc > $@.tmp
+	! grep -n set_driving_cell $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe_top/ppe_top.pg.v &: \
+        $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) $(TILE_LIB)
+	mkdir -p $(@D)
+	IN_DB=$< OUT_LEF=$(@D)/ppe_top.lef OUT_NETLIST=$(@D)/ppe_top.v OUT_SUPPLY_NETLIST=$(@D)/ppe_top.pg.v \
+	    DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) MACRO_LEFS="$(TILE_LEF)" MACRO_LIBS="$(TILE_LIB)" \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_abstract.log)
+
+# ---------------------------------------------------------------------------
+# Timing views, each corner in a session of its own
+# ---------------------------------------------------------------------------
+
+# With several corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the level above.
+$(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) \
+        $(TILE_VIEWS_DIR)/ppe_tile_%.lib
+	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) \
+	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_LEF)" \
+	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_$*.lib" \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_$*.log)
+
+# The views as written stay beside the copies with the outline's area
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_WORK)/ppe_top_%.lib)
+
+# The timing model gives the cell the area of its instances. A block is
+# charged its outline, which the view takes from the level's LEF.
+set_outline_area = area=$$(awk '$$1 == "SIZE" && $$3 == "BY" { printf "%.3f", $$2 * $$4; exit }' $(2)) && \
+    test -n "$$area" && sed '0,/^\( *\)area : [0-9.]* *;/s//\1area : '"$$area"';/' $(1) > $(3).tmp && \
+    grep -q "^ *area : $$area;" $(3).tmp && mv $(3).tmp $(3)
+
+$(VIEWS_DIR)/ppe_tile/ppe_tile_%.lib: $(ROUTED_VIEWS_DIR)/ppe_tile_%.lib $(VIEWS_DIR)/ppe_tile/ppe_tile.lef
+	$(call set_outline_area,$<,$(word 2,$^),$@)
+
+$(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe_top/ppe_top.lef
+	$(call set_outline_area,$<,$(word 2,$^),$@)
+
+# ---------------------------------------------------------------------------
+# Manifests
+# ---------------------------------------------------------------------------
+
+# Sources of the views that are not plain copies
+ppe_tile_lef_source     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+ppe_top_lef_source      := $(ppe_top_ROUTED)
+ppe_tile_lib_source      = $(ROUTED_VIEWS_DIR)/ppe_tile_$(1).lib with the outline as area
+ppe_top_lib_source       = $(ppe_top_ROUTED) and 13_final.spef with the outline as area
+
+# $(call manifest_row,FILE,CORNER,SOURCE)
+manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' $(notdir $(1)) $$(stat -c %s $(1)) $$(sha256sum $(1) | cut -c1-64) \
+    '$(2)' '$(3)'
+
+$(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
+	commit=$$(git rev-parse HEAD) && \
+	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi && \
+	{ printf '# Hand-off views of %s\n' $*; \
+	  printf '# commit    %s\n' $$commit; \
+	  printf '# database  %s  %s bytes  sha256 %s\n' $< $$(stat -c %s $<) $$(sha256sum $< | cut -c1-64); \
+	  printf '# The Liberty views are of the functional mode, one corner each, on the extracted wires.\n'; \
+	  printf '# The kit has one set of extraction rules (rcx_patterns.rules), with a single nominal\n'; \
+	  printf '# corner, so the one SPEF serves the SS, TT and FF views alike.\n'; \
+	  printf '# The constraints source %s for at_mean_arrival.\n' $(SIGNOFF_SDC_DIR)/sdc.tcl; \
+	  printf 'file\tbytes\tsha256\tcorner\tsource\n'; \
+	  $(call manifest_row,$(@D)/$*.gds,-,$($*_GDS_SOURCE)); \
+	  $(call manifest_row,$(@D)/$*.lef,-,$($*_lef_source)); \
+	  $(foreach corner,$(VIEW_CORNERS),$(call manifest_row,$(@D)/$*_$(corner).lib,$(corner),$(call $*_lib_source,$(corner)));) \
+	  $(call manifest_row,$(@D)/$*.v,-,$<); \
+	  $(call manifest_row,$(@D)/$*.pg.v,-,$< with supplies); \
+	  $(call manifest_row,$(@D)/$*.spef,ss tt ff,$(basename $<).spef); \
+	  $(foreach mode,func shift,$(call manifest_row,$(@D)/$*.$(mode).sdc,-,constraints/$*.$(mode).sdc);) \
+	} > $@.tmp && mv $@.tmp $@
+
+ppe_tile_GDS_SOURCE     := $(TILE_GDS)
+ppe_top_GDS_SOURCE      := $(TOP_GDS)
+
+$(VIEWS_DIR)/ppe_tile/manifest.tsv: $(call view_files,ppe_tile)
+$(VIEWS_DIR)/ppe_top/manifest.tsv: $(call view_files,ppe_top)
+
+# ---------------------------------------------------------------------------
+# Check
+# ---------------------------------------------------------------------------
+
+views-check: $(VIEWS_DIR)/ppe_tile/manifest.tsv $(VIEWS_DIR)/ppe_top/manifest.tsv scripts/views_check.py
+	python3 scripts/views_check.py $(VIEWS_DIR)/ppe_tile ppe_tile
+	python3 scripts/views_check.py $(VIEWS_DIR)/ppe_top ppe_top
+
+# Copies of the tile's views, linked to the real files but for the one
+# changed: a pin renamed in the typical view, the cells' area kept in it,
+# and a constraint added after the manifest was written. Each must fail
+# the check with its own fault.
+VIEWS_SELFTEST  := $(VIEWS_DIR)/selftest
+TILE_VIEWS      := $(VIEWS_DIR)/ppe_tile
+
+# $(call restamp,FOLDER,FILE): the manifest row of FILE updated
+restamp = size=$$(stat -c %s $(1)/$(2)) && sum=$$(sha256sum $(1)/$(2) | cut -c1-64) && \
+    awk -F'\t' -v OFS='\t' -v size=$$size -v sum=$$sum '$$1 == "$(2)" { $$2 = size; $$3 = sum } 1' \
+    $(1)/manifest.tsv > $(1)/manifest.tmp && mv $(1)/manifest.tmp $(1)/manifest.tsv
+
+views-check-selftest: $(TILE_VIEWS)/manifest.tsv scripts/views_check.py
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)
+	python3 scripts/views_check.py $(TILE_VIEWS) ppe_tile > $(VIEWS_SELFTEST)/intact.out
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/renamed_pin
+	sed 's/pin("scan_mode")/pin("scan_mode_n")/' $(TILE_VIEWS)/ppe_tile_tt.lib > $(VIEWS_SELFTEST)/renamed_pin.lib
+	mv $(VIEWS_SELFTEST)/renamed_pin.lib $(VIEWS_SELFTEST)/renamed_pin/ppe_tile_tt.lib
+	$(call restamp,$(VIEWS_SELFTEST)/renamed_pin,ppe_tile_tt.lib)
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/renamed_pin ppe_tile > $(VIEWS_SELFTEST)/renamed_pin.out
+	grep -x 'FAULT ppe_tile_tt.lib: pin scan_mode of the LEF is missing' $(VIEWS_SELFTEST)/renamed_pin.out
+	grep -x 'FAULT ppe_tile_tt.lib: pin scan_mode_n is not in the LEF' $(VIEWS_SELFTEST)/renamed_pin.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/renamed_pin.out) -eq 2
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/cell_area
+	cp $(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib $(VIEWS_SELFTEST)/cell_area.lib
+	mv $(VIEWS_SELFTEST)/cell_area.lib $(VIEWS_SELFTEST)/cell_area/ppe_tile_tt.lib
+	$(call restamp,$(VIEWS_SELFTEST)/cell_area,ppe_tile_tt.lib)
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/cell_area ppe_tile > $(VIEWS_SELFTEST)/cell_area.out
+	grep -x 'FAULT ppe_tile_tt.lib: area .* off the outline.*' $(VIEWS_SELFTEST)/cell_area.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/cell_area.out) -eq 1
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/stale_manifest
+	{ cat $(TILE_VIEWS)/ppe_tile.shift.sdc; echo 'set_load 6 [all_outputs]'; } > $(VIEWS_SELFTEST)/stale_manifest.sdc
+	mv $(VIEWS_SELFTEST)/stale_manifest.sdc $(VIEWS_SELFTEST)/stale_manifest/ppe_tile.shift.sdc
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/stale_manifest ppe_tile > $(VIEWS_SELFTEST)/stale_manifest.out
+	grep -x 'FAULT ppe_tile.shift.sdc: sha256 differs from the manifest' $(VIEWS_SELFTEST)/stale_manifest.out
+	cat $(VIEWS_SELFTEST)/*.out
