@@ -95,11 +95,24 @@ dict for {clock indices} $scan_chains {
     }]]
     set count [llength $flops]
     set strips [llength $indices]
+
+    # The tail registers all close the first chain, whose strip is the
+    # westmost, so that no other chain ends on a stage register that lies
+    # off the main tree; that strip takes fewer of the others instead.
+    set tail_flops [lmap entry $flops { expr {[dict exists $tail [lindex $entry 0]] ? [lindex $entry 0] : [continue]} }]
+    set body_flops [lmap entry $flops { expr {[dict exists $tail [lindex $entry 0]] ? [continue] : [lindex $entry 0]} }]
+    set taken 0
     set strip 0
     foreach index $indices {
-        set first [expr {$strip * $count / $strips}]
-        set last [expr {($strip + 1) * $count / $strips - 1}]
-        set members [lmap entry [lrange $flops $first $last] { lindex $entry 0 }]
+        set share [expr {($strip + 1) * $count / $strips - $strip * $count / $strips}]
+        if {$strip == 0} {
+            set share [expr {$share - [llength $tail_flops]}]
+        }
+        set members [lrange $body_flops $taken [expr {$taken + $share - 1}]]
+        if {$strip == 0} {
+            lappend members {*}$tail_flops
+        }
+        incr taken $share
         set order [order_strip $members $scan_band_height $dbu]
 
         # Tail registers move to the end in their own order. The body runs
