@@ -6,43 +6,196 @@
 Itacare-PPE integration notes
 ==============================
 
-1 Views
+1 Design
+========
+
+Itacare-PPE is handed over as one hard block, ``ppe_top``, of 755.460 x
+377.730 um in ASAP7. It holds the spine logic and eight placed copies of the
+channel tile ``ppe_tile``, with 64 SRAM banks in all. ``core_clk`` runs at
+1.024 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. The ports, frame
+formats, registers and resets are specified in the Itacare-PPE interface
+specification. The floorplan, power grid and clock structure are derived in
+sections 7 to 9 of the Itacare-PPE design specification.
+
+Figures marked C1 come from a clean build of both levels. Figures of other
+runs carry their run's name from the run table.
+
+2 Views
 =======
 
-The block is handed over as the top level ``ppe_top`` with its eight placed
-copies of ``ppe_tile``. The views below are built by ``make`` from the
-repository. Views that need a routed layout are not built yet.
+2.1 Files
+---------
 
-==================================  =============================================  ==========
-View                                Source                                         State
-==================================  =============================================  ==========
-RTL                                 ``rtl/ppe_top.f``                              available
-SDC, ``func`` and ``shift``         ``constraints/ppe_top.*.sdc``                  available
-scan-ready netlist                  ``make synth``                                 available
-tile LEF and SS, TT, FF Liberty     ``make tile-views``, from the placed tile      available
-GDS, routed netlist, SPEF           routing stages                                 not built
-top LEF and Liberty                 routing stages                                 not built
-==================================  =============================================  ==========
+Each level's views are written to ``build/views/LEVEL/``, where ``LEVEL`` is
+``ppe_top`` or ``ppe_tile``. The integrator needs the top's views. The
+tile's views serve flat timing and any check that descends into the tiles,
+because the top's netlist and parasitics stop at the eight tile instances.
+The files of a level are listed below.
 
-2 Clocks and resets
-===================
+========================  ==================================================================
+File                      Contents
+========================  ==================================================================
+``LEVEL.gds``             layout, with the tiles' layout merged into the top's
+``LEVEL.lef``             abstract with the outline, signal pins, supply pins and
+                          obstructions
+``LEVEL_ss.lib``          timing view at SS (0.63 V, 100 C)
+``LEVEL_tt.lib``          timing view at TT
+``LEVEL_ff.lib``          timing view at FF
+``LEVEL.v``               routed netlist without supply pins
+``LEVEL.pg.v``            routed netlist with ``VDD`` and ``VSS`` pins
+``LEVEL.spef``            extracted parasitics of the routed level
+``LEVEL.func.sdc``        constraints of the functional mode
+``LEVEL.shift.sdc``       constraints of the scan shift mode
+``manifest.tsv``          size, SHA-256 and source of every file above
+========================  ==================================================================
 
-``core_clk`` (1.024 GHz) enters on the west edge at the spine and
-``ring_clk`` (100 MHz) on the south edge. The two are asynchronous, and every
-crossing inside the block is synchronized. The west port budgets count from
-the clock pin, because the demodulator's own flops drive and capture those
-wires. The east and south budgets count from the mean clock arrival at the
-block's registers, so the integrator's tree must balance the block's clock
-pin against the block's insertion delay.
+The timing views are of the functional mode, one corner each, on the
+extracted wires and the level's own clock tree. They carry each clock pin's
+insertion as clock-tree path arcs. Each view's area is the level's outline,
+not the area of its cells. The top's views are written from a copy of its
+functional constraints without the input drivers, because a timing model
+would count a port's driver into every arc.
 
-A core reset cuts a result stream short without ``m_axis_tlast``, so the
-MAC's receiving side must be reset with the block. After a core reset alone
-the tile enable mask reaches the core side again over the ring clock, which
-must therefore keep running. The minimum reset lengths are 16 ``core_clk``
-cycles and 8 ``ring_clk`` cycles.
+The kit has one set of extraction rules, with a single nominal corner, so
+the one SPEF serves the SS, TT and FF views alike. The top's LEF obstructs
+every layer from M1 to M9 over the whole outline, so no chip wire crosses the
+block. The SRAM bank ``fakeram_256x128`` has no layout in the kit. It stands
+in the GDS as an empty cell of that name, to be replaced by the memory's own
+layout.
 
-3 FFT bus
-=========
+The manifest begins with the commit that the views were built from (marked
+``-dirty`` when the checkout had uncommitted changes) and the size and
+SHA-256 of the routed database. Its rows give the file, its size in bytes,
+its SHA-256, its corner and its source.
+
+2.2 Building and checking
+-------------------------
+
+``make views`` builds both levels' views from the routed databases, and
+builds those first where they are missing or out of date, which runs the
+layout flow of that level. ``make views-check`` then checks each level's
+views against each other and fails on any of the following faults:
+
+- a signal or supply pin that differs in name, direction or width between the
+  LEF, any of the three timing views and the two netlists,
+- a timing view whose area lies more than 1% off the LEF's outline,
+- a SPEF of another design,
+- a file missing from the manifest, listed but absent, or of another size or
+  SHA-256 than the manifest gives.
+
+``make views-check-selftest`` shows the check failing on a renamed pin, on a
+view that kept its cells' area and on a constraint file changed after the
+manifest was written. ``make signoff`` builds and checks the views after
+both levels' sign-off runs.
+
+3 Pins
+======
+
+The top's pins lie on three edges, as listed below. The exact positions of
+run C1 are given in section 7.2 of the design specification. Pins keep 10 um
+from each corner, and the north edge carries none.
+
+=====  =====  ===============================================================
+Edge   Layer  Ports
+=====  =====  ===============================================================
+west   M4     ``core_clk`` and ``core_rst_n`` at the middle of the spine,
+              ``fft_valid`` and ``fft_data`` above them, ``rng_valid`` and
+              ``rng_data`` below them
+east   M4     ``m_axis_*``, across the spine
+south  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` and ``ring_out_*``
+              in the channel between ``u_tile_6`` and ``u_tile_5``, the
+              middle one of the south row
+south  M5     ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` in the
+              channel between ``u_tile_7`` and ``u_tile_6``, the westmost
+              of the south row
+=====  =====  ===============================================================
+
+The supply pins are the 90 M9 straps of each net, 2 um wide and the full
+height of the die (section 6).
+
+4 Clocks and port timing
+========================
+
+4.1 Clock pins
+--------------
+
+``core_clk`` enters on the west edge and ``ring_clk`` on the south edge. The
+two are asynchronous, and every crossing inside the block is synchronized.
+The top's ``core_clk`` tree is built in three parts: a short branch for the
+west port registers, taps part way down for the stages next to them, and the
+main tree for everything else, including the tiles' clock pins. The mean
+arrivals below are those of the clock tree stage's report of run C1, rising
+edge at SS on placement parasitics.
+
+==================================  ===========
+Registers                           Arrival, ps
+==================================  ===========
+west port registers                 116.6
+main tree (3,287 registers)         726.4
+east port registers (69)            739.1
+==================================  ===========
+
+The tiles' ``core_clk`` pins are reached at 451.7 to 487.6 ps (run C1). The
+stage report gives no mean for ``ring_clk``. Its insertion, and that of
+``core_clk`` at each corner on the extracted wires, is carried by the
+clock-tree path arcs of the timing views.
+
+4.2 Port budgets
+----------------
+
+The external delays of the constraints are listed below. Each applies to
+inputs and outputs alike, as a maximum, with a minimum of 0 ps. Every input
+is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The clocks
+carry 30 ps of setup and 8 ps of hold uncertainty and 5% derate each way.
+
+=================================  ======  ==========  ===============================
+Ports                              Mode    Outside     Counted from
+=================================  ======  ==========  ===============================
+``fft_*``, ``rng_*``               func    635 ps      the ``core_clk`` pin
+``fft_*``, ``rng_*``               shift   4.5 ns      the ``core_clk`` pin
+``m_axis_*``                       func    440 ps      mean ``core_clk`` arrival
+``ring_*``                         func    4.5 ns      mean ``ring_clk`` arrival
+scan ends of chains 0 to 6 and 8   func    195.3 ps    mean ``core_clk`` arrival
+scan ends of chains 7 and 9        func    2 ns        mean ``ring_clk`` arrival
+every other port but the resets    shift   4.5 ns      mean arrival of its clock
+=================================  ======  ==========  ===============================
+
+The demodulator's own flops drive and capture the west wires, so the west
+ports are timed from the block's clock pin in both modes. The demodulator's
+flops must be clocked in step with the block's ``core_clk`` pin, and their
+clock-to-output and wire delay (inputs), or wire delay and setup (outputs),
+must fit in 635 ps in func and 4.5 ns in shift. The block's own share of
+the period is derived in section 10 of the design specification.
+
+The east, south and scan budgets count from the mean clock arrival of the
+block's registers. The integrator's tree must therefore balance the block's
+clock pin, plus the block's insertion, against the MAC's flops and the
+ring's neighbours. The scan ends carry no data while ``scan_en`` is low and
+keep a fifth of their clock's period in func only so that no endpoint goes
+untimed.
+
+The reset pins have no port budget. Each is held to one core period
+(976.6 ps) from the pin to every reset synchronizer of the top and the tiles,
+in both modes, with no hold check.
+
+4.3 Mean clock arrival
+----------------------
+
+The constraints source ``/opt/signoff/sdc.tcl``, which is part of the
+sign-off installation, for the procedure ``at_mean_arrival``. The integrator
+needs that procedure to read the SDC files. ``at_mean_arrival CLOCK``
+returns the words ``-clock CLOCK -reference_pin PIN``. ``PIN`` is the clock
+pin of the register whose arrival lies nearest the mean arrival of all the
+clock's registers, taking the largest gap over the corners loaded. Each
+register's arrival is taken midway between its early and late arrival, and
+clock gates and macros are left out. Before the clock tree is built, with
+ideal clocks, it returns ``-clock CLOCK`` alone. A delay given with these
+words therefore counts from the block's mean insertion. Without the
+procedure, each reference can be replaced by the clock alone, with the
+block's mean insertion added to the external delays.
+
+5 Interfaces
+============
 
 The demodulator must deliver every symbol whole, indices 0 to ``N - 1`` in
 order, at most one word a cycle, and must set the probe start bit (bit 47)
@@ -50,20 +203,126 @@ on index 0 of the first symbol of each probe. A tile begins a response only
 at a probe start, so a probe whose start is lost is ignored whole. The probe
 flag (bit 49) marks exactly the subcarriers to be accumulated.
 
-4 Register ring
-===============
-
 The ring master addresses the top as node 0 and tile ``c`` as node
 ``c + 1``. Each tile lowers the node field of every header that passes it, so
-a frame leaves ``ring_out`` with a changed node field and exactly 11
+a frame leaves ``ring_out`` with a changed node field, exactly 11
 ``ring_clk`` cycles after it entered.
 
-5 Scan
-======
+6 Supply
+========
 
-Scan chains 0 to 6 (``core_clk``) and 7 (``ring_clk``) run through the eight
-tiles in order, chain ``j`` of tile ``c`` feeding chain ``j`` of tile
-``c + 1``. Chains 8 (``core_clk``) and 9 (``ring_clk``) hold the top's own
-flops. ASAP7's scan flop has only an inverting output, so a chain of odd
-length inverts. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
-``scan_mode`` at 1.
+6.1 Bumps and straps
+--------------------
+
+The supply comes from bumps on a 50 um grid over the whole die, 15 columns
+by 8 rows with centres at x = 25 + 50i and y = 25 + 50j um, alternating VDD
+and VSS in both directions with VDD at the south west corner. Each pad is
+taken as 20 um across and lands on the M9 strap of its own net nearest its
+centre. The M9 straps, 2 um wide in pairs 8.333 um apart, feed M8 straps,
+2 um wide in pairs 12.5 um apart, and M8 feeds the M7 straps that land on
+the tiles' M6 supply pins. The straps are derived in section 8 of the design
+specification.
+
+The feed points used by sign-off are listed in
+``signoff/ppe_top.sources.toml``, six for each bump, 4 um apart along the
+strap under the pad, 360 for each net.
+The file is generated from the bump list that the power grid stage writes
+(``make signoff/ppe_top.sources.toml``), and ``make check-sources`` fails when
+the committed list differs from that of the layout. The north row of bumps
+stands 2.73 um inside the die's north edge, so its feed points beyond the die
+are held 1 um inside the edge.
+
+6.2 IR drop between the levels
+------------------------------
+
+The static IR limit is 3% per rail at 1.25 times full load, 2.4% at full
+load. The drops of the tile's grid and the top's grid add, so the limit is
+shared between the levels as listed below. Sign-off holds each level to its
+share at full load. The project's IR check adds both levels at 1.25 times
+full load, each level drawing the power of its own sign-off run, and holds
+the sum to 3%.
+
+=====  ==================  ============================  ====================
+Level  Share, full load    Run I2, 1.25 x full load      Run C1
+=====  ==================  ============================  ====================
+tile   0.8%                VDD 0.21%, VSS 0.18%
+top    1.6%                VDD 2.17%, VSS 1.96%
+sum    2.4%                VDD 2.38%, VSS 2.14% of 3%
+=====  ==================  ============================  ====================
+
+Run I2 analysed the layouts of runs T4 and U5. The IR check has not yet been
+run on the layouts of run C1. Sign-off's own IR check held the tile at
+0.17% (run T2) and the top at VDD 1.57%, VSS 1.41% (run U5), each against
+its share. Every figure here takes each bank at full access, an estimate
+(section 9).
+
+7 Resets
+========
+
+Each clock has its own reset input, ``core_rst_n`` and ``ring_rst_n``,
+asserted low and asynchronous at the pins. They may be asserted in any
+order. A core reset must last at least 16 ``core_clk`` cycles and a ring reset
+at least 8 ``ring_clk`` cycles, with the clock running (section 6 of the
+interface specification).
+
+A core reset cuts a result stream short without ``m_axis_tlast``, so the
+MAC's receiving side must be reset with the block. After a core reset alone
+the tile enable mask reaches the core side again over the ring clock, which
+must therefore keep running.
+
+8 Scan and test modes
+=====================
+
+Two modes are signed off. In ``func``, ``scan_en`` and ``scan_mode`` are 0
+and both clocks run at their functional rates. In ``shift``, both are 1 and
+both clocks run at 100 MHz. No other test mode is constrained. ``scan_en``
+selects the scan input of every flop and opens every clock gate.
+``scan_mode`` is held at 1 in shift but is not used by the logic. The shift
+simulation holds both resets high.
+
+The block has ten chains, each of one clock domain, listed below with their
+lengths as stitched in run C1. Each core_clk chain runs through the seven
+core_clk chains of one tile and then through a strip of the top's own
+core_clk registers, which drives its ``scan_out``. The strips are cut by x
+from west to east in the order 0, 8, 1, 6, 2, 5, 3, 4. Chain 0's strip is the
+westmost, and it ends with the stages next to the west port registers and
+then with the west port registers themselves.
+
+=====  ========  ==============================================  ======  ============
+Chain  Clock     Path from ``scan_in`` to ``scan_out``           Flops   Polarity
+=====  ========  ==============================================  ======  ============
+0      core_clk  tile 0 chains 0 to 6, top strip                 7,182   true
+1-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,183   inverted
+                 top strip
+7      ring_clk  chain 7 of tiles 0 to 7 in order                1,128   true
+8      core_clk  tile 7 chains 0 to 6, top strip                 7,183   inverted
+9      ring_clk  the top's ring_clk registers                    101     inverted
+=====  ========  ==============================================  ======  ============
+
+In run C1 every tile holds 6,746 core_clk scan flops in its chains 0 to 6
+and 141 ring_clk scan flops in its chain 7. The top's strips hold 436 flops
+(chain 0) or 437, and chain 9 holds 101. ASAP7's scan flop has only an
+inverting output, so a chain of odd length inverts. The four flops of each reset
+synchronizer are on no chain. The shift simulation through every chain
+(``make check-scan``) has not yet been run on the netlists of run C1.
+
+9 Estimates
+===========
+
+The figures below rest on assumptions or on models that are not of sign-off
+quality, and are marked as estimates wherever they are used.
+
+=====================================  ==========================================================
+Figure                                 Basis
+=====================================  ==========================================================
+bank timing                            the bank's Liberty is characterised at TT only, so its
+                                       arcs carry 10% derate each way at every corner
+bank power                             the bank's TT-only Liberty
+bank power for sign-off and IR         2.5 mW for every bank, taken at full access. The 0.1 mW
+                                       of a deselected bank is not used, so the figure bounds it
+tile power at the top                  each tile draws the 30.5 mW of its own sign-off workload
+                                       (run T3), because the tile's timing views carry no power
+bump pad                               20 um across, an assumption until the package defines it
+power activity                         register activity of the RTL testbench's workload, at TT,
+                                       without glitch power
+=====================================  ==========================================================

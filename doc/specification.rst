@@ -440,93 +440,333 @@ free and prints ``FIGURE finalize_cycles N``.
 7 Floorplan
 ===========
 
+The outlines were frozen with the RTL. The figures in this section are those
+of the clean build, run C1, whose floorplan, pin and grid stages match the
+earlier trial U8 exactly.
+
 7.1 Tile
 --------
 
-The tile is a rectangle whose width is set by its bank row and whose height
-is set by 53% utilization. Utilization is standard-cell area, taps included,
-over the core area less macros and their halos. The eight banks
-(16.72 x 84 um each, pins on their left edge on M4) stand unrotated in one row
-along the tile's north edge as four mirrored pairs. The left bank of each pair
-is mirrored (MY), so each pair's pin edges face a shared channel of 8 to 10 um
-that holds the bank-side registers. The row is 8 x 16.72 = 133.76 um of
-banks, four channels of 9 um, halos and edge spacing, about 180 um. The
-ingest, finalize and ring logic fill the region between the bank row and the
-pin edge, and every pin lies on the south edge, which faces the spine. Signals
-reach the banks over M5 and M6, which the banks leave free. Signals route on
-M1 to M6.
+The tile's width is set by its bank row and its height by 53% utilization.
+Utilization is standard-cell area, taps included, over the core area less the
+band that the banks and their halos take. Flops are counted at the area of
+their scan twins, which replace them after the floorplan.
+
+The eight banks (``fakeram_256x128``, 16.72 x 84 um, pins on the west edge on
+M4) stand unrotated in one row against the north edge of the core, as four
+pairs. The left bank of each pair is mirrored (MY), so the two pin edges of a
+pair face a 9 um channel between them. Each bank has a 1 um halo on its west,
+east and south sides. The row's y lies on the 0.048 um M4 track pitch, so
+every bank pin lies on a track. The site is 0.054 x 0.27 um, and the core
+stands 0.54 um inside the die on every side.
+
+The outline follows from these sizes as shown below.
+
+==============  ===================================================  ============
+Dimension       Derivation                                           Value
+==============  ===================================================  ============
+bank pair       2 x 16.72 + 9 (channel) + 2 x 1 (halos)              44.44 um
+core width      4 pairs, rounded up to the site                      177.768 um
+die width       core width + 2 x 0.54                                178.848 um
+cell area       5,575.9 um2 of scan-ready cells and 3,486 taps       5,677.6 um2
+                (101.7 um2), run C1
+free core       core area less banks, halos and band, run C1         10,733.9 um2
+core height     fewest rows of 0.27 um that keep utilization at or   132.030 um
+                below 53% (489 rows, 52.9%)
+die height      core height + 2 x 0.54                               133.110 um
+die area        178.848 x 133.110                                    23,806 um2
+==============  ===================================================  ============
+
+The banks occupy y = 48.528 to 132.528 um. The ingest, finalize and ring logic
+stand in the 47 um of rows below the bank row, and the channels between the
+banks hold rows for the cells next to the bank pins. Taps stand every 25 um
+along each row. Signals route on M2 to M6, clocks on M4 to M6.
+
+All 222 signal pins lie on the south edge on M5, between x = 13.6 and
+161.0 um (4 um corner keep-out). The clocks and resets take a 4 um span at the
+middle of the edge. The ring input, scan inputs, ranging and subcarrier ports
+take the west half, towards the ranging return at the west end of the spine,
+and the results, scan outputs and ring output take the east half, towards the
+output FIFO. Each group takes a stretch of its half in proportion to its pin
+count.
 
 7.2 Top
 -------
 
-The top is a 2:1 rectangle. Its width is four tiles, three 10 um channels and
-the edge spacing, and its height is half of that, so the first estimate is
-760 x 380 um. Four tiles stand in a north row placed R0 and four in a south
-row placed MX, so every tile's pin edge faces the spine. The spine, about
-140 um tall, runs east to west between the rows and holds the top's logic, its
-long-wire repeaters and decoupling capacitance. Its west end holds the FFT
-capture and ranging flops next to their pins, and its east end the output FIFO
-and the AXI4-Stream registers. Signals route on M1 to M7, and M8 and M9 carry
-only power.
+The top is a 2:1 rectangle whose width is a row of four tiles with three
+channels and two edge spacings. Four tiles stand in a north row placed R0 and
+four in a south row placed MX, so every tile's pin edge faces the spine that
+runs east to west between the rows. The spine holds the top's own logic, its
+long-wire repeaters and decoupling capacitance. The outline follows from the
+tile as shown below.
+
+==============  ===================================================  ============
+Dimension       Derivation                                           Value
+==============  ===================================================  ============
+die width       4 x 178.848 + 3 x 10 (channels) + 2 x 5 (edges)      755.460 um
+                = 755.392, rounded up to an even number of sites
+die height      half the width less 2 x 0.54, rounded up to whole    377.730 um
+                rows (1,395 rows, 376.650 um), plus 2 x 0.54
+die area        755.460 x 377.730                                    285,360 um2
+spine height    377.730 - 2 x (5 + 133.110)                          101.510 um
+==============  ===================================================  ============
+
+Each tile's x is rounded to 0.432 um, which lies on both the site grid and
+the M5 track grid, and its y to the 0.27 um row grid. Tiles 0 to 3 run west to
+east along the north row and tiles 4 to 7 back from east to west along the
+south row, which is the order of the register ring and of scan chain 7. The
+tiles are placed as follows (run C1).
+
+========  =====  ===========  =====================
+Tile      Row    Orientation  Lower left corner, um
+========  =====  ===========  =====================
+u_tile_0  north  R0           5.184, 239.490
+u_tile_1  north  R0           193.968, 239.490
+u_tile_2  north  R0           382.752, 239.490
+u_tile_3  north  R0           571.536, 239.490
+u_tile_4  south  MX           571.536, 5.130
+u_tile_5  south  MX           382.752, 5.130
+u_tile_6  south  MX           193.968, 5.130
+u_tile_7  south  MX           5.184, 5.130
+========  =====  ===========  =====================
+
+After rounding, the channels are 9.936 um wide, the west edge spacing is
+5.184 um, the east edge spacing 5.076 um and the north and south edge spacings
+5.130 um. The spine between the two rows is 101.250 um tall. Every tile has a
+halo of 5 um on its west and east sides, half a channel, and of 2 um on its
+north and south sides. The channels are plain. Rows outside the spine are
+removed before the taps are placed, so standard cells stand only in the spine,
+on 97.25 um of rows from y = 140.24 to 237.49 um.
+
+Two regions hold cells at the ends of the spine. The west region (x = 0 to
+20 um) holds the west port registers next to their pins and the top's core
+reset synchronizer, 109 cells in run C1. The east region (the last 40 um)
+holds the output FIFO and the AXI4-Stream registers, 2,394 cells in run C1.
+
+The top's pins lie on three edges, as listed below for run C1. The north edge
+carries no pins, and pins keep 10 um from each corner.
+
+=====  =====  ====================================  ==========================================
+Edge   Layer  Ports                                 Position, um
+=====  =====  ====================================  ==========================================
+west   M4     ``core_clk``, ``core_rst_n``          y = 186.9 and 187.3, within 2 um of the
+                                                    spine's middle (188.865)
+west   M4     ``fft_valid``, ``fft_data``           y = 190.9 to 196.9, above the clock
+west   M4     ``rng_valid``, ``rng_data``           y = 174.4 to 180.5, below the clock
+east   M4     ``m_axis_*``                          y = 164.0 to 214.9
+south  M5     ``ring_clk``, ``ring_rst_n``,         x = 373.4 to 377.2, in the channel between
+              ``ring_in_*``, ``ring_out_*``         ``u_tile_6`` and ``u_tile_5``, below the
+                                                    ring master
+south  M5     ``scan_en``, ``scan_mode``,           x = 184.6 to 193.5, in the channel between
+              ``scan_in``, ``scan_out``             ``u_tile_7`` and ``u_tile_6``
+=====  =====  ====================================  ==========================================
+
+The south row leaves the south edge free only in its channels, so the south
+pins stand there. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9
+carry only power.
 
 8 Power grid
 ============
 
-Bumps on a 50 um grid over the whole die alternate VDD and VSS and feed an M8
-and M9 mesh. Each bump's pad, taken as 20 um across, lands on an M9 strap of
-its own net. The tiles draw about 1.6 W/mm2, and the upper metals have about
-0.4 ohm a square, so the top's mesh is dense: the table below gives its
-straps. The M7 straps land on each tile's M6 power pins, which run across
-the tile 5.4 um apart for each net. The tile grid runs M1 rails, M5 and M6
-straps, and M5 straps across the banks to their M4 supply stripes.
+8.1 Load
+--------
 
-The top's straps are as follows, each layer in pairs of a VDD and a VSS strap.
+Each tile drew 30.5 mW in its own sign-off workload (run T3), which is
+1.28 W/mm2 over its 23,806 um2 and 1.60 W/mm2 at 1.25 times full load. The
+top's workload power in run U5 was 248.1 mW, of which the eight tiles take
+244 mW, so the spine's own logic draws about 4 mW. The grid is therefore
+sized for the tiles, and the top's mesh is uniform over the whole die.
 
-=====  =========  ==========  ==========================================
-Layer  Width, um  Pitch, um   Purpose
-=====  =========  ==========  ==========================================
-M5     0.12       5.4         spine, up from the M1 and M2 rails
-M6     0.288      5.4         spine
-M7     0.544      5.4         whole die, onto the tiles' M6 pins
-M8     2.0        12.5        whole die, four pairs to a bump row
-M9     6.0        25          whole die, one pair under each bump column
-                              and one between
-=====  =========  ==========  ==========================================
+8.2 Tile grid
+-------------
 
-The static IR limit is 3% per rail at 1.25 times full load, so 2.4% at full
-load, shared as 0.8% inside the tile and 1.6% at the top. IR is analysed
-with 2.5 mW added to every bank (full access), an estimate.
+The tile's grid is listed below. Each layer except the rails carries pairs of
+a VDD and a VSS strap, and the pitch is the distance between two straps of one
+net.
+
+=====  =========  ===========  =========  =============================================
+Layer  Width, um  Spacing, um  Pitch, um  Extent and purpose
+=====  =========  ===========  =========  =============================================
+M1     0.018                   0.27       rails along every row
+M2     0.018                   0.27       doubles the M1 rails to land the via stacks
+M5     0.12       0.072        5.4        whole core, from the rails up
+M5     0.12       0.072        2.7        over each bank, onto its M4 supply stripes
+M6     0.288      0.096        5.4        whole core, the tile's supply pins
+=====  =========  ===========  =========  =============================================
+
+The M6 straps run east to west across the whole tile, 25 of each net, and are
+the tile's only supply pins. The banks block M1 to M4, so the M5 straps over
+them land on the bank's own M4 stripes and are joined to the M6 straps above.
+
+8.3 Top grid
+------------
+
+The top's grid is listed below, in the same form as the tile's.
+
+=====  =========  ===========  =========  =============================================
+Layer  Width, um  Spacing, um  Pitch, um  Extent and purpose
+=====  =========  ===========  =========  =============================================
+M1     0.018                   0.27       spine rails
+M2     0.018                   0.27       doubles the M1 rails
+M5     0.12       0.072        5.4        spine, from the rails up
+M6     0.288      0.096        5.4        spine
+M7     0.544      0.128        5.4        whole die, onto the tiles' M6 pins
+M8     2.0        2.5          12.5       whole die, power only, four pairs a bump row
+M9     2.0        2.0          8.333      whole die, power only, six pairs a bump
+                                          column, the top's supply pins
+=====  =========  ===========  =========  =============================================
+
+The M7 straps run north to south, 5.4 um apart for each net, so each tile
+supply pin meets an M7 strap of its net every 5.4 um along its 177.8 um
+length. They take 2 x 0.544 um of every 5.4 um, or 20% of M7, which also
+carries the top's signals.
+
+M8 and M9 carry power only. The M8 pairs stand 12.5 um apart, four to each
+50 um bump row, so no point of an M7 strap lies more than 6.25 um from an M8
+strap of its net. The M9 straps are 2 um wide, the widest M9 that the kit's
+DRC deck allows, and stand in pairs 8.333 um apart, six to each 50 um bump
+column. That gives each net 6 um of M9 in every 25 um. The 90 M9 straps of
+each net run the full height of the die and are the top's supply pins. On
+both layers a pair stands centred within 0.5 um of every bump row and
+column.
+
+The vias from M6 to M7 and from M8 to M9 are drawn at a cut pitch of 0.078 and
+0.114 um, wider than the grid generator's default, because the kit's deck asks
+for it. The core grid would also lay M6 straps in the 5 um margins north and
+south of the tile rows, where the M7 straps end on them in vias whose M6
+landing breaks the deck's M6 spacing. Nothing in the margins draws current,
+so the grid stage removes those M6 straps and their vias (282 shapes in run
+C1).
+
+8.4 Bumps
+---------
+
+Supply bumps stand on a 50 um grid over the whole die, with centres at
+x = 25 + 50i and y = 25 + 50j um. The die holds 15 columns and 8 rows, 120
+bumps, which alternate VDD and VSS in both directions with VDD at the south
+west corner. A bump's pad is taken as 20 um across, an assumption until the
+package defines it. Each pad lands on the M9 strap of its own net nearest its
+centre (the first VDD bump, at 25, 25 um, on the strap at x = 26.540 um).
+
+The supply is modelled as feed points 4 um apart along that strap under the
+pad, six to a bump and 720 in all. The north row of bumps stands 2.73 um
+inside the north edge, so its feed points beyond the die are held 1 um inside
+the edge. The grid stage writes the bump list, from which the top's sign-off
+sources are generated and compared.
+
+8.5 IR budget
+-------------
+
+The static IR limit is 3% per rail at 1.25 times full load, which is 2.4% at
+full load. The drops of the two levels add, so the limit is shared as 0.8%
+inside the tile and 1.6% in the top's grid at full load. Sign-off checks each
+level against its share. The project's IR check adds both levels at 1.25 times
+full load and holds the sum to 3%. Both take every bank at full access, with
+2.5 mW each, an estimate.
 
 9 Clock structure
 =================
 
-The core_clk pin lies on the west edge at the spine. A short branch clocks
-the west port registers, which are clocked apart for pin timing. From the pin
-a trunk runs to the centre of the spine, and a balanced tree fans out east and
-west to the spine registers and to each tile's core_clk pin. The top's tree
-allows for each tile's own insertion delay, so that tile and spine registers
-are clocked within 50 ps of each other, and the east port registers lie
-within 5% of the period of the top's mean arrival. The first FFT spine stage
-and the last ranging stage take taps down the main tree, so that the skew
-between the west branch and the main tree is split over two steps. The
-first FFT stage feeds decision logic, where hold padding would cost setup
-time, so its tap lies at 80% of the main insertion and the plain copy from
-the port registers carries most of the skew. The last ranging stage and the
-top's core reset synchronizer, which drives both the west clock gates'
-enables and the whole spine, take taps at half the main insertion, and the
-reset synchronizer stands at the west end beside those gates. The banks' clock pins are tapped about 30 ps ahead of the bank-side
-registers, because the macro asks 50 ps of hold on every input and its read
-path has room.
+9.1 Top
+-------
 
-Each tile's reset synchronizers, ring crossings, core-side configuration and
-status registers and its root-gate enable logic sit on the ungated branch
-above the root gate. Each domain's synchronized reset is ORed into every
-clock-gate enable, so a reset reaches every register however its gate stood.
-ring_clk enters on the south edge and feeds the ring nodes. Clock gates stand
-at each tile's root and at every register group, so that at least 90% of
-flops are behind a gate and an idle tile's tree below its root gate stands
-still. Scan chains hold one clock domain each and never end on a
-synchronizer's first stage.
+The ``core_clk`` pin lies on the west edge at the middle of the spine. One
+tree is built from the pin over the top's registers and clock gates and the
+eight tiles' ``core_clk`` pins, from BUFx4, BUFx8 and BUFx12 buffers with a
+BUFx12 at the root, with a skew bound of 40 ps and without cloned gates. The
+tiles' timing views give their own insertion, which the tree allows for at
+each tile's clock pin.
+
+Three groups of registers are then moved off the main tree. The west port
+registers (the ``fft_*`` capture and ``rng_*`` launch registers) and their two
+clock gates hang on a short branch of their own, one BUFx8 driven straight
+from the pin net and placed at the gates' centre. This keeps their insertion
+small, because the west budgets count from the clock pin. The stages next to
+them would then see the whole difference between that branch and the main
+tree, so the first FFT spine stage and the last ranging stage each take a tap
+down the main tree. Each stage's clock gate gets a BUFx4 of its own beside it,
+on the tree net whose arrival at the stage's registers lies nearest a target
+share of the main tree's mean arrival.
+
+The first FFT stage feeds decision logic on the main tree, where hold padding
+would cost setup time, so its tap lies late, at 80% of the main insertion.
+The plain copy from the capture registers takes most of the skew, and hold
+padding there costs no setup time. The last ranging stage takes the middle,
+50%, so that the skew from the main tree to the ranging launch registers is
+split into two steps. The top's core reset synchronizer drives both the west gates' enables
+and the whole spine, so it also takes a tap at 50% and stands in the west
+region beside those gates.
+
+The arrivals below are the mean rising-edge arrivals at SS on placement
+parasitics, from the clock tree stage's report of run C1 (identical in U8).
+The targets are shares of the main tree's mean arrival as the tree builder
+left it (683.3 ps), and each tap's arrival is measured when the tap is
+placed. Repair and legalization then bring the main tree's mean to 726.4 ps.
+The main tree clocks 3,287 registers, the two stage taps 104 together, the
+reset tap 4 and the east port registers 69.
+
+=======================  ======  ==========  ===========
+Group                    Share   Target, ps  Arrival, ps
+=======================  ======  ==========  ===========
+main tree                                    726.4
+west port registers                          116.6
+first FFT stage          80%     546.7       542.2
+last ranging stage       50%     341.7       341.0
+core reset synchronizer  50%     341.7       343.5
+east port registers                          739.1
+=======================  ======  ==========  ===========
+
+The east port registers arrive 12.7 ps after the main tree's mean, within the
+5% of the period (48.8 ps) that the east budget allows. The tiles' clock pins
+are reached as follows (run C1).
+
+========  ===========  ========  ===========
+Tile      Arrival, ps  Tile      Arrival, ps
+========  ===========  ========  ===========
+u_tile_0  452.1        u_tile_4  483.5
+u_tile_1  457.5        u_tile_5  487.6
+u_tile_2  483.7        u_tile_6  461.6
+u_tile_3  484.6        u_tile_7  451.7
+========  ===========  ========  ===========
+
+The tile's own SS timing view (run C1) gives a ``core_clk`` insertion of
+182.9 ps (minimum) to 231.3 ps (maximum) for a sharp rising edge at its pin.
+
+``ring_clk`` enters on the south edge below the ring master and has one tree
+over the top's ring_clk registers and the tiles' ``ring_clk`` pins, with no
+taps.
+
+9.2 Tile
+--------
+
+The tile's clocks enter at the middle of its south edge. Each has one tree,
+built with the same buffers and the same 40 ps bound. The clock gates stay as
+the RTL built them, one at the tile's root and one for each register group,
+so that at least 90% of flops are behind a gate and an idle tile's tree below
+its root gate stands still. The reset synchronizers, the ring crossings, the
+core-side configuration and status registers and the root gate's enable logic
+sit on the ungated branch above the root gate. Each domain's synchronized
+reset is ORed into every clock-gate enable, so a reset reaches every register
+however its gate stood.
+
+The banks are taken off the tree while it is built, because the tree builder
+would put them on a macro tree of their own, clocked well apart from their
+registers. Each bank's clock pin then gets a BUFx4 of its own beside it, on
+the tree net that brings the pin closest to 30 ps ahead of the mean arrival
+of the registers that drive the bank's inputs. The macro asks 50 ps of hold
+on every input at every corner, and its read path has room. In run C1 the
+bank clock pins lead their registers by 23.8 to 30.7 ps.
+
+9.3 Scan
+--------
+
+Scan chains hold one clock domain each and never end on a synchronizer's first
+stage. Every flop is on a chain except the four flops of each reset
+synchronizer. A chain may step from a later clock branch into an earlier one,
+but never back without a lockup latch. The top's west port registers and the
+stages next to them therefore close the westmost core_clk chain, stages first,
+and no other chain ends on a register off the main tree. The chains as built
+are listed in section 8 of the Itacare-PPE integration notes.
 
 10 Budgets
 ==========
