@@ -71,6 +71,15 @@ ppe_top_STAGES      := top_floorplan top_tiles top_pins top_grid
 DATABASES       := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
 SHARED_STAGES   := scan_swap global_place scan_stitch detail_place
 
+# Sections of the settings that each stage reads, counted from the top of
+# the file: floorplan, bank row or tiles, pins, power grid, placement, scan,
+# clock tree and routing. A stage reruns only when one of those changes.
+# The tile's floorplan derives its width from the bank row.
+ppe_tile_SECTIONS        := 2 2 3 4 6 5 6 5
+ppe_top_SECTIONS         := 1 2 3 4 6 5 6 5
+ROUTE_SECTIONS           := 7 8 8 8 8
+SECTIONS_DIR             := $(CONTENT_DIR)/sections
+
 # ---------------------------------------------------------------------------
 # Rules of one level
 # ---------------------------------------------------------------------------
@@ -83,6 +92,7 @@ $$($(1)_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl
 $$($(1)_DB$(2)): STAGE_INPUT := $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7))
 $$($(1)_DB$(2)): $$(or $$($(1)_DB$$(word $(2),0 1 2 3 4 5 6 7)),$$($(1)_NETLIST))
 $$($(1)_DB$(2)): $$(call content,$(FLOW_DIR)/$$(word $(2),$$($(1)_SCRIPTS)).tcl)
+$$($(1)_DB$(2)): $(SECTIONS_DIR)/$(1).$$(word $(2),$$($(1)_SECTIONS))
 endef
 
 define level_rules
@@ -106,7 +116,7 @@ $$($(1)_NETLIST): $$(call content,$(RTL_FILES) constraints/$(1).func.sdc $(TOOLS
 $$(foreach index,1 2 3 4 5 6 7 8,$$(eval $$(call stage_rule,$(1),$$(index))))
 
 $$(foreach database,$(DATABASES),$$($(1)_DIR)/$$(database).odb): \
-        $$(call content,$(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc)
+        $$(call content,$(FLOW_DIR)/open.tcl constraints/$(1).func.sdc)
 	mkdir -p $$(@D)/logs
 	$$(if $$(STAGE_INPUT),IN_DB=$$(STAGE_INPUT)) OUT_DB=$$@ \
 	    $$(call layout,$$(STAGE_SCRIPT),$$(@D)/logs/$$(basename $$(@F)).log)
@@ -131,6 +141,7 @@ $$($(1)_ROUTE_DB$(2)): STAGE_SCRIPT := $(FLOW_DIR)/$$(word $(2),$$($(1)_ROUTE_SC
 $$($(1)_ROUTE_DB$(2)): STAGE_INPUT := $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
 $$($(1)_ROUTE_DB$(2)): $$(or $$($(1)_ROUTE_DB$$(word $(2),0 1 2 3 4)),$$($(1)_DB8))
 $$($(1)_ROUTE_DB$(2)): $$(call content,$(FLOW_DIR)/$$(word $(2),$$($(1)_ROUTE_SCRIPTS)).tcl)
+$$($(1)_ROUTE_DB$(2)): $(SECTIONS_DIR)/$(1).$$(word $(2),$(ROUTE_SECTIONS))
 endef
 
 define route_level
@@ -143,12 +154,34 @@ $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): private e
 $$($(1)_ROUTE_DB4): private THREADS := 8
 
 $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): \
-        $$(call content,$(FLOW_DIR)/open.tcl $(FLOW_DIR)/settings/$(1).tcl constraints/$(1).func.sdc)
+        $$(call content,$(FLOW_DIR)/open.tcl constraints/$(1).func.sdc)
 	mkdir -p $$(@D)/logs
 	IN_DB=$$(STAGE_INPUT) OUT_DB=$$@ $$(call layout,$$(STAGE_SCRIPT),$$(@D)/logs/$$(basename $$(@F)).log)
 endef
 
 $(foreach level,ppe_tile ppe_top,$(eval $(call route_level,$(level))))
+
+# Each stage's share of the settings, rewritten only when its text changes.
+# The script fails when a stage reads a setting of a later section than its
+# own, or when a section or script is missing.
+section_stages   = $(1):$(subst $(eval) ,$(comma),$(join $(addsuffix =,$($(1)_SECTIONS) $(ROUTE_SECTIONS)), \
+                       $(addsuffix .tcl,$($(1)_SCRIPTS) $($(1)_ROUTE_SCRIPTS))))
+comma           := ,
+
+.PHONY: settings-sections
+settings-sections: $(call content,scripts/settings_sections.py $(FLOW_DIR)/settings/ppe_tile.tcl \
+                       $(FLOW_DIR)/settings/ppe_top.tcl)
+	+@python3 scripts/settings_sections.py --out $(SECTIONS_DIR) --flow $(FLOW_DIR) \
+	    $(call section_stages,ppe_tile) $(call section_stages,ppe_top)
+
+$(SECTIONS_DIR)/%: settings-sections
+	+@$(content_none)
+
+# Adopting a build folder dates its settings cuts at the epoch as well.
+.PHONY: adopt-sections
+content-adopt: adopt-sections
+adopt-sections: settings-sections
+	touch -d @0 $(SECTIONS_DIR)/*
 
 # The top's floorplan, chains and tree find the west port registers and the
 # stages next to them by query.

@@ -90,13 +90,13 @@ fail() {
     failures=$((failures + 1))
 }
 
-# The commands of make -n, without the stamp refresh
+# The commands of make -n, without the stamp refresh and the settings cut
 planned() {
     local refresh output
     refresh=$(run_make -n content-refresh)
     output=$(run_make -n "$@" | grep -v " is up to date\.$" || true)
     output=${output/"$refresh"/}
-    printf '%s' "$output" | sed '/^[[:space:]]*$/d'
+    printf '%s' "$output" | sed -e '/^[[:space:]]*$/d' -e '/^python3 scripts\/settings_sections.py /,+1d'
 }
 
 # $1 names the case, $2 the expected rebuilt files (relative to the build
@@ -178,15 +178,30 @@ all_stamps=$(find "$build/.content" -name '*.sha256' | wc -l)
 find "$tree" -type f ! -name .git -exec touch {} +
 expect "1 every file of the worktree touched" "" $all_targets
 
+# One line of the tile's clock-tree section: the tile reruns from its tree
+# on, and the top from synthesis, since it reads the tile's routed views
 settings=flow/settings/ppe_tile.tcl
 cp "$tree/$settings" "$scratch/settings.tcl"
-echo "set content_test_value 1" >> "$tree/$settings"
-expect "2a ppe_tile settings changed, top with the tile held" "" $hold_tile $top_targets
-expect "2b ppe_tile settings changed" \
-    "$(stages ppe_tile $tile_stages) ppe_tile/ppe_tile.gds $tile_routed_views $tile_placed_views $tile_ci
-     ppe_tile/routed.png ppe_tile/picture.png ppe_top/synth/ppe_top.v $(stages ppe_top $tile_stages)
-     $top_ends doc/images/ppe_tile.png doc/images/ppe_top.png signoff/ppe_top.sources.toml" \
+sed -i 's/^set hold_margin  *10.0 /set hold_margin         11.0 /' "$tree/$settings"
+! cmp -s "$tree/$settings" "$scratch/settings.tcl" || fail "2: the clock-tree setting was not changed"
+expect "2a ppe_tile clock-tree setting changed, top with the tile held" "" $hold_tile $top_targets
+expect "2b ppe_tile clock-tree setting changed" \
+    "$(stages ppe_tile 9_clock_tree $route_stages) ppe_tile/ppe_tile.gds $tile_routed_views ppe_tile/routed.png
+     ppe_top/synth/ppe_top.v $(stages ppe_top $tile_stages) $top_ends doc/images/ppe_tile.png
+     doc/images/ppe_top.png signoff/ppe_top.sources.toml" \
     $all_targets
+cp "$scratch/settings.tcl" "$tree/$settings"
+run_make -t $all_targets > /dev/null
+# One line of the top's routing section: only its routing stages rerun
+top_settings=flow/settings/ppe_top.tcl
+cp "$tree/$top_settings" "$scratch/top_settings.tcl"
+sed -i 's/^set route_adjustment  *0.25 /set route_adjustment    0.26 /' "$tree/$top_settings"
+! cmp -s "$tree/$top_settings" "$scratch/top_settings.tcl" || fail "2: the routing setting was not changed"
+expect "2c ppe_top routing setting changed" \
+    "$(stages ppe_top $route_stages) ppe_top/ppe_top.gds ppe_top/routed.png doc/images/ppe_top.png" \
+    $all_targets
+cp "$scratch/top_settings.tcl" "$tree/$top_settings"
+run_make -t $all_targets > /dev/null
 
 route=flow/global_route.tcl
 cp "$tree/$route" "$scratch/global_route.tcl"
@@ -222,6 +237,18 @@ echo "=== 5 missing flow/fill.tcl"
 echo "make -n: exit $status"
 [ "$status" -eq 2 ] || fail "5: make -n exits $status without flow/fill.tcl, not 2"
 grep "fill.tcl" <<< "$output" || fail "5: make does not name the missing file"
+
+# A stage may read only the settings sections it depends on.
+floorplan=flow/tile_floorplan.tcl
+cp "$tree/$floorplan" "$scratch/tile_floorplan.tcl"
+echo 'puts $route_adjustment' >> "$tree/$floorplan"
+status=0
+output=$(run_make -n $all_targets 2>&1) || status=$?
+cp "$scratch/tile_floorplan.tcl" "$tree/$floorplan"
+echo "=== 6 tile floorplan reads a routing setting"
+echo "make -n: exit $status"
+[ "$status" -eq 2 ] || fail "6: make -n exits $status, not 2"
+grep "reads route_adjustment" <<< "$output" || fail "6: the section check does not name the setting"
 
 echo
 if [ "$failures" -ne 0 ]; then
