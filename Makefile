@@ -43,7 +43,7 @@ bench: $(LEVELS:%=bench-%)
 SIGNOFF         := env -u LIBS -u MACRO_LIBS signoff
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/ci/bench-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j 5 --out $(BUILD)/ci/bench-$*
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing
