@@ -37,6 +37,8 @@ IR_SCALE        ?= 1.25
 IR_BANK_MW      ?= 2.5
 IR_SUPPLY_V     := 0.7
 IR_LIMIT_PCT    := 3.0
+IR_TILE_SHARE_PCT := 0.8
+IR_TOP_SHARE_PCT  := 1.6
 
 # The bump list gives feed points 4 um apart along the strap under each
 # pad, and each point feeds a square of that size.
@@ -93,7 +95,8 @@ check-ir: $(IR_DIR)/ppe_tile/session.log $(IR_DIR)/ppe_top/session.log
 	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_TILE_DEF) $(IR_TOP_DEF) $(IR_BUMPS))
 	grep -h "^load:" $^
 	set -o pipefail; $(IR_LEVELS) total --tile $(IR_DIR)/ppe_tile --top $(IR_DIR)/ppe_top --load $(IR_DIR)/load.json \
-	    --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) | tee $(IR_DIR)/levels.txt; \
+	    --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) --tile-share-pct $(IR_TILE_SHARE_PCT) \
+	    --top-share-pct $(IR_TOP_SHARE_PCT) | tee $(IR_DIR)/levels.txt; \
 	    verdict=$$?; $(IR_MAP) && exit $$verdict
 
 # The self-test reads the tile's own results against a top with no drop,

@@ -69,9 +69,11 @@ def write_load(path, load):
 def load(args):
     tile = []
     banks = 0
+    replaced = 0.0
     for name, cell, watts in instance_power(args.tile_power):
         if cell == args.bank_master:
-            watts += args.bank_mw * 1e-3
+            replaced += watts
+            watts = args.bank_mw * 1e-3
             banks += 1
         tile.append((name, watts * args.scale))
     tile_watts = sum(watts for _, watts in tile)
@@ -92,11 +94,13 @@ def load(args):
     write_load(os.path.join(args.work, "ppe_tile", "load.tsv"), tile)
     write_load(os.path.join(args.work, "ppe_top", "load.tsv"), top)
     summary = {"scale": args.scale, "bank_mw": args.bank_mw, "banks": banks, "tiles": tiles,
+               "bank_view_mw": replaced * 1e3,
                "tile_mw": tile_watts * 1e3, "top_cells_mw": (top_watts - tiles * tile_watts) * 1e3,
                "top_mw": top_watts * 1e3, "tile_power": args.tile_power, "top_power": args.top_power}
     with open(os.path.join(args.work, "load.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
-    print(f"load: {args.scale:g} x full load, {banks} banks with {args.bank_mw:g} mW each added (an estimate)")
+    print(f"load: {args.scale:g} x full load, every one of {banks} banks at full access, {args.bank_mw:g} mW each"
+          f" (an estimate) in place of {replaced * 1e3 / banks:.3f} mW from its typical-only view")
     print(f"load: tile {summary['tile_mw']:.2f} mW, top {summary['top_mw']:.2f} mW "
           f"({tiles} tiles and {summary['top_cells_mw']:.2f} mW of the top's own cells)")
     return 0
@@ -134,7 +138,8 @@ def total(args):
         with open(args.load) as handle:
             load = json.load(handle)
         print(f"load: {load['scale']:g} x full load; tile {load['tile_mw']:.2f} mW with {load['banks']} banks at"
-              f" {load['bank_mw']:g} mW added (an estimate); top {load['top_mw']:.2f} mW with {load['tiles']} tiles")
+              f" {load['bank_mw']:g} mW each (an estimate); top {load['top_mw']:.2f} mW with {load['tiles']} tiles")
+    scale = load["scale"] if args.load else 1.0
     tiles = tile_names(os.path.join(args.top, "outline.tsv"), args.tile_master)
     summary = {"supply_v": args.supply, "limit_pct": args.limit_pct, "nets": {}}
     failed = False
@@ -159,6 +164,18 @@ def total(args):
         cells_verdict = "PASS" if cells_worst[3] * percent <= args.limit_pct else "FAIL"
         print(f"IR {net} top cells {cells_worst[3] * percent:.2f}% of {args.limit_pct:.1f}% {cells_verdict}")
         failed = failed or verdict == "FAIL" or cells_verdict == "FAIL"
+
+        # Each level against its share of the drop, which the specification
+        # gives at full load
+        level_worst = {"tile": tile_worst[3] * percent, "top": max(at_pins[worst_tile], cells_worst[3]) * percent}
+        for level, share in (("tile", args.tile_share_pct), ("top", args.top_share_pct)):
+            if share is None:
+                continue
+            bound = share * scale
+            share_verdict = "PASS" if level_worst[level] <= bound else "FAIL"
+            print(f"IR {net} {level} share {level_worst[level]:.2f}% of {bound:.2f}% ({share:g}% at full load"
+                  f" x {scale:g}) {share_verdict}")
+            failed = failed or share_verdict == "FAIL"
 
         summary["nets"][net] = {
             "tile_mv": tile_worst[3] * 1e3, "tile_at": [tile_worst[0], tile_worst[1], tile_worst[2]],
@@ -199,6 +216,8 @@ def main():
     adding.add_argument("--supply", type=float, required=True)
     adding.add_argument("--limit-pct", type=float, required=True)
     adding.add_argument("--load", help="summary of the load step")
+    adding.add_argument("--tile-share-pct", type=float, help="the tile's share of the drop at full load")
+    adding.add_argument("--top-share-pct", type=float, help="the top's share of the drop at full load")
 
     args = parser.parse_args()
     try:
