@@ -105,10 +105,10 @@ check-ir: $(IR_DIR)/ppe_tile/session.log $(IR_DIR)/ppe_top/session.log
 # short.
 IR_SELFTEST     := $(IR_DIR)/selftest
 
-# $(call ir_total_test,CASE,TEST): the sum over CASE, whose exit status
-# must pass TEST against 0 (-eq or -ne)
+# $(call ir_total_test,CASE,TEST[,OPTIONS]): the sum over CASE, whose exit
+# status must pass TEST against 0 (-eq or -ne)
 ir_total_test    = python3 scripts/ir_levels.py --work $(IR_SELFTEST)/$(1) total --tile $(IR_SELFTEST)/$(1) \
-                       --top $(IR_SELFTEST)/quiet --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
+                       --top $(IR_SELFTEST)/quiet --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) $(3) \
                        > $(IR_SELFTEST)/$(1).out; status=$$?; cat $(IR_SELFTEST)/$(1).out; test $$status $(2) 0
 
 check-ir-selftest: $(IR_DIR)/ppe_tile/session.log $(IR_DIR)/ppe_top/session.log
@@ -128,3 +128,9 @@ check-ir-selftest: $(IR_DIR)/ppe_tile/session.log $(IR_DIR)/ppe_top/session.log
 	grep -q "^IR VDD tile 3\.10% + top 0\.00% = 3\.10% of 3\.0% FAIL$$" $(IR_SELFTEST)/low.out
 	$(call ir_total_test,cut,-ne)
 	grep -q "^IR FAIL: .*VSS.voltage.csv:3: cannot parse" $(IR_SELFTEST)/cut.out
+	mkdir -p $(IR_SELFTEST)/share && cp $(IR_DIR)/ppe_tile/V*.voltage.csv $(IR_SELFTEST)/share
+	awk -F, -v OFS=, 'NR == 2 { $$6 = sprintf("%.6f", $(IR_SUPPLY_V) * 0.985) } { print }' \
+	    $(IR_DIR)/ppe_tile/VDD.voltage.csv > $(IR_SELFTEST)/share/VDD.voltage.csv
+	$(call ir_total_test,share,-ne,--tile-share-pct $(IR_TILE_SHARE_PCT) --top-share-pct $(IR_TOP_SHARE_PCT))
+	grep -q "^IR VDD tile 1\.50% + top 0\.00% = 1\.50% of 3\.0% PASS$$" $(IR_SELFTEST)/share.out
+	grep -q "^IR VDD tile share 1\.50% of 0\.80% .* FAIL$$" $(IR_SELFTEST)/share.out
