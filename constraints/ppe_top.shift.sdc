@@ -67,8 +67,8 @@ set west_outputs [get_ports {rng_valid rng_data[*]}]
 set_output_delay -clock core_clk -max $outside $west_outputs
 set_output_delay -clock core_clk -min 0 $west_outputs
 
-# Chains 0 to 6 run through the tiles' core_clk chains, chain 8 through the
-# top's own core_clk registers.
+# Chains 0 to 6 and 8 each run through one tile's core_clk chains and then
+# through a strip of the top's own core_clk registers.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
 set_input_delay {*}$core_reference -max $outside $core_scan_inputs
