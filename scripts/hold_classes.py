@@ -13,8 +13,8 @@ import argparse
 import re
 import sys
 
-START = re.compile(r"^Startpoint: (\S+)(?:\s*\n\s*\((.*)\))?", re.M)
-END = re.compile(r"^Endpoint: (\S+)(?:\s*\n\s*\((.*)\))?", re.M)
+START = re.compile(r"^Startpoint: (\S+)[ \t]*(?:\n\s*)?(?:\((.*)\))?", re.M)
+END = re.compile(r"^Endpoint: (\S+)[ \t]*(?:\n\s*)?(?:\((.*)\))?", re.M)
 SLACK = re.compile(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", re.M)
 PIN = re.compile(r"[\^v] (\S+) \((\S+)\)\s*$")
 TILE = re.compile(r"^(u_tile_\d+)/")
