@@ -35,6 +35,13 @@ reference = $(SYNTH) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) \
 SIMULATE_RTL     ?= $(SIMULATOR) sim --threads 2 --build-threads 2
 SIMULATE_NETLIST ?= $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4
 
+# A netlist run whose flops start at random values and that writes the
+# activity below {scope} from {from_ps} until it stops at {to_ps}, exiting 1.
+# The power check fills in the fields in braces and adds the file list, the
+# top and the plusargs.
+SIMULATE_ACTIVITY ?= $(SIMULATE_NETLIST) -initreg random:1 --cache {cache} --activity {activity} \
+                     --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
+
 # $(call build_traced_bench,FOLDER,FILES): the testbench as a C++ model
 # with SAIF tracing, under the harness among FILES, as FOLDER/power_bench.
 # The flow exports LIBS, which the C++ link would take as input.
