@@ -101,10 +101,12 @@ POWER_FILES     := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/
                    sim/ICGx1_ASAP7_75t_R.v -f rtl/ppe_top.f tb/ppe_tb.sv scripts/power_trace.cpp
 POWER_SOURCES   := $(filter-out -f,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl/*.sv)
 
-# The idle run prints no window. Its bus carries data symbols from 0.5 us to
-# the end of the run near 27.5 us, and the banks' clear after reset ends
-# within the first microsecond, so the window lies inside that.
-IDLE_WINDOW_NS  := 5000 25000
+# The RTL bench gives each workload's window, and the routed netlists run
+# that window again for their activity. The fields in braces of
+# SIMULATE_ACTIVITY are filled in by the script.
+POWER_NETLIST_SOURCES := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/fakeram_256x128.v
+POWER_TABLE     ?= $(POWER_DIR)/power_figures.rst
+POWER_RUN       ?=
 
 # Each level's newest final layout, else its placed one. The check copies
 # it first, because a layout run may rewrite it meanwhile.
@@ -133,7 +135,8 @@ power-layouts:
 
 check-power: $(POWER_BENCH) power-layouts
 	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
-	    --idle-window-ns $(IDLE_WINDOW_NS) --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
+	    --simulate "$(SIMULATE_ACTIVITY)" --cells $(CELL_MODELS) --sources $(POWER_NETLIST_SOURCES) \
+	    --testbench tb/ppe_tb.sv --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
 	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl \
 	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
 	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)' \
@@ -141,7 +144,7 @@ check-power: $(POWER_BENCH) power-layouts
 	    --tile-env "POWER_DEF=$(TILE_POWER).def POWER_SPEF=$(call power_spef,ppe_tile) \
 	        POWER_SDC=constraints/ppe_tile.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)' \
 	        'POWER_LIBS=$(strip $(TT_LIBS)) $(BANK_LIB)'"
-	set -o pipefail; $(POWER_SHARES) report | tee $(POWER_DIR)/shares.txt
+	set -o pipefail; $(POWER_SHARES) report --table $(POWER_TABLE) --run "$(POWER_RUN)" | tee $(POWER_DIR)/shares.txt
 
 # Full-load activity in place of idle must break the idle target
 check-power-selftest:

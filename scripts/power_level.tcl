@@ -32,7 +32,6 @@ foreach cell [get_cells *] {
     dict set cells [string map {\\ {}} [get_full_name $cell]] $cell
 }
 set pins [dict create]
-set register_clock_pins [all_registers -edge_triggered -clock_pins]
 # The kit's time unit is the picosecond
 set period [expr {[get_property [get_clocks core_clk] period] * 1e-12}]
 
@@ -78,19 +77,9 @@ foreach activity_file $::env(POWER_ACTIVITY) {
     set name [file tail [file dirname $activity_file]].[file rootname [file tail $activity_file]]
     set report [file join $::env(POWER_OUT) $name]
     puts "$name: $set_pins pins annotated, $missed_pins not found"
-    report_power -format json > $report.json
+    if {$missed_pins > 0} {
+        error "$name: $missed_pins pins of $activity_file are not in the layout"
+    }
+    report_power -format json -digits 6 > $report.json
     report_power > $report.rpt
-    report_activity_annotation > $report.annotation
-
-    # Register clock pins by the origin of their activity: a pin behind a
-    # clock gate must take the gate's output, never the free clock.
-    set origins [dict create]
-    foreach pin $register_clock_pins {
-        dict incr origins [lindex [get_property $pin activity] 2]
-    }
-    set channel [open $report.clock w]
-    dict for {origin count} $origins {
-        puts $channel "$origin $count"
-    }
-    close $channel
 }

@@ -1063,6 +1063,8 @@ module ppe_tb;
   endtask
 
   task automatic test_idle();
+    longint first_cycle;
+    longint last_cycle;
     power_on();
     for (int c = 0; c < 8; c++)
       channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
@@ -1071,11 +1073,15 @@ module ppe_tb;
       ring_poller();
     join_none
     bus_filler = 1;
+    first_cycle = core_cycle;
     wait_core(24000);
+    last_cycle = core_cycle;
     bus_filler = 0;
     poller_on = 0;
     wait_bus_empty();
     settle_ring(30);
+    $display("FIGURE idle_start_ns %0d", longint'(real'(first_cycle) * core_period));
+    $display("FIGURE idle_end_ns %0d", longint'(real'(last_cycle) * core_period));
     if (beats_total != 0 || records_total != 0)
       fail($sformatf("idle: %0d beats and %0d ranging records left the block", beats_total, records_total));
     check_banks("idle");
