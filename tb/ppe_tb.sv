@@ -933,9 +933,14 @@ module ppe_tb;
   // ==========================================================================
 
   // Block-wise schedule of probe and data symbols over the channels in turn. An inactive channel's turn carries
-  // one of its data symbols, so a busy channel gets the same share of the bus whatever the others do.
+  // one of its data symbols, so a busy channel gets the same share of the bus whatever the others do. Every
+  // active channel starts a probe whenever its tile is idle, until each has finished at least rounds responses,
+  // so that all of them accumulate and finalize back to back over the window. The window ends when the last of
+  // them finishes its rounds-th response, and the probes then in flight finish after it.
   task automatic run_schedule(bit active [8], int rounds, output longint first_cycle, output longint last_cycle);
     int started [8];
+    longint reached [8];
+    bit enough;
     int symbol [8];
     ppe_response current [8];
     ppe_stimulus stimulus [8];
@@ -952,10 +957,23 @@ module ppe_tb;
     first_cycle = -1;
     for (int c = 0; c < 8; c++) begin
       started[c] = 0;
+      reached[c] = -1;
       symbol[c] = -1;
     end
+    enough = 0;
     busy = 1;
     while (busy) begin
+      if (first_cycle >= 0 && core_cycle - first_cycle > 1000000) begin
+        fail("schedule: the active channels did not finish their rounds within 1,000,000 cycles");
+        break;
+      end
+      enough = 1;
+      for (int c = 0; c < 8; c++) begin
+        if (active[c] && reached[c] < 0 && done_count[c] >= rounds)
+          reached[c] = done_cycle[c];
+        if (active[c] && reached[c] < 0)
+          enough = 0;
+      end
       while (bus_queue.size() > 32)
         @(negedge core_clk);
       placed = 0;
@@ -984,7 +1002,7 @@ module ppe_tb;
           end
           placed = 1;
           channel = (c + 1) % 8;
-        end else if (started[c] < rounds && tile_idle(c)) begin
+        end else if (!enough && tile_idle(c)) begin
           probe_symbols++;
           stimulus[c] = channel_stimulus(channel_size[c]);
           if (c % 3 == 1)
@@ -1008,17 +1026,21 @@ module ppe_tb;
         data_symbols++;
         channel = (channel + 1) % 8;
       end
-      busy = 0;
+      busy = !enough;
       for (int c = 0; c < 8; c++)
-        if (active[c] && (started[c] < rounds || symbol[c] >= 0))
+        if (active[c] && symbol[c] >= 0)
           busy = 1;
     end
     wait_responses("schedule");
     $display("schedule: %0d data symbols among %0d probe symbols", data_symbols, probe_symbols);
     last_cycle = 0;
     for (int c = 0; c < 8; c++)
-      if (active[c] && done_cycle[c] > last_cycle)
-        last_cycle = done_cycle[c];
+      if (active[c]) begin
+        $display("schedule: channel %0d started %0d probes, finished its response %0d at cycle %0d",
+                 c, started[c], rounds, reached[c]);
+        if (reached[c] > last_cycle)
+          last_cycle = reached[c];
+      end
   endtask
 
   task automatic setup_mixed_channels();
@@ -1055,8 +1077,8 @@ module ppe_tb;
     $display("FIGURE workload_probe_subcarriers_per_kcycle %0d",
              (probe_words_sent - words_before) * 1000 / (last_cycle - first_cycle));
     $display("FIGURE workload_beats_per_kcycle %0d", beats_total * 1000 / (last_cycle - first_cycle));
-    if (responses != 16)
-      fail($sformatf("workload finished %0d responses, expected 16", responses));
+    if (responses < 16)
+      fail($sformatf("workload finished %0d responses, expected at least 16", responses));
     check_banks("workload");
     settle_ring(20);
     check_counters("workload");
