@@ -280,9 +280,12 @@ def write_table(path, run_name, powers, shares):
     low, high = powers["workload"]["busy_range"]
     lines += textwrap.wrap(
         "The standard-cell power of both levels, clock trees included, is set against full load below. A tile "
-        "counts as busy while its root clock gate runs, and the figure is the mean over the eight tiles. The "
-        f"workload run stands for full load, but it keeps each tile busy for only {low:.0f}% to {high:.0f}% of "
-        "its window, so the shares are upper bounds.", 79) + [""]
+        "counts as busy while its root clock gate runs, and the figure is the mean over the eight tiles. In the "
+        "workload run every channel starts its next probe as soon as its tile is idle, so all eight accumulate "
+        "and finalize back to back. Its tiles are still busy for only "
+        f"{low:.0f}% to {high:.0f}% of the window, because the FFT bus carries one channel's symbol at a time, "
+        "so after finalizing a tile waits with its root gate closed until its channel's next probe comes "
+        "round.", 79) + [""]
     header = ["Workload", "Standard cells, mW", "Share of full load", "Target", "Result", "Tiles busy"]
     rows = []
     for test in TESTS:
