@@ -44,6 +44,15 @@ U5     f974d36  ppe_top   GDS, sign-off       +64.6     0       +4.1   0        
 U6     f974d36  ppe_top   levels alone        --        --      --     --        --     levels passes
 F1     f974d36  both      flat timing         +33.2     0       +4.1   --        --     both netlists and SPEF
 I2     f974d36  both      IR at 1.25 x load   --        --      --     --        --     VDD 2.38%, VSS 2.14% of 3%
+V1     45d1663  ppe_top   lock and sdc        --        --      --     --        --     west shift on pin timing: pass
+U7     5252fbe  ppe_top   sign-off, partial   +50.2     0       +12.8  0         --     balanced chains; clocks fails
+U8     27b11f9  ppe_top   timing checks       +49.2     0       +12.0  0         --     tail registers close chain 0
+F2     27b11f9  both      flat timing         +33.2     0       +10.2  --        --     U8 with the tile of T4
+I3     65684ed  both      IR at 1.25 x load   --        --      --     --        --     U5 layout, banks at 2.5 mW
+C1     d8438fe  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      release; same layout as T4
+C1     d8438fe  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release; 19,353 logic cells
+W3     6c61457  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 38.3%
+I4     68e2af3  both      IR at 1.25 x load   --        --      --     --        --     C1 layouts: VDD 1.82%, VSS 1.63%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -78,4 +87,8 @@ Record                                 Decision
 ``w2_routed_power_shares.rst``         power shares on the routed top
 ``u4_top_signoff.rst``                 whole sign-off runs U4 and U5 of the top, and
                                        the levels check alone (U6)
+``c1_clean_release.rst``               balanced scan chains, hold margin, the clean
+                                       build and release 1.0 of both levels (C1)
+``w3_netlist_power.rst``               power from the routed netlists' activity, full
+                                       load back to back, the two-channel miss
 =====================================  ===================================================
