@@ -14,8 +14,9 @@ working concrete cases through it. A second set of cases was later found by
 reading the plan and the requirements. Each finding below gives its failing
 case, its severity, the fix adopted or the reason for none, and the test or
 run that covers it. The status column states the outcome of the latest run of
-that test, named as in the run table (``runs/runs.rst``). Checks that need
-the clock tree or routing have not run yet.
+that test, named as in the run table (``runs/runs.rst``). Findings L1 to L7
+came after the first whole sign-off of the top, L1 from that run and L2 to
+L7 from a review of the routed design for closure.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -186,3 +187,75 @@ the clock tree or routing have not run yet.
        header, so tile ``c`` is node ``c + 1`` at the ring input.
      - bench ``ring``
      - passed (B2)
+   * - L1
+     - The west output registers sit on the short branch from the pin for the
+       func budget, but the limits timed every port in ``shift`` from the mean
+       clock arrival, so their -min of 0 read as +0.567 ns and no layout met
+       both modes.
+     - medium
+     - The limits give ``fft_*`` and ``rng_*`` in ``shift`` a 4.5 ns budget
+       against the pin, and the shift constraints time both directions from
+       the pin.
+     - sign-off sdc at the top
+     - passed (V1, C1)
+   * - L2
+     - The top's core_clk chains 0 to 6 held 7,704 to 7,712 flops through the
+       tiles and chain 8 the top's 3,495 flops, so shift time followed the
+       longest chain.
+     - medium
+     - Each core_clk chain runs through the seven core_clk chains of one tile
+       and then through a strip of the top's own flops, cut by placement; the
+       ring_clk flops keep chains 7 and 9. The chains hold 7,182 or 7,183
+       flops.
+     - ``make check-scan`` on the routed netlists, longest chain at most 2%
+       over the mean, and its self-test; top unit test of the chain wiring
+     - passed (U8, C1)
+   * - L3
+     - Hold at the top was +4.1 ps at FF against the 10 ps that the tile
+       keeps.
+     - medium
+     - The worst paths were scan hops between registers on different gated
+       leaves, four of them on the west branch, and routing took 6 ps from
+       the global route's estimate. The top's repair keeps 18 ps in hand.
+       Top hold is now +12.0 ps; the tile's own +10.2 ps paths are the worst
+       of the flat netlist.
+     - sign-off slack at FF, flat timing, hold classes in the run record
+     - passed (C1, F2)
+   * - L4
+     - The power figures disagreed: sign-off gave 30.5 mW a tile and
+       248.1 mW for the top, the power-shares check about 115 mW.
+     - medium
+     - Sign-off adds the locked 2.5 mW a bank to the banks' own typical
+       power (20 mW a tile) and averages the whole run of one tile, while
+       the shares check took 5.6% of pins from the RTL and left the rest to
+       propagation. The check now simulates the routed netlists of both
+       levels, and full load keeps all eight channels busy back to back.
+     - ``make check-power``, power record W3
+     - done (W3): full load 33.4 mW of cells, 76.8 mW of banks
+   * - L5
+     - The top's IR (1.57% of its 1.6% share) and the two-channel share
+       (35.3% of 38%) had little room, and the top was placed again for L2
+       and L3.
+     - medium
+     - Both were measured again on the new layout. The IR check now takes
+       each bank at 2.5 mW in place of its view's figure (it had added
+       both), and compares each level with its share.
+     - sign-off ir, ``make check-ir``, ``make check-power``
+     - IR passed (C1, I4): top 1.57% at sign-off, VDD 1.82% and VSS 1.63%
+       of 3% at 1.25 x full load. Two channels missed (W3): 38.3% of
+       38%, with channel 3 now busy back to back
+   * - L6
+     - The documents still said that checks needing the tree or routing had
+       not run and that routed views were not built.
+     - low
+     - Statuses, the integration notes and the README follow run C1.
+     - this document, the integration notes, the README
+     - done (C1)
+   * - L7
+     - CI took about 33 minutes against an aim of 20.
+     - low
+     - Each level's bench, coverage and mutants run beside the placement,
+       equivalence and early checks, with no step dropped.
+     - ``.ci/run``
+     - 11 steps in 1,023 s (17 minutes) on a loaded machine
+

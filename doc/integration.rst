@@ -242,19 +242,32 @@ share at full load. The project's IR check adds both levels at 1.25 times
 full load, each level drawing the power of its own sign-off run, and holds
 the sum to 3%.
 
-=====  ==================  ============================  ====================
-Level  Share, full load    Run I2, 1.25 x full load      Run C1
-=====  ==================  ============================  ====================
-tile   0.8%                VDD 0.21%, VSS 0.18%
-top    1.6%                VDD 2.17%, VSS 1.96%
-sum    2.4%                VDD 2.38%, VSS 2.14% of 3%
-=====  ==================  ============================  ====================
+=====  ==================  ============================  ============================
+Level  Share, full load    Run I2, 1.25 x full load      Run I4, 1.25 x full load
+=====  ==================  ============================  ============================
+tile   0.8%                VDD 0.21%, VSS 0.18%          VDD 0.21%, VSS 0.18%
+top    1.6%                VDD 2.17%, VSS 1.96%          VDD 1.61%, VSS 1.46%
+sum    2.4%                VDD 2.38%, VSS 2.14% of 3%    VDD 1.82%, VSS 1.63% of 3%
+=====  ==================  ============================  ============================
 
-Run I2 analysed the layouts of runs T4 and U5. The IR check has not yet been
-run on the layouts of run C1. Sign-off's own IR check held the tile at
-0.17% (run T2) and the top at VDD 1.57%, VSS 1.41% (run U5), each against
-its share. Every figure here takes each bank at full access, an estimate
-(section 9).
+Run I2 analysed the layouts of runs T4 and U5 and added 2.5 mW to each
+bank's own power. Run I4 analysed the layouts of run C1 with each bank at
+2.5 mW in place of its view's figure, and holds each level to its share
+scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64 banks are taken at
+full access, the conservative bound. With every tile's cells raised to the
+heaviest tile's full-load power the drop is VDD 2.13% (top 1.89%) and VSS
+1.91% (run I4). Sign-off's own IR check held the tile at 0.17% and the top
+at 1.57% (run C1). Every figure here is an estimate (section 9). The map of
+both rails is ``doc/images/ir_map.png``.
+
+6.3 Power
+---------
+
+The power of the full-load, idle and two-channel workloads is given below,
+as written by ``make check-power`` in run W3. The two-channel share misses
+its target of 38% by 0.3 points (record of run W3).
+
+.. include:: power_figures.rst
 
 7 Resets
 ========
@@ -304,7 +317,7 @@ and 141 ring_clk scan flops in its chain 7. The top's strips hold 436 flops
 (chain 0) or 437, and chain 9 holds 101. ASAP7's scan flop has only an
 inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
-(``make check-scan``) has not yet been run on the netlists of run C1.
+(``make check-scan``) passed on the routed netlists of run C1.
 
 9 Estimates
 ===========
@@ -323,6 +336,7 @@ bank power for sign-off and IR         2.5 mW for every bank, taken at full acce
 tile power at the top                  each tile draws the 30.5 mW of its own sign-off workload
                                        (run T3), because the tile's timing views carry no power
 bump pad                               20 um across, an assumption until the package defines it
-power activity                         register activity of the RTL testbench's workload, at TT,
-                                       without glitch power
+power activity                         zero-delay simulation of the routed netlists of both
+                                       levels over each workload's window, at TT, without
+                                       glitch power (run W3)
 =====================================  ==========================================================
