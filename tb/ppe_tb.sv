@@ -1122,7 +1122,8 @@ module ppe_tb;
     fork
       ring_poller();
     join_none
-    run_schedule(active, 1, first_cycle, last_cycle);
+    // As many rounds as the workload, so that both windows hold the same share of waits between probes
+    run_schedule(active, 2, first_cycle, last_cycle);
     poller_on = 0;
     $display("FIGURE two_channel_cycles %0d", last_cycle - first_cycle);
     $display("FIGURE two_channel_start_ns %0d", longint'(real'(first_cycle) * core_period));
