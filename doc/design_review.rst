@@ -16,7 +16,8 @@ case, its severity, the fix adopted or the reason for none, and the test or
 run that covers it. The status column states the outcome of the latest run of
 that test, named as in the run table (``runs/runs.rst``). Findings L1 to L7
 came after the first whole sign-off of the top, L1 from that run and L2 to
-L7 from a review of the routed design for closure.
+L7 from a review of the routed design for closure. F2 came from the power
+run W3.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -242,8 +243,8 @@ L7 from a review of the routed design for closure.
        both), and compares each level with its share.
      - sign-off ir, ``make check-ir``, ``make check-power``
      - IR passed (C1, I4): top 1.57% at sign-off, VDD 1.82% and VSS 1.63%
-       of 3% at 1.25 x full load. Two channels missed (W3): 38.3% of
-       38%, with channel 3 now busy back to back
+       of 3% at 1.25 x full load. Two channels met (W4): 36.6% of 38%,
+       after finding F2
    * - L6
      - The documents still said that checks needing the tree or routing had
        not run and that routed views were not built.
@@ -258,4 +259,15 @@ L7 from a review of the routed design for closure.
        equivalence and early checks, with no step dropped.
      - ``.ci/run``
      - 11 steps in 1,023 s (17 minutes) on a loaded machine
+   * - F2
+     - The two-channel run took one round, so its window ran from channel
+       3's probe start to the end of the same response. That tile was busy
+       99.9% of the window against 67% at full load and drew 3.00 mW against
+       2.05 mW, which put the share at 38.3%.
+     - medium
+     - The two-channel run takes the workload's two rounds with the same
+       schedule, so both windows hold the waits between probes. The tile is
+       now busy 81% of the window.
+     - ``make check-power``, power record W4
+     - met (W4): 36.6% of full load
 

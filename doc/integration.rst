@@ -264,8 +264,8 @@ both rails is ``doc/images/ir_map.png``.
 ---------
 
 The power of the full-load, idle and two-channel workloads is given below,
-as written by ``make check-power`` in run W3. The two-channel share misses
-its target of 38% by 0.3 points (record of run W3).
+as written by ``make check-power`` in run W4. Both shares meet their
+targets, idle at 7.5% and two channels at 36.6% of full load.
 
 .. include:: power_figures.rst
 

@@ -53,6 +53,7 @@ C1     d8438fe  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0        
 C1     d8438fe  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release; 19,353 logic cells
 W3     6c61457  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 38.3%
 I4     68e2af3  both      IR at 1.25 x load   --        --      --     --        --     C1 layouts: VDD 1.82%, VSS 1.63%
+W4     479bf84  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 36.6%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -91,4 +92,6 @@ Record                                 Decision
                                        build and release 1.0 of both levels (C1)
 ``w3_netlist_power.rst``               power from the routed netlists' activity, full
                                        load back to back, the two-channel miss
+``w4_two_channel_window.rst``          the two-channel run over the workload's two
+                                       rounds: 36.6%, met; channel 7's x traced
 =====================================  ===================================================
