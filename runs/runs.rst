@@ -54,6 +54,8 @@ C1     d8438fe  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0        
 W3     6c61457  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 38.3%
 I4     68e2af3  both      IR at 1.25 x load   --        --      --     --        --     C1 layouts: VDD 1.82%, VSS 1.63%
 W4     479bf84  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 36.6%
+C2     479bf84  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      release 1.1; same layout as C1
+C2     479bf84  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release 1.1; checks all pass
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -94,4 +96,6 @@ Record                                 Decision
                                        load back to back, the two-channel miss
 ``w4_two_channel_window.rst``          the two-channel run over the workload's two
                                        rounds: 36.6%, met; channel 7's x traced
+``c2_clean_release.rst``               clean build and release 1.1 of both levels,
+                                       every project check passing (C2)
 =====================================  ===================================================

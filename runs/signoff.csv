@@ -3,8 +3,8 @@ ppe_tile,bench_cycles,92418
 ppe_tile,bench_finalize_cycles,12533
 ppe_tile,bench_idle_end_ns,23931
 ppe_tile,bench_idle_start_ns,493
-ppe_tile,bench_two_channel_cycles,30998
-ppe_tile,bench_two_channel_end_ns,40976
+ppe_tile,bench_two_channel_cycles,76054
+ppe_tile,bench_two_channel_end_ns,84976
 ppe_tile,bench_two_channel_start_ns,10704
 ppe_tile,bench_workload_beats_per_kcycle,842
 ppe_tile,bench_workload_end_ns,92987
@@ -28,8 +28,8 @@ ppe_top,bench_cycles,92418
 ppe_top,bench_finalize_cycles,12533
 ppe_top,bench_idle_end_ns,23931
 ppe_top,bench_idle_start_ns,493
-ppe_top,bench_two_channel_cycles,30998
-ppe_top,bench_two_channel_end_ns,40976
+ppe_top,bench_two_channel_cycles,76054
+ppe_top,bench_two_channel_end_ns,84976
 ppe_top,bench_two_channel_start_ns,10704
 ppe_top,bench_workload_beats_per_kcycle,842
 ppe_top,bench_workload_end_ns,92987
