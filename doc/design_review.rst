@@ -242,23 +242,25 @@ run W3.
        each bank at 2.5 mW in place of its view's figure (it had added
        both), and compares each level with its share.
      - sign-off ir, ``make check-ir``, ``make check-power``
-     - IR passed (C1, I4): top 1.57% at sign-off, VDD 1.82% and VSS 1.63%
-       of 3% at 1.25 x full load. Two channels met (W4): 36.6% of 38%,
-       after finding F2
+     - IR passed (C2): top 1.57% at sign-off, VDD 1.78% and VSS 1.60%
+       of 3% at 1.25 x full load. Two channels met (W4, C2): 36.6% of
+       38%, after finding F2
    * - L6
      - The documents still said that checks needing the tree or routing had
        not run and that routed views were not built.
      - low
-     - Statuses, the integration notes and the README follow run C1.
+     - Statuses, the integration notes and the README follow the clean
+       runs C1 and C2.
      - this document, the integration notes, the README
-     - done (C1)
+     - done (C2)
    * - L7
      - CI took about 33 minutes against an aim of 20.
      - low
      - Each level's bench, coverage and mutants run beside the placement,
        equivalence and early checks, with no step dropped.
      - ``.ci/run``
-     - 11 steps in 1,023 s (17 minutes) on a loaded machine
+     - 11 steps in 907 s (15 minutes) at commit e9ca136, beside a
+       sign-off run
    * - F2
      - The two-channel run took one round, so its window ran from channel
        3's probe start to the end of the same response. That tile was busy
@@ -269,5 +271,5 @@ run W3.
        schedule, so both windows hold the waits between probes. The tile is
        now busy 81% of the window.
      - ``make check-power``, power record W4
-     - met (W4): 36.6% of full load
+     - met (W4, C2): 36.6% of full load
 

@@ -17,8 +17,9 @@ formats, registers and resets are specified in the Itacare-PPE interface
 specification. The floorplan, power grid and clock structure are derived in
 sections 7 to 9 of the Itacare-PPE design specification.
 
-Figures marked C1 come from a clean build of both levels. Figures of other
-runs carry their run's name from the run table.
+Figures marked C1 or C2 come from a clean build of both levels. The two
+builds gave identical layouts, so a layout figure of C1 holds for C2. Figures
+of other runs carry their run's name from the run table.
 
 2 Views
 =======
@@ -243,22 +244,22 @@ full load, each level drawing the power of its own sign-off run, and holds
 the sum to 3%.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run I2, 1.25 x full load      Run I4, 1.25 x full load
+Level  Share, full load    Run I2, 1.25 x full load      Run C2, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.21%, VSS 0.18%          VDD 0.21%, VSS 0.18%
-top    1.6%                VDD 2.17%, VSS 1.96%          VDD 1.61%, VSS 1.46%
-sum    2.4%                VDD 2.38%, VSS 2.14% of 3%    VDD 1.82%, VSS 1.63% of 3%
+tile   0.8%                VDD 0.21%, VSS 0.18%          VDD 0.18%, VSS 0.15%
+top    1.6%                VDD 2.17%, VSS 1.96%          VDD 1.59%, VSS 1.44%
+sum    2.4%                VDD 2.38%, VSS 2.14% of 3%    VDD 1.78%, VSS 1.60% of 3%
 =====  ==================  ============================  ============================
 
 Run I2 analysed the layouts of runs T4 and U5 and added 2.5 mW to each
-bank's own power. Run I4 analysed the layouts of run C1 with each bank at
-2.5 mW in place of its view's figure, and holds each level to its share
-scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64 banks are taken at
-full access, the conservative bound. With every tile's cells raised to the
-heaviest tile's full-load power the drop is VDD 2.13% (top 1.89%) and VSS
-1.91% (run I4). Sign-off's own IR check held the tile at 0.17% and the top
-at 1.57% (run C1). Every figure here is an estimate (section 9). The map of
-both rails is ``doc/images/ir_map.png``.
+bank's own power. Run C2 takes each bank at 2.5 mW in place of its view's
+figure, and holds each level to its share scaled to 1.25 x full load (1.0%
+tile, 2.0% top). All 64 banks are taken at full access, the conservative
+bound. With every tile's cells raised to the heaviest tile's full-load power
+the drop is VDD 2.13% (top 1.89%) and VSS 1.91% (run I4, on the same
+layouts). Sign-off's own IR check held the tile at 0.15% and the top at
+1.57% (run C2). Every figure here is an estimate (section 9). The map of
+both rails, drawn by run C2, is ``doc/images/ir_map.png``.
 
 6.3 Power
 ---------
