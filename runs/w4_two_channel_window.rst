@@ -63,7 +63,7 @@ two channels    12.779      12.217      **36.6%**   at most 38%
 Channel 3's tile is still busy for 81% of the longer window against 67% at
 full load and draws 2.47 mW against 2.05 mW, so the figure still leans to the
 high side. The tile does the same work in both runs: it is busy for about
-61,700 cycles in each and finishes its second response at cycle 87,015 and
+61,900 cycles in each and finishes its second response at cycle 87,015 and
 87,018. The two-channel window spans only channel 3's own probes (76,054
 cycles), while the full-load window begins with channel 0's first probe and
 ends with channel 6's last response (92,418 cycles)::
