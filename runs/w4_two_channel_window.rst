@@ -70,8 +70,9 @@ ends with channel 6's last response (92,418 cycles)::
 
     two channels: channel 3 started 2 probes, finished its response 2 at cycle 87015
     workload:     channel 3 started 2 probes, finished its response 2 at cycle 87018
-    workload:     channel 6 started 2 probes, finished its response 2 at cycle 95219 The top draws 2.35 mW of the 12.22 mW and the six idle tiles
-0.93 mW.
+    workload:     channel 6 started 2 probes, finished its response 2 at cycle 95219
+
+The top draws 2.35 mW of the 12.22 mW and the six idle tiles 0.93 mW.
 
 4 Where the power goes
 ======================
