@@ -68,6 +68,13 @@ that a start is never lost to an excluded band edge. A tile begins a response
 only at a probe start. After a reset, after being enabled and after a dropped
 probe, a tile therefore ignores symbols until the next whole probe begins.
 
+Every channel samples at 102.4 MHz whatever its FFT size, so a symbol of
+``N`` subcarriers is ready once every ``10 N`` core_clk cycles and each
+channel takes at most 10% of the bus. The specification models no cyclic
+prefix. The bus carries ready symbols whole, in order of readiness, one
+subcarrier a cycle, so eight channels deliver at most 800 subcarriers in
+1,000 cycles.
+
 A tile accumulates ``M`` probe symbols and then finalizes the response in
 three passes over its banks. The fit pass sends a ranging record to the top,
 which drives it out on ``rng_data`` for one cycle. The output pass sends one
@@ -792,9 +799,29 @@ standard-cell power                idle at most 15% and two channels at most 38%
 =================================  ===========================================================
 
 Full load is all eight channels accumulating probe symbols and finalizing each
-response, back to back. Idle has no probe in flight while the FFT bus carries
-data symbols and the ring runs. Power is measured on the routed design at TT
+response, back to back, each at its own symbol rate. Idle has no probe in
+flight while every channel's data symbols arrive at its rate and the ring
+runs. In the two-channel workload channels 1 and 4 are busy back to back and
+the other six send data symbols. Power is measured on the routed design at TT
 with the testbench's activity.
+
+The testbench schedules these workloads as follows. Each channel's first
+symbol is ready at a phase chosen in 512-cycle slots so that no two channels
+are ready at once, and each later symbol one period after the one before. A
+busy channel starts a probe on its next symbol once its tile is idle, so its
+rounds (probe start to probe start) repeat exactly. The power window begins
+at the latest first probe start of the busy channels and spans whole rounds
+of every one of them, at least 40,960 cycles; with no busy channel it spans
+whole bus frames once every channel sends. The testbench fails when a symbol
+begins before it is ready or a period after it, and when a busy channel's
+rounds do not repeat.
+
+The shares are judged in three channel configurations, each against its own
+full load: every channel at 4,096 subcarriers, every channel at 2,048, and
+the mixed configuration with channels 1 and 4 at 4,096. Full load takes the
+heavier of ``M`` = 1 and ``M`` = 2, and the two-channel workload likewise.
+The largest full load is the hand-off's full-load figure and the load of the
+IR analysis.
 
 The tile's ports face registers of the top a few tens of um away, so each
 core_clk path between the two levels is split evenly. The tile's budgets

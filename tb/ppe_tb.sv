@@ -208,8 +208,6 @@ module ppe_tb;
   bus_word_t bus_queue [$];
   int bus_hold = 0;
   bit bus_hold_reset = 0;
-  bit bus_filler = 0;
-  int filler_channel = 0;
   int channel_size [8];
   longint mark_cycle [8];
   longint probe_words_sent = 0;
@@ -387,15 +385,12 @@ module ppe_tb;
 
   function automatic void drive_fft();
     bus_word_t word;
-    if (bus_queue.size() == 0 && bus_filler) begin
-      queue_data_symbol(filler_channel);
-      filler_channel = (filler_channel + 1) % 8;
-    end
     // A held queue waits for a core reset, then for the edge before the one given
     if (bus_hold > 0 && core_low > 0)
       bus_hold_reset = 1;
     if (bus_queue.size() > 0 && !(bus_hold > 0 && (!bus_hold_reset || core_high < bus_hold - 1))) begin
       word = bus_queue.pop_front();
+      check_rate(word);
       fft_valid <= word.valid;
       fft_data <= word.data;
       if (word.mark)
@@ -929,205 +924,372 @@ module ppe_tb;
   endtask
 
   // ==========================================================================
+  // Channel rates
+  // ==========================================================================
+
+  // Every channel samples at 102.4 MHz, so a symbol of N subcarriers is ready
+  // every 10 N core cycles. The schedule puts ready symbols on the bus whole,
+  // in order of readiness, and the monitor holds each channel to its rate.
+  localparam longint SLOT_CYCLES = 512;
+  localparam longint WINDOW_CYCLES = 40960;
+
+  longint rate_phase [8];
+  longint rate_period [8];
+  longint rate_symbols [8];
+  bit rate_check_on = 0;
+
+  // Each symbol must begin within one period of its ready cycle
+  function automatic void check_rate(bus_word_t word);
+    int c;
+    longint ready;
+    longint start;
+    if (!rate_check_on || !word.valid || word.data[43:32] != 0)
+      return;
+    c = word.data[46:44];
+    ready = rate_phase[c] + rate_symbols[c] * rate_period[c];
+    start = core_cycle + 1;
+    if (start < ready || start >= ready + rate_period[c])
+      fail($sformatf("channel %0d: symbol %0d began at cycle %0d, ready at %0d with a period of %0d cycles", c,
+                     rate_symbols[c], start, ready, rate_period[c]));
+    rate_symbols[c]++;
+  endfunction
+
+  function automatic longint least_multiple(longint a, longint b);
+    longint x;
+    longint y;
+    longint t;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return a / x * b;
+  endfunction
+
+  function automatic longint bus_frame();
+    longint frame;
+    frame = 1;
+    for (int c = 0; c < 8; c++)
+      frame = least_multiple(frame, rate_period[c]);
+    return frame;
+  endfunction
+
+  // First ready cycles, packed in 512-cycle slots so that no two channels' symbols are ready at once
+  function automatic void pack_phases(longint start);
+    longint frame;
+    longint slots;
+    bit taken [];
+    bit free;
+    bit placed;
+    frame = bus_frame();
+    slots = frame / SLOT_CYCLES;
+    taken = new[slots];
+    for (int c = 0; c < 8; c++) begin
+      placed = 0;
+      for (longint s = 0; s < rate_period[c] / SLOT_CYCLES && !placed; s++) begin
+        free = 1;
+        for (longint k = 0; k < frame / rate_period[c]; k++)
+          for (longint j = 0; j < channel_size[c] / SLOT_CYCLES; j++)
+            if (taken[(s + k * rate_period[c] / SLOT_CYCLES + j) % slots])
+              free = 0;
+        if (free) begin
+          for (longint k = 0; k < frame / rate_period[c]; k++)
+            for (longint j = 0; j < channel_size[c] / SLOT_CYCLES; j++)
+              taken[(s + k * rate_period[c] / SLOT_CYCLES + j) % slots] = 1;
+          rate_phase[c] = start + s * SLOT_CYCLES;
+          placed = 1;
+        end
+      end
+      if (!placed)
+        fail($sformatf("channel %0d finds no free phase on the bus", c));
+    end
+  endfunction
+
+  // Channel sizes from +channels=4096, 2048 or mixed (channels 1 and 4 at 4,096), and probe length from
+  // +probe_m (else 2 on channels 0, 3 and 6 and 1 on the others)
+  task automatic setup_channels(bit configure);
+    string sizes;
+    int m;
+    if (!$value$plusargs("channels=%s", sizes))
+      sizes = "mixed";
+    if (!$value$plusargs("probe_m=%d", m))
+      m = 0;
+    if (m < 0 || m > 16)
+      fail($sformatf("probe_m %0d lies outside 1 to 16", m));
+    for (int c = 0; c < 8; c++) begin
+      case (sizes)
+        "4096":  channel_size[c] = 4096;
+        "2048":  channel_size[c] = 2048;
+        "mixed": channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
+        default: fail($sformatf("no channel configuration %s", sizes));
+      endcase
+      rate_period[c] = 10 * channel_size[c];
+    end
+    if (configure)
+      for (int c = 0; c < 8; c++)
+        configure_tile(c, (m > 0) ? m : ((c % 3 == 0) ? 2 : 1), $urandom_range(4095, 1), 64);
+    $display("channels %s, probe length %s", sizes, (m > 0) ? $sformatf("%0d", m) : "2 or 1");
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
-  // Block-wise schedule of probe and data symbols over the channels in turn. An inactive channel's turn carries
-  // one of its data symbols, so a busy channel gets the same share of the bus whatever the others do. Every
-  // active channel starts a probe whenever its tile is idle, until each has finished at least rounds responses,
-  // so that all of them accumulate and finalize back to back over the window. The window ends when the last of
-  // them finishes its rounds-th response, and the probes then in flight finish after it.
-  task automatic run_schedule(bit active [8], int rounds, output longint first_cycle, output longint last_cycle);
-    int started [8];
-    longint reached [8];
-    bit enough;
+  // Every channel sends a symbol in each of its periods. A busy channel starts a probe on its next symbol once
+  // its tile is idle, so its rounds repeat exactly. The window begins at the latest first probe start of the
+  // busy channels and spans a whole number of every busy channel's rounds, at least 40,960 cycles, so that each
+  // tile's activity over it is that of whole rounds; with no busy channel it begins once every channel sends and
+  // spans whole bus frames. Each busy channel then finishes the round that it is in. +rate_fault halves
+  // channel 0's period, which the rate monitor must refuse.
+  task automatic run_schedule(bit busy [8], string prefix, output longint first_cycle, output longint last_cycle);
+    longint next_ready [8];
+    longint step [8];
+    longint starts [8][$];
+    longint start_beats [8][$];
+    longint sent_ready [$];
+    int sent_words [$];
+    int sent_probe_words [$];
+    longint round [8];
     int symbol [8];
     ppe_response current [8];
     ppe_stimulus stimulus [8];
-    int channel;
-    bit busy;
-    bit placed;
+    longint frame;
+    longint probe_words;
+    longint bus_words;
+    longint beats;
+    int words;
+    int leader;
+    bit any_busy;
+    bit known;
+    bit stopping;
+    bit done;
+    int pick;
+    int probes;
     int data_symbols;
     int probe_symbols;
-    int turns;
-    channel = 0;
+    pack_phases(core_cycle + 16);
+    any_busy = 0;
+    for (int c = 0; c < 8; c++) begin
+      next_ready[c] = rate_phase[c];
+      step[c] = ($test$plusargs("rate_fault") && c == 0) ? rate_period[c] / 2 : rate_period[c];
+      symbol[c] = -1;
+      round[c] = 0;
+      rate_symbols[c] = 0;
+      any_busy |= busy[c];
+    end
+    rate_check_on = 1;
     data_symbols = 0;
     probe_symbols = 0;
-    turns = 0;
-    first_cycle = -1;
-    for (int c = 0; c < 8; c++) begin
-      started[c] = 0;
-      reached[c] = -1;
-      symbol[c] = -1;
-    end
-    enough = 0;
-    busy = 1;
-    while (busy) begin
-      if (first_cycle >= 0 && core_cycle - first_cycle > 1000000) begin
-        fail("schedule: the active channels did not finish their rounds within 1,000,000 cycles");
-        break;
+    frame = bus_frame();
+    first_cycle = 0;
+    for (int c = 0; c < 8; c++)
+      if (rate_phase[c] > first_cycle)
+        first_cycle = rate_phase[c];
+    last_cycle = first_cycle + ((WINDOW_CYCLES + frame - 1) / frame) * frame;
+    known = !any_busy;
+    stopping = 0;
+    done = 0;
+    while (!done) begin
+      @(negedge core_clk);
+      for (int c = 0; c < 8; c++)
+        if (next_ready[c] + rate_period[c] <= core_cycle) begin
+          fail($sformatf("channel %0d fell a period behind its symbol ready at cycle %0d", c, next_ready[c]));
+          done = 1;
+        end
+      if (core_cycle > rate_phase[0] + 2000000) begin
+        fail("schedule: the window did not close within 2,000,000 cycles");
+        done = 1;
       end
-      enough = 1;
-      for (int c = 0; c < 8; c++) begin
-        if (active[c] && reached[c] < 0 && done_count[c] >= rounds)
-          reached[c] = done_cycle[c];
-        if (active[c] && reached[c] < 0)
-          enough = 0;
-      end
-      while (bus_queue.size() > 32)
-        @(negedge core_clk);
-      placed = 0;
-      turns++;
-      if (turns % 9 == 0) begin
-        queue_data_symbol(channel);
-        data_symbols++;
-        placed = 1;
-      end
-      for (int i = 0; i < 8 && !placed; i++) begin
-        int c;
-        c = (channel + i) % 8;
-        if (!active[c]) begin
-          queue_data_symbol(c);
-          data_symbols++;
-          placed = 1;
-          channel = (c + 1) % 8;
-        end else if (symbol[c] >= 0) begin
-          probe_symbols++;
-          queue_probe_symbol(c, stimulus[c], symbol[c], symbol[c] == 0, config_seed[c], current[c],
-                             symbol[c] == config_m[c] - 1);
-          symbol[c]++;
-          if (symbol[c] == config_m[c]) begin
-            end_probe(current[c]);
-            symbol[c] = -1;
-          end
-          placed = 1;
-          channel = (c + 1) % 8;
-        end else if (!enough && tile_idle(c)) begin
-          probe_symbols++;
-          stimulus[c] = channel_stimulus(channel_size[c]);
-          if (c % 3 == 1)
-            stimulus[c].exclude(0, 40 + c);
-          current[c] = begin_probe(c, channel_size[c], ACCEPT, $sformatf("round %0d", started[c]));
-          if (first_cycle < 0)
-            first_cycle = core_cycle;
-          started[c]++;
-          queue_probe_symbol(c, stimulus[c], 0, 1, config_seed[c], current[c], config_m[c] == 1);
-          symbol[c] = 1;
-          if (config_m[c] == 1) begin
-            end_probe(current[c]);
-            symbol[c] = -1;
-          end
-          placed = 1;
-          channel = (c + 1) % 8;
+
+      // Window from the first two rounds of each busy channel
+      if (!known) begin
+        known = 1;
+        for (int c = 0; c < 8; c++)
+          if (busy[c] && starts[c].size() < 2)
+            known = 0;
+        if (known) begin
+          frame = 1;
+          first_cycle = 0;
+          for (int c = 0; c < 8; c++)
+            if (busy[c]) begin
+              round[c] = starts[c][1] - starts[c][0];
+              frame = least_multiple(frame, round[c]);
+              if (starts[c][0] > first_cycle)
+                first_cycle = starts[c][0];
+            end
+          last_cycle = first_cycle + ((WINDOW_CYCLES + frame - 1) / frame) * frame;
         end
       end
-      if (!placed) begin
-        queue_data_symbol(channel);
-        data_symbols++;
-        channel = (channel + 1) % 8;
+      if (known && !stopping && core_cycle >= last_cycle) begin
+        stopping = 1;
+        for (int c = 0; c < 8; c++)
+          if (busy[c] && starts[c][$] < last_cycle)
+            stopping = 0;
       end
-      busy = !enough;
+      if (stopping) begin
+        done = 1;
+        for (int c = 0; c < 8; c++)
+          if (symbol[c] >= 0)
+            done = 0;
+      end
+      if (done || bus_queue.size() != 0)
+        continue;
+
+      // Earliest ready symbol
+      pick = -1;
       for (int c = 0; c < 8; c++)
-        if (active[c] && symbol[c] >= 0)
-          busy = 1;
-    end
-    wait_responses("schedule");
-    $display("schedule: %0d data symbols among %0d probe symbols", data_symbols, probe_symbols);
-    last_cycle = 0;
-    for (int c = 0; c < 8; c++)
-      if (active[c]) begin
-        $display("schedule: channel %0d started %0d probes, finished its response %0d at cycle %0d",
-                 c, started[c], rounds, reached[c]);
-        if (reached[c] > last_cycle)
-          last_cycle = reached[c];
+        if (next_ready[c] <= core_cycle && (pick < 0 || next_ready[c] < next_ready[pick]))
+          pick = c;
+      if (pick < 0)
+        continue;
+      if (symbol[pick] < 0 && busy[pick] && !stopping && tile_idle(pick)) begin
+        stimulus[pick] = channel_stimulus(channel_size[pick]);
+        if (pick % 3 == 1)
+          stimulus[pick].exclude(0, 40 + pick);
+        current[pick] = begin_probe(pick, channel_size[pick], ACCEPT, $sformatf("round %0d", starts[pick].size()));
+        starts[pick].push_back(next_ready[pick]);
+        start_beats[pick].push_back(beats_total);
+        symbol[pick] = 0;
       end
-  endtask
-
-  task automatic setup_mixed_channels();
-    for (int c = 0; c < 8; c++) begin
-      channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
-      configure_tile(c, (c % 3 == 0) ? 2 : 1, $urandom_range(4095, 1), 64);
+      if (symbol[pick] >= 0) begin
+        queue_probe_symbol(pick, stimulus[pick], symbol[pick], symbol[pick] == 0, config_seed[pick], current[pick],
+                           symbol[pick] == config_m[pick] - 1);
+        probe_symbols++;
+        words = 0;
+        for (int k = 0; k < channel_size[pick]; k++)
+          words += stimulus[pick].probe[k];
+        symbol[pick]++;
+        if (symbol[pick] == config_m[pick]) begin
+          end_probe(current[pick]);
+          symbol[pick] = -1;
+        end
+      end else begin
+        queue_data_symbol(pick);
+        data_symbols++;
+        words = 0;
+      end
+      sent_ready.push_back(next_ready[pick]);
+      sent_words.push_back(channel_size[pick]);
+      sent_probe_words.push_back(words);
+      next_ready[pick] += step[pick];
     end
+    wait_bus_empty();
+    rate_check_on = 0;
+    wait_responses("schedule");
+
+    // Words and beats in the window, beats between the probe starts that bound it
+    bus_words = 0;
+    probe_words = 0;
+    for (int i = 0; i < sent_ready.size(); i++)
+      if (sent_ready[i] >= first_cycle && sent_ready[i] < last_cycle) begin
+        bus_words += sent_words[i];
+        probe_words += sent_probe_words[i];
+      end
+    beats = 0;
+    leader = -1;
+    for (int c = 0; c < 8; c++)
+      if (busy[c] && starts[c][0] == first_cycle && leader < 0)
+        leader = c;
+    if (leader >= 0)
+      for (int r = 0; r < starts[leader].size(); r++)
+        if (starts[leader][r] == last_cycle)
+          beats = start_beats[leader][r] - start_beats[leader][0];
+
+    // Rounds must repeat exactly from the window's start to the first start after it
+    for (int c = 0; c < 8; c++)
+      if (busy[c]) begin
+        probes = 0;
+        for (int r = 0; r + 1 < starts[c].size() && starts[c][r] < last_cycle; r++) begin
+          if (starts[c][r + 1] - starts[c][r] != round[c])
+            fail($sformatf("channel %0d: round %0d lasts %0d cycles, round 0 %0d", c, r,
+                           starts[c][r + 1] - starts[c][r], round[c]));
+          if (starts[c][r] >= first_cycle)
+            probes++;
+        end
+        $display("schedule: channel %0d started %0d probes, %0d in the window, one every %0d cycles", c,
+                 starts[c].size(), probes, round[c]);
+        $display("FIGURE %s_round_cycles_ch%0d %0d", prefix, c, round[c]);
+        $display("FIGURE %s_rounds_ch%0d %0d", prefix, c, (last_cycle - first_cycle) / round[c]);
+      end
+    $display("schedule: %0d data symbols and %0d probe symbols, bus frame %0d cycles", data_symbols,
+             probe_symbols, frame);
+    $display("FIGURE %s_start_ns %0d", prefix, longint'(real'(first_cycle) * core_period));
+    $display("FIGURE %s_end_ns %0d", prefix, longint'(real'(last_cycle) * core_period));
+    $display("FIGURE %s_window_cycles %0d", prefix, last_cycle - first_cycle);
+    $display("FIGURE %s_bus_subcarriers_per_kcycle %0d", prefix, bus_words * 1000 / (last_cycle - first_cycle));
+    $display("FIGURE %s_probe_subcarriers_per_kcycle %0d", prefix, probe_words * 1000 / (last_cycle - first_cycle));
+    $display("FIGURE %s_beats_per_kcycle %0d", prefix, beats * 1000 / (last_cycle - first_cycle));
   endtask
 
+  // Full load: every channel busy
   task automatic test_workload();
-    bit active [8];
+    bit busy [8];
     longint first_cycle;
     longint last_cycle;
-    longint words_before;
     int responses;
     power_on();
-    setup_mixed_channels();
+    setup_channels(1);
     for (int c = 0; c < 8; c++)
-      active[c] = 1;
+      busy[c] = 1;
     poller_on = 1;
     fork
       ring_poller();
     join_none
-    words_before = probe_words_sent;
-    run_schedule(active, 2, first_cycle, last_cycle);
+    run_schedule(busy, "workload", first_cycle, last_cycle);
     poller_on = 0;
     responses = 0;
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
       responses += done_count[c];
+      if (done_count[c] < 2)
+        fail($sformatf("workload: channel %0d finished %0d responses, expected at least 2", c, done_count[c]));
+    end
     $display("FIGURE cycles %0d", last_cycle - first_cycle);
-    $display("FIGURE workload_start_ns %0d", longint'(real'(first_cycle) * core_period));
-    $display("FIGURE workload_end_ns %0d", longint'(real'(last_cycle) * core_period));
     $display("FIGURE workload_responses %0d", responses);
-    $display("FIGURE workload_probe_subcarriers_per_kcycle %0d",
-             (probe_words_sent - words_before) * 1000 / (last_cycle - first_cycle));
-    $display("FIGURE workload_beats_per_kcycle %0d", beats_total * 1000 / (last_cycle - first_cycle));
-    if (responses < 16)
-      fail($sformatf("workload finished %0d responses, expected at least 16", responses));
     check_banks("workload");
     settle_ring(20);
     check_counters("workload");
   endtask
 
+  // No probe: every channel sends data symbols at its rate
   task automatic test_idle();
+    bit busy [8];
     longint first_cycle;
     longint last_cycle;
     power_on();
+    setup_channels(0);
     for (int c = 0; c < 8; c++)
-      channel_size[c] = (c == 1 || c == 4) ? 4096 : 2048;
+      busy[c] = 0;
     poller_on = 1;
     fork
       ring_poller();
     join_none
-    bus_filler = 1;
-    first_cycle = core_cycle;
-    wait_core(24000);
-    last_cycle = core_cycle;
-    bus_filler = 0;
+    run_schedule(busy, "idle", first_cycle, last_cycle);
     poller_on = 0;
-    wait_bus_empty();
     settle_ring(30);
-    $display("FIGURE idle_start_ns %0d", longint'(real'(first_cycle) * core_period));
-    $display("FIGURE idle_end_ns %0d", longint'(real'(last_cycle) * core_period));
     if (beats_total != 0 || records_total != 0)
       fail($sformatf("idle: %0d beats and %0d ranging records left the block", beats_total, records_total));
     check_banks("idle");
     check_counters("idle");
   endtask
 
+  // Channels 1 and 4 busy, the other six sending data symbols
   task automatic test_two_channels();
-    bit active [8];
+    bit busy [8];
     longint first_cycle;
     longint last_cycle;
     power_on();
-    setup_mixed_channels();
+    setup_channels(1);
     for (int c = 0; c < 8; c++)
-      active[c] = (c == 3 || c == 4);
+      busy[c] = (c == 1 || c == 4);
     poller_on = 1;
     fork
       ring_poller();
     join_none
-    // As many rounds as the workload, so that both windows hold the same share of waits between probes
-    run_schedule(active, 2, first_cycle, last_cycle);
+    run_schedule(busy, "two_channel", first_cycle, last_cycle);
     poller_on = 0;
     $display("FIGURE two_channel_cycles %0d", last_cycle - first_cycle);
-    $display("FIGURE two_channel_start_ns %0d", longint'(real'(first_cycle) * core_period));
-    $display("FIGURE two_channel_end_ns %0d", longint'(real'(last_cycle) * core_period));
     check_banks("two channels");
     settle_ring(20);
     check_counters("two channels");
