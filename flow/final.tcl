@@ -27,6 +27,13 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_root.spef
 read_spef $out_root.spef
 
+# The constraints were read before extraction, so at_mean_arrival took each
+# port budget's reference register from wires without parasitics. They are
+# read again over the extracted wires, and the SPEF once more behind them,
+# as sign-off reads them.
+read_sdc -mode func $::env(SDC_FILE)
+read_spef $out_root.spef
+
 # ---------------------------------------------------------------------------
 # Timing: setup at the slow corner, hold at the fast one
 # ---------------------------------------------------------------------------
@@ -46,6 +53,40 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
     > $report_dir/final_hold.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $report_dir/final_setup_ends.rpt
+
+# ---------------------------------------------------------------------------
+# Modes: each mode's worst setup at the slow corner and hold at the fast one
+# ---------------------------------------------------------------------------
+
+# Shift gets scenes of its own at both corners, with the extracted wires
+# before its constraints take their references.
+set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $::env(LIBS) $::env(MACRO_LIBS)]
+define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $fast_macro_libs]
+read_spef $out_root.spef
+read_sdc -mode shift $shift_sdc
+read_spef $out_root.spef
+set_mode func
+
+# One line a mode and check; the worst paths in full beside them
+set modes_report [open $report_dir/final_modes.rpt w]
+set mode_paths $report_dir/final_modes_paths.rpt
+close [open $mode_paths w]
+puts $modes_report [format "%-6s %-6s %-11s %9s  %s" mode check scene "slack, ps" "endpoint (startpoint)"]
+foreach {mode check side scene} {func setup max slow func hold min fast
+                                 shift setup max shift_slow shift hold min shift_fast} {
+    set end [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    set endpoint [get_property $end endpoint]
+    set startpoint [get_property $end startpoint]
+    set line [format "%-6s %-6s %-11s %9.1f  %s (%s)" $mode $check $scene [get_property $end slack] \
+        [get_full_name $endpoint] [get_full_name $startpoint]]
+    puts $line
+    puts $modes_report $line
+    report_checks -path_delay $side -scenes $scene -from $startpoint -to $endpoint -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $mode_paths
+}
+close $modes_report
 
 # ---------------------------------------------------------------------------
 # Cells and area

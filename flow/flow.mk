@@ -153,6 +153,9 @@ $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): private e
 # Detailed routing takes the most time and gets eight threads.
 $$($(1)_ROUTE_DB4): private THREADS := 8
 
+# The final stage reports shift as well.
+$$($(1)_ROUTE_DB5): $$(call content,constraints/$(1).shift.sdc)
+
 $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): \
         $$(call content,$(FLOW_DIR)/open.tcl constraints/$(1).func.sdc)
 	mkdir -p $$(@D)/logs
