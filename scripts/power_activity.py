@@ -92,13 +92,17 @@ def driver_pins(module, modules):
 def level_pins(module, modules, nets, pins, cycles):
     """Activity lines of one scope, and what they cover."""
     lines = []
+    unknown_names = []
     counts = {"drivers": 0, "from_nets": 0, "from_pins": 0, "missed": 0, "unknown": 0, "ports": 0,
-              "x_time": 0, "known_time": 0}
+              "x_time": 0, "known_time": 0, "x_nets": 0}
 
-    def rate(record):
+    def rate(record, name):
         low, high, unknown, toggles = record
         counts["x_time"] += unknown
         counts["known_time"] += low + high
+        if unknown:
+            counts["x_nets"] += 1
+            unknown_names.append(name)
         if low + high == 0:
             counts["unknown"] += 1
             return 0.0, 0.5
@@ -109,7 +113,7 @@ def level_pins(module, modules, nets, pins, cycles):
             continue
         for bit in module.bits(port):
             if bit in nets:
-                activity, duty = rate(nets[bit])
+                activity, duty = rate(nets[bit], bit)
                 lines.append(f"port - {bit} {activity:.6g} {duty:.6g}")
                 counts["ports"] += 1
 
@@ -125,12 +129,13 @@ def level_pins(module, modules, nets, pins, cycles):
         else:
             counts["missed"] += 1
             continue
-        activity, duty = rate(record)
+        activity, duty = rate(record, f"{instance}/{pin}")
         lines.append(f"pin {instance} {pin} {activity:.6g} {duty:.6g}")
         if (instance, pin) == ROOT_GATE:
             root_gate = activity
     if root_gate is not None:
         counts["busy_pct"] = 100.0 * root_gate / 2.0
+    counts["x_examples"] = unknown_names[:5]
     return lines, counts
 
 
@@ -168,6 +173,16 @@ def main():
     with open(os.path.join(args.out, "coverage.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
 
+    # The window starts after reset, so a net at X there has no defined
+    # activity, and counting it as quiet would understate the power.
+    unknown = {scope: counts for scope, counts in summary["scopes"].items() if counts["x_nets"]}
+    for scope, counts in unknown.items():
+        print(f"X: {counts['x_nets']} nets of {scope} are unknown for part of the window,"
+              f" {counts['unknown']} of them throughout; for example {', '.join(counts['x_examples'])}")
+    if unknown:
+        return 1
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -20,16 +20,25 @@ module fakeram_256x128 (
     reg [127:0] mem [0:255];
 
     integer word;
+    integer seed;
+    reg     defined;
 
-    // The array starts unknown, as the macro does at power-up.
+    // The array starts unknown, as the macro does at power-up. Power runs
+    // alone give +bank_seed=N: the array and the output then start at seeded
+    // random values and the output holds between reads, as silicon does, so
+    // that no net of the activity is unknown.
     initial begin
+        defined = $value$plusargs("bank_seed=%d", seed);
+        if (defined)
+            seed = seed ^ $urandom;
         for (word = 0; word < 256; word = word + 1)
-            mem[word] = {128{1'bx}};
-        rd_out = {128{1'bx}};
+            mem[word] = defined ? {$random(seed), $random(seed), $random(seed), $random(seed)} : {128{1'bx}};
+        rd_out = defined ? {$random(seed), $random(seed), $random(seed), $random(seed)} : {128{1'bx}};
     end
 
     always @(posedge clk) begin
-        rd_out <= {128{1'bx}};
+        if (!defined)
+            rd_out <= {128{1'bx}};
         if (ce_in === 1'b1) begin
             if (we_in === 1'b1 && ^addr_in !== 1'bx) begin
                 mem[addr_in] <= wd_in;
