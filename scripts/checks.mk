@@ -16,10 +16,15 @@ TOP_NETLIST_LAID      := $(call level_netlist,ppe_top)
 TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
 TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
-.PHONY: checks checks-selftest check-fourstate check-fourstate-selftest \
+.PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
         check-gating check-gating-selftest check-scan check-scan-selftest
 
-checks: check-fourstate check-gating check-scan check-power check-ir check-flat-timing
+# The IR check loads the largest full load that the power check measured.
+checks: check-fourstate check-gating check-scan check-power-ir check-flat-timing
+
+check-power-ir:
+	$(MAKE) check-power
+	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-power-selftest \
                  check-ir-selftest check-flat-timing-selftest
 
@@ -92,7 +97,7 @@ check-scan-selftest:
 	grep "^MISS scan_longest_over_mean_pct" $(CHECKS_DIR)/scan_unbalanced.out
 
 # ---------------------------------------------------------------------------
-# Idle and two-channel power against full load
+# Idle and two-channel power against full load, in each configuration
 # ---------------------------------------------------------------------------
 
 POWER_DIR       := $(BUILD)/power
@@ -106,7 +111,9 @@ POWER_SOURCES   := $(filter-out -f,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl
 # SIMULATE_ACTIVITY are filled in by the script.
 POWER_NETLIST_SOURCES := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/fakeram_256x128.v
 POWER_TABLE     ?= $(POWER_DIR)/power_figures.rst
+POWER_LOAD      := $(POWER_DIR)/full_load.json
 POWER_RUN       ?=
+POWER_JOBS      ?= 3
 
 # Each level's newest final layout, else its placed one. The check copies
 # it first, because a layout run may rewrite it meanwhile.
@@ -137,17 +144,36 @@ check-power: $(POWER_BENCH) power-layouts
 	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
 	    --simulate "$(SIMULATE_ACTIVITY)" --cells $(CELL_MODELS) --sources $(POWER_NETLIST_SOURCES) \
 	    --testbench tb/ppe_tb.sv --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
-	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl \
+	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl --jobs $(POWER_JOBS) \
 	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
 	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)' \
 	        'POWER_LIBS=$(strip $(TT_LIBS)) $(TILE_VIEWS_DIR)/ppe_tile_tt.lib'" \
 	    --tile-env "POWER_DEF=$(TILE_POWER).def POWER_SPEF=$(call power_spef,ppe_tile) \
 	        POWER_SDC=constraints/ppe_tile.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)' \
 	        'POWER_LIBS=$(strip $(TT_LIBS)) $(BANK_LIB)'"
-	set -o pipefail; $(POWER_SHARES) report --table $(POWER_TABLE) --run "$(POWER_RUN)" | tee $(POWER_DIR)/shares.txt
+	set -o pipefail; $(POWER_SHARES) report --table $(POWER_TABLE) --run "$(POWER_RUN)" --load $(POWER_LOAD) \
+	    | tee $(POWER_DIR)/shares.txt
 
-# Full-load activity in place of idle must break the idle target
+# Full-load activity in place of idle must break the idle target, one input
+# at X must stop the activity, and a channel sending twice as often as its
+# rate must fail the bench.
+POWER_X_TEST    := $(POWER_DIR)/selftest_x
+POWER_TILE_SCOPES := ppe_tb/dut/u_tile_0,ppe_tb/dut/u_tile_1,ppe_tb/dut/u_tile_2,ppe_tb/dut/u_tile_3,$\
+                     ppe_tb/dut/u_tile_4,ppe_tb/dut/u_tile_5,ppe_tb/dut/u_tile_6,ppe_tb/dut/u_tile_7
+
 check-power-selftest:
-	! $(POWER_SHARES) report --substitute idle=workload > $(POWER_DIR)/selftest.txt
+	! $(POWER_SHARES) report --substitute idle=workload@1 > $(POWER_DIR)/selftest.txt
 	cat $(POWER_DIR)/selftest.txt
-	grep -q "^MISS idle_power_share_pct" $(POWER_DIR)/selftest.txt
+	grep -q "^MISS 4096_idle_power_share_pct" $(POWER_DIR)/selftest.txt
+	rm -rf $(POWER_X_TEST) && mkdir -p $(POWER_X_TEST)
+	sed '/^(fft_valid (/s/(TX 0)/(TX 7)/' $(POWER_DIR)/gates/4096_idle.activity > $(POWER_X_TEST)/idle.activity
+	! python3 scripts/power_activity.py --activity $(POWER_X_TEST)/idle.activity --period-ns 0.9765625 \
+	    --out $(POWER_X_TEST) --netlist $(TOP_POWER).v --netlist $(TILE_POWER).v --level ppe_top:ppe_tb/dut \
+	    --level ppe_tile:$(POWER_TILE_SCOPES) \
+	    > $(POWER_X_TEST)/activity.txt
+	grep "^X: " $(POWER_X_TEST)/activity.txt
+	grep -q "^X: 1 nets of ppe_tb/dut are unknown for part of the window, 0 of them throughout; for example fft_valid$$" \
+	    $(POWER_X_TEST)/activity.txt
+	! $(POWER_BENCH) +verilator+seed+1 +test=workload +rate_fault > $(POWER_DIR)/selftest_rate.txt
+	grep -m 1 "channel 0: symbol" $(POWER_DIR)/selftest_rate.txt
+	grep -q "BENCH FAIL" $(POWER_DIR)/selftest_rate.txt

@@ -1,8 +1,9 @@
 # ===========================================================================
-# power_shares.py   Power of three workloads and their shares
+# power_shares.py   Power of the workloads and their shares
 # ===========================================================================
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -20,13 +21,29 @@ from scan_shift import CELL_MODELS, flavour_models  # noqa: E402
 # Targets of the specification, percent of full load
 LIMITS = {"idle_power_share_pct": 15.0, "two_channel_power_share_pct": 38.0}
 
-TESTS = ("workload", "idle", "two_channels")
-NAMES = {"workload": "workload", "idle": "idle", "two_channels": "two channels"}
-FIGURE_NAMES = {"workload": "full_load", "idle": "idle", "two_channels": "two_channel"}
+# Channel configurations, each judged against its own full load, and the
+# probe lengths of the busy channels. Full load takes the heavier length.
+CONFIGS = {"4096": "all channels at 4,096 subcarriers", "2048": "all channels at 2,048 subcarriers",
+           "mixed": "channels 1 and 4 at 4,096 subcarriers, the others at 2,048"}
+PROBE_LENGTHS = (1, 2)
+KINDS = [("workload", m) for m in PROBE_LENGTHS] + [("two_channels", m) for m in PROBE_LENGTHS] + [("idle", None)]
+RUNS = [(config, test, m) for config in CONFIGS for test, m in KINDS]
 WINDOW_FIGURES = {"workload": "workload", "idle": "idle", "two_channels": "two_channel"}
+NAMES = {"workload": "full load", "idle": "idle", "two_channels": "two channels"}
 BENCH = "ppe_tb"
 DUT_SCOPE = "ppe_tb/dut"
 TILES = [f"{DUT_SCOPE}/u_tile_{index}" for index in range(8)]
+
+# The bank model starts from this seed in the netlist runs, so that no net is unknown
+BANK_SEED = 1
+
+
+def run_name(config, test, m):
+    return f"{config}_{test}" + (f"_m{m}" if m else "")
+
+
+def plusargs(config, test, m):
+    return [f"+test={test}", f"+channels={config}"] + ([f"+probe_m={m}"] if m else [])
 
 
 def run(command, log):
@@ -54,23 +71,28 @@ def elapsed(start):
 # Windows from the testbench's own runs
 # ---------------------------------------------------------------------------
 
-def window(args, test):
+def window(args, config, test, m):
+    """The window that the RTL bench prints for one run, with its round figures."""
+    name = run_name(config, test, m)
     folder = os.path.join(args.work, "windows")
     os.makedirs(folder, exist_ok=True)
-    log = os.path.join(folder, f"{test}.log")
-    run([args.bench, "+verilator+seed+1", f"+test={test}", f"+period_ns={args.period_ns:.6f}"], log)
+    log = os.path.join(folder, f"{name}.log")
+    run([args.bench, "+verilator+seed+1", *plusargs(config, test, m), f"+period_ns={args.period_ns:.6f}"], log)
     with open(log) as handle:
         if "BENCH PASS" not in handle.read():
-            sys.exit(f"{test}: the testbench did not pass; see {log}")
+            sys.exit(f"{name}: the testbench did not pass; see {log}")
     found = figures(log)
     prefix = WINDOW_FIGURES[test]
     names = (f"{prefix}_start_ns", f"{prefix}_end_ns")
-    if not all(name in found for name in names):
-        sys.exit(f"{test}: the run prints no {' and '.join(names)}; see {log}")
-    start, end = (found[name] for name in names)
+    if not all(key in found for key in names):
+        sys.exit(f"{name}: the run prints no {' and '.join(names)}; see {log}")
+    start, end = (found[key] for key in names)
     if not 0 < start < end:
-        sys.exit(f"{test}: window {start} to {end} ns is empty; see {log}")
-    return start, end
+        sys.exit(f"{name}: window {start} to {end} ns is empty; see {log}")
+    rounds = {key: value for key, value in found.items() if key.startswith(f"{prefix}_round")}
+    return {"start_ns": start, "end_ns": end, "cycles": found.get(f"{prefix}_window_cycles"), "rounds": rounds,
+            "probe_subcarriers_per_kcycle": found.get(f"{prefix}_probe_subcarriers_per_kcycle"),
+            "bus_subcarriers_per_kcycle": found.get(f"{prefix}_bus_subcarriers_per_kcycle")}
 
 
 # ---------------------------------------------------------------------------
@@ -91,17 +113,19 @@ def file_list(args, folder):
     return path
 
 
-def simulate(args, test, start_ns, end_ns, files):
+def simulate(args, config, test, m, frame, files):
     """Activity of the routed netlists over the window, from one run cut at its end."""
+    name = run_name(config, test, m)
     folder = os.path.join(args.work, "gates")
-    activity = os.path.join(folder, f"{test}.activity")
-    log = os.path.join(folder, f"{test}.log")
+    activity = os.path.join(folder, f"{name}.activity")
+    log = os.path.join(folder, f"{name}.log")
     if os.path.exists(activity):
         os.remove(activity)
     fields = {"activity": os.path.basename(activity), "scope": DUT_SCOPE.replace("/", "."),
-              "from_ps": round(start_ns * 1000), "to_ps": round(end_ns * 1000), "cache": "cache"}
+              "from_ps": round(frame["start_ns"] * 1000), "to_ps": round(frame["end_ns"] * 1000), "cache": "cache"}
     command = shlex.split(args.simulate.format(**fields))
-    command += ["-f", os.path.abspath(files), "--top", BENCH, f"+test={test}", f"+period_ns={args.period_ns:.6f}"]
+    command += ["-f", os.path.abspath(files), "--top", BENCH, *plusargs(config, test, m),
+                f"+bank_seed={BANK_SEED}", f"+period_ns={args.period_ns:.6f}"]
 
     # The run stops at the window's end, before the bench's verdict, so it
     # passes when the bench has reported no error up to there.
@@ -110,42 +134,54 @@ def simulate(args, test, start_ns, end_ns, files):
     with open(log) as handle:
         errors = [line.rstrip() for line in handle if re.search(r"error|BENCH FAIL", line, re.I)]
     if errors:
-        sys.exit(f"{test}: the netlist run reports errors; see {log}\n" + "\n".join(errors[:10]))
+        raise RuntimeError(f"{name}: the netlist run reports errors; see {log}\n" + "\n".join(errors[:10]))
     if not os.path.exists(activity):
-        sys.exit(f"{test}: the netlist run wrote no activity; see {log}")
+        raise RuntimeError(f"{name}: the netlist run wrote no activity; see {log}")
     with open(activity) as handle:
         head = handle.read(4096)
     duration = re.search(r"\(DURATION (\d+)\)", head)
     scale = re.search(r"\(TIMESCALE (\d+)\s*ps\)", head)
     if not duration or not scale:
-        sys.exit(f"{test}: {activity} has no DURATION in ps")
+        raise RuntimeError(f"{name}: {activity} has no DURATION in ps")
     covered_ns = int(duration.group(1)) * int(scale.group(1)) / 1000.0
-    if abs(covered_ns - (end_ns - start_ns)) > args.period_ns:
-        sys.exit(f"{test}: the activity covers {covered_ns:.1f} ns of the {end_ns - start_ns:.1f} ns window; "
-                 f"see {log}")
+    if abs(covered_ns - (frame["end_ns"] - frame["start_ns"])) > args.period_ns:
+        raise RuntimeError(f"{name}: the activity covers {covered_ns:.1f} ns of the "
+                           f"{frame['end_ns'] - frame['start_ns']:.1f} ns window; see {log}")
     return activity
 
 
-def map_activity(args, test, activity):
-    folder = os.path.join(args.work, "activity", test)
+def map_activity(args, name, activity):
+    """Pin activity of each scope; fails on a missed driver or a net at X."""
+    folder = os.path.join(args.work, "activity", name)
     shutil.rmtree(folder, ignore_errors=True)
     command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_activity.py"),
                "--activity", activity, "--period-ns", str(args.period_ns), "--out", folder,
                "--netlist", args.top_netlist, "--netlist", args.tile_netlist,
                "--level", f"ppe_top:{DUT_SCOPE}", "--level", f"ppe_tile:{','.join(TILES)}"]
-    log = os.path.join(args.work, "activity", f"{test}.log")
+    log = os.path.join(args.work, "activity", f"{name}.log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
-    run(command, log)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read().rstrip()
+    if result.returncode != 0:
+        raise RuntimeError(f"{name}: the activity is not usable ({result.returncode}); see {log}\n{text}")
     with open(os.path.join(folder, "coverage.json")) as handle:
         coverage = json.load(handle)
     for scope, counts in coverage["scopes"].items():
         if counts["missed"] or counts["drivers"] == 0:
-            sys.exit(f"{test}: {counts['missed']} of {counts['drivers']} driver pins of {scope} have no activity; "
-                     f"see {log}")
+            raise RuntimeError(f"{name}: {counts['missed']} of {counts['drivers']} driver pins of {scope} have no "
+                               f"activity; see {log}")
         if scope in TILES and "busy_pct" not in counts:
-            sys.exit(f"{test}: no root clock gate in {scope}; see {log}")
-    with open(log) as handle:
-        print(handle.read().rstrip())
+            raise RuntimeError(f"{name}: no root clock gate in {scope}; see {log}")
+    return text
+
+
+def netlist_run(args, config, test, m, frame, files, start):
+    name = run_name(config, test, m)
+    activity = simulate(args, config, test, m, frame, files)
+    text = map_activity(args, name, activity)
+    return f"{name}: netlist run and activity done after {elapsed(start)}\n{text}"
 
 
 # ---------------------------------------------------------------------------
@@ -153,13 +189,18 @@ def map_activity(args, test, activity):
 # ---------------------------------------------------------------------------
 
 def sessions(args):
-    # The tile has eight scopes a test, so each test of the tile takes a
-    # session of its own, and the sessions run side by side.
+    # Each session reads its level once and then reports its share of the
+    # runs, one scope at a time; the sessions run side by side.
     for level in ("top", "tile"):
         shutil.rmtree(os.path.join(args.work, "power", level), ignore_errors=True)
         os.makedirs(os.path.join(args.work, "power", level))
-    plans = [("top", "top", [(test, DUT_SCOPE) for test in TESTS])]
-    plans += [("tile", f"tile_{test}", [(test, scope) for scope in TILES]) for test in TESTS]
+    names = [run_name(*item) for item in RUNS]
+    plans = [("top", "top", [(name, DUT_SCOPE) for name in names])]
+    groups = (len(names) + 1) // 2
+    for index in range(groups):
+        part = names[index::groups]
+        if part:
+            plans.append(("tile", f"tile_{index}", [(name, scope) for name in part for scope in TILES]))
 
     started = []
     for level, name, scopes in plans:
@@ -171,11 +212,14 @@ def sessions(args):
         log = open(os.path.join(folder, f"session_{name}.log"), "w")
         started.append((name, log, subprocess.Popen(shlex.split(args.layout) + [args.script], env=environment,
                                                     stdout=log, stderr=subprocess.STDOUT)))
+    failed = []
     for name, log, session in started:
         session.wait()
         log.close()
         if session.returncode != 0:
-            sys.exit(f"power session {name} failed; see {log.name}")
+            failed.append(f"power session {name} failed; see {log.name}")
+    if failed:
+        sys.exit("\n".join(failed))
 
 
 def measure(args):
@@ -183,23 +227,38 @@ def measure(args):
         sys.exit("no command for the netlist runs with activity (SIMULATE_ACTIVITY)")
     start = time.time()
     windows = {}
-    for test in TESTS:
-        windows[test] = window(args, test)
-        print(f"{test}: window {windows[test][0]:.0f} to {windows[test][1]:.0f} ns")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs * 2) as pool:
+        found = [pool.submit(window, args, *item) for item in RUNS]
+        for item, job in zip(RUNS, found):
+            name = run_name(*item)
+            windows[name] = job.result()
+            print(f"{name}: window {windows[name]['start_ns']:.0f} to {windows[name]['end_ns']:.0f} ns")
     with open(os.path.join(args.work, "windows.json"), "w") as handle:
-        json.dump({test: {"start_ns": first, "end_ns": last} for test, (first, last) in windows.items()},
-                  handle, indent=1)
+        json.dump(windows, handle, indent=1)
 
     # The netlist runs share one compiled model, which is built afresh each
-    # time, since a stale one would take over a gigabyte of its own.
+    # time, since a stale one would take over a gigabyte of its own. The
+    # shortest run builds it alone; the longest of the others go first.
     folder = os.path.join(args.work, "gates")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     files = file_list(args, folder)
-    for test in TESTS:
-        activity = simulate(args, test, *windows[test], files)
-        print(f"{test}: netlist run done after {elapsed(start)}")
-        map_activity(args, test, activity)
+    order = sorted(RUNS, key=lambda item: windows[run_name(*item)]["end_ns"])
+    order = order[:1] + order[:0:-1]
+    failures = []
+    try:
+        print(netlist_run(args, *order[0], windows[run_name(*order[0])], files, start))
+    except RuntimeError as error:
+        failures.append(str(error))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [pool.submit(netlist_run, args, *item, windows[run_name(*item)], files, start) for item in order[1:]]
+        for job in jobs:
+            try:
+                print(job.result(), flush=True)
+            except RuntimeError as error:
+                failures.append(str(error))
+    if failures:
+        sys.exit("\n".join(failures))
 
     sessions(args)
     print(f"power sessions done after {elapsed(start)}")
@@ -209,33 +268,32 @@ def measure(args):
 # Report
 # ---------------------------------------------------------------------------
 
-def level_power(folder, test, scope):
+def level_power(folder, name, scope):
     """Logic, clock tree and macro power of one scope, in mW."""
-    name = f"{test}.{scope.replace('/', '.')}"
-    with open(os.path.join(folder, name + ".json")) as handle:
+    path = os.path.join(folder, f"{name}.{scope.replace('/', '.')}.json")
+    with open(path) as handle:
         groups = json.load(handle)
     logic = sum(groups[group]["total"] for group in ("Sequential", "Combinational"))
     return {"logic": logic * 1e3, "clock": groups["Clock"]["total"] * 1e3, "banks": groups["Macro"]["total"] * 1e3}
 
 
-def workload_power(args, source):
-    top = level_power(os.path.join(args.work, "power", "top"), source, DUT_SCOPE)
+def run_power(args, name):
+    top = level_power(os.path.join(args.work, "power", "top"), name, DUT_SCOPE)
     tiles = {"logic": 0.0, "clock": 0.0, "banks": 0.0}
     each = []
     for scope in TILES:
-        part = level_power(os.path.join(args.work, "power", "tile"), source, scope)
+        part = level_power(os.path.join(args.work, "power", "tile"), name, scope)
         each.append(part["logic"] + part["clock"])
         for key in tiles:
             tiles[key] += part[key]
-    with open(os.path.join(args.work, "activity", source, "coverage.json")) as handle:
+    with open(os.path.join(args.work, "activity", name, "coverage.json")) as handle:
         coverage = json.load(handle)
     busy = [coverage["scopes"][scope]["busy_pct"] for scope in TILES]
-    unknown = sum(counts["x_time"] for counts in coverage["scopes"].values())
-    known = sum(counts["known_time"] for counts in coverage["scopes"].values())
+    unknown = sum(counts["x_nets"] for counts in coverage["scopes"].values())
     cells = top["logic"] + top["clock"] + tiles["logic"] + tiles["clock"]
     return {"top": top, "tiles": tiles, "each_tile": each, "cells": cells, "total": cells + tiles["banks"],
-            "busy_pct": sum(busy) / len(busy), "busy_range": (min(busy), max(busy)),
-            "unknown_pct": 100.0 * unknown / max(1, unknown + known), "window_ns": coverage["window_ns"]}
+            "top_cells": top["logic"] + top["clock"], "busy": busy, "unknown_nets": unknown,
+            "window_ns": coverage["window_ns"]}
 
 
 def rst_table(rows, header):
@@ -246,57 +304,80 @@ def rst_table(rows, header):
     return lines + [rule]
 
 
-def write_table(path, run_name, powers, shares):
+def label(test, m):
+    return NAMES[test] + (f", M = {m}" if m else "")
+
+
+def judge(powers):
+    """Shares of each configuration against its own full load, the heavier probe length."""
+    verdicts = {}
+    for config in CONFIGS:
+        full_m = max(PROBE_LENGTHS, key=lambda m: powers[run_name(config, "workload", m)]["cells"])
+        two_m = max(PROBE_LENGTHS, key=lambda m: powers[run_name(config, "two_channels", m)]["cells"])
+        full = powers[run_name(config, "workload", full_m)]["cells"]
+        verdicts[config] = {
+            "full_m": full_m, "two_m": two_m, "full_cells": full,
+            "idle_power_share_pct": 100.0 * powers[run_name(config, "idle", None)]["cells"] / full,
+            "two_channel_power_share_pct": 100.0 * powers[run_name(config, "two_channels", two_m)]["cells"] / full}
+    return verdicts
+
+
+def write_table(path, run_label, windows, powers, verdicts, largest):
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
                             text=True).stdout.splitlines()
     changed = [line for line in status if not line.endswith(os.path.relpath(path))]
     source = f"commit {commit or 'unknown'}{' with local changes' if changed else ''}"
-    source = f"run {run_name} ({source})" if run_name else source
+    source = f"run {run_label} ({source})" if run_label else source
     title = os.path.basename(path)
-    lines = [".. " + "=" * 75, f".. {title}   Power of the three workloads at TT", ".. " + "=" * 75,
+    lines = [".. " + "=" * 75, f".. {title}   Power of the workloads at TT", ".. " + "=" * 75,
              f".. Generated by scripts/power_shares.py (make check-power) from {source}.",
              ".. Do not edit: rerun the check.", ""]
     lines += textwrap.wrap(
-        f"The power of each workload in {source} is listed below in mW, for each level and in total. It was "
+        f"The power of each workload in {source} is listed below in mW, for each channel configuration. It was "
         "measured at TT in func mode on the routed and extracted tile and top, with the switching activity of a "
-        "zero-delay simulation of both routed netlists that runs the testbench over the window that the "
-        "workload prints. The tiles' row adds all eight. The clock tree takes the cells on clock nets, clock "
-        "gates included, and the logic all other standard cells. The banks' figure rests on their typical-only "
-        "Liberty view and is an estimate.", 79) + [""]
-    header = ["Workload", "Window, ns", "Level", "Logic", "Clock tree", "Banks (estimate)", "Total"]
-    rows = []
-    for test in TESTS:
-        power = powers[test]
-        top, tiles = power["top"], power["tiles"]
-        rows.append([NAMES[test], f"{power['window_ns']:,.0f}", "top", f"{top['logic']:.3f}", f"{top['clock']:.3f}",
-                     "--", f"{top['logic'] + top['clock']:.3f}"])
-        rows.append([NAMES[test], "", "tiles", f"{tiles['logic']:.3f}", f"{tiles['clock']:.3f}", f"{tiles['banks']:.3f}",
-                     f"{tiles['logic'] + tiles['clock'] + tiles['banks']:.3f}"])
-        rows.append([NAMES[test], "", "total", f"{top['logic'] + tiles['logic']:.3f}", f"{top['clock'] + tiles['clock']:.3f}",
-                     f"{tiles['banks']:.3f}", f"{power['total']:.3f}"])
-    lines += rst_table(rows, header) + [""]
+        "zero-delay simulation of both routed netlists that runs the testbench over the window that the run "
+        "prints. Every channel delivers one symbol each period of 10 N cycles, and each window spans whole rounds "
+        "of every busy channel. Standard cells are the logic and clock trees of both levels. The banks' figure "
+        "rests on their typical-only Liberty view and is an estimate. A tile counts as busy while its root clock "
+        "gate runs.", 79) + [""]
+    for config, text in CONFIGS.items():
+        verdict = verdicts[config]
+        heading = f"Configuration {config}: {text}"
+        lines += [heading, "-" * len(heading), ""]
+        lines += textwrap.wrap(
+            f"Full load takes M = {verdict['full_m']}, the heavier probe length, and the shares are set against "
+            f"its {verdict['full_cells']:.3f} mW; the two-channel share takes the heavier of its runs, "
+            f"M = {verdict['two_m']}. Channels 1 and 4 are the busy pair.", 79) + [""]
+        header = ["Run", "Window, ns", "Top", "Tiles", "Cells", "Banks (estimate)", "Share", "Busy tiles, %"]
+        rows = []
+        for test, m in KINDS:
+            name = run_name(config, test, m)
+            power = powers[name]
+            share = "--"
+            if test == "workload":
+                share = "100%" if m == verdict["full_m"] else f"{100.0 * power['cells'] / verdict['full_cells']:.1f}%"
+            else:
+                share = f"{100.0 * power['cells'] / verdict['full_cells']:.1f}%"
+            busy = " ".join(f"{value:.0f}" for value in power["busy"])
+            rows.append([label(test, m), f"{windows[name]['start_ns']:,.0f}-{windows[name]['end_ns']:,.0f}",
+                         f"{power['top_cells']:.3f}", f"{power['tiles']['logic'] + power['tiles']['clock']:.3f}",
+                         f"{power['cells']:.3f}", f"{power['tiles']['banks']:.3f}", share, busy])
+        lines += rst_table(rows, header) + [""]
 
-    low, high = powers["workload"]["busy_range"]
     lines += textwrap.wrap(
-        "The standard-cell power of both levels, clock trees included, is set against full load below. A tile "
-        "counts as busy while its root clock gate runs, and the figure is the mean over the eight tiles. In the "
-        "workload run every channel starts its next probe as soon as its tile is idle, so all eight accumulate "
-        "and finalize back to back. Its tiles are still busy for only "
-        f"{low:.0f}% to {high:.0f}% of the window, because the FFT bus carries one channel's symbol at a time, "
-        "so after finalizing a tile waits with its root gate closed until its channel's next probe comes "
-        "round.", 79) + [""]
-    header = ["Workload", "Standard cells, mW", "Share of full load", "Target", "Result", "Tiles busy"]
+        "The shares of each configuration are judged against the specification's targets below. The largest "
+        f"full load, {largest['cells']:.3f} mW of standard cells in configuration {largest['config']}, is the "
+        "hand-off's full-load figure and the load of the IR check.", 79) + [""]
+    header = ["Configuration", "Full load, mW", "Idle share", "Two-channel share", "Result"]
     rows = []
-    for test in TESTS:
-        power = powers[test]
-        key = {"idle": "idle_power_share_pct", "two_channels": "two_channel_power_share_pct"}.get(test)
-        share, target, result = "100%", "--", "--"
-        if key:
-            share = f"{shares[key]:.1f}%"
-            target = f"at most {LIMITS[key]:.0f}%"
-            result = "met" if shares[key] <= LIMITS[key] else "missed"
-        rows.append([NAMES[test], f"{power['cells']:.3f}", share, target, result, f"{power['busy_pct']:.0f}%"])
+    for config in CONFIGS:
+        verdict = verdicts[config]
+        met = all(verdict[key] <= LIMITS[key] for key in LIMITS)
+        rows.append([config, f"{verdict['full_cells']:.3f}", f"{verdict['idle_power_share_pct']:.1f}%",
+                     f"{verdict['two_channel_power_share_pct']:.1f}%", "met" if met else "missed"])
+    rows.append(["target", "--", f"at most {LIMITS['idle_power_share_pct']:.0f}%",
+                 f"at most {LIMITS['two_channel_power_share_pct']:.0f}%", "--"])
     lines += rst_table(rows, header) + [""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -304,21 +385,27 @@ def write_table(path, run_name, powers, shares):
 
 def report(args):
     substitute = dict(pair.split("=") for pair in args.substitute)
-    powers = {test: workload_power(args, substitute.get(test, test)) for test in TESTS}
+    with open(os.path.join(args.work, "windows.json")) as handle:
+        windows = json.load(handle)
+    powers = {}
+    for config, test, m in RUNS:
+        kind = run_name("", test, m).lstrip("_")
+        source = run_name(config, *substitute[kind].split("@")) if kind in substitute else run_name(config, test, m)
+        powers[run_name(config, test, m)] = run_power(args, source)
 
-    print(f"{'test':14s} {'window ns':>10s} {'top mW':>8s} {'top clk':>8s} {'tiles mW':>9s} {'tile clk':>9s}"
-          f" {'cells mW':>9s} {'banks mW':>9s} {'busy':>6s} {'unknown':>8s}")
-    for test in TESTS:
-        power = powers[test]
-        note = f"  (activity of {substitute[test]})" if test in substitute else ""
-        print(f"{test:14s} {power['window_ns']:10.0f} {power['top']['logic']:8.3f} {power['top']['clock']:8.3f}"
-              f" {power['tiles']['logic']:9.3f} {power['tiles']['clock']:9.3f} {power['cells']:9.3f}"
-              f" {power['tiles']['banks']:9.3f} {power['busy_pct']:5.1f}% {power['unknown_pct']:7.1f}%{note}")
-        print(f"{'':14s} tiles {' '.join(f'{value:.3f}' for value in power['each_tile'])} mW,"
-              f" busy {power['busy_range'][0]:.0f} to {power['busy_range'][1]:.0f}%")
+    print(f"{'run':24s} {'window ns':>16s} {'top mW':>7s} {'tiles mW':>9s} {'cells mW':>9s} {'banks mW':>9s}"
+          f" {'X nets':>6s}  tiles busy, %")
+    for config, test, m in RUNS:
+        name = run_name(config, test, m)
+        power = powers[name]
+        print(f"{name:24s} {windows[name]['start_ns']:7.0f}-{windows[name]['end_ns']:<8.0f}"
+              f" {power['top_cells']:7.3f} {power['cells'] - power['top_cells']:9.3f} {power['cells']:9.3f}"
+              f" {power['tiles']['banks']:9.3f} {power['unknown_nets']:6d}  "
+              + " ".join(f"{value:.0f}" for value in power["busy"]))
     print("cells: logic and clock tree of both levels; banks: typical-only Liberty view, an estimate")
-    print("busy: mean share of the window with a tile's root clock gate running;"
-          " unknown: share of net time at x in the simulation, counted as no toggle")
+    print("busy: share of the window with each tile's root clock gate running; X nets: nets unknown in the window")
+    for item, source in substitute.items():
+        print(f"note: the {item} runs take the activity of {source.replace('@', ' M = ')}")
 
     sources = set()
     for level in ("top", "tile"):
@@ -330,19 +417,37 @@ def report(args):
     for line in sorted(sources):
         print(line)
 
-    for test in TESTS:
-        print(f"FIGURE {FIGURE_NAMES[test]}_cell_power_mw {powers[test]['cells']:.3f}")
-        print(f"FIGURE {FIGURE_NAMES[test]}_total_power_mw {powers[test]['total']:.3f}")
-    shares = {"idle_power_share_pct": 100.0 * powers["idle"]["cells"] / powers["workload"]["cells"],
-              "two_channel_power_share_pct": 100.0 * powers["two_channels"]["cells"] / powers["workload"]["cells"]}
+    verdicts = judge(powers)
+    largest_config = max(CONFIGS, key=lambda config: verdicts[config]["full_cells"])
+    heaviest = powers[run_name(largest_config, "workload", verdicts[largest_config]["full_m"])]
+    largest = {"config": largest_config, "probe_m": verdicts[largest_config]["full_m"], "cells": heaviest["cells"],
+               "total": heaviest["total"], "top_cells": heaviest["top_cells"],
+               "tile_cells_max": max(heaviest["each_tile"]), "tile_banks": heaviest["tiles"]["banks"] / len(TILES)}
     failed = False
-    for name, value in shares.items():
-        print(f"FIGURE {name} {value:.1f}")
-        if value > LIMITS[name]:
-            print(f"MISS {name} {value:.1f} over {LIMITS[name]:.0f}")
-            failed = True
+    for config in CONFIGS:
+        verdict = verdicts[config]
+        print(f"FIGURE {config}_full_load_cell_power_mw {verdict['full_cells']:.3f}")
+        for key in LIMITS:
+            print(f"FIGURE {config}_{key} {verdict[key]:.1f}")
+            if verdict[key] > LIMITS[key]:
+                print(f"MISS {config}_{key} {verdict[key]:.1f} over {LIMITS[key]:.0f}")
+                failed = True
+    print(f"FIGURE full_load_cell_power_mw {largest['cells']:.3f}")
+    print(f"FIGURE full_load_total_power_mw {largest['total']:.3f}")
+    for key in LIMITS:
+        worst = max(verdicts[config][key] for config in CONFIGS)
+        print(f"FIGURE {key} {worst:.1f}")
+        if worst > LIMITS[key]:
+            print(f"MISS {key} {worst:.1f} over {LIMITS[key]:.0f}")
+    print(f"largest full load: configuration {largest_config}, M = {largest['probe_m']}, "
+          f"{largest['cells']:.3f} mW of cells; heaviest tile {largest['tile_cells_max']:.3f} mW, "
+          f"top {largest['top_cells']:.3f} mW")
+    if args.load:
+        with open(args.load, "w") as handle:
+            json.dump(largest, handle, indent=1)
+        print(f"load: {args.load}")
     if args.table:
-        write_table(args.table, args.run, powers, shares)
+        write_table(args.table, args.run, windows, powers, verdicts, largest)
         print(f"table: {args.table}")
     return 1 if failed else 0
 
@@ -368,12 +473,15 @@ def main():
     measuring.add_argument("--tile-netlist", required=True)
     measuring.add_argument("--layout", required=True, help="command line of the power sessions")
     measuring.add_argument("--script", required=True)
+    measuring.add_argument("--jobs", type=int, default=3, help="netlist runs side by side")
     measuring.add_argument("--top-env", type=environment_pairs, required=True, help="NAME=VALUE ... of the top")
     measuring.add_argument("--tile-env", type=environment_pairs, required=True, help="NAME=VALUE ... of the tile")
 
     reporting = sub.add_parser("report")
     reporting.add_argument("--substitute", action="append", default=[],
-                           help="TEST=OTHER: take OTHER's activity for TEST")
+                           help="KIND=TEST@M: take that run's activity for KIND (idle, workload_m1, ...) in every "
+                                "configuration")
+    reporting.add_argument("--load", help="JSON file of the largest full load, for the IR check")
     reporting.add_argument("--table", help="reStructuredText table to write")
     reporting.add_argument("--run", default="", help="name of the run, for the table's header")
 
