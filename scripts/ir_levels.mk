@@ -11,12 +11,15 @@ IR_DIR          ?= $(BUILD)/checks/ir
 # Inputs
 # ---------------------------------------------------------------------------
 
-# Full-load power of every instance comes from each level's sign-off run,
-# whose power check runs the testbench's workload (all eight channels).
+# Each instance's share of its level's power comes from the level's
+# sign-off run, whose power check runs the testbench's workload. The totals
+# come from the largest full load of the project's power check: every tile
+# at the heaviest tile's cell power, and the top's own cells.
 IR_TILE_SIGNOFF ?= $(BUILD)/signoff/ppe_tile
 IR_TOP_SIGNOFF  ?= $(BUILD)/signoff/ppe_top
 IR_TILE_POWER   ?= $(IR_TILE_SIGNOFF)/power/instances.tsv
 IR_TOP_POWER    ?= $(IR_TOP_SIGNOFF)/power/instances.tsv
+IR_FULL_LOAD    ?= $(BUILD)/power/full_load.json
 
 # The layouts are read from their DEF, because an OpenROAD build may not
 # read a database that another build wrote.
@@ -59,9 +62,9 @@ ir_inputs        = for file in $(1); do test -s $$file || { echo "IR FAIL: missi
 # ---------------------------------------------------------------------------
 
 # The load files keep their date when their contents stay the same.
-$(IR_DIR)/load.json: $(wildcard $(IR_TILE_POWER) $(IR_TOP_POWER)) $(call content,scripts/ir_levels.py)
-	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER))
-	$(IR_LEVELS) load --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) \
+$(IR_DIR)/load.json: $(wildcard $(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_FULL_LOAD)) $(call content,scripts/ir_levels.py)
+	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_FULL_LOAD))
+	$(IR_LEVELS) load --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) --full-load $(IR_FULL_LOAD) \
 	    --scale $(IR_SCALE) --bank-master $(BANK_MASTER) --bank-mw $(IR_BANK_MW)
 
 $(IR_DIR)/ppe_tile/load.tsv $(IR_DIR)/ppe_top/load.tsv: $(IR_DIR)/load.json ;
@@ -92,7 +95,7 @@ $(IR_DIR)/ppe_top/session.log: $(IR_DIR)/ppe_top/load.tsv $(wildcard $(IR_TOP_DE
 # The map is drawn before the verdict is returned, because a failing rail is
 # where it is needed most.
 check-ir: $(IR_DIR)/ppe_tile/session.log $(IR_DIR)/ppe_top/session.log
-	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_TILE_DEF) $(IR_TOP_DEF) $(IR_BUMPS))
+	@$(call ir_inputs,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_FULL_LOAD) $(IR_TILE_DEF) $(IR_TOP_DEF) $(IR_BUMPS))
 	grep -h "^load:" $^
 	set -o pipefail; $(IR_LEVELS) total --tile $(IR_DIR)/ppe_tile --top $(IR_DIR)/ppe_top --load $(IR_DIR)/load.json \
 	    --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) --tile-share-pct $(IR_TILE_SHARE_PCT) \

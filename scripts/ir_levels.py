@@ -66,40 +66,70 @@ def write_load(path, load):
         handle.write(text)
 
 
+def full_load(path):
+    """Cell power of the heaviest tile and of the top's own cells in the largest full load, in W."""
+    if not os.path.isfile(path):
+        raise InputError(f"missing input {path}")
+    with open(path) as handle:
+        try:
+            figures = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise InputError(f"{path}: cannot parse ({error})")
+    for key in ("config", "probe_m", "tile_cells_max", "top_cells"):
+        if key not in figures:
+            raise InputError(f"{path}: no {key}")
+    return figures
+
+
 def load(args):
-    tile = []
+    # The sign-off runs give each instance's share of its level's cell
+    # power; the power check's largest full load gives the totals.
+    heaviest = full_load(args.full_load)
+    tile_cells = []
     banks = 0
     replaced = 0.0
     for name, cell, watts in instance_power(args.tile_power):
         if cell == args.bank_master:
             replaced += watts
-            watts = args.bank_mw * 1e-3
             banks += 1
-        tile.append((name, watts * args.scale))
-    tile_watts = sum(watts for _, watts in tile)
-
-    top = []
-    tiles = 0
+        else:
+            tile_cells.append((name, watts))
+    top_cells = []
+    tile_names = []
     for name, cell, watts in instance_power(args.top_power):
         if cell == args.tile_master:
-            top.append((name, tile_watts))
-            tiles += 1
+            tile_names.append(name)
         else:
-            top.append((name, watts * args.scale))
-    top_watts = sum(watts for _, watts in top)
-    if banks == 0 or tiles == 0:
+            top_cells.append((name, watts))
+    if banks == 0 or not tile_names:
         raise InputError(f"found {banks} {args.bank_master} in {args.tile_power} and "
-                         f"{tiles} {args.tile_master} in {args.top_power}")
+                         f"{len(tile_names)} {args.tile_master} in {args.top_power}")
+    tile_factor = heaviest["tile_cells_max"] * 1e-3 / sum(watts for _, watts in tile_cells)
+    top_factor = heaviest["top_cells"] * 1e-3 / sum(watts for _, watts in top_cells)
+
+    tile = [(name, watts * tile_factor * args.scale) for name, watts in tile_cells]
+    tile += [(name, args.bank_mw * 1e-3 * args.scale) for name, cell, _ in instance_power(args.tile_power)
+             if cell == args.bank_master]
+    tile_watts = sum(watts for _, watts in tile)
+    top = [(name, watts * top_factor * args.scale) for name, watts in top_cells]
+    top += [(name, tile_watts) for name in tile_names]
+    top_watts = sum(watts for _, watts in top)
+    tiles = len(tile_names)
 
     write_load(os.path.join(args.work, "ppe_tile", "load.tsv"), tile)
     write_load(os.path.join(args.work, "ppe_top", "load.tsv"), top)
     summary = {"scale": args.scale, "bank_mw": args.bank_mw, "banks": banks, "tiles": tiles,
-               "bank_view_mw": replaced * 1e3,
+               "bank_view_mw": replaced * 1e3, "full_load": heaviest,
+               "tile_factor": tile_factor, "top_factor": top_factor,
                "tile_mw": tile_watts * 1e3, "top_cells_mw": (top_watts - tiles * tile_watts) * 1e3,
                "top_mw": top_watts * 1e3, "tile_power": args.tile_power, "top_power": args.top_power}
     with open(os.path.join(args.work, "load.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
-    print(f"load: {args.scale:g} x full load, every one of {banks} banks at full access, {args.bank_mw:g} mW each"
+    print(f"load: {args.scale:g} x the largest full load, configuration {heaviest['config']} at M = "
+          f"{heaviest['probe_m']}: every tile at the heaviest tile's {heaviest['tile_cells_max']:.3f} mW of cells "
+          f"(sign-off's instance power x {tile_factor:.3f}), the top's cells at {heaviest['top_cells']:.3f} mW "
+          f"(x {top_factor:.3f})")
+    print(f"load: every one of {banks} banks at full access, {args.bank_mw:g} mW each"
           f" (an estimate) in place of {replaced * 1e3 / banks:.3f} mW from its typical-only view")
     print(f"load: tile {summary['tile_mw']:.2f} mW, top {summary['top_mw']:.2f} mW "
           f"({tiles} tiles and {summary['top_cells_mw']:.2f} mW of the top's own cells)")
@@ -209,6 +239,7 @@ def main():
     loading.add_argument("--scale", type=float, required=True)
     loading.add_argument("--bank-master", required=True)
     loading.add_argument("--bank-mw", type=float, required=True)
+    loading.add_argument("--full-load", required=True, help="the power check's largest full load (JSON)")
 
     adding = sub.add_parser("total")
     adding.add_argument("--tile", required=True, help="folder of the tile's analysis")
