@@ -113,7 +113,8 @@ POWER_NETLIST_SOURCES := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.s
 POWER_TABLE     ?= $(POWER_DIR)/power_figures.rst
 POWER_LOAD      := $(POWER_DIR)/full_load.json
 POWER_RUN       ?=
-POWER_JOBS      ?= 3
+# A netlist run keeps about one core busy in 1.8 GB, so six go side by side.
+POWER_JOBS      ?= 6
 
 # Each level's newest final layout, else its placed one. The check copies
 # it first, because a layout run may rewrite it meanwhile.

@@ -473,7 +473,7 @@ def main():
     measuring.add_argument("--tile-netlist", required=True)
     measuring.add_argument("--layout", required=True, help="command line of the power sessions")
     measuring.add_argument("--script", required=True)
-    measuring.add_argument("--jobs", type=int, default=3, help="netlist runs side by side")
+    measuring.add_argument("--jobs", type=int, default=6, help="netlist runs side by side")
     measuring.add_argument("--top-env", type=environment_pairs, required=True, help="NAME=VALUE ... of the top")
     measuring.add_argument("--tile-env", type=environment_pairs, required=True, help="NAME=VALUE ... of the tile")
 
