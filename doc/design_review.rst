@@ -17,7 +17,8 @@ run that covers it. The status column states the outcome of the latest run of
 that test, named as in the run table (``runs/runs.rst``). Findings L1 to L7
 came after the first whole sign-off of the top, L1 from that run and L2 to
 L7 from a review of the routed design for closure. F2 came from the power
-run W3.
+run W3. P1 to P4 came from a review of release 1.1 as a chip integrator reads
+a hand-off.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -272,4 +273,43 @@ run W3.
        now busy 81% of the window.
      - ``make check-power``, power record W4
      - met (W4, C2): 36.6% of full load
+   * - P1
+     - The workloads gave every channel one whole symbol a turn, so a
+       4,096-subcarrier channel had twice the bus time of a 2,048 one and
+       the bus carried 990 probe subcarriers in 1,000 cycles. A
+       4,096-subcarrier tile drew 6.3 mW against 2.05 to 3.3 mW, and the
+       two-channel share depended on the pair (channels 1 and 4 would have
+       drawn about 48% of full load).
+     - high
+     - Each channel's symbols are ready one period of ``10 N`` cycles apart
+       and the bus carries them whole in order of readiness; the testbench
+       fails a symbol outside its period. The shares are judged in the
+       all-4,096, all-2,048 and mixed configurations, each against its own
+       heavier full load of ``M`` = 1 and 2, over windows of whole rounds.
+     - bench rate monitor and its fault (``+rate_fault``); ``make
+       check-power``, power record W5
+     - met (W5): idle 7.3% to 7.4%, two channels 30.1% to 30.6%
+   * - P2
+     - The power check counted time at X as no toggle: 1,024 bank output
+       nets of every tile through the idle run and 17,126 nets of tile 7.
+     - medium
+     - The activity step fails on any net at X in the window. The power
+       runs alone start the bank model from seeded random data and hold its
+       output between reads; functional simulations keep its X.
+     - ``make check-power`` and its self-test; the step failing on release
+       1.1's idle run (record W5)
+     - passed (W5): no net at X in fifteen windows
+   * - P3
+     - The flow's final stage read its constraints before extraction, so an
+       output budget's reference register came from unextracted wires: -5.8
+       ps at ``scan_out[0]`` against sign-off's +53.5 ps.
+     - low
+     - The final stage reads the constraints again over the extracted wires
+       and reports both modes. Hold now agrees within 1.9 ps. The rest is
+       traced to the extraction (up to 17.6 ps on a path) and to the
+       timers' treatment of an output's reference register (78.7 ps at
+       ``scan_out[0]``, where the layout tool takes its early arrival and
+       sign-off its late one); neither was changed.
+     - final report against sign-off, record Q1
+     - open: setup at output ports and extraction differ as stated
 

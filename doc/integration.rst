@@ -240,33 +240,41 @@ The static IR limit is 3% per rail at 1.25 times full load, 2.4% at full
 load. The drops of the tile's grid and the top's grid add, so the limit is
 shared between the levels as listed below. Sign-off holds each level to its
 share at full load. The project's IR check adds both levels at 1.25 times
-full load, each level drawing the power of its own sign-off run, and holds
-the sum to 3%.
+the largest full load of the power check (section 6.3) and holds the sum to
+3%. Each instance's share of its level's power comes from the level's
+sign-off run. The totals are those of the largest full load: every tile at
+the heaviest tile's cell power (4.054 mW), the top's own cells at theirs
+(4.342 mW), and every bank at 2.5 mW at full access.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run I2, 1.25 x full load      Run C2, 1.25 x full load
+Level  Share, full load    Run C2, 1.25 x full load      Run I5, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.21%, VSS 0.18%          VDD 0.18%, VSS 0.15%
-top    1.6%                VDD 2.17%, VSS 1.96%          VDD 1.59%, VSS 1.44%
-sum    2.4%                VDD 2.38%, VSS 2.14% of 3%    VDD 1.78%, VSS 1.60% of 3%
+tile   0.8%                VDD 0.18%, VSS 0.15%          VDD 0.31%, VSS 0.26%
+top    1.6%                VDD 1.59%, VSS 1.44%          VDD 1.71%, VSS 1.55%
+sum    2.4%                VDD 1.78%, VSS 1.60% of 3%    VDD 2.02%, VSS 1.81% of 3%
 =====  ==================  ============================  ============================
 
-Run I2 analysed the layouts of runs T4 and U5 and added 2.5 mW to each
-bank's own power. Run C2 takes each bank at 2.5 mW in place of its view's
-figure, and holds each level to its share scaled to 1.25 x full load (1.0%
-tile, 2.0% top). All 64 banks are taken at full access, the conservative
-bound. With every tile's cells raised to the heaviest tile's full-load power
-the drop is VDD 2.13% (top 1.89%) and VSS 1.91% (run I4, on the same
-layouts). Sign-off's own IR check held the tile at 0.15% and the top at
-1.57% (run C2). Every figure here is an estimate (section 9). The map of
-both rails, drawn by run C2, is ``doc/images/ir_map.png``.
+Run C2 took each level at the power of its own sign-off run, whose workload
+gave a tile's cells 2.4 mW on average over the whole run. Run I5 analysed the
+same layouts at the largest full load of run W5, which raises the tile's
+cells by a factor of 1.69 and the top's by 1.03. Each level is held to its
+share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64 banks are
+taken at full access, the conservative bound. Every figure here is an
+estimate (section 9). The map of both rails, drawn by run I5, is
+``doc/images/ir_map.png``.
 
 6.3 Power
 ---------
 
-The power of the full-load, idle and two-channel workloads is given below,
-as written by ``make check-power`` in run W4. Both shares meet their
-targets, idle at 7.5% and two channels at 36.6% of full load.
+Every channel delivers its symbols at its own rate, one of ``N``
+subcarriers every ``10 N`` cycles, so all eight together carry at most 800
+subcarriers in 1,000 cycles whatever their FFT sizes. The power of the
+full-load, idle and two-channel workloads in three channel configurations is
+given below, as written by ``make check-power`` (run named in the table's
+heading). Each configuration's shares are set against its own full load, the
+heavier of ``M`` = 1 and 2, and every share meets its target. The largest
+full load, that of the mixed configuration, is the hand-off's full-load
+figure and the load of the IR analysis in section 6.2.
 
 .. include:: power_figures.rst
 
@@ -339,5 +347,6 @@ tile power at the top                  each tile draws the 30.5 mW of its own si
 bump pad                               20 um across, an assumption until the package defines it
 power activity                         zero-delay simulation of the routed netlists of both
                                        levels over each workload's window, at TT, without
-                                       glitch power (run W3)
+                                       glitch power; the banks start from seeded random data
+                                       and hold their output between reads (run W5)
 =====================================  ==========================================================

@@ -56,6 +56,9 @@ I4     68e2af3  both      IR at 1.25 x load   --        --      --     --       
 W4     479bf84  both      power at TT         --        --      --     --        --     idle 7.5%, two channels 36.6%
 C2     479bf84  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      release 1.1; same layout as C1
 C2     479bf84  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release 1.1; checks all pass
+Q1     b46d501  both      final stage report  --        --      --     --        --     C2 databases; outputs unchanged
+W5     d8cdccb  both      power at TT         --        --      --     --        --     3 configurations: idle 7.4%, two 30.6%
+I5     aef9007  both      IR at 1.25 x load   --        --      --     --        --     C2 layouts: VDD 2.02%, VSS 1.81%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -98,4 +101,8 @@ Record                                 Decision
                                        rounds: 36.6%, met; channel 7's x traced
 ``c2_clean_release.rst``               clean build and release 1.1 of both levels,
                                        every project check passing (C2)
+``q1_final_report.rst``               the final stage's report against sign-off: port
+                                       references after extraction, what still differs
+``w5_channel_rates.rst``               workloads at each channel's symbol rate, shares
+                                       in three configurations, no net at X
 =====================================  ===================================================
