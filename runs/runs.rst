@@ -59,6 +59,8 @@ C2     479bf84  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0        
 Q1     b46d501  both      final stage report  --        --      --     --        --     C2 databases; outputs unchanged
 W5     d8cdccb  both      power at TT         --        --      --     --        --     3 configurations: idle 7.4%, two 30.6%
 I5     aef9007  both      IR at 1.25 x load   --        --      --     --        --     C2 layouts: VDD 2.02%, VSS 1.81%
+D1     4f3cd57  ppe_tile  drc, 3 more seeds   --        --      --     --        0      133 of 252 windows, 52.8%
+D2     4f3cd57  ppe_top   drc, 2 of 3 seeds   --        --      --     --        0      1,282 of 2,888 so far, 44.4%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -105,4 +107,6 @@ Record                                 Decision
                                        references after extraction, what still differs
 ``w5_channel_rates.rst``               workloads at each channel's symbol rate, shares
                                        in three configurations, no net at X
+``d1_drc_coverage.rst``                drc of the release 1.1 layouts on three more
+                                       draws of windows per level (D1, D2)
 =====================================  ===================================================
