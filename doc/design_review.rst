@@ -312,4 +312,15 @@ a hand-off.
        sign-off its late one); neither was changed.
      - final report against sign-off, record Q1
      - open: setup at output ports and extraction differ as stated
+   * - P4
+     - Sign-off's drc check ran the deck on a draw of a fifth of each
+       layout's 10 um windows (578 of the top's 2,888), and no document said
+       so.
+     - medium
+     - Three further draws of each level on the release layouts, seeds
+       chosen so that the draws together cover the most windows, and the
+       share stated in the README.
+     - drc runs D1 and D2, record ``runs/d1_drc_coverage.rst``
+     - passed (D1, D2): 133 of 252 tile windows (52.8%), 1,542 of 2,888
+       top windows (53.4%), no violation
 

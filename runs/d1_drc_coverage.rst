@@ -133,11 +133,11 @@ Seed   Drawn   New    Union          drc result                    Time    Jobs
 0      578     578    578 (20.0%)    PASS, 3 of 3 items (C2)       4386 s  8
 291    578     391    969 (33.6%)    PASS, 3 of 3 items            7212 s  4
 25     578     313    1282 (44.4%)   PASS, 3 of 3 items            7280 s  4
-240    578     260    1542 (53.4%)   running at this writing       --      4
+240    578     260    1542 (53.4%)   PASS, 3 of 3 items            7224 s  4
 =====  ======  =====  =============  ============================  ======  ====
 
-``scripts/drc_windows.py`` on the three folders whose runs have passed
-(it read seed 25's window files before that run had ended)::
+``scripts/drc_windows.py`` on the first three folders (it read seed 25's
+window files before that run had ended)::
 
     die 755.460 x 377.730 um: 76 columns of 9.9403 um, 38 lines of 9.9403 um, 2888 windows
     build/signoff/ppe_top: 578 windows, 578 new, union 578 of 2888 (20.0%)
@@ -145,17 +145,12 @@ Seed   Drawn   New    Union          drc result                    Time    Jobs
     DRC/ppe_top-seed25: 578 windows, 313 new, union 1282 of 2888 (44.4%); the run has not ended
     covered 1282 of 2888 windows (44.4%); 1606 in no run (55.6%)
 
-Run D2 is not complete: the run of seed 240 was still going when this
-record was written (started 21:10 UTC, folder
-``/var/cache/itacare-ppe/drc/ppe_top-seed240``; after 53 minutes the deck
-had started on 170 of its 578 windows), so its result is not counted. Its
-windows are known from the window files that its cut had written: with
-them the union is 1,542 of 2,888 (53.4%); without them it is 1,282
-(44.4%), below half.
-Until the run of seed 240 has passed, the top stands at 44.4%.
+The window files of seed 240, read by the same script before its run
+ended, add 260 windows, so the four draws cover 1,542 of the 2,888 windows
+(53.4%). Its run then passed, after 2 h 0 min.
 
-The runs of seeds 291 and 25 took 2 h 0 min and 2 h 1 min from start to
-end, on a machine that other work kept busy (a load of about 20 on 15
+The runs of seeds 291, 25 and 240 took 2 h 0 min, 2 h 1 min and 2 h 0 min
+from start to end, on a machine that other work kept busy (a load of about 20 on 15
 cores); the cut of the 578 windows alone took about 14 minutes of each.
 Their drc lines::
 
@@ -167,6 +162,11 @@ Their drc lines::
     seed 25   PASS  drc          3 of 3 items passed, 7280 s
                       note: the deck ran on 578 of the die's 2888 windows; --seed draws others
                       note: 563782 markers lie in 17 rules that stock blocks break too, and are not judged
+              SIGNOFF PARTIAL ppe_top (not signed off): 1 passed; not run: lock, design, ...
+
+    seed 240  PASS  drc          3 of 3 items passed, 7224 s
+                      note: the deck ran on 578 of the die's 2888 windows; --seed draws others
+                      note: 559484 markers lie in 17 rules that stock blocks break too, and are not judged
               SIGNOFF PARTIAL ppe_top (not signed off): 1 passed; not run: lock, design, ...
 
 The items are those of the tile's runs; here too every marker lies in a
@@ -185,12 +185,9 @@ from the release run's routing dump, the way the draw weighs windows, the
 draw alone 40.1%); the median window left out holds 59 of them, the median
 drawn one 11,420.
 
-**Top.** With the runs that have passed (seeds 0, 291 and 25), 1,606 of
-the 2,888 windows (55.6%) are in no draw: 1,019 lie wholly on a tile, 305
-partly and 282 off the tiles. With the draw of seed 240 once its run has
-passed, 1,346 (46.6%) would be left: 857 wholly on a tile, 263 partly and
-226 off them. The four draws hold 98.0% of the top's own signal wire
-shapes (three draws 97.2%, the release draw alone 87.5%).
+**Top.** 1,346 of the 2,888 windows (46.6%) are in no draw: 857 lie
+wholly on a tile, 263 partly and 226 off the tiles. The four draws hold
+98.0% of the top's own signal wire shapes (the release draw alone 87.5%).
 
 Of the top's 2,888 windows, 1,632 lie wholly on one of the eight tiles,
 496 partly and 760 off them. The tiles' shapes in the top's GDS are the
@@ -216,7 +213,8 @@ build/ppe_top/ppe_top.gds      dfd4c2264e59e5dbce792db3e03b4e1f81754ef76ca075d54
 =============================  ================================================================
 
 The top's GDS holds the tile's layout, placed eight times. The draws are
-fixed by the layout and the seed, so a later release whose GDS files have
-the same sha256 is covered by these same draws and needs no new runs. A GDS streamed again
-has another sha256 even with the same layout (a new time stamp in its
-header, as before run T4), and this record does not speak for it.
+fixed by the layout and the seed. The GDS files of release 1.2 (run C3)
+have other sha256 sums, but compared record by record they differ only in
+the dates of the library and cell headers, and their DEF, netlist and SPEF
+are byte-identical to those of run C2, so these draws cover release 1.2 as
+well.

@@ -60,7 +60,7 @@ Q1     b46d501  both      final stage report  --        --      --     --       
 W5     d8cdccb  both      power at TT         --        --      --     --        --     3 configurations: idle 7.4%, two 30.6%
 I5     aef9007  both      IR at 1.25 x load   --        --      --     --        --     C2 layouts: VDD 2.02%, VSS 1.81%
 D1     4f3cd57  ppe_tile  drc, 3 more seeds   --        --      --     --        0      133 of 252 windows, 52.8%
-D2     4f3cd57  ppe_top   drc, 2 of 3 seeds   --        --      --     --        0      1,282 of 2,888 so far, 44.4%
+D2     4f3cd57  ppe_top   drc, 3 more seeds   --        --      --     --        0      1,542 of 2,888 windows, 53.4%
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -103,7 +103,7 @@ Record                                 Decision
                                        rounds: 36.6%, met; channel 7's x traced
 ``c2_clean_release.rst``               clean build and release 1.1 of both levels,
                                        every project check passing (C2)
-``q1_final_report.rst``               the final stage's report against sign-off: port
+``q1_final_report.rst``                the final stage's report against sign-off: port
                                        references after extraction, what still differs
 ``w5_channel_rates.rst``               workloads at each channel's symbol rate, shares
                                        in three configurations, no net at X
