@@ -288,7 +288,7 @@ a hand-off.
        heavier full load of ``M`` = 1 and 2, over windows of whole rounds.
      - bench rate monitor and its fault (``+rate_fault``); ``make
        check-power``, power record W5
-     - met (W5): idle 7.3% to 7.4%, two channels 30.1% to 30.6%
+     - met (W5, C3): idle 7.3% to 7.4%, two channels 30.1% to 30.6%
    * - P2
      - The power check counted time at X as no toggle: 1,024 bank output
        nets of every tile through the idle run and 17,126 nets of tile 7.
@@ -298,7 +298,7 @@ a hand-off.
        output between reads; functional simulations keep its X.
      - ``make check-power`` and its self-test; the step failing on release
        1.1's idle run (record W5)
-     - passed (W5): no net at X in fifteen windows
+     - passed (W5, C3): no net at X in fifteen windows
    * - P3
      - The flow's final stage read its constraints before extraction, so an
        output budget's reference register came from unextracted wires: -5.8

@@ -247,21 +247,22 @@ the heaviest tile's cell power (4.054 mW), the top's own cells at theirs
 (4.342 mW), and every bank at 2.5 mW at full access.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run C2, 1.25 x full load      Run I5, 1.25 x full load
+Level  Share, full load    Run C2, 1.25 x full load      Run C3, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.18%, VSS 0.15%          VDD 0.31%, VSS 0.26%
+tile   0.8%                VDD 0.18%, VSS 0.15%          VDD 0.33%, VSS 0.25%
 top    1.6%                VDD 1.59%, VSS 1.44%          VDD 1.71%, VSS 1.55%
-sum    2.4%                VDD 1.78%, VSS 1.60% of 3%    VDD 2.02%, VSS 1.81% of 3%
+sum    2.4%                VDD 1.78%, VSS 1.60% of 3%    VDD 2.04%, VSS 1.80% of 3%
 =====  ==================  ============================  ============================
 
-Run C2 took each level at the power of its own sign-off run, whose workload
-gave a tile's cells 2.4 mW on average over the whole run. Run I5 analysed the
-same layouts at the largest full load of run W5, which raises the tile's
-cells by a factor of 1.69 and the top's by 1.03. Each level is held to its
-share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64 banks are
-taken at full access, the conservative bound. Every figure here is an
-estimate (section 9). The map of both rails, drawn by run I5, is
-``doc/images/ir_map.png``.
+Run C2 took each level at the power of its own sign-off run, a tile's cells
+at their mean over the whole workload run. Run C3 analysed the same layouts
+at the largest full load of its power check, which raises the tile's cells
+by a factor of 1.85 and the top's by 1.16 over their sign-off figures (run
+I5, with release 1.1's sign-off power as the distribution, read VDD 2.02%
+and VSS 1.81%). Each level is held to its share scaled to 1.25 x full load
+(1.0% tile, 2.0% top). All 64 banks are taken at full access, the
+conservative bound. Every figure here is an estimate (section 9). The map
+of both rails, drawn by run C3, is ``doc/images/ir_map.png``.
 
 6.3 Power
 ---------

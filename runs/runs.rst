@@ -61,6 +61,8 @@ W5     d8cdccb  both      power at TT         --        --      --     --       
 I5     aef9007  both      IR at 1.25 x load   --        --      --     --        --     C2 layouts: VDD 2.02%, VSS 1.81%
 D1     4f3cd57  ppe_tile  drc, 3 more seeds   --        --      --     --        0      133 of 252 windows, 52.8%
 D2     4f3cd57  ppe_top   drc, 3 more seeds   --        --      --     --        0      1,542 of 2,888 windows, 53.4%
+C3     5411fbe  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      release 1.2; same layout as C2
+C3     5411fbe  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release 1.2; checks all pass
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -109,4 +111,6 @@ Record                                 Decision
                                        in three configurations, no net at X
 ``d1_drc_coverage.rst``                drc of the release 1.1 layouts on three more
                                        draws of windows per level (D1, D2)
+``c3_clean_release.rst``               clean build and release 1.2 of both levels with
+                                       the lock check, every project check passing (C3)
 =====================================  ===================================================

@@ -1,16 +1,46 @@
 name,figure,value
-ppe_tile,bench_cycles,92418
+ppe_tile,bench_cycles,40960
 ppe_tile,bench_finalize_cycles,12533
-ppe_tile,bench_idle_end_ns,23931
-ppe_tile,bench_idle_start_ns,493
-ppe_tile,bench_two_channel_cycles,76054
-ppe_tile,bench_two_channel_end_ns,84976
-ppe_tile,bench_two_channel_start_ns,10704
-ppe_tile,bench_workload_beats_per_kcycle,842
-ppe_tile,bench_workload_end_ns,92987
-ppe_tile,bench_workload_probe_subcarriers_per_kcycle,990
+ppe_tile,bench_idle_beats_per_kcycle,0
+ppe_tile,bench_idle_bus_subcarriers_per_kcycle,800
+ppe_tile,bench_idle_end_ns,58509
+ppe_tile,bench_idle_probe_subcarriers_per_kcycle,0
+ppe_tile,bench_idle_start_ns,18509
+ppe_tile,bench_idle_window_cycles,40960
+ppe_tile,bench_two_channel_beats_per_kcycle,200
+ppe_tile,bench_two_channel_bus_subcarriers_per_kcycle,800
+ppe_tile,bench_two_channel_cycles,40960
+ppe_tile,bench_two_channel_end_ns,52751
+ppe_tile,bench_two_channel_probe_subcarriers_per_kcycle,197
+ppe_tile,bench_two_channel_round_cycles_ch1,40960
+ppe_tile,bench_two_channel_round_cycles_ch4,40960
+ppe_tile,bench_two_channel_rounds_ch1,1
+ppe_tile,bench_two_channel_rounds_ch4,1
+ppe_tile,bench_two_channel_start_ns,12751
+ppe_tile,bench_two_channel_window_cycles,40960
+ppe_tile,bench_workload_beats_per_kcycle,650
+ppe_tile,bench_workload_bus_subcarriers_per_kcycle,800
+ppe_tile,bench_workload_end_ns,60751
+ppe_tile,bench_workload_probe_subcarriers_per_kcycle,795
 ppe_tile,bench_workload_responses,29
-ppe_tile,bench_workload_start_ns,2735
+ppe_tile,bench_workload_round_cycles_ch0,40960
+ppe_tile,bench_workload_round_cycles_ch1,40960
+ppe_tile,bench_workload_round_cycles_ch2,20480
+ppe_tile,bench_workload_round_cycles_ch3,40960
+ppe_tile,bench_workload_round_cycles_ch4,40960
+ppe_tile,bench_workload_round_cycles_ch5,20480
+ppe_tile,bench_workload_round_cycles_ch6,40960
+ppe_tile,bench_workload_round_cycles_ch7,20480
+ppe_tile,bench_workload_rounds_ch0,1
+ppe_tile,bench_workload_rounds_ch1,1
+ppe_tile,bench_workload_rounds_ch2,2
+ppe_tile,bench_workload_rounds_ch3,1
+ppe_tile,bench_workload_rounds_ch4,1
+ppe_tile,bench_workload_rounds_ch5,2
+ppe_tile,bench_workload_rounds_ch6,1
+ppe_tile,bench_workload_rounds_ch7,2
+ppe_tile,bench_workload_start_ns,20751
+ppe_tile,bench_workload_window_cycles,40960
 ppe_tile,cell_area_um2,5960.61
 ppe_tile,core_area_um2,23470.7
 ppe_tile,die_area_um2,23806.5
@@ -19,23 +49,53 @@ ppe_tile,exceptions,16
 ppe_tile,hold_slack_ns,0.010179
 ppe_tile,max_delays_ns,0.976562
 ppe_tile,period_ns,0.976562
-ppe_tile,power_mw,29.4244
+ppe_tile,power_mw,28.4662
 ppe_tile,setup_slack_ns,0.033231
 ppe_tile,synth_cells,36559
 ppe_tile,timed_endpoints,30104
 ppe_tile,wire_length_um,268947
-ppe_top,bench_cycles,92418
+ppe_top,bench_cycles,40960
 ppe_top,bench_finalize_cycles,12533
-ppe_top,bench_idle_end_ns,23931
-ppe_top,bench_idle_start_ns,493
-ppe_top,bench_two_channel_cycles,76054
-ppe_top,bench_two_channel_end_ns,84976
-ppe_top,bench_two_channel_start_ns,10704
-ppe_top,bench_workload_beats_per_kcycle,842
-ppe_top,bench_workload_end_ns,92987
-ppe_top,bench_workload_probe_subcarriers_per_kcycle,990
+ppe_top,bench_idle_beats_per_kcycle,0
+ppe_top,bench_idle_bus_subcarriers_per_kcycle,800
+ppe_top,bench_idle_end_ns,58509
+ppe_top,bench_idle_probe_subcarriers_per_kcycle,0
+ppe_top,bench_idle_start_ns,18509
+ppe_top,bench_idle_window_cycles,40960
+ppe_top,bench_two_channel_beats_per_kcycle,200
+ppe_top,bench_two_channel_bus_subcarriers_per_kcycle,800
+ppe_top,bench_two_channel_cycles,40960
+ppe_top,bench_two_channel_end_ns,52751
+ppe_top,bench_two_channel_probe_subcarriers_per_kcycle,197
+ppe_top,bench_two_channel_round_cycles_ch1,40960
+ppe_top,bench_two_channel_round_cycles_ch4,40960
+ppe_top,bench_two_channel_rounds_ch1,1
+ppe_top,bench_two_channel_rounds_ch4,1
+ppe_top,bench_two_channel_start_ns,12751
+ppe_top,bench_two_channel_window_cycles,40960
+ppe_top,bench_workload_beats_per_kcycle,650
+ppe_top,bench_workload_bus_subcarriers_per_kcycle,800
+ppe_top,bench_workload_end_ns,60751
+ppe_top,bench_workload_probe_subcarriers_per_kcycle,795
 ppe_top,bench_workload_responses,29
-ppe_top,bench_workload_start_ns,2735
+ppe_top,bench_workload_round_cycles_ch0,40960
+ppe_top,bench_workload_round_cycles_ch1,40960
+ppe_top,bench_workload_round_cycles_ch2,20480
+ppe_top,bench_workload_round_cycles_ch3,40960
+ppe_top,bench_workload_round_cycles_ch4,40960
+ppe_top,bench_workload_round_cycles_ch5,20480
+ppe_top,bench_workload_round_cycles_ch6,40960
+ppe_top,bench_workload_round_cycles_ch7,20480
+ppe_top,bench_workload_rounds_ch0,1
+ppe_top,bench_workload_rounds_ch1,1
+ppe_top,bench_workload_rounds_ch2,2
+ppe_top,bench_workload_rounds_ch3,1
+ppe_top,bench_workload_rounds_ch4,1
+ppe_top,bench_workload_rounds_ch5,2
+ppe_top,bench_workload_rounds_ch6,1
+ppe_top,bench_workload_rounds_ch7,2
+ppe_top,bench_workload_start_ns,20751
+ppe_top,bench_workload_window_cycles,40960
 ppe_top,cell_area_um2,2846.91
 ppe_top,core_area_um2,73122.1
 ppe_top,die_area_um2,285360
@@ -44,7 +104,7 @@ ppe_top,exceptions,16
 ppe_top,hold_slack_ns,0.012048
 ppe_top,max_delays_ns,0.976562
 ppe_top,period_ns,0.976562
-ppe_top,power_mw,248.201
+ppe_top,power_mw,247.742
 ppe_top,setup_slack_ns,0.049153
 ppe_top,synth_cells,7353
 ppe_top,timed_endpoints,16046

@@ -73,15 +73,13 @@ that commit; its table names the commit current when the report was written.
 No net was at X in any of the fifteen windows. In mW of standard cells, both
 levels with their clock trees:
 
-=============  =========  =========  ===========  ==========  ============  ===========
-Configuration  Full load  Full load  Two         Two         Idle          Shares,
-               M = 1      M = 2      channels    channels                  idle and two
-                                     M = 1       M = 2                     channels
-=============  =========  =========  ===========  ==========  ============  ===========
-4096           34.227     21.767     10.383      7.316       2.523         7.4%, 30.3%
-2048           34.232     21.952     10.459      7.371       2.524         7.4%, 30.6%
-mixed          34.673     21.837     10.451      7.391       2.523         7.3%, 30.1%
-=============  =========  =========  ===========  ==========  ============  ===========
+=============  ================  ================  ===================  ===================  =====  ===========================
+Configuration  Full load, M = 1  Full load, M = 2  Two channels, M = 1  Two channels, M = 2  Idle   Idle and two-channel shares
+=============  ================  ================  ===================  ===================  =====  ===========================
+4096           34.227            21.767            10.383               7.316                2.523  7.4%, 30.3%
+2048           34.232            21.952            10.459               7.371                2.524  7.4%, 30.6%
+mixed          34.673            21.837            10.451               7.391                2.523  7.3%, 30.1%
+=============  ================  ================  ===================  ===================  =====  ===========================
 
 Every share meets its target (idle at most 15%, two channels at most 38%)
 in every configuration. ``M`` = 1 is the heavier full load everywhere,

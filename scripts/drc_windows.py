@@ -1,29 +1,13 @@
 # ===========================================================================
-# drc_windows.py   Which 10 um windows of the die the ASAP7 drc check ran on
+# drc_windows.py   Windows of the die that drc runs covered
 # ===========================================================================
 #
-# On ASAP7 sign-off's drc check runs the deck on a draw of the die's 10 um
-# windows (at least 36, or a fifth of them), and --seed draws others. Each
-# run leaves one layout per window, drc/window<N>.gds, holding every shape
-# that touches the window grown by 0.6 um (whole, not clipped) and the
-# nearest tap cell. This script names the window of each such file and
-# adds up the windows of several runs. It reads shapes' outlines only: it
-# runs and checks no rule of the deck.
-#
-# The grid is that of the check: the die's outline (the bounding box of the
-# design's top cell in the GDS that the check read) cut into
-# ceil(width / 10) columns and ceil(height / 10) lines of equal size. A
-# window is the grid square whose grown outline touches the most shapes of
-# its file; every shape but those of the added tap touches it.
+# Each drc run leaves drc/window<N>.gds for every window it drew, holding
+# the shapes that touch the window grown by 0.6 um and the nearest tap.
+# A file's window is the grid square that touches the most of its shapes.
+# Only outlines are read; no rule of the deck is checked.
 #
 #   python3 scripts/drc_windows.py build/ppe_tile/ppe_tile.gds RUN [RUN ...]
-#
-# RUN is a signoff --out folder (or its drc folder). A folder that has no
-# window files, whose cutting has not ended (no window*.log.cmd yet), or
-# whose report.json gives another count of windows, stops the script with
-# exit 1. --list prints each run's windows, --missing the windows in no
-# run.
-# ===========================================================================
 
 import argparse
 import json
