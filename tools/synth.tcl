@@ -60,10 +60,12 @@ set_clock_gating -off
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-# Instantiated clock gates stay, also those that are always enabled.
-set instantiated_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-if {[llength $instantiated_gates]} {
-    set_dont_touch $instantiated_gates
+# Kit cells that the source instantiates stay: clock gates, also those that
+# are always enabled, and the tie cells and read terms of REVISION. Its
+# spare ties drive nothing until a metal-only change connects them.
+set instantiated_cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
+if {[llength $instantiated_cells]} {
+    set_dont_touch $instantiated_cells
 }
 
 # ---------------------------------------------------------------------------
