@@ -5,5 +5,6 @@ rtl/top_ranging.sv
 rtl/top_arbiter.sv
 rtl/top_output_fifo.sv
 rtl/top_ring_master.sv
+rtl/top_revision.sv
 rtl/top_regs.sv
 rtl/ppe_top.sv

@@ -16,6 +16,7 @@ module top_regs (
 );
 
     localparam logic [15:0] BLOCK_ID = 16'h5050;
+    localparam logic [15:0] REVISION = 16'h0103;
 
     // Ring-domain registers
     logic [7:0]  tile_enable_ring;
@@ -28,11 +29,26 @@ module top_regs (
             tile_enable_ring <= register_write_data;
     end
 
+    // REVISION bits come from tie cells, which a metal-only change can
+    // swap. Synthesis would fold a constant into the case below.
+    logic        revision_select;
+    logic [15:0] revision_read;
+
+    assign revision_select = register_address == 8'h03;
+
+    top_revision #(
+        .VALUE (REVISION)
+    ) u_revision (
+        .select    (revision_select),
+        .read_data (revision_read)
+    );
+
     always_comb begin
         case (register_address)
             8'h00:   register_read_data = BLOCK_ID;
             8'h01:   register_read_data = {8'h00, tile_enable_ring};
             8'h02:   register_read_data = responses_ring;
+            8'h03:   register_read_data = revision_read;
             default: register_read_data = 16'h0000;
         endcase
     end

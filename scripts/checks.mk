@@ -103,7 +103,8 @@ check-scan-selftest:
 POWER_DIR       := $(BUILD)/power
 POWER_BENCH     := $(POWER_DIR)/bench/power_bench
 POWER_FILES     := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/fakeram_256x128.v \
-                   sim/ICGx1_ASAP7_75t_R.v -f rtl/ppe_top.f tb/ppe_tb.sv scripts/power_trace.cpp
+                   sim/ICGx1_ASAP7_75t_R.v sim/TIEHIx1_ASAP7_75t_R.v sim/TIELOx1_ASAP7_75t_R.v \
+                   sim/AND2x2_ASAP7_75t_R.v -f rtl/ppe_top.f tb/ppe_tb.sv scripts/power_trace.cpp
 POWER_SOURCES   := $(filter-out -f,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl/*.sv)
 
 # The RTL bench gives each workload's window, and the routed netlists run

@@ -145,6 +145,7 @@ module ring_master_tb;
             8'h00:   return 16'h5050;
             8'h01:   return {8'h00, enable_model};
             8'h02:   return responses_model;
+            8'h03:   return 16'h0103;
             default: return 16'h0000;
         endcase
     endfunction

@@ -8,13 +8,15 @@ work=${BUILD:-build}/unit-top
 mkdir -p "$work"
 
 gates="sim/ICGx1_ASAP7_75t_R.v rtl/ppe_clock_gate.sv"
+ties="sim/TIEHIx1_ASAP7_75t_R.v sim/TIELOx1_ASAP7_75t_R.v sim/AND2x2_ASAP7_75t_R.v"
 
 declare -A sources
 sources[fft_capture]="$gates rtl/top_fft_capture.sv"
 sources[ranging]="$gates rtl/top_ranging.sv"
 sources[stream]="$gates rtl/top_skid_buffer.sv rtl/top_arbiter.sv rtl/top_output_fifo.sv"
-sources[ring_master]="$gates rtl/ppe_sync.sv rtl/top_ring_master.sv rtl/top_regs.sv tests/unit/top/ring_node_model.sv"
-sources[top]="$gates rtl/ppe_sync.sv rtl/ppe_reset_sync.sv tests/unit/top/tile_model.sv
+sources[ring_master]="$gates $ties rtl/ppe_sync.sv rtl/top_ring_master.sv rtl/top_revision.sv rtl/top_regs.sv
+    tests/unit/top/ring_node_model.sv"
+sources[top]="$gates $ties rtl/ppe_sync.sv rtl/ppe_reset_sync.sv tests/unit/top/tile_model.sv
     $(grep -v '^-f' rtl/ppe_top.f | tr '\n' ' ')"
 
 tests=${*:-fft_capture ranging stream ring_master top}
