@@ -185,7 +185,15 @@ Address  Name            Type  Reset   Function
 0x00     ID              RO    0x5050  block identifier
 0x01     TILE_ENABLE     RW    0x00FF  bit ``c`` enables the tile of channel ``c``
 0x02     RESPONSES       RO    0       responses sent on the stream (16-bit count)
+0x03     REVISION        RO    0x0103  bits 15:8 hold the major and bits 7:0 the
+                                       minor release number of the layout
 =======  ==============  ====  ======  ==============================================
+
+``REVISION`` tells one layout from another. It holds no state: each bit is
+driven by a tie cell, so neither reset changes it and a write has no effect.
+A tie cell of the other value is placed beside every bit, so that a later
+release can change the value in metal layers alone. This release reads
+0x0103 (release 1.3).
 
 4.3 Tile registers
 ------------------
@@ -211,8 +219,9 @@ Unused bits read zero. Writable registers live in the ring domain and reach
 the core domain through a handshake, within 8 ``ring_clk`` cycles of the data
 word. The tile copies them into working registers at each probe start, so a
 write affects the next response, never the current one. Read-only registers
-other than ID are core-domain values that the ring side samples at least
-once every 8 ``ring_clk`` cycles, so a read returns a value at most that old.
+other than ID and REVISION are core-domain values that the ring side samples
+at least once every 8 ``ring_clk`` cycles, so a read returns a value at most
+that old.
 Counters wrap. ``DROP_COUNT``, ``RESPONSE_COUNT``, ``SEQUENCE`` and
 ``RESPONSES`` clear at a core reset. The core side's copy of ``TILE_ENABLE``
 returns to 0x00FF at a core reset and takes the ring's value again within 8
