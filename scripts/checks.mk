@@ -1,5 +1,5 @@
 # ===========================================================================
-# checks.mk   Four-state, clock-gating, scan shift and power checks
+# checks.mk   Four-state, gating, scan, REVISION and power checks
 # ===========================================================================
 
 BUILD           ?= build
@@ -17,16 +17,16 @@ TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
 TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
 .PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
-        check-gating check-gating-selftest check-scan check-scan-selftest
+        check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest
 
 # The IR check loads the largest full load that the power check measured.
-checks: check-fourstate check-gating check-scan check-power-ir check-flat-timing
+checks: check-fourstate check-gating check-scan check-revision check-power-ir check-flat-timing
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
-checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-power-selftest \
-                 check-ir-selftest check-flat-timing-selftest
+checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-revision-selftest \
+                 check-power-selftest check-ir-selftest check-flat-timing-selftest
 
 # ---------------------------------------------------------------------------
 # Four-state simulation from X
@@ -95,6 +95,40 @@ check-scan-selftest:
 	! $(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_unbalanced --balance 0,7 --balance-pct 2 \
 	    ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS) > $(CHECKS_DIR)/scan_unbalanced.out
 	grep "^MISS scan_longest_over_mean_pct" $(CHECKS_DIR)/scan_unbalanced.out
+
+# ---------------------------------------------------------------------------
+# REVISION with each bit moved to its spare tie
+# ---------------------------------------------------------------------------
+
+# Both routed netlists, the tiles included, since every ring word passes
+# them. A synthesized top can stand in before the layout exists, for
+# example REVISION_NETLIST=build/ppe_top/synth/ppe_top.v.
+REVISION_NETLIST      ?= $(BUILD)/ppe_top/13_final.v
+REVISION_TILE_NETLIST ?= $(BUILD)/ppe_tile/13_final.v
+REVISION_VALUE        ?= 0103
+REVISION_DIR          := $(CHECKS_DIR)/revision
+
+REVISION_CHECK  = python3 scripts/revision_check.py --simulate "$(SIMULATE_NETLIST)" --cells $(CELL_MODELS) \
+                      --sram sim/fakeram_256x128.v --package tb/ppe_bench_pkg.sv \
+                      --testbench tests/revision/revision_tb.sv --value $(REVISION_VALUE)
+
+check-revision:
+	$(REVISION_CHECK) --work $(REVISION_DIR) $(REVISION_NETLIST) $(REVISION_TILE_NETLIST)
+
+# Copies with bit 5 read from its spare tie and with the spare tie of bit 9
+# removed, and a top netlist that does not exist
+check-revision-selftest:
+	mkdir -p $(REVISION_DIR)
+	! $(REVISION_CHECK) --work $(REVISION_DIR)/spare_fed --fault feed-from-spare:5 \
+	    $(REVISION_NETLIST) $(REVISION_TILE_NETLIST) > $(REVISION_DIR)/spare_fed.out
+	grep "^REVISION FAIL: after reset" $(REVISION_DIR)/spare_fed.out
+	grep -q "^REVISION FAIL: bit 5: the tie in use" $(REVISION_DIR)/spare_fed.out
+	! $(REVISION_CHECK) --work $(REVISION_DIR)/spare_removed --fault remove-spare:9 \
+	    $(REVISION_NETLIST) $(REVISION_TILE_NETLIST) > $(REVISION_DIR)/spare_removed.out
+	grep "^FAIL: bit 9: no instance u_regs.u_revision.g_bit\[9\].u_tie_" $(REVISION_DIR)/spare_removed.out
+	! $(REVISION_CHECK) --work $(REVISION_DIR)/missing $(REVISION_DIR)/missing/ppe_top.v \
+	    $(REVISION_TILE_NETLIST) > $(REVISION_DIR)/missing.out
+	grep "^FAIL: .*ppe_top.v does not exist" $(REVISION_DIR)/missing.out
 
 # ---------------------------------------------------------------------------
 # Idle and two-channel power against full load, in each configuration
