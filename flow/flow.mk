@@ -75,8 +75,8 @@ SHARED_STAGES   := scan_swap global_place scan_stitch detail_place
 # the file: floorplan, bank row or tiles, pins, power grid, placement, scan,
 # clock tree and routing. A stage reruns only when one of those changes.
 # The tile's floorplan derives its width from the bank row.
-ppe_tile_SECTIONS        := 2 2 3 4 6 5 6 5
-ppe_top_SECTIONS         := 1 2 3 4 6 5 6 5
+ppe_tile_SECTIONS        := 2 2 3 4 6 6 6 5
+ppe_top_SECTIONS         := 1 2 3 4 6 6 6 5
 ROUTE_SECTIONS           := 7 8 8 8 8
 SECTIONS_DIR             := $(CONTENT_DIR)/sections
 
@@ -193,6 +193,9 @@ $(ppe_top_DB2) $(ppe_top_DB7) $(ppe_top_ROUTE_DB1): $(call content,$(FLOW_DIR)/w
 # The tile's floorplan and the flop swap of both levels take the scan twins
 # of the kit's flip-flops.
 $(ppe_tile_DB1) $(ppe_tile_DB5) $(ppe_top_DB5): $(call content,$(FLOW_DIR)/scan_cells.tcl)
+
+# Global placement of both levels adds the spare groups.
+$(ppe_tile_DB6) $(ppe_top_DB6): $(call content,$(FLOW_DIR)/spares.tcl)
 
 # GDS from the final DEF, the kit's cells kept as instances. The bank ships
 # no layout and stays an empty cell.

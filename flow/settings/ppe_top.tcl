@@ -80,6 +80,24 @@ set place_density       0.55
 set place_seed          1
 set setup_margin        10.0       ;# ps kept in hand by the placement repair
 
+# Spares: about 1% of the logic cells in groups, each of two NAND2, two
+# NOR2, two inverters, an AO22 (the kit has no MUX2), a buffer, an AOI21 or
+# OAI21 in turn, a scan flop and a tie cell that holds the inputs low.
+set spare_prefix        spare_
+set spare_share         0.01       ;# spare cells over logic cells
+set spare_bin           10.0       ;# um, bins of the logic region
+set spare_bin_fill      0.5        ;# of the mean bin count, for a bin of logic
+set spare_cells         {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                         INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set spare_complex       {AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_near          {arbiter     {u_arbiter.request* u_arbiter.grant* u_arbiter.above_mask* u_arbiter.state*}
+                         ranging     {u_ranging.*}
+                         ring_master {u_ring_master.*}
+                         ring_node   {u_regs.*}}
+set kept_cells          {u_regs.u_revision.*}  ;# REVISION ties and read terms
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
