@@ -94,6 +94,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
+# The spare cells (spare_*) have inputs tied low and open outputs. The
+# structure check finds no constant output among them, and an allowance
+# that matches no finding fails it, so they need no [[allow]] entry.
+
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]

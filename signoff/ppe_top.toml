@@ -99,6 +99,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan; the top's own registers are stitched by location into chain 9 (ring_clk) and behind each tile's core_clk chains into chains 0 to 6 and 8, which then drive scan_out"
 
+# The spare cells (spare_*) have inputs tied low and open outputs. The
+# structure check finds no constant output among them, and an allowance
+# that matches no finding fails it, so they need no [[allow]] entry.
+
 # ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------
