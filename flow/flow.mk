@@ -217,13 +217,17 @@ $(TOP_GDS): $(ppe_top_ROUTED) $(TILE_GDS) $(TILE_LEF) $(call content,$(FLOW_DIR)
 	    -rd block_gds_files="$(TILE_GDS)" -rd empty_cells="$(BANK_MASTER)" \
 	    -r $(FLOW_DIR)/stream_gds.py > $(ppe_top_DIR)/logs/gds.log 2>&1 || { tail $(ppe_top_DIR)/logs/gds.log; exit 1; }
 
-# The routed tile's LEF and timing views, each corner in a session of its own
+# The routed tile's LEF and timing views, each mode and corner in a session
+# of its own. The functional views keep the plain names, which the top's
+# layout reads.
 ROUTED_VIEWS_DIR := $(ppe_tile_DIR)/routed
-ROUTED_VIEWS     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS_DIR)/ppe_tile_$(corner).lib)
+ROUTED_VIEWS     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef \
+                    $(foreach corner,ss tt ff,$(ROUTED_VIEWS_DIR)/ppe_tile_$(corner).lib \
+                        $(ROUTED_VIEWS_DIR)/ppe_tile_shift_$(corner).lib)
 
-$(ROUTED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
-$(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
-$(ROUTED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
+$(ROUTED_VIEWS_DIR)/ppe_tile_ss.lib $(ROUTED_VIEWS_DIR)/ppe_tile_shift_ss.lib: LIBS := $(call corner_libs,SS)
+$(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib $(ROUTED_VIEWS_DIR)/ppe_tile_shift_tt.lib: LIBS := $(call corner_libs,TT)
+$(ROUTED_VIEWS_DIR)/ppe_tile_ff.lib $(ROUTED_VIEWS_DIR)/ppe_tile_shift_ff.lib: LIBS := $(call corner_libs,FF)
 
 $(ROUTED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	mkdir -p $(@D)
@@ -234,6 +238,13 @@ $(ROUTED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc \
 	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
 	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_views_$*.log)
+
+$(ROUTED_VIEWS_DIR)/ppe_tile_shift_%.lib: $(ppe_tile_ROUTED) \
+        $(call content,$(FLOW_DIR)/tile_views.tcl constraints/ppe_tile.shift.sdc)
+	mkdir -p $(@D)
+	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.shift.sdc \
+	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
+	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_views_shift_$*.log)
 
 $(ppe_tile_DIR)/routed.png: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/picture.tcl)
 	DEF_FILE=$(basename $<).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) MACRO_LEFS="$(BANK_LEF)" \
@@ -272,15 +283,16 @@ $(BUILD_DIR)/%/picture.png: $(BUILD_DIR)/%/8_detail_place.odb $(call content,$(F
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$*/logs/picture.log 2>&1
 
 # Views of the placed tile, for the top's early check in CI, which does not
-# wait for the tile's routing. Each corner's view is written in a session of
-# its own, because with several corners loaded the fast view takes the slow
-# clock-to-output and hides hold misses.
+# wait for the tile's routing. Each mode and corner's view is written in a
+# session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output and hides hold misses.
 PLACED_VIEWS_DIR := $(BUILD_DIR)/ppe_tile
-PLACED_VIEWS     := $(foreach corner,ss tt ff,$(PLACED_VIEWS_DIR)/ppe_tile_$(corner).lib) $(PLACED_VIEWS_DIR)/ppe_tile.lef
+PLACED_VIEWS     := $(foreach corner,ss tt ff,$(PLACED_VIEWS_DIR)/ppe_tile_$(corner).lib \
+                        $(PLACED_VIEWS_DIR)/ppe_tile_shift_$(corner).lib) $(PLACED_VIEWS_DIR)/ppe_tile.lef
 
-$(PLACED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
-$(PLACED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
-$(PLACED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
+$(PLACED_VIEWS_DIR)/ppe_tile_ss.lib $(PLACED_VIEWS_DIR)/ppe_tile_shift_ss.lib: LIBS := $(call corner_libs,SS)
+$(PLACED_VIEWS_DIR)/ppe_tile_tt.lib $(PLACED_VIEWS_DIR)/ppe_tile_shift_tt.lib: LIBS := $(call corner_libs,TT)
+$(PLACED_VIEWS_DIR)/ppe_tile_ff.lib $(PLACED_VIEWS_DIR)/ppe_tile_shift_ff.lib: LIBS := $(call corner_libs,FF)
 
 $(PLACED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_DB8) $(call content,$(FLOW_DIR)/tile_views.tcl)
 	IN_DB=$< OUT_LEF=$@ $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views.log)
@@ -289,6 +301,11 @@ $(PLACED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_DB8) $(call content,$(FLOW_DIR)/t
 	IN_DB=$< OUT_LIB=$@ DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc MACRO_LEFS="$(BANK_LEF)" \
 	    MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
 	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views_$*.log)
+
+$(PLACED_VIEWS_DIR)/ppe_tile_shift_%.lib: $(ppe_tile_DB8) $(call content,$(FLOW_DIR)/tile_views.tcl constraints/ppe_tile.shift.sdc)
+	IN_DB=$< OUT_LIB=$@ DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.shift.sdc MACRO_LEFS="$(BANK_LEF)" \
+	    MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
+	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(BUILD_DIR)/ppe_tile/logs/views_shift_$*.log)
 
 .PHONY: synth floorplan place pictures synth-tile synth-top floorplan-tile floorplan-top \
         place-tile place-top picture-tile picture-top tile-views

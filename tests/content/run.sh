@@ -49,8 +49,10 @@ tile_stages="1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_sca
              9_clock_tree 10_global_route 11_fill 12_detail_route 13_final"
 route_stages="10_global_route 11_fill 12_detail_route 13_final"
 tile_routed_views="ppe_tile/routed/ppe_tile.lef ppe_tile/routed/ppe_tile_ss.lib ppe_tile/routed/ppe_tile_tt.lib
-                   ppe_tile/routed/ppe_tile_ff.lib"
-tile_placed_views="ppe_tile/ppe_tile.lef ppe_tile/ppe_tile_ss.lib ppe_tile/ppe_tile_tt.lib ppe_tile/ppe_tile_ff.lib"
+                   ppe_tile/routed/ppe_tile_ff.lib ppe_tile/routed/ppe_tile_shift_ss.lib
+                   ppe_tile/routed/ppe_tile_shift_tt.lib ppe_tile/routed/ppe_tile_shift_ff.lib"
+tile_placed_views="ppe_tile/ppe_tile.lef ppe_tile/ppe_tile_ss.lib ppe_tile/ppe_tile_tt.lib ppe_tile/ppe_tile_ff.lib
+                   ppe_tile/ppe_tile_shift_ss.lib ppe_tile/ppe_tile_shift_tt.lib ppe_tile/ppe_tile_shift_ff.lib"
 tile_ci="ppe_tile/ci/checks.rpt ppe_tile/ci/ppe_tile.v ppe_tile/ci/ppe_tile.def
          ppe_tile/eqcheck/in/reference.v ppe_tile/eqcheck/job.yaml ppe_top/ci/synth/ppe_top.v"
 top_ends="ppe_top/ppe_top.gds ppe_top/routed.png ppe_top/picture.png"
