@@ -9,9 +9,16 @@ kit_corner_ss   := SS
 kit_corner_tt   := TT
 kit_corner_ff   := FF
 
+VIEW_MODES      := func shift
+
+# Liberty views are LEVEL_CORNER.lib in func, as the layout flow and
+# sign-off read them, and LEVEL_shift_CORNER.lib in shift.
+mode_end_func   :=
+mode_end_shift  := _shift
+view_lib_ends   := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode_end_$(mode))_%.lib))
+
 # $(call view_files,LEVEL): every file that the level hands off
-view_files      = $(addprefix $(VIEWS_DIR)/$(1)/$(1), .gds .lef $(VIEW_CORNERS:%=_%.lib) .v .pg.v .spef \
-                      .func.sdc .shift.sdc)
+view_files      = $(addprefix $(VIEWS_DIR)/$(1)/$(1), .gds .lef $(view_lib_ends) .v .pg.v .spef .func.sdc .shift.sdc)
 
 .PHONY: views views-check views-check-selftest
 
@@ -52,11 +59,14 @@ $(VIEWS_DIR)/ppe_tile/ppe_tile.v $(VIEWS_DIR)/ppe_tile/ppe_tile.pg.v &: $(ppe_ti
 # The top's timing views are written without the input drivers, as the
 # tile's are, because a timing model may count a port's driver into every
 # arc. Its sessions read a copy of the constraints without them.
-TOP_VIEW_SDC    := $(VIEWS_WORK)/ppe_top.func.sdc
+TOP_VIEW_SDC       := $(VIEWS_WORK)/ppe_top.func.sdc
+TOP_SHIFT_VIEW_SDC := $(VIEWS_WORK)/ppe_top.shift.sdc
 
 $(TOP_VIEW_SDC): $(call content,constraints/ppe_top.func.sdc)
+$(TOP_SHIFT_VIEW_SDC): $(call content,constraints/ppe_top.shift.sdc)
+$(TOP_VIEW_SDC) $(TOP_SHIFT_VIEW_SDC):
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell ' constraints/ppe_top.func.sdc > $@.tmp
+	grep -v '^ *set_driving_cell ' constraints/$(@F) > $@.tmp
 	! grep -n set_driving_cell $@.tmp
 	mv $@.tmp $@
 
@@ -72,7 +82,8 @@ $(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe
 # ---------------------------------------------------------------------------
 
 # With several corners loaded, the fast view would take the slow
-# clock-to-output and hide hold misses at the level above.
+# clock-to-output and hide hold misses at the level above. Each mode's view
+# of the top reads the tile's view of the same mode.
 $(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) \
         $(TILE_VIEWS_DIR)/ppe_tile_%.lib
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) \
@@ -80,8 +91,15 @@ $(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.
 	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_$*.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_$*.log)
 
+$(VIEWS_WORK)/ppe_top_shift_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_SHIFT_VIEW_SDC) \
+        $(TILE_LEF) $(TILE_VIEWS_DIR)/ppe_tile_shift_%.lib
+	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_SHIFT_VIEW_SDC) \
+	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_LEF)" \
+	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_shift_$*.lib" \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_shift_$*.log)
+
 # The views as written stay beside the copies with the outline's area
-.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_WORK)/ppe_top_%.lib)
+.SECONDARY: $(view_lib_ends:%=$(VIEWS_WORK)/ppe_top%)
 
 # The timing model gives the cell the area of its instances. A block is
 # charged its outline, which the view takes from the level's LEF.
@@ -99,15 +117,17 @@ $(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe
 # Manifests
 # ---------------------------------------------------------------------------
 
-# Sources of the views that are not plain copies
+# Sources of the views that are not plain copies; the Liberty sources take
+# the mode and the corner.
 ppe_tile_lef_source     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef
 ppe_top_lef_source      := $(ppe_top_ROUTED)
-ppe_tile_lib_source      = $(ROUTED_VIEWS_DIR)/ppe_tile_$(1).lib with the outline as area
-ppe_top_lib_source       = $(ppe_top_ROUTED) and 13_final.spef with the outline as area
+ppe_tile_lib_source      = $(ROUTED_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
+ppe_top_lib_source       = $(ppe_top_ROUTED), 13_final.spef, constraints/ppe_top.$(1).sdc and \
+                           $(TILE_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
 
-# $(call manifest_row,FILE,CORNER,SOURCE)
-manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' $(notdir $(1)) $$(stat -c %s $(1)) $$(sha256sum $(1) | cut -c1-64) \
-    '$(2)' '$(3)'
+# $(call manifest_row,FILE,MODE,CORNER,SOURCE)
+manifest_row = printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(notdir $(1)) $$(stat -c %s $(1)) \
+    $$(sha256sum $(1) | cut -c1-64) '$(2)' '$(3)' '$(4)'
 
 $(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
 	commit=$$(git rev-parse HEAD) && \
@@ -115,18 +135,21 @@ $(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
 	{ printf '# Hand-off views of %s\n' $*; \
 	  printf '# commit    %s\n' $$commit; \
 	  printf '# database  %s  %s bytes  sha256 %s\n' $< $$(stat -c %s $<) $$(sha256sum $< | cut -c1-64); \
-	  printf '# The Liberty views are of the functional mode, one corner each, on the extracted wires.\n'; \
+	  printf '# Each Liberty view is of one mode (func or shift) and one corner, on the extracted wires,\n'; \
+	  printf '# and was written from the constraints of that mode without the input drivers. The views\n'; \
+	  printf '# of the top in a mode read the views of the tile in the same mode.\n'; \
 	  printf '# The kit has one set of extraction rules (rcx_patterns.rules), with a single nominal\n'; \
-	  printf '# corner, so the one SPEF serves the SS, TT and FF views alike.\n'; \
+	  printf '# corner, so the one SPEF serves the SS, TT and FF views of both modes alike.\n'; \
 	  printf '# The constraints source %s for at_mean_arrival.\n' $(SIGNOFF_SDC_DIR)/sdc.tcl; \
-	  printf 'file\tbytes\tsha256\tcorner\tsource\n'; \
-	  $(call manifest_row,$(@D)/$*.gds,-,$($*_GDS_SOURCE)); \
-	  $(call manifest_row,$(@D)/$*.lef,-,$($*_lef_source)); \
-	  $(foreach corner,$(VIEW_CORNERS),$(call manifest_row,$(@D)/$*_$(corner).lib,$(corner),$(call $*_lib_source,$(corner)));) \
-	  $(call manifest_row,$(@D)/$*.v,-,$<); \
-	  $(call manifest_row,$(@D)/$*.pg.v,-,$< with supplies); \
-	  $(call manifest_row,$(@D)/$*.spef,ss tt ff,$(basename $<).spef); \
-	  $(foreach mode,func shift,$(call manifest_row,$(@D)/$*.$(mode).sdc,-,constraints/$*.$(mode).sdc);) \
+	  printf 'file\tbytes\tsha256\tmode\tcorner\tsource\n'; \
+	  $(call manifest_row,$(@D)/$*.gds,-,-,$($*_GDS_SOURCE)); \
+	  $(call manifest_row,$(@D)/$*.lef,-,-,$($*_lef_source)); \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call manifest_row, \
+	      $(@D)/$*$(mode_end_$(mode))_$(corner).lib,$(mode),$(corner),$(call $*_lib_source,$(mode),$(corner)));)) \
+	  $(call manifest_row,$(@D)/$*.v,-,-,$<); \
+	  $(call manifest_row,$(@D)/$*.pg.v,-,-,$< with supplies); \
+	  $(call manifest_row,$(@D)/$*.spef,func shift,ss tt ff,$(basename $<).spef); \
+	  $(foreach mode,$(VIEW_MODES),$(call manifest_row,$(@D)/$*.$(mode).sdc,$(mode),-,constraints/$*.$(mode).sdc);) \
 	} > $@.tmp && mv $@.tmp $@
 
 ppe_tile_GDS_SOURCE     := $(TILE_GDS)

@@ -13,9 +13,10 @@ import re
 import sys
 
 CORNERS = ["ss", "tt", "ff"]
+MODE_ENDS = {"func": "", "shift": "_shift"}
 AREA_TOLERANCE = 0.01
 MANIFEST = "manifest.tsv"
-MANIFEST_COLUMNS = ["file", "bytes", "sha256", "corner", "source"]
+MANIFEST_COLUMNS = ["file", "bytes", "sha256", "mode", "corner", "source"]
 
 
 class ViewError(Exception):
@@ -259,7 +260,12 @@ def read_netlist(path, level):
 # Manifest
 # ---------------------------------------------------------------------------
 
-def check_manifest(folder, faults):
+def liberty_views(level):
+    """File name, mode and corner of each Liberty view of the level."""
+    return [(f"{level}{MODE_ENDS[mode]}_{corner}.lib", mode, corner) for mode in MODE_ENDS for corner in CORNERS]
+
+
+def check_manifest(folder, views, faults):
     path = os.path.join(folder, MANIFEST)
     rows, header, commit = {}, None, None
     for line in open(path):
@@ -281,6 +287,20 @@ def check_manifest(folder, faults):
         rows[fields[0]] = dict(zip(header, fields))
     if commit is None or not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", commit):
         faults.append(f"{MANIFEST}: no commit line with a full hash")
+
+    # Liberty rows by mode and corner
+    for name, mode, corner in views:
+        if name not in rows:
+            faults.append(f"{MANIFEST}: no row for {name}")
+        elif (rows[name]["mode"], rows[name]["corner"]) != (mode, corner):
+            faults.append(f"{MANIFEST}: {name} is listed as {rows[name]['mode']} {rows[name]['corner']}, "
+                          f"not {mode} {corner}")
+    names = {name for name, _, _ in views}
+    for name in sorted(rows):
+        if name.endswith(".lib") and name not in names:
+            faults.append(f"{name}: not the Liberty view of a mode and corner")
+
+    # Files against their rows
     present = {name for name in os.listdir(folder) if name != MANIFEST}
     for name in sorted(present - set(rows)):
         faults.append(f"{name}: not in the manifest")
@@ -314,9 +334,13 @@ def check(folder, level):
 
     outline, signals, supplies = read_lef(view(".lef"), level)
 
-    for corner in CORNERS:
-        label = f"{level}_{corner}.lib"
-        area, lib_signals, lib_supplies = read_liberty(view(f"_{corner}.lib"), level)
+    views = liberty_views(level)
+    for label, _, _ in views:
+        path = os.path.join(folder, label)
+        if not os.path.isfile(path):
+            faults.append(f"{label}: missing")
+            continue
+        area, lib_signals, lib_supplies = read_liberty(path, level)
         compare_ports(signals, lib_signals, faults, label)
         compare_ports(supplies, lib_supplies, faults, label + " supply")
         if abs(area - outline) > AREA_TOLERANCE * outline:
@@ -336,11 +360,11 @@ def check(folder, level):
     if not re.search(r'^\*DESIGN\s+"?' + re.escape(level) + r'"?\s*$', head, re.M):
         faults.append(f"{level}.spef: not the parasitics of {level}")
 
-    files = check_manifest(folder, faults)
+    files = check_manifest(folder, views, faults)
     for fault in faults:
         print(f"FAULT {fault}")
     print(f"{level}: {len(signals.direction)} signal pins ({sum(max(len(bits), 1) for bits in signals.bits.values())} bits), "
-          f"{len(supplies.direction)} supply pins, outline {outline:.3f} um2, {len(CORNERS)} corners, "
+          f"{len(supplies.direction)} supply pins, outline {outline:.3f} um2, {len(views)} Liberty views, "
           f"{files} files in the manifest, {len(faults)} faults")
     return 1 if faults else 0
 
