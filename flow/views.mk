@@ -168,8 +168,10 @@ views-check: $(VIEWS_DIR)/ppe_tile/manifest.tsv $(VIEWS_DIR)/ppe_top/manifest.ts
 
 # Copies of the tile's views, linked to the real files but for the one
 # changed: a pin renamed in the typical view, the cells' area kept in it,
-# and a constraint added after the manifest was written. Each must fail
-# the check with its own fault.
+# a constraint added after the manifest was written, the same two faults
+# in shift views, a shift view listed as func, a shift view missing with
+# its row, and a stray view listed. Each must fail the check with its own
+# fault.
 VIEWS_SELFTEST  := $(VIEWS_DIR)/selftest
 TILE_VIEWS      := $(VIEWS_DIR)/ppe_tile
 
@@ -205,4 +207,48 @@ views-check-selftest: $(TILE_VIEWS)/manifest.tsv scripts/views_check.py
 	mv $(VIEWS_SELFTEST)/stale_manifest.sdc $(VIEWS_SELFTEST)/stale_manifest/ppe_tile.shift.sdc
 	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/stale_manifest ppe_tile > $(VIEWS_SELFTEST)/stale_manifest.out
 	grep -x 'FAULT ppe_tile.shift.sdc: sha256 differs from the manifest' $(VIEWS_SELFTEST)/stale_manifest.out
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/shift_pin
+	sed 's/pin("scan_en")/pin("scan_enable")/' $(TILE_VIEWS)/ppe_tile_shift_ss.lib > $(VIEWS_SELFTEST)/shift_pin.lib
+	mv $(VIEWS_SELFTEST)/shift_pin.lib $(VIEWS_SELFTEST)/shift_pin/ppe_tile_shift_ss.lib
+	$(call restamp,$(VIEWS_SELFTEST)/shift_pin,ppe_tile_shift_ss.lib)
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/shift_pin ppe_tile > $(VIEWS_SELFTEST)/shift_pin.out
+	grep -x 'FAULT ppe_tile_shift_ss.lib: pin scan_en of the LEF is missing' $(VIEWS_SELFTEST)/shift_pin.out
+	grep -x 'FAULT ppe_tile_shift_ss.lib: pin scan_enable is not in the LEF' $(VIEWS_SELFTEST)/shift_pin.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/shift_pin.out) -eq 2
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/shift_area
+	cp $(ROUTED_VIEWS_DIR)/ppe_tile_shift_ff.lib $(VIEWS_SELFTEST)/shift_area.lib
+	mv $(VIEWS_SELFTEST)/shift_area.lib $(VIEWS_SELFTEST)/shift_area/ppe_tile_shift_ff.lib
+	$(call restamp,$(VIEWS_SELFTEST)/shift_area,ppe_tile_shift_ff.lib)
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/shift_area ppe_tile > $(VIEWS_SELFTEST)/shift_area.out
+	grep -x 'FAULT ppe_tile_shift_ff.lib: area .* off the outline.*' $(VIEWS_SELFTEST)/shift_area.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/shift_area.out) -eq 1
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/wrong_mode
+	awk -F'\t' -v OFS='\t' '$$1 == "ppe_tile_shift_tt.lib" { $$4 = "func" } 1' $(TILE_VIEWS)/manifest.tsv \
+	    > $(VIEWS_SELFTEST)/wrong_mode.tsv
+	mv $(VIEWS_SELFTEST)/wrong_mode.tsv $(VIEWS_SELFTEST)/wrong_mode/manifest.tsv
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/wrong_mode ppe_tile > $(VIEWS_SELFTEST)/wrong_mode.out
+	grep -x 'FAULT manifest.tsv: ppe_tile_shift_tt.lib is listed as func tt, not shift tt' $(VIEWS_SELFTEST)/wrong_mode.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/wrong_mode.out) -eq 1
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/missing_view
+	rm $(VIEWS_SELFTEST)/missing_view/ppe_tile_shift_ss.lib
+	awk -F'\t' '$$1 != "ppe_tile_shift_ss.lib"' $(TILE_VIEWS)/manifest.tsv > $(VIEWS_SELFTEST)/missing_view.tsv
+	mv $(VIEWS_SELFTEST)/missing_view.tsv $(VIEWS_SELFTEST)/missing_view/manifest.tsv
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/missing_view ppe_tile > $(VIEWS_SELFTEST)/missing_view.out
+	grep -x 'FAULT ppe_tile_shift_ss.lib: missing' $(VIEWS_SELFTEST)/missing_view.out
+	grep -x 'FAULT manifest.tsv: no row for ppe_tile_shift_ss.lib' $(VIEWS_SELFTEST)/missing_view.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/missing_view.out) -eq 2
+
+	cp -al $(TILE_VIEWS) $(VIEWS_SELFTEST)/stray_view
+	ln $(TILE_VIEWS)/ppe_tile_shift_tt.lib $(VIEWS_SELFTEST)/stray_view/ppe_tile_capture_tt.lib
+	{ cat $(TILE_VIEWS)/manifest.tsv; \
+	  $(call manifest_row,$(VIEWS_SELFTEST)/stray_view/ppe_tile_capture_tt.lib,capture,tt,-); \
+	} > $(VIEWS_SELFTEST)/stray_view.tsv
+	mv $(VIEWS_SELFTEST)/stray_view.tsv $(VIEWS_SELFTEST)/stray_view/manifest.tsv
+	! python3 scripts/views_check.py $(VIEWS_SELFTEST)/stray_view ppe_tile > $(VIEWS_SELFTEST)/stray_view.out
+	grep -x 'FAULT ppe_tile_capture_tt.lib: not the Liberty view of a mode and corner' $(VIEWS_SELFTEST)/stray_view.out
+	test $$(grep -c '^FAULT' $(VIEWS_SELFTEST)/stray_view.out) -eq 1
 	cat $(VIEWS_SELFTEST)/*.out
