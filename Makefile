@@ -91,7 +91,7 @@ signoff-tile: final-tile gds-tile routed-views-tile
 	$(call signoff_record,ppe_tile)
 	$(SIGNOFF) run signoff/ppe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top gds-top check-sources
+signoff-top: final-top gds-top check-sources routed-views-tile
 	$(call signoff_record,ppe_top)
 	$(SIGNOFF) run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

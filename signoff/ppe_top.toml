@@ -6,16 +6,39 @@ include = ["signoff/ppe_top.limits.toml", "signoff/ppe_top.sources.toml"]
 design = "designs/ppe_top.json"
 
 # ---------------------------------------------------------------------------
-# Modes
+# Corners and modes
 # ---------------------------------------------------------------------------
+
+# A macro's Liberty is chosen by corner, never by mode, so shift is timed at
+# the kit's other names for the same three corners (WC, TC and BC load the
+# SS, TT and FF libraries) and the tiles' shift views are keyed to those.
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "WC"
+
+[[corner]]
+name = "TC"
+
+[[corner]]
+name = "BC"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ppe_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppe_top.shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 # ---------------------------------------------------------------------------
 # Scan ends in func (a fifth of each clock's period)
@@ -113,8 +136,13 @@ tile_views = "build/ppe_tile/routed"
 [[macro]]
 name = "ppe_tile"
 lef = "$tile_views/ppe_tile.lef"
-lib = { slow = "$tile_views/ppe_tile_ss.lib", typical = "$tile_views/ppe_tile_tt.lib", fast = "$tile_views/ppe_tile_ff.lib" }
 gds = "build/ppe_tile/ppe_tile.gds"
+lib.SS = "$tile_views/ppe_tile_ss.lib"
+lib.TT = "$tile_views/ppe_tile_tt.lib"
+lib.FF = "$tile_views/ppe_tile_ff.lib"
+lib.WC = "$tile_views/ppe_tile_shift_ss.lib"
+lib.TC = "$tile_views/ppe_tile_shift_tt.lib"
+lib.BC = "$tile_views/ppe_tile_shift_ff.lib"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -123,6 +151,7 @@ model = ["sim/fakeram_256x128.v"]
 # The tiles' timing views carry no power, so each tile draws its own
 # sign-off run's workload power (run T3) in the power and IR checks.
 [power]
+corner = "TT"
 macro_mw.ppe_tile = 30.5
 
 [files]
