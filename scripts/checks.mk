@@ -17,15 +17,17 @@ TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
 TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
 .PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
-        check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest
+        check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest \
+        check-spares check-spares-selftest
 
 # The IR check loads the largest full load that the power check measured.
-checks: check-fourstate check-gating check-scan check-revision check-power-ir check-flat-timing
+checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
-checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-revision-selftest \
+checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
+                 check-revision-selftest \
                  check-power-selftest check-ir-selftest check-flat-timing-selftest
 
 # ---------------------------------------------------------------------------
@@ -95,6 +97,32 @@ check-scan-selftest:
 	! $(SCAN_SHIFT) --work $(CHECKS_DIR)/scan_unbalanced --balance 0,7 --balance-pct 2 \
 	    ppe_tile:$(TILE_NETLIST_LAID):$(TILE_CHAINS) > $(CHECKS_DIR)/scan_unbalanced.out
 	grep "^MISS scan_longest_over_mean_pct" $(CHECKS_DIR)/scan_unbalanced.out
+
+# ---------------------------------------------------------------------------
+# Spare groups of both routed levels
+# ---------------------------------------------------------------------------
+
+SPARE_CHECK     = python3 scripts/spare_check.py --lef $(SC_LEFS)
+TILE_DEF_LAID   := $(BUILD)/ppe_tile/13_final.def
+TOP_DEF_LAID    := $(BUILD)/ppe_top/13_final.def
+
+check-spares:
+	$(SPARE_CHECK) --def $(TILE_DEF_LAID) --chains $(TILE_CHAINS) --settings flow/settings/ppe_tile.tcl
+	$(SPARE_CHECK) --def $(TOP_DEF_LAID) --chains $(TOP_CHAINS) --settings flow/settings/ppe_top.tcl
+
+# Copies of the tile's DEF with every spare moved to the die's corner, and
+# with one spare NAND2 input taken off its tie net
+check-spares-selftest:
+	mkdir -p $(CHECKS_DIR)/spares
+	awk '/^ *- spare_/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 0 0 )") } 1' $(TILE_DEF_LAID) \
+	    > $(CHECKS_DIR)/spares/moved.def
+	! $(SPARE_CHECK) --def $(CHECKS_DIR)/spares/moved.def --chains $(TILE_CHAINS) \
+	    --settings flow/settings/ppe_tile.tcl > $(CHECKS_DIR)/spares/moved.out
+	grep "^MISS register group finalize_slot: nearest spare" $(CHECKS_DIR)/spares/moved.out
+	sed 's/( spare_03_nand2_0 A ) //' $(TILE_DEF_LAID) > $(CHECKS_DIR)/spares/untied.def
+	! $(SPARE_CHECK) --def $(CHECKS_DIR)/spares/untied.def --chains $(TILE_CHAINS) \
+	    --settings flow/settings/ppe_tile.tcl > $(CHECKS_DIR)/spares/untied.out
+	grep -x "MISS group 03: input spare_03_nand2_0/A is open" $(CHECKS_DIR)/spares/untied.out
 
 # ---------------------------------------------------------------------------
 # REVISION with each bit moved to its spare tie

@@ -62,7 +62,7 @@ set setup_margin        10.0       ;# ps kept in hand by the placement repair
 # NOR2, two inverters, an AO22 (the kit has no MUX2), a buffer, an AOI21 or
 # OAI21 in turn, a scan flop and a tie cell that holds the inputs low.
 set spare_prefix        spare_
-set spare_share         0.01       ;# spare cells over logic cells
+set spare_share         0.01       ;# spare cells over placed logic cells
 set spare_bin           10.0       ;# um, bins of the logic region
 set spare_bin_fill      0.5        ;# of the mean bin count, for a bin of logic
 set spare_cells         {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
