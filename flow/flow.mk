@@ -78,6 +78,7 @@ SHARED_STAGES   := scan_swap global_place scan_stitch detail_place
 ppe_tile_SECTIONS        := 2 2 3 4 6 5 6 5
 ppe_top_SECTIONS         := 1 2 3 4 6 5 6 5
 ROUTE_SECTIONS           := 7 8 8 8 8
+ECO_SECTION              := 9
 SECTIONS_DIR             := $(CONTENT_DIR)/sections
 
 # ---------------------------------------------------------------------------
@@ -167,8 +168,8 @@ $(foreach level,ppe_tile ppe_top,$(eval $(call route_level,$(level))))
 # Each stage's share of the settings, rewritten only when its text changes.
 # The script fails when a stage reads a setting of a later section than its
 # own, or when a section or script is missing.
-section_stages   = $(1):$(subst $(eval) ,$(comma),$(join $(addsuffix =,$($(1)_SECTIONS) $(ROUTE_SECTIONS)), \
-                       $(addsuffix .tcl,$($(1)_SCRIPTS) $($(1)_ROUTE_SCRIPTS))))
+section_stages   = $(1):$(subst $(eval) ,$(comma),$(join $(addsuffix =,$($(1)_SECTIONS) $(ROUTE_SECTIONS) $(ECO_SECTION)), \
+                       $(addsuffix .tcl,$($(1)_SCRIPTS) $($(1)_ROUTE_SCRIPTS) eco)))
 comma           := ,
 
 .PHONY: settings-sections
@@ -194,6 +195,31 @@ $(ppe_top_DB2) $(ppe_top_DB7) $(ppe_top_ROUTE_DB1): $(call content,$(FLOW_DIR)/w
 # of the kit's flip-flops.
 $(ppe_tile_DB1) $(ppe_tile_DB5) $(ppe_top_DB5): $(call content,$(FLOW_DIR)/scan_cells.tcl)
 
+# $(call routed_views,FOLDER,DATABASE,LOGS): the LEF and timing views of a
+# routed tile. The top is built against those of the tile's own final
+# stage, so that a patch of the tile leaves the top's build as it was.
+ROUTED_VIEWS_DIR := $(ppe_tile_DIR)/routed
+ROUTED_VIEWS     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS_DIR)/ppe_tile_$(corner).lib)
+
+define routed_views
+$(1)/ppe_tile_ss.lib: LIBS := $$(call corner_libs,SS)
+$(1)/ppe_tile_tt.lib: LIBS := $$(call corner_libs,TT)
+$(1)/ppe_tile_ff.lib: LIBS := $$(call corner_libs,FF)
+
+$(1)/ppe_tile.lef: $(2) $$(call content,$(FLOW_DIR)/tile_views.tcl)
+	mkdir -p $$(@D)
+	IN_DB=$$< OUT_LEF=$$@ $$(call layout,$(FLOW_DIR)/tile_views.tcl,$(3)/routed_lef.log)
+
+$(1)/ppe_tile_%.lib: $(2) $$(call content,$(FLOW_DIR)/tile_views.tcl)
+	mkdir -p $$(@D)
+	IN_DB=$$< OUT_LIB=$$@ SPEF_FILE=$$(basename $$<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc \
+	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$$(LIBS)" \
+	    $$(call layout,$(FLOW_DIR)/tile_views.tcl,$(3)/routed_views_$$*.log)
+endef
+
+# Patches of the routed levels
+include $(FLOW_DIR)/eco.mk
+
 # GDS from the final DEF, the kit's cells kept as instances. The bank ships
 # no layout and stays an empty cell.
 TILE_GDS := $(ppe_tile_DIR)/ppe_tile.gds
@@ -207,30 +233,15 @@ $(TILE_GDS): $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/stream_gds.py)
 # The top's GDS takes the tile's GDS in for each tile instance.
 TOP_GDS := $(ppe_top_DIR)/ppe_top.gds
 
-$(TOP_GDS): $(ppe_top_ROUTED) $(TILE_GDS) $(TILE_LEF) $(call content,$(FLOW_DIR)/stream_gds.py)
+$(TOP_GDS): $(ppe_top_ROUTED) $(TILE_GDS) $(TILE_FINAL_LEF) $(call content,$(FLOW_DIR)/stream_gds.py)
 	klayout -zz -rd design=ppe_top -rd def_file=$(basename $<).def -rd out_file=$@ \
-	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(abspath $(TILE_LEF))" \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(abspath $(TILE_FINAL_LEF))" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd block_gds_files="$(TILE_GDS)" -rd empty_cells="$(BANK_MASTER)" \
 	    -r $(FLOW_DIR)/stream_gds.py > $(ppe_top_DIR)/logs/gds.log 2>&1 || { tail $(ppe_top_DIR)/logs/gds.log; exit 1; }
 
 # The routed tile's LEF and timing views, each corner in a session of its own
-ROUTED_VIEWS_DIR := $(ppe_tile_DIR)/routed
-ROUTED_VIEWS     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS_DIR)/ppe_tile_$(corner).lib)
-
-$(ROUTED_VIEWS_DIR)/ppe_tile_ss.lib: LIBS := $(call corner_libs,SS)
-$(ROUTED_VIEWS_DIR)/ppe_tile_tt.lib: LIBS := $(call corner_libs,TT)
-$(ROUTED_VIEWS_DIR)/ppe_tile_ff.lib: LIBS := $(call corner_libs,FF)
-
-$(ROUTED_VIEWS_DIR)/ppe_tile.lef: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/tile_views.tcl)
-	mkdir -p $(@D)
-	IN_DB=$< OUT_LEF=$@ $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_lef.log)
-
-$(ROUTED_VIEWS_DIR)/ppe_tile_%.lib: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/tile_views.tcl)
-	mkdir -p $(@D)
-	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc \
-	    MACRO_LEFS="$(BANK_LEF)" MACRO_LIBS="$(BANK_LIB)" LIBS="$(LIBS)" \
-	    $(call layout,$(FLOW_DIR)/tile_views.tcl,$(ppe_tile_DIR)/logs/routed_views_$*.log)
+$(eval $(call routed_views,$(ROUTED_VIEWS_DIR),$(ppe_tile_ROUTE_DB5),$(ppe_tile_DIR)/logs))
 
 $(ppe_tile_DIR)/routed.png: $(ppe_tile_ROUTED) $(call content,$(FLOW_DIR)/picture.tcl)
 	DEF_FILE=$(basename $<).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) MACRO_LEFS="$(BANK_LEF)" \
@@ -248,7 +259,7 @@ cts-tile: $(ppe_tile_ROUTE_DB1)
 route-tile: $(ppe_tile_ROUTE_DB4)
 final-tile: $(ppe_tile_ROUTED)
 gds-tile: $(TILE_GDS)
-routed-views-tile: $(ROUTED_VIEWS)
+routed-views-tile: $(ROUTED_VIEWS) $(TILE_FINAL_VIEWS)
 picture-routed-tile: $(ppe_tile_DIR)/routed.png
 cts-top: $(ppe_top_ROUTE_DB1)
 route-top: $(ppe_top_ROUTE_DB4)

@@ -127,3 +127,11 @@ set route_time_limit    3000       ;# s, detailed route
 set decap_cells         {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*}
 set filler_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set extraction_rules    $::env(PLATFORM_DIR)/rcx_patterns.rules
+# ---------------------------------------------------------------------------
+# Engineering change
+# ---------------------------------------------------------------------------
+
+# The routing section above ends without a blank line, as the routed
+# releases were built from it, so that its stages do not run again.
+set eco_fill_window     1.0        ;# um of fill cleared around a new cell
+set eco_route_rounds    3          ;# detailed routes, the later ones after DRT-1231

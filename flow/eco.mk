@@ -1,0 +1,115 @@
+# ===========================================================================
+# eco.mk   Patches of the routed levels
+# ===========================================================================
+
+# A level takes a patch when eco/LEVEL.tcl exists, and an RTL change comes
+# as eco/rtl.patch. The patch edits the routed database that the level's
+# own rules rebuild, so that the base layers stay those of the release.
+ECO_DIR          ?= eco
+ECO_RTL_PATCH    ?= $(wildcard $(ECO_DIR)/rtl.patch)
+ppe_tile_ECO     ?= $(wildcard $(ECO_DIR)/ppe_tile.tcl)
+ppe_top_ECO      ?= $(wildcard $(ECO_DIR)/ppe_top.tcl)
+
+# Sign-off's parasitics of the start, from a run of its own
+ECO_START_SIGNOFF = $(BUILD_DIR)/signoff/$(1)-eco-start
+
+# ---------------------------------------------------------------------------
+# Patched RTL, the reference of the equivalence check
+# ---------------------------------------------------------------------------
+
+ECO_RTL_ROOT     := $(BUILD_DIR)/eco
+ECO_RTL_FILES    := $(patsubst %,$(ECO_RTL_ROOT)/%,$(RTL_FILES))
+
+$(ECO_RTL_ROOT)/rtl.stamp: $(call content,$(RTL_FILES) $(ECO_RTL_PATCH))
+	test -n "$(ECO_RTL_PATCH)"
+	rm -rf $(ECO_RTL_ROOT)/rtl && mkdir -p $(ECO_RTL_ROOT)/rtl
+	cp $(RTL_FILES) $(ECO_RTL_ROOT)/rtl/
+	patch -d $(ECO_RTL_ROOT) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Rules of one level
+# ---------------------------------------------------------------------------
+
+define eco_level
+$(1)_ECO_DIR     := $$($(1)_DIR)/eco
+$(1)_ECO_ROUTE   := $$($(1)_ECO_DIR)/14_eco_route.odb
+$(1)_ECO_FINAL   := $$($(1)_ECO_DIR)/14_eco.odb
+$(1)_ECO_SPEF    := $$(call ECO_START_SIGNOFF,$(1))/parasitics
+$(1)_ECO_NETLIST := $$($(1)_ECO_DIR)/synth/$(1).v
+
+# The start's own sign-off run extracts it as sign-off does.
+$$($(1)_ECO_SPEF)/SS.spef $$($(1)_ECO_SPEF)/FF.spef &: $$($(1)_ROUTE_DB5) $$($(1)_START_INPUTS) \
+        $$(call content,signoff/$(1).toml)
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -D final=$$(basename $$<) $$($(1)_START_VIEWS) \
+	    -j 4 --out $$(call ECO_START_SIGNOFF,$(1))
+	test -s $$($(1)_ECO_SPEF)/SS.spef && test -s $$($(1)_ECO_SPEF)/FF.spef
+
+$$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): private export FAST_LIBS := $$(call corner_libs,FF)
+$$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): private export MACRO_FAST_LIBS := $$($(1)_ECO_MACRO_FAST_LIBS)
+$$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): export MACRO_LEFS := $$($(1)_ECO_MACRO_LEFS)
+$$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): export MACRO_LIBS := $$($(1)_ECO_MACRO_LIBS)
+
+$$($(1)_ECO_ROUTE): $$($(1)_ROUTE_DB5) $$($(1)_ECO_SPEF)/SS.spef $$($(1)_ECO_SPEF)/FF.spef \
+        $$($(1)_ECO_MACRO_LEFS) $$($(1)_ECO_MACRO_LIBS) $(SECTIONS_DIR)/$(1).9 \
+        $$(call content,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/open.tcl constraints/$(1).func.sdc $$($(1)_ECO))
+	mkdir -p $$(@D)/logs
+	IN_DB=$$< OUT_DB=$$@ ECO_PATCH=$$($(1)_ECO) ECO_SPEF_SLOW=$$($(1)_ECO_SPEF)/SS.spef \
+	    ECO_SPEF_FAST=$$($(1)_ECO_SPEF)/FF.spef $$(call layout,$(FLOW_DIR)/eco.tcl,$$(@D)/logs/14_eco_route.log) \
+	    || { grep -m 5 'ECO:' $$(@D)/logs/14_eco_route.log; exit 1; }
+
+# The final stage's script writes the DEF, netlist and SPEF beside it.
+$$($(1)_ECO_FINAL): $$($(1)_ECO_ROUTE) $(SECTIONS_DIR)/$(1).8 \
+        $$(call content,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/open.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	IN_DB=$$< OUT_DB=$$@ $$(call layout,$(FLOW_DIR)/final.tcl,$$(@D)/logs/14_eco.log)
+
+# Synthesis of the patched RTL
+$$($(1)_ECO_NETLIST): export RTL_FILES := $(ECO_RTL_FILES)
+$$($(1)_ECO_NETLIST): $(ECO_RTL_ROOT)/rtl.stamp $$($(1)_MACRO_LIBS) \
+        $$(call content,constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl)
+	mkdir -p $$(@D)
+	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)
+
+# A patched level hands on its patched database from here on.
+ifneq ($$($(1)_ECO),)
+$(1)_ROUTED      := $$($(1)_ECO_FINAL)
+endif
+
+# Sign-off names the final layout and, after an RTL change, the
+# resynthesized reference.
+$(1)_SIGNOFF_VARS := $$(if $$($(1)_ECO),-D final=$$(basename $$($(1)_ECO_FINAL))) \
+                     $$(if $$(ECO_RTL_PATCH),-D synth=$$($(1)_ECO_NETLIST))
+$(1)_SIGNOFF_CONFIG := signoff/$(1)$$(if $$($(1)_ECO),.eco).toml
+endef
+
+# The tile is patched on its own views; the top reads the tile's final
+# views, those of the patched tile where the tile has a patch.
+ppe_tile_ECO_MACRO_LEFS      := $(ppe_tile_MACRO_LEFS)
+ppe_tile_ECO_MACRO_LIBS      := $(ppe_tile_MACRO_LIBS)
+ppe_tile_ECO_MACRO_FAST_LIBS := $(ppe_tile_MACRO_FAST_LIBS)
+ppe_tile_START_INPUTS        :=
+ppe_tile_START_VIEWS         :=
+
+$(eval $(call eco_level,ppe_tile))
+
+TILE_FINAL_VIEWS_DIR         := $(if $(ppe_tile_ECO),$(ppe_tile_ECO_DIR)/routed,$(TILE_VIEWS_DIR))
+TILE_FINAL_VIEWS             := $(if $(ppe_tile_ECO),$(foreach view,ppe_tile.lef $(foreach corner,ss tt ff,ppe_tile_$(corner).lib), \
+                                    $(TILE_FINAL_VIEWS_DIR)/$(view)))
+$(if $(ppe_tile_ECO),$(eval $(call routed_views,$(TILE_FINAL_VIEWS_DIR),$(ppe_tile_ECO_FINAL),$(ppe_tile_ECO_DIR)/logs)))
+TILE_FINAL_LEF               := $(TILE_FINAL_VIEWS_DIR)/ppe_tile.lef
+ppe_top_ECO_MACRO_LEFS       := $(TILE_FINAL_LEF)
+ppe_top_ECO_MACRO_LIBS       := $(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib
+ppe_top_ECO_MACRO_FAST_LIBS  := $(TILE_FINAL_VIEWS_DIR)/ppe_tile_ff.lib
+ppe_top_START_INPUTS         := $(ROUTED_VIEWS)
+ppe_top_START_VIEWS          := -D tile_views=$(TILE_VIEWS_DIR)
+
+$(eval $(call eco_level,ppe_top))
+
+ppe_top_SIGNOFF_VARS         += $(if $(ppe_tile_ECO),-D tile_views=$(TILE_FINAL_VIEWS_DIR))
+
+.PHONY: eco eco-tile eco-top eco-reference
+
+eco-tile: $(ppe_tile_ECO_FINAL)
+eco-top: $(ppe_top_ECO_FINAL)
+eco: $(if $(ppe_tile_ECO),eco-tile) $(if $(ppe_top_ECO),eco-top)
+eco-reference: $(ppe_tile_ECO_NETLIST) $(ppe_top_ECO_NETLIST)

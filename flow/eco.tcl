@@ -1,0 +1,520 @@
+# ===========================================================================
+# eco.tcl   Patch of a routed level at named points
+# ===========================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+
+set out_dir [file dirname $::env(OUT_DB)]
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set out_root [file rootname $::env(OUT_DB)]
+set start_root [file rootname $::env(IN_DB)]
+
+# ---------------------------------------------------------------------------
+# Edits of the patch
+# ---------------------------------------------------------------------------
+
+# Each edit names its points, and a point that is not there stops the stage.
+set ::eco_edits {}
+
+proc eco_fail {message} {
+    error "ECO: $message"
+}
+
+proc eco_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        eco_fail "no instance $name"
+    }
+    return $inst
+}
+
+proc eco_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        eco_fail "no net $name"
+    }
+    return $net
+}
+
+proc eco_pin {inst_name pin_name} {
+    set inst [eco_instance $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        eco_fail "$inst_name ([[$inst getMaster] getName]) has no pin $pin_name"
+    }
+    return $iterm
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc eco_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    eco_fail "[$inst getName] has no output"
+}
+
+proc eco_is_tie {iterm} {
+    return [expr {$iterm ne "NULL" && [string match CORE_TIE* [[[$iterm getInst] getMaster] getType]]}]
+}
+
+# Spares and ties are dont_touch, which forbids any change of their pins,
+# so the flag is lifted for one edit and set again after it.
+proc eco_rewire {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+        $iterm connect $net
+    }
+    $inst setDoNotTouch $held
+}
+
+proc eco_net_name {net} {
+    return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+proc eco_record {what inst_name pin_name old_net new_net} {
+    lappend ::eco_edits [list $what $inst_name $pin_name [eco_net_name $old_net] [eco_net_name $new_net]]
+}
+
+# A new net for an output left open or a signal to be built
+proc eco_new_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        eco_fail "net $name exists already"
+    }
+    odb::dbNet_create $block $name
+    lappend ::eco_edits [list new_net - - - $name]
+    return $name
+}
+
+# A pin that is open or tied goes onto NET. A pin on a driven signal must be
+# taken off it with eco_disconnect first, so that no load is moved unseen.
+proc eco_connect {inst_name pin_name net_name} {
+    set iterm [eco_pin $inst_name $pin_name]
+    set net [eco_net $net_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL" && ![eco_is_tie [eco_driver $old]]} {
+        eco_fail "$inst_name/$pin_name is on [$old getName], which no tie drives"
+    }
+    eco_rewire $iterm $net
+    eco_record connect $inst_name $pin_name $old $net
+}
+
+proc eco_disconnect {inst_name pin_name} {
+    set iterm [eco_pin $inst_name $pin_name]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} {
+        eco_fail "$inst_name/$pin_name is open already"
+    }
+    eco_rewire $iterm NULL
+    eco_record disconnect $inst_name $pin_name $old NULL
+}
+
+# The load leaves its tie for TIE's output, which gets a net if it has none.
+proc eco_move_load {inst_name pin_name tie_name} {
+    set iterm [eco_pin $inst_name $pin_name]
+    set old [$iterm getNet]
+    if {$old eq "NULL" || ![eco_is_tie [eco_driver $old]]} {
+        eco_fail "$inst_name/$pin_name is not on a tie"
+    }
+    set tie [eco_instance $tie_name]
+    if {![string match CORE_TIE* [[$tie getMaster] getType]]} {
+        eco_fail "$tie_name ([[$tie getMaster] getName]) is no tie cell"
+    }
+    set output [eco_output $tie]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [eco_net [eco_new_net ${tie_name}_out]]
+        eco_rewire $output $net
+    }
+    eco_rewire $iterm $net
+    eco_record move_load $inst_name $pin_name $old $net
+}
+
+# The tool appends a number to the names given for the buffer and its net.
+proc eco_insert_buffer {net_name master name} {
+    eco_net $net_name
+    set buffer [insert_buffer -buffer_cell $master -net $net_name -buffer_name $name -net_name ${name}_out]
+    set inst [eco_instance [$buffer getName]]
+    lappend ::eco_edits [list insert_buffer [$inst getName] - $net_name [eco_net_name [[eco_output $inst] getNet]]]
+    return [$inst getName]
+}
+
+# The spare of a pattern nearest a placed cell
+proc eco_nearest {pattern inst_name} {
+    set target [eco_instance $inst_name]
+    lassign [$target getLocation] x y
+    set best NULL
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        eco_fail "no instance matches $pattern"
+    }
+    return [$best getName]
+}
+
+# ---------------------------------------------------------------------------
+# Connections and wires, for the comparison after the patch
+# ---------------------------------------------------------------------------
+
+proc eco_cells {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            lappend pins [[$iterm getMTerm] getName] [eco_net_name [$iterm getNet]]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $cells
+}
+
+proc eco_wires {block} {
+    set wires [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set wires [$net getName] [list [$wire getLength] [$wire count]]
+        }
+    }
+    return $wires
+}
+
+proc eco_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [[$shape getVia] getTechVia]
+            }
+            lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+        } else {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+# Worst setup at the slow corner and hold at the fast one, in ps
+proc eco_slack {} {
+    set slacks {}
+    foreach {side scene} {max slow min fast} {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        lappend slacks [get_property $path slack]
+    }
+    return $slacks
+}
+
+# ---------------------------------------------------------------------------
+# Timing of the start
+# ---------------------------------------------------------------------------
+
+foreach {corner spef} [list slow $start_root.spef fast $start_root.spef] {
+    read_spef -corner $corner $spef
+}
+set slack_start_flow [eco_slack]
+
+# The patch and any repair in it are timed on sign-off's own extraction of
+# the start, which must be there: the flow's estimate is no stand-in.
+foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+    if {![file isfile $spef]} {
+        eco_fail "no sign-off parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+}
+set slack_start_signoff [eco_slack]
+
+# ---------------------------------------------------------------------------
+# Patch
+# ---------------------------------------------------------------------------
+
+set cells_before [eco_cells $block]
+set wires_before [eco_wires $block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+source $::env(ECO_PATCH)
+
+# ---------------------------------------------------------------------------
+# Placement of new cells
+# ---------------------------------------------------------------------------
+
+# Fill is taken out only around cells that the patch added or resized, and
+# every other cell is locked while those are legalized, so that a patch
+# through spares keeps the base layers as they were.
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend new_cells $inst
+    }
+}
+
+set fill_removed 0
+if {[llength $new_cells]} {
+    set window [expr {round($eco_fill_window * $dbu)}]
+    set fill_masters [concat $decap_cells $filler_cells]
+    set fill [dict create]
+    foreach inst [$block getInsts] {
+        foreach pattern $fill_masters {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                dict set fill $inst 1
+                break
+            }
+        }
+    }
+    foreach cell $new_cells {
+        set box [$cell getBBox]
+        set x_low [expr {[$box xMin] - $window}]
+        set x_high [expr {[$box xMax] + $window}]
+        set y_low [expr {[$box yMin] - $window}]
+        set y_high [expr {[$box yMax] + $window}]
+        foreach inst [dict keys $fill] {
+            set fill_box [$inst getBBox]
+            if {[$fill_box xMax] > $x_low && [$fill_box xMin] < $x_high
+                && [$fill_box yMax] > $y_low && [$fill_box yMin] < $y_high} {
+                dict unset fill $inst
+                odb::dbInst_destroy $inst
+                incr fill_removed
+            }
+        }
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Changes
+# ---------------------------------------------------------------------------
+
+set cells_after [eco_cells $block]
+set changed_cells [dict create]
+set touched_nets [dict create]
+
+# A rewired cell touches the nets of the pins that changed. A cell that was
+# added, removed, resized or moved touches the nets of all its pins.
+dict for {name cell} $cells_after {
+    lassign $cell master location orient pins
+    if {![dict exists $cells_before $name]} {
+        dict set changed_cells $name "added $master"
+        set touched $pins
+    } else {
+        lassign [dict get $cells_before $name] old_master old_location old_orient old_pins
+        if {$master ne $old_master} {
+            dict set changed_cells $name "resized from $old_master to $master"
+            set touched [concat $old_pins $pins]
+        } elseif {$location ne $old_location || $orient ne $old_orient} {
+            dict set changed_cells $name "moved from $old_location to $location"
+            set touched [concat $old_pins $pins]
+        } elseif {$pins ne $old_pins} {
+            dict set changed_cells $name rewired
+            set touched {}
+            foreach {pin net} $pins {
+                set old_net [dict get $old_pins $pin]
+                if {$net ne $old_net} {
+                    lappend touched $pin $old_net $pin $net
+                }
+            }
+        } else {
+            continue
+        }
+    }
+    foreach {pin net} $touched {
+        dict set touched_nets $net 1
+    }
+}
+dict for {name cell} $cells_before {
+    lassign $cell master location orient pins
+    if {![dict exists $cells_after $name] && [[[ord::get_db] findMaster $master] getType] ne "CORE_SPACER"} {
+        dict set changed_cells $name "removed $master"
+        foreach {pin net} $pins {
+            dict set touched_nets $net 1
+        }
+    }
+}
+
+# Supply nets keep their special wiring.
+set reroute {}
+foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend reroute $net
+    }
+}
+if {[llength $changed_cells] == 0} {
+    eco_fail "the patch changed no cell"
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+regexp {^(\w+)-(\w+)$} $signal_layers -> bottom_layer top_layer
+
+# A pin that the router finds no way into (DRT-1231) can stop an ECO route
+# on a net that the patch never touched. The nets named in the message lose
+# their wires too, and the route is run again.
+for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
+                     -top_routing_layer $top_layer -droute_time_limit $route_time_limit -verbose 1} message]} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $round >= $eco_route_rounds} {
+        eco_fail "detailed route, round $round: $message"
+    }
+    set blocked {}
+    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+            set pin [$block findITerm $word]
+            if {$pin ne "NULL"} {
+                set net [$pin getNet]
+            }
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $reroute $net] < 0} {
+            lappend blocked $net
+        }
+    }
+    if {[llength $blocked] == 0} {
+        eco_fail "DRT-1231 names no net to route again: $message"
+    }
+    global_route -start_incremental
+    foreach net $blocked {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend reroute $net
+    }
+    global_route -end_incremental
+}
+
+if {$fill_removed} {
+    filler_placement [concat $decap_cells $filler_cells]
+}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+
+# ---------------------------------------------------------------------------
+# Timing of the patched level
+# ---------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out_root.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_root.spef
+}
+set slack_patched [eco_slack]
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+set wires_after [eco_wires $block]
+set rerouted {}
+dict for {name wire} $wires_after {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+        lappend rerouted $name
+    }
+}
+foreach name [dict keys $wires_before] {
+    if {![dict exists $wires_after $name]} {
+        lappend rerouted $name
+    }
+}
+set touched_names [lmap net $reroute {$net getName}]
+set rerouted [lsort -unique [concat $rerouted $touched_names]]
+
+set layers {}
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend layers {*}[eco_layers $net]
+    }
+}
+set layers [lsort -dictionary -unique $layers]
+
+set report [open $report_dir/eco.rpt w]
+set lines {}
+lappend lines "patch            $::env(ECO_PATCH)"
+lappend lines "start            $::env(IN_DB)"
+lappend lines "sign-off SPEF    $::env(ECO_SPEF_SLOW) (slow), $::env(ECO_SPEF_FAST) (fast)"
+lappend lines ""
+lappend lines "edits"
+foreach edit $::eco_edits {
+    lappend lines [format "  %-14s %-48s %-6s %s -> %s" {*}$edit]
+}
+lappend lines ""
+lappend lines "cells changed    [dict size $changed_cells]"
+dict for {name state} $changed_cells {
+    lappend lines [format "  %-56s %s" $name $state]
+}
+lappend lines "fill removed     $fill_removed"
+set moved_nets [llength [lmap name $rerouted {expr {$name in $touched_names ? [continue] : $name}}]]
+lappend lines "nets rerouted    [llength $rerouted] ([llength $touched_names] of the patch, $moved_nets moved by the router)"
+foreach name $rerouted {
+    lappend lines [format "  %-56s %s" $name [expr {$name in $touched_names ? "patched" : "moved by the router"}]]
+}
+lappend lines "layers touched   [join $layers { }]"
+lappend lines ""
+lappend lines [format "%-34s %12s %12s" "slack, ps" "setup (SS)" "hold (FF)"]
+lappend lines [format "%-34s %12.1f %12.1f" "start, sign-off parasitics" {*}$slack_start_signoff]
+lappend lines [format "%-34s %12.1f %12.1f" "start, flow extraction" {*}$slack_start_flow]
+lappend lines [format "%-34s %12.1f %12.1f" "patched, flow extraction" {*}$slack_patched]
+foreach line $lines {
+    puts $line
+    puts $report $line
+}
+close $report
