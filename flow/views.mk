@@ -23,7 +23,7 @@ views: $(VIEWS_DIR)/ppe_tile/manifest.tsv $(VIEWS_DIR)/ppe_top/manifest.tsv
 
 $(VIEWS_DIR)/ppe_tile/ppe_tile.gds: $(TILE_GDS)
 $(VIEWS_DIR)/ppe_top/ppe_top.gds: $(TOP_GDS)
-$(VIEWS_DIR)/ppe_tile/ppe_tile.lef: $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+$(VIEWS_DIR)/ppe_tile/ppe_tile.lef: $(TILE_FINAL_LEF)
 $(VIEWS_DIR)/ppe_tile/ppe_tile.gds $(VIEWS_DIR)/ppe_top/ppe_top.gds $(VIEWS_DIR)/ppe_tile/ppe_tile.lef:
 	mkdir -p $(@D)
 	cp $< $@
@@ -61,10 +61,12 @@ $(TOP_VIEW_SDC): $(call content,constraints/ppe_top.func.sdc)
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe_top/ppe_top.pg.v &: \
-        $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) $(TILE_LIB)
+        $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_FINAL_LEF) \
+        $(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib
 	mkdir -p $(@D)
 	IN_DB=$< OUT_LEF=$(@D)/ppe_top.lef OUT_NETLIST=$(@D)/ppe_top.v OUT_SUPPLY_NETLIST=$(@D)/ppe_top.pg.v \
-	    DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) MACRO_LEFS="$(TILE_LEF)" MACRO_LIBS="$(TILE_LIB)" \
+	    DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) MACRO_LEFS="$(TILE_FINAL_LEF)" \
+	    MACRO_LIBS="$(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_abstract.log)
 
 # ---------------------------------------------------------------------------
@@ -73,11 +75,11 @@ $(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe
 
 # With several corners loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the level above.
-$(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) \
-        $(TILE_VIEWS_DIR)/ppe_tile_%.lib
+$(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_FINAL_LEF) \
+        $(TILE_FINAL_VIEWS_DIR)/ppe_tile_%.lib
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) \
-	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_LEF)" \
-	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_$*.lib" \
+	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_FINAL_LEF)" \
+	    MACRO_LIBS="$(TILE_FINAL_VIEWS_DIR)/ppe_tile_$*.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_$*.log)
 
 # The views as written stay beside the copies with the outline's area
@@ -89,7 +91,7 @@ set_outline_area = area=$$(awk '$$1 == "SIZE" && $$3 == "BY" { printf "%.3f", $$
     test -n "$$area" && sed '0,/^\( *\)area : [0-9.]* *;/s//\1area : '"$$area"';/' $(1) > $(3).tmp && \
     grep -q "^ *area : $$area;" $(3).tmp && mv $(3).tmp $(3)
 
-$(VIEWS_DIR)/ppe_tile/ppe_tile_%.lib: $(ROUTED_VIEWS_DIR)/ppe_tile_%.lib $(VIEWS_DIR)/ppe_tile/ppe_tile.lef
+$(VIEWS_DIR)/ppe_tile/ppe_tile_%.lib: $(TILE_FINAL_VIEWS_DIR)/ppe_tile_%.lib $(VIEWS_DIR)/ppe_tile/ppe_tile.lef
 	$(call set_outline_area,$<,$(word 2,$^),$@)
 
 $(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe_top/ppe_top.lef
@@ -100,21 +102,22 @@ $(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe
 # ---------------------------------------------------------------------------
 
 # Sources of the views that are not plain copies
-ppe_tile_lef_source     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+ppe_tile_lef_source     := $(TILE_FINAL_LEF)
 ppe_top_lef_source      := $(ppe_top_ROUTED)
-ppe_tile_lib_source      = $(ROUTED_VIEWS_DIR)/ppe_tile_$(1).lib with the outline as area
-ppe_top_lib_source       = $(ppe_top_ROUTED) and 13_final.spef with the outline as area
+ppe_tile_lib_source      = $(TILE_FINAL_VIEWS_DIR)/ppe_tile_$(1).lib with the outline as area
+ppe_top_lib_source       = $(ppe_top_ROUTED) and $(notdir $(basename $(ppe_top_ROUTED))).spef with the outline as area
 
 # $(call manifest_row,FILE,CORNER,SOURCE)
 manifest_row = printf '%s\t%s\t%s\t%s\t%s\n' $(notdir $(1)) $$(stat -c %s $(1)) $$(sha256sum $(1) | cut -c1-64) \
     '$(2)' '$(3)'
 
-$(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
+$(VIEWS_DIR)/%/manifest.tsv:
 	commit=$$(git rev-parse HEAD) && \
 	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi && \
 	{ printf '# Hand-off views of %s\n' $*; \
 	  printf '# commit    %s\n' $$commit; \
-	  printf '# database  %s  %s bytes  sha256 %s\n' $< $$(stat -c %s $<) $$(sha256sum $< | cut -c1-64); \
+	  printf '# database  %s  %s bytes  sha256 %s\n' $($*_ROUTED) $$(stat -c %s $($*_ROUTED)) \
+	      $$(sha256sum $($*_ROUTED) | cut -c1-64); \
 	  printf '# The Liberty views are of the functional mode, one corner each, on the extracted wires.\n'; \
 	  printf '# The kit has one set of extraction rules (rcx_patterns.rules), with a single nominal\n'; \
 	  printf '# corner, so the one SPEF serves the SS, TT and FF views alike.\n'; \
@@ -123,17 +126,17 @@ $(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
 	  $(call manifest_row,$(@D)/$*.gds,-,$($*_GDS_SOURCE)); \
 	  $(call manifest_row,$(@D)/$*.lef,-,$($*_lef_source)); \
 	  $(foreach corner,$(VIEW_CORNERS),$(call manifest_row,$(@D)/$*_$(corner).lib,$(corner),$(call $*_lib_source,$(corner)));) \
-	  $(call manifest_row,$(@D)/$*.v,-,$<); \
-	  $(call manifest_row,$(@D)/$*.pg.v,-,$< with supplies); \
-	  $(call manifest_row,$(@D)/$*.spef,ss tt ff,$(basename $<).spef); \
+	  $(call manifest_row,$(@D)/$*.v,-,$($*_ROUTED)); \
+	  $(call manifest_row,$(@D)/$*.pg.v,-,$($*_ROUTED) with supplies); \
+	  $(call manifest_row,$(@D)/$*.spef,ss tt ff,$(basename $($*_ROUTED)).spef); \
 	  $(foreach mode,func shift,$(call manifest_row,$(@D)/$*.$(mode).sdc,-,constraints/$*.$(mode).sdc);) \
 	} > $@.tmp && mv $@.tmp $@
 
 ppe_tile_GDS_SOURCE     := $(TILE_GDS)
 ppe_top_GDS_SOURCE      := $(TOP_GDS)
 
-$(VIEWS_DIR)/ppe_tile/manifest.tsv: $(call view_files,ppe_tile)
-$(VIEWS_DIR)/ppe_top/manifest.tsv: $(call view_files,ppe_top)
+$(VIEWS_DIR)/ppe_tile/manifest.tsv: $(ppe_tile_ROUTED) $(call view_files,ppe_tile)
+$(VIEWS_DIR)/ppe_top/manifest.tsv: $(ppe_top_ROUTED) $(call view_files,ppe_top)
 
 # ---------------------------------------------------------------------------
 # Check

@@ -10,7 +10,7 @@ CELL_MODELS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The checks read the netlists and chain files that the flow left, so run
 # them after the layout targets: each level's final netlist, else its
 # placed one.
-level_netlist    = $(firstword $(wildcard $(BUILD)/$(1)/13_final.v) $(BUILD)/$(1)/8_detail_place.v)
+level_netlist    = $(firstword $(wildcard $(basename $($(1)_ROUTED)).v) $(BUILD)/$(1)/8_detail_place.v)
 TILE_NETLIST_LAID     := $(call level_netlist,ppe_tile)
 TOP_NETLIST_LAID      := $(call level_netlist,ppe_top)
 TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
@@ -118,8 +118,9 @@ POWER_JOBS      ?= 6
 
 # Each level's newest final layout, else its placed one. The check copies
 # it first, because a layout run may rewrite it meanwhile.
-power_layout     = $(if $(wildcard $(BUILD)/$(1)/13_final.def),13_final,8_detail_place)
-power_spef       = $(if $(wildcard $(BUILD)/$(1)/13_final.spef),$(POWER_DIR)/layout/$(1)/13_final.spef)
+power_source     = $(if $(wildcard $(basename $($(1)_ROUTED)).def),$(basename $($(1)_ROUTED)),$(BUILD)/$(1)/8_detail_place)
+power_layout     = $(notdir $(call power_source,$(1)))
+power_spef       = $(if $(wildcard $(basename $($(1)_ROUTED)).spef),$(POWER_DIR)/layout/$(1)/$(notdir $(basename $($(1)_ROUTED))).spef)
 TILE_POWER       = $(POWER_DIR)/layout/ppe_tile/$(call power_layout,ppe_tile)
 TOP_POWER        = $(POWER_DIR)/layout/ppe_top/$(call power_layout,ppe_top)
 TT_LIBS          = $(call corner_libs,TT)
@@ -135,11 +136,11 @@ $(POWER_BENCH): $(call content,$(POWER_SOURCES))
 
 power-layouts:
 	rm -rf $(POWER_DIR)/layout && mkdir -p $(POWER_DIR)/layout/ppe_tile $(POWER_DIR)/layout/ppe_top
-	cp $(wildcard $(foreach kind,def v spef,$(BUILD)/ppe_tile/$(call power_layout,ppe_tile).$(kind))) \
+	cp $(wildcard $(foreach kind,def v spef,$(call power_source,ppe_tile).$(kind))) \
 	    $(POWER_DIR)/layout/ppe_tile
-	cp $(wildcard $(foreach kind,def v spef,$(BUILD)/ppe_top/$(call power_layout,ppe_top).$(kind))) \
+	cp $(wildcard $(foreach kind,def v spef,$(call power_source,ppe_top).$(kind))) \
 	    $(POWER_DIR)/layout/ppe_top
-	ls -l --time-style=+%H:%M $(BUILD)/ppe_tile/$(call power_layout,ppe_tile).* $(BUILD)/ppe_top/$(call power_layout,ppe_top).*
+	ls -l --time-style=+%H:%M $(call power_source,ppe_tile).* $(call power_source,ppe_top).*
 
 check-power: $(POWER_BENCH) power-layouts
 	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
@@ -147,7 +148,7 @@ check-power: $(POWER_BENCH) power-layouts
 	    --testbench tb/ppe_tb.sv --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
 	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl --jobs $(POWER_JOBS) \
 	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
-	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)' \
+	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_FINAL_LEF)' \
 	        'POWER_LIBS=$(strip $(TT_LIBS)) $(TILE_VIEWS_DIR)/ppe_tile_tt.lib'" \
 	    --tile-env "POWER_DEF=$(TILE_POWER).def POWER_SPEF=$(call power_spef,ppe_tile) \
 	        POWER_SDC=constraints/ppe_tile.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)' \

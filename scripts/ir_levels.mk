@@ -23,11 +23,11 @@ IR_FULL_LOAD    ?= $(BUILD)/power/full_load.json
 
 # The layouts are read from their DEF, because an OpenROAD build may not
 # read a database that another build wrote.
-IR_TILE_DEF     ?= $(BUILD)/ppe_tile/13_final.def
-IR_TOP_DEF      ?= $(BUILD)/ppe_top/13_final.def
+IR_TILE_DEF     ?= $(basename $(ppe_tile_ROUTED)).def
+IR_TOP_DEF      ?= $(basename $(ppe_top_ROUTED)).def
 IR_BUMPS        ?= $(BUILD)/ppe_top/bumps.tsv
 IR_TILE_LEFS    ?= $(TECH_LEF) $(SC_LEFS) $(BANK_LEF)
-IR_TOP_LEFS     ?= $(TECH_LEF) $(SC_LEFS) $(TILE_LEF)
+IR_TOP_LEFS     ?= $(TECH_LEF) $(SC_LEFS) $(TILE_FINAL_LEF)
 
 # ---------------------------------------------------------------------------
 # Load and limit
