@@ -17,6 +17,7 @@ all: bench
 # ---------------------------------------------------------------------------
 include flow/flow.mk
 include flow/views.mk
+include flow/release.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/ir_levels.mk
