@@ -85,16 +85,19 @@ RECORD_CHECKS   := bench,size,placement,routing,power,slack,constrained,exceptio
 # and cannot write it, so with RECORD=1 each level's figures are recorded
 # first from the same build:
 #   make signoff RECORD=1 SIGNOFF_FLAGS=--release
-signoff_record = $(if $(RECORD),$(SIGNOFF) run signoff/$(1).toml --only $(RECORD_CHECKS) --record \
+# A patched level runs its metal-only configuration, which names the
+# patched layout and compares it with the rebuilt release.
+signoff_run    = $(SIGNOFF) run $(strip $($(1)_SIGNOFF_CONFIG) $($(1)_SIGNOFF_VARS))
+signoff_record = $(if $(RECORD),$(call signoff_run,$(1)) --only $(RECORD_CHECKS) --record \
                      -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).record)
 
-signoff-tile: final-tile gds-tile routed-views-tile
+signoff-tile: final-tile gds-tile routed-views-tile $(if $(ppe_tile_ECO),release-start)
 	$(call signoff_record,ppe_tile)
-	$(SIGNOFF) run signoff/ppe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,ppe_tile) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top gds-top check-sources
+signoff-top: final-top gds-top check-sources $(if $(ppe_top_ECO),release-start)
 	$(call signoff_record,ppe_top)
-	$(SIGNOFF) run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,ppe_top) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) signoff-tile final-top gds-top check-sources

@@ -113,7 +113,11 @@ reason = "synthesis renamed the divider stages of the reciprocal and merged regi
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
-[files]
+[vars]
 synth = "build/ppe_tile/synth/ppe_tile.v"
-def = "build/ppe_tile/13_final.def"
+final = "build/ppe_tile/13_final"
+
+[files]
+synth = "$synth"
+def = "$final.def"
 gds = "build/ppe_tile/ppe_tile.gds"

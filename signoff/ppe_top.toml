@@ -105,6 +105,8 @@ reason = "scan flops are swapped in after the floorplan; the top's own registers
 
 [vars]
 tile_views = "build/ppe_tile/routed"
+final = "build/ppe_top/13_final"
+synth = "build/ppe_top/synth/ppe_top.v"
 
 [[macro]]
 name = "ppe_tile"
@@ -122,6 +124,6 @@ model = ["sim/fakeram_256x128.v"]
 macro_mw.ppe_tile = 30.5
 
 [files]
-synth = "build/ppe_top/synth/ppe_top.v"
-def = "build/ppe_top/13_final.def"
+synth = "$synth"
+def = "$final.def"
 gds = "build/ppe_top/ppe_top.gds"

@@ -1,0 +1,39 @@
+# ===========================================================================
+# ppe_tile.eco.toml   Metal-only change of the channel tile
+# ===========================================================================
+
+# The patched layout and, after an RTL change, the resynthesized reference
+# are given by make as -D final=... and -D synth=...
+include = "signoff/ppe_tile.toml"
+name = "ppe_tile-eco"
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+
+[frozen]
+start = "build/release/start/ppe_tile/13_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare gates and their ties are rewired in metal by the patch, and keep their places"
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# A run on the unpatched layout would compare the release with itself.
+[[goal]]
+figure = "nets_rerouted"
+min = 1
