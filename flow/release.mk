@@ -27,14 +27,16 @@ release-manifest:
 # The release's commit is built afresh in a worktree of its own, with an
 # empty environment, so that nothing of this checkout's make leaks into it.
 # Its routed levels become the start of the frozen checks only once every
-# hash of the committed manifest matches.
+# hash of the committed manifest matches. The tile's views are named before
+# the top, because the top's synthesis of release 1.2 reads the tile's LEF
+# without depending on it.
 release-start:
 	rm -rf $(RELEASE_START)
 	commit=$$(python3 scripts/release_manifest.py commit $(RELEASE_MANIFEST)) && \
 	if [ ! -d $(RELEASE_WORK)/src ]; then git worktree add --detach $(RELEASE_WORK)/src $$commit; fi && \
 	test "$$(git -C $(RELEASE_WORK)/src rev-parse HEAD)" = "$$commit" && \
 	test -z "$$(git -C $(RELEASE_WORK)/src status --porcelain)"
-	env -i PATH="$$PATH" HOME="$$HOME" make -C $(RELEASE_WORK)/src final-tile final-top THREADS=4 \
+	env -i PATH="$$PATH" HOME="$$HOME" make -C $(RELEASE_WORK)/src final-tile routed-views-tile final-top THREADS=4 \
 	    > $(RELEASE_WORK)/build.log 2>&1 || { tail -20 $(RELEASE_WORK)/build.log; exit 1; }
 	$(MAKE) release-check RELEASE_BUILD=$(RELEASE_WORK)/src/build
 	mkdir -p $(RELEASE_START)/ppe_tile $(RELEASE_START)/ppe_top
