@@ -65,7 +65,7 @@ $$($(1)_ECO_FINAL): $$($(1)_ECO_ROUTE) $(SECTIONS_DIR)/$(1).8 \
 
 # Synthesis of the patched RTL
 $$($(1)_ECO_NETLIST): export RTL_FILES := $(ECO_RTL_FILES)
-$$($(1)_ECO_NETLIST): $(ECO_RTL_ROOT)/rtl.stamp $$($(1)_MACRO_LIBS) \
+$$($(1)_ECO_NETLIST): $(ECO_RTL_ROOT)/rtl.stamp $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) \
         $$(call content,constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl)
 	mkdir -p $$(@D)
 	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)

@@ -109,7 +109,8 @@ $$($(1)_DIR)/%: export NETLIST    := $$($(1)_NETLIST)
 $$($(1)_DIR)/%: export BLACKBOXES := $$($(1)_BOXES)
 
 # Synthesis
-$$($(1)_NETLIST): $$(call content,$(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl) $$($(1)_MACRO_LIBS)
+$$($(1)_NETLIST): $$(call content,$(RTL_FILES) constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl) $$($(1)_MACRO_LIBS) \
+        $$($(1)_MACRO_LEFS)
 	mkdir -p $$(@D)
 	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)
 
