@@ -92,6 +92,15 @@ proc eco_record {what inst_name pin_name old_net new_net} {
     lappend ::eco_edits [list $what $inst_name $pin_name [eco_net_name $old_net] [eco_net_name $new_net]]
 }
 
+# The net on a pin, for a point whose net has no stable name
+proc eco_net_of {inst_name pin_name} {
+    set net [[eco_pin $inst_name $pin_name] getNet]
+    if {$net eq "NULL"} {
+        eco_fail "$inst_name/$pin_name is open"
+    }
+    return [$net getName]
+}
+
 # A new net for an output left open or a signal to be built
 proc eco_new_net {name} {
     set block [ord::get_db_block]
