@@ -161,7 +161,12 @@ proc eco_insert_buffer {net_name master name} {
     eco_net $net_name
     set buffer [insert_buffer -buffer_cell $master -net $net_name -buffer_name $name -net_name ${name}_out]
     set inst [eco_instance [$buffer getName]]
-    lappend ::eco_edits [list insert_buffer [$inst getName] - $net_name [eco_net_name [[eco_output $inst] getNet]]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        }
+    }
+    lappend ::eco_edits [list insert_buffer [$inst getName] - [eco_net_name $input] [eco_net_name [[eco_output $inst] getNet]]]
     return [$inst getName]
 }
 
