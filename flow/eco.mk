@@ -17,13 +17,16 @@ ECO_START_SIGNOFF = $(BUILD_DIR)/signoff/$(1)-eco-start
 # Patched RTL, the reference of the equivalence check
 # ---------------------------------------------------------------------------
 
+# The netlist's own RTL_FILES would reach this rule too, so the sources
+# are taken under a name of their own.
 ECO_RTL_ROOT     := $(BUILD_DIR)/eco
+ECO_RTL_SOURCES  := $(RTL_FILES)
 ECO_RTL_FILES    := $(patsubst %,$(ECO_RTL_ROOT)/%,$(RTL_FILES))
 
-$(ECO_RTL_ROOT)/rtl.stamp: $(call content,$(RTL_FILES) $(ECO_RTL_PATCH))
+$(ECO_RTL_ROOT)/rtl.stamp: $(call content,$(ECO_RTL_SOURCES) $(ECO_RTL_PATCH))
 	test -n "$(ECO_RTL_PATCH)"
 	rm -rf $(ECO_RTL_ROOT)/rtl && mkdir -p $(ECO_RTL_ROOT)/rtl
-	cp $(RTL_FILES) $(ECO_RTL_ROOT)/rtl/
+	cp $(ECO_RTL_SOURCES) $(ECO_RTL_ROOT)/rtl/
 	patch -d $(ECO_RTL_ROOT) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	touch $@
 
