@@ -59,7 +59,7 @@ $$($(1)_ECO_ROUTE): $$($(1)_ROUTE_DB5) $$($(1)_ECO_SPEF)/SS.spef $$($(1)_ECO_SPE
 	mkdir -p $$(@D)/logs
 	IN_DB=$$< OUT_DB=$$@ ECO_PATCH=$$($(1)_ECO) ECO_SPEF_SLOW=$$($(1)_ECO_SPEF)/SS.spef \
 	    ECO_SPEF_FAST=$$($(1)_ECO_SPEF)/FF.spef $$(call layout,$(FLOW_DIR)/eco.tcl,$$(@D)/logs/14_eco_route.log) \
-	    || { grep -m 5 'ECO:' $$(@D)/logs/14_eco_route.log; exit 1; }
+	    || { grep -m 5 'ECO:\|ERROR' $$(@D)/logs/14_eco_route.log; exit 1; }
 
 # The final stage's script writes the DEF, netlist and SPEF beside it.
 $$($(1)_ECO_FINAL): $$($(1)_ECO_ROUTE) $(SECTIONS_DIR)/$(1).8 \

@@ -10,6 +10,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set out_root [file rootname $::env(OUT_DB)]
 set start_root [file rootname $::env(IN_DB)]
+file delete $report_dir/eco.rpt
 
 # ---------------------------------------------------------------------------
 # Edits of the patch
@@ -69,19 +70,29 @@ proc eco_is_tie {iterm} {
     return [expr {$iterm ne "NULL" && [string match CORE_TIE* [[[$iterm getInst] getMaster] getType]]}]
 }
 
-# Spares and ties are dont_touch, which forbids any change of their pins,
-# so the flag is lifted for one edit and set again after it.
+# Spares, their ties and the tie nets are dont_touch, which forbids any
+# change of their pins (ODB-0370, ODB-0372), so the flags are lifted for
+# one edit and set again after it.
 proc eco_rewire {iterm net} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
+    set objects [list [$iterm getInst]]
+    foreach object [list [$iterm getNet] $net] {
+        if {$object ne "NULL"} {
+            lappend objects $object
+        }
+    }
+    set held [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
     if {$net ne "NULL"} {
         $iterm connect $net
     }
-    $inst setDoNotTouch $held
+    foreach object $objects flag $held {
+        $object setDoNotTouch $flag
+    }
 }
 
 proc eco_net_name {net} {
