@@ -11,11 +11,12 @@ name = "ppe_tile-eco"
 # Start
 # ---------------------------------------------------------------------------
 
+# No spare is excepted. A spare inverter rewired in metal on release 1.3's
+# tile changed none of the kept items, and an except entry that matches no
+# change fails the check.
 [frozen]
 start = "build/release/start/ppe_tile/13_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare gates and their ties are rewired in metal by the patch, and keep their places"
 
 # ---------------------------------------------------------------------------
 # Targets
