@@ -464,6 +464,11 @@ for {set round 1} {1} {incr round} {
     global_route -end_incremental
 }
 
+# The router leaves what it cannot mend in its report, which must be empty.
+if {[file size $report_dir/eco_route_drc.rpt] > 0} {
+    eco_fail "routing violations are left in $report_dir/eco_route_drc.rpt"
+}
+
 if {$fill_removed} {
     filler_placement [concat $decap_cells $filler_cells]
 }
