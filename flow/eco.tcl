@@ -112,6 +112,17 @@ proc eco_net_of {inst_name pin_name} {
     return [$net getName]
 }
 
+# Loads of a net as pairs of instance and pin, for a patch that moves them
+proc eco_loads {net_name} {
+    set loads {}
+    foreach iterm [[eco_net $net_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }
+    }
+    return $loads
+}
+
 # A new net for an output left open or a signal to be built
 proc eco_new_net {name} {
     set block [ord::get_db_block]
