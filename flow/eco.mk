@@ -110,9 +110,43 @@ $(eval $(call eco_level,ppe_top))
 
 ppe_top_SIGNOFF_VARS         += $(if $(ppe_tile_ECO),-D tile_views=$(TILE_FINAL_VIEWS_DIR))
 
-.PHONY: eco eco-tile eco-top eco-reference
+.PHONY: eco eco-tile eco-top eco-reference eco-selftest
 
 eco-tile: $(ppe_tile_ECO_FINAL)
 eco-top: $(ppe_top_ECO_FINAL)
 eco: $(if $(ppe_tile_ECO),eco-tile) $(if $(ppe_top_ECO),eco-top)
 eco-reference: $(ppe_tile_ECO_NETLIST) $(ppe_top_ECO_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+# The stage must stop on missing sign-off parasitics, on a patch that names
+# a cell that is not there and on a load moved off a driven net, each with
+# its own message, and write no database.
+ECO_TESTS       := $(BUILD_DIR)/tests/eco
+ECO_CASES       := tests/cases/eco
+
+# The session's settings go on the command line, so that they cannot reach
+# a stage that the test's prerequisites rebuild.
+ECO_TEST_ENV    := DESIGN=ppe_tile SDC_FILE=constraints/ppe_tile.func.sdc MACRO_LEFS="$(ppe_tile_MACRO_LEFS)" \
+                   MACRO_LIBS="$(ppe_tile_MACRO_LIBS)" MACRO_FAST_LIBS="$(ppe_tile_MACRO_FAST_LIBS)" \
+                   FAST_LIBS="$(call corner_libs,FF)"
+
+# $(call eco_case,NAME,PATCH,SPEF_FOLDER)
+eco_case = rm -f $(ECO_TESTS)/$(1).odb && \
+    ! $(ECO_TEST_ENV) IN_DB=$(ppe_tile_ROUTE_DB5) OUT_DB=$(ECO_TESTS)/$(1).odb ECO_PATCH=$(2) ECO_SPEF_SLOW=$(3)/SS.spef \
+        ECO_SPEF_FAST=$(3)/FF.spef $(call layout,$(FLOW_DIR)/eco.tcl,$(ECO_TESTS)/$(1).log) && \
+    test ! -e $(ECO_TESTS)/$(1).odb && \
+    { printf '%s: ' $(1); grep -m 1 -o 'ECO: .*' $(ECO_TESTS)/$(1).log; } >> $(ECO_TESTS)/messages.txt
+
+eco-selftest: $(ppe_tile_ROUTE_DB5) $(ppe_tile_ECO_SPEF)/SS.spef $(ppe_tile_ECO_SPEF)/FF.spef $(SECTIONS_DIR)/ppe_tile.9 \
+        $(call content,$(FLOW_DIR)/eco.tcl $(ECO_CASES)/missing_instance.tcl $(ECO_CASES)/driven_pin.tcl \
+            $(ECO_CASES)/expected.txt)
+	mkdir -p $(ECO_TESTS) && rm -f $(ECO_TESTS)/messages.txt
+	$(call eco_case,missing_spef,$(ECO_CASES)/missing_instance.tcl,$(ECO_TESTS)/none)
+	$(call eco_case,missing_instance,$(ECO_CASES)/missing_instance.tcl,$(ppe_tile_ECO_SPEF))
+	$(call eco_case,driven_pin,$(ECO_CASES)/driven_pin.tcl,$(ppe_tile_ECO_SPEF))
+	cat $(ECO_TESTS)/messages.txt
+	grep -F -f $(ECO_CASES)/expected.txt $(ECO_TESTS)/messages.txt | diff - $(ECO_TESTS)/messages.txt
+	test $$(wc -l < $(ECO_TESTS)/messages.txt) -eq 3
