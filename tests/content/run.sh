@@ -203,6 +203,14 @@ expect "2c ppe_top routing setting changed" \
 cp "$scratch/top_settings.tcl" "$tree/$top_settings"
 run_make -t $all_targets > /dev/null
 
+# One line of the tile's ECO section, which only a patch reads: without a
+# patch nothing reruns
+sed -i 's/^set eco_fill_window  *1.0 /set eco_fill_window     2.0 /' "$tree/$settings"
+! cmp -s "$tree/$settings" "$scratch/settings.tcl" || fail "2: the ECO setting was not changed"
+expect "2d ppe_tile ECO setting changed, no patch" "" $all_targets
+cp "$scratch/settings.tcl" "$tree/$settings"
+run_make -t $all_targets > /dev/null
+
 route=flow/global_route.tcl
 cp "$tree/$route" "$scratch/global_route.tcl"
 echo "# content test" >> "$tree/$route"
