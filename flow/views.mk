@@ -30,7 +30,7 @@ views: $(VIEWS_DIR)/ppe_tile/manifest.tsv $(VIEWS_DIR)/ppe_top/manifest.tsv
 
 $(VIEWS_DIR)/ppe_tile/ppe_tile.gds: $(TILE_GDS)
 $(VIEWS_DIR)/ppe_top/ppe_top.gds: $(TOP_GDS)
-$(VIEWS_DIR)/ppe_tile/ppe_tile.lef: $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+$(VIEWS_DIR)/ppe_tile/ppe_tile.lef: $(TILE_FINAL_LEF)
 $(VIEWS_DIR)/ppe_tile/ppe_tile.gds $(VIEWS_DIR)/ppe_top/ppe_top.gds $(VIEWS_DIR)/ppe_tile/ppe_tile.lef:
 	mkdir -p $(@D)
 	cp $< $@
@@ -71,10 +71,12 @@ $(TOP_VIEW_SDC) $(TOP_SHIFT_VIEW_SDC):
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe_top/ppe_top.pg.v &: \
-        $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) $(TILE_LIB)
+        $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_FINAL_LEF) \
+        $(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib
 	mkdir -p $(@D)
 	IN_DB=$< OUT_LEF=$(@D)/ppe_top.lef OUT_NETLIST=$(@D)/ppe_top.v OUT_SUPPLY_NETLIST=$(@D)/ppe_top.pg.v \
-	    DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) MACRO_LEFS="$(TILE_LEF)" MACRO_LIBS="$(TILE_LIB)" \
+	    DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) MACRO_LEFS="$(TILE_FINAL_LEF)" \
+	    MACRO_LIBS="$(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_abstract.log)
 
 # ---------------------------------------------------------------------------
@@ -84,18 +86,18 @@ $(VIEWS_DIR)/ppe_top/ppe_top.lef $(VIEWS_DIR)/ppe_top/ppe_top.v $(VIEWS_DIR)/ppe
 # With several corners loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the level above. Each mode's view
 # of the top reads the tile's view of the same mode.
-$(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_LEF) \
-        $(TILE_VIEWS_DIR)/ppe_tile_%.lib
+$(VIEWS_WORK)/ppe_top_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_VIEW_SDC) $(TILE_FINAL_LEF) \
+        $(TILE_FINAL_VIEWS_DIR)/ppe_tile_%.lib
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_VIEW_SDC) \
-	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_LEF)" \
-	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_$*.lib" \
+	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_FINAL_LEF)" \
+	    MACRO_LIBS="$(TILE_FINAL_VIEWS_DIR)/ppe_tile_$*.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_$*.log)
 
 $(VIEWS_WORK)/ppe_top_shift_%.lib: $(ppe_top_ROUTED) $(call content,$(FLOW_DIR)/views.tcl) $(TOP_SHIFT_VIEW_SDC) \
-        $(TILE_LEF) $(TILE_VIEWS_DIR)/ppe_tile_shift_%.lib
+        $(TILE_FINAL_LEF) $(TILE_FINAL_VIEWS_DIR)/ppe_tile_shift_%.lib
 	IN_DB=$< OUT_LIB=$@ SPEF_FILE=$(basename $<).spef DESIGN=ppe_top SDC_FILE=$(TOP_SHIFT_VIEW_SDC) \
-	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_LEF)" \
-	    MACRO_LIBS="$(TILE_VIEWS_DIR)/ppe_tile_shift_$*.lib" \
+	    LIBS="$(call corner_libs,$(kit_corner_$*))" MACRO_LEFS="$(TILE_FINAL_LEF)" \
+	    MACRO_LIBS="$(TILE_FINAL_VIEWS_DIR)/ppe_tile_shift_$*.lib" \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(VIEWS_WORK)/ppe_top_shift_$*.log)
 
 # The views as written stay beside the copies with the outline's area
@@ -107,7 +109,7 @@ set_outline_area = area=$$(awk '$$1 == "SIZE" && $$3 == "BY" { printf "%.3f", $$
     test -n "$$area" && sed '0,/^\( *\)area : [0-9.]* *;/s//\1area : '"$$area"';/' $(1) > $(3).tmp && \
     grep -q "^ *area : $$area;" $(3).tmp && mv $(3).tmp $(3)
 
-$(VIEWS_DIR)/ppe_tile/ppe_tile_%.lib: $(ROUTED_VIEWS_DIR)/ppe_tile_%.lib $(VIEWS_DIR)/ppe_tile/ppe_tile.lef
+$(VIEWS_DIR)/ppe_tile/ppe_tile_%.lib: $(TILE_FINAL_VIEWS_DIR)/ppe_tile_%.lib $(VIEWS_DIR)/ppe_tile/ppe_tile.lef
 	$(call set_outline_area,$<,$(word 2,$^),$@)
 
 $(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe_top/ppe_top.lef
@@ -119,22 +121,23 @@ $(VIEWS_DIR)/ppe_top/ppe_top_%.lib: $(VIEWS_WORK)/ppe_top_%.lib $(VIEWS_DIR)/ppe
 
 # Sources of the views that are not plain copies; the Liberty sources take
 # the mode and the corner.
-ppe_tile_lef_source     := $(ROUTED_VIEWS_DIR)/ppe_tile.lef
+ppe_tile_lef_source     := $(TILE_FINAL_LEF)
 ppe_top_lef_source      := $(ppe_top_ROUTED)
-ppe_tile_lib_source      = $(ROUTED_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
-ppe_top_lib_source       = $(ppe_top_ROUTED), 13_final.spef, constraints/ppe_top.$(1).sdc and \
-                           $(TILE_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
+ppe_tile_lib_source      = $(TILE_FINAL_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
+ppe_top_lib_source       = $(ppe_top_ROUTED), $(notdir $(basename $(ppe_top_ROUTED))).spef, constraints/ppe_top.$(1).sdc \
+                           and $(TILE_FINAL_VIEWS_DIR)/ppe_tile$(mode_end_$(1))_$(2).lib with the outline as area
 
 # $(call manifest_row,FILE,MODE,CORNER,SOURCE)
 manifest_row = printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(notdir $(1)) $$(stat -c %s $(1)) \
     $$(sha256sum $(1) | cut -c1-64) '$(2)' '$(3)' '$(4)'
 
-$(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
+$(VIEWS_DIR)/%/manifest.tsv:
 	commit=$$(git rev-parse HEAD) && \
 	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi && \
 	{ printf '# Hand-off views of %s\n' $*; \
 	  printf '# commit    %s\n' $$commit; \
-	  printf '# database  %s  %s bytes  sha256 %s\n' $< $$(stat -c %s $<) $$(sha256sum $< | cut -c1-64); \
+	  printf '# database  %s  %s bytes  sha256 %s\n' $($*_ROUTED) $$(stat -c %s $($*_ROUTED)) \
+	      $$(sha256sum $($*_ROUTED) | cut -c1-64); \
 	  printf '# Each Liberty view is of one mode (func or shift) and one corner, on the extracted wires,\n'; \
 	  printf '# and was written from the constraints of that mode without the input drivers. The views\n'; \
 	  printf '# of the top in a mode read the views of the tile in the same mode.\n'; \
@@ -146,17 +149,17 @@ $(VIEWS_DIR)/%/manifest.tsv: $(BUILD_DIR)/%/13_final.odb
 	  $(call manifest_row,$(@D)/$*.lef,-,-,$($*_lef_source)); \
 	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call manifest_row, \
 	      $(@D)/$*$(mode_end_$(mode))_$(corner).lib,$(mode),$(corner),$(call $*_lib_source,$(mode),$(corner)));)) \
-	  $(call manifest_row,$(@D)/$*.v,-,-,$<); \
-	  $(call manifest_row,$(@D)/$*.pg.v,-,-,$< with supplies); \
-	  $(call manifest_row,$(@D)/$*.spef,func shift,ss tt ff,$(basename $<).spef); \
+	  $(call manifest_row,$(@D)/$*.v,-,-,$($*_ROUTED)); \
+	  $(call manifest_row,$(@D)/$*.pg.v,-,-,$($*_ROUTED) with supplies); \
+	  $(call manifest_row,$(@D)/$*.spef,func shift,ss tt ff,$(basename $($*_ROUTED)).spef); \
 	  $(foreach mode,$(VIEW_MODES),$(call manifest_row,$(@D)/$*.$(mode).sdc,$(mode),-,constraints/$*.$(mode).sdc);) \
 	} > $@.tmp && mv $@.tmp $@
 
 ppe_tile_GDS_SOURCE     := $(TILE_GDS)
 ppe_top_GDS_SOURCE      := $(TOP_GDS)
 
-$(VIEWS_DIR)/ppe_tile/manifest.tsv: $(call view_files,ppe_tile)
-$(VIEWS_DIR)/ppe_top/manifest.tsv: $(call view_files,ppe_top)
+$(VIEWS_DIR)/ppe_tile/manifest.tsv: $(ppe_tile_ROUTED) $(call view_files,ppe_tile)
+$(VIEWS_DIR)/ppe_top/manifest.tsv: $(ppe_top_ROUTED) $(call view_files,ppe_top)
 
 # ---------------------------------------------------------------------------
 # Check

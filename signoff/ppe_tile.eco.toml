@@ -1,0 +1,40 @@
+# ===========================================================================
+# ppe_tile.eco.toml   Metal-only change of the channel tile
+# ===========================================================================
+
+# The patched layout and, after an RTL change, the resynthesized reference
+# are given by make as -D final=... and -D synth=...
+include = "signoff/ppe_tile.toml"
+name = "ppe_tile-eco"
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+
+# No spare is excepted. A spare inverter rewired in metal on release 1.3's
+# tile changed none of the kept items, and an except entry that matches no
+# change fails the check.
+[frozen]
+start = "build/release/start/ppe_tile/13_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# A run on the unpatched layout would compare the release with itself.
+[[goal]]
+figure = "nets_rerouted"
+min = 1
