@@ -6,7 +6,7 @@ RELEASE_DIR     ?= release
 RELEASE_COMMIT  ?= $(shell git rev-parse HEAD)
 
 # The release whose routed levels the patches in eco/ start from
-ECO_RELEASE     ?= 1.2
+ECO_RELEASE     ?= 1.3
 RELEASE         ?= $(ECO_RELEASE)
 
 RELEASE_MANIFEST = $(RELEASE_DIR)/$(RELEASE).tsv
