@@ -39,9 +39,11 @@ File                      Contents
 ``LEVEL.gds``             layout, with the tiles' layout merged into the top's
 ``LEVEL.lef``             abstract with the outline, signal pins, supply pins and
                           obstructions
-``LEVEL_ss.lib``          timing view at SS (0.63 V, 100 C)
-``LEVEL_tt.lib``          timing view at TT
-``LEVEL_ff.lib``          timing view at FF
+``LEVEL_ss.lib``          timing view of func at SS (0.63 V, 100 C)
+``LEVEL_tt.lib``          timing view of func at TT
+``LEVEL_ff.lib``          timing view of func at FF
+``LEVEL_shift_ss.lib``    timing view of shift at SS, and ``_tt``, ``_ff`` at
+                          TT and FF
 ``LEVEL.v``               routed netlist without supply pins
 ``LEVEL.pg.v``            routed netlist with ``VDD`` and ``VSS`` pins
 ``LEVEL.spef``            extracted parasitics of the routed level
@@ -50,12 +52,13 @@ File                      Contents
 ``manifest.tsv``          size, SHA-256 and source of every file above
 ========================  ==================================================================
 
-The timing views are of the functional mode, one corner each, on the
-extracted wires and the level's own clock tree. They carry each clock pin's
-insertion as clock-tree path arcs. Each view's area is the level's outline,
-not the area of its cells. The top's views are written from a copy of its
-functional constraints without the input drivers, because a timing model
-would count a port's driver into every arc.
+Each timing view is of one mode and one corner, written in a session with
+that corner alone, on the extracted wires and the level's own clock tree.
+They carry each clock pin's insertion as clock-tree path arcs. Each view's
+area is the level's outline, not the area of its cells. The views are
+written from a copy of the mode's constraints without the input drivers,
+because a timing model would count a port's driver into every arc, and the
+top's views of a mode read the tile's views of the same mode.
 
 The kit has one set of extraction rules, with a single nominal corner, so
 the one SPEF serves the SS, TT and FF views alike. The top's LEF obstructs
@@ -67,7 +70,7 @@ layout.
 The manifest begins with the commit that the views were built from (marked
 ``-dirty`` when the checkout had uncommitted changes) and the size and
 SHA-256 of the routed database. Its rows give the file, its size in bytes,
-its SHA-256, its corner and its source.
+its SHA-256, its mode, its corner and its source.
 
 2.2 Building and checking
 -------------------------
@@ -78,16 +81,18 @@ layout flow of that level. ``make views-check`` then checks each level's
 views against each other and fails on any of the following faults:
 
 - a signal or supply pin that differs in name, direction or width between the
-  LEF, any of the three timing views and the two netlists,
+  LEF, any of the six timing views and the two netlists,
 - a timing view whose area lies more than 1% off the LEF's outline,
 - a SPEF of another design,
 - a file missing from the manifest, listed but absent, or of another size or
-  SHA-256 than the manifest gives.
+  SHA-256 than the manifest gives,
+- a timing view missing from the manifest or listed under the wrong mode.
 
 ``make views-check-selftest`` shows the check failing on a renamed pin, on a
 view that kept its cells' area and on a constraint file changed after the
-manifest was written. ``make signoff`` builds and checks the views after
-both levels' sign-off runs.
+manifest was written, on the same faults in a shift view, on a shift view
+listed as func, on a missing shift view and on a stray view. ``make
+signoff`` builds and checks the views after both levels' sign-off runs.
 
 3 Pins
 ======
@@ -329,8 +334,109 @@ inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
 (``make check-scan``) passed on the routed netlists of run C1.
 
-9 Estimates
-===========
+9 Metal-only changes
+====================
+
+9.1 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers for changes made in metal
+only. They stand in groups of eleven cells, listed below, whose instance
+names all begin with ``spare_`` followed by the group's number. The kit has
+no MUX2 cell, so the group's AO22 serves as a multiplexer with one of the
+group's inverters. Every input of a group is tied low through the group's
+own tie cell, and every gate output is left open. The gates and tie cells
+are kept dont_touch. The scan flop is clocked from the nearest clock gate
+output of a scan clock and is stitched into that clock's chains with D tied,
+so it counts as gated and stays scanned.
+
+============================  =====  =======================================
+Cell                          Count  Use
+============================  =====  =======================================
+``NAND2x1_ASAP7_75t_R``       2      ``spare_NN_nand2_0``, ``_1``
+``NOR2x1_ASAP7_75t_R``        2      ``spare_NN_nor2_0``, ``_1``
+``INVx2_ASAP7_75t_R``         2      ``spare_NN_inv_0``, ``_1``
+``AO22x1_ASAP7_75t_R``        1      ``spare_NN_ao22_0``, multiplexer
+``BUFx4_ASAP7_75t_R``         1      ``spare_NN_buf_0``
+``AOI21x1`` or ``OAI21x1``    1      ``spare_NN_aoi21_0`` in even groups,
+                                     ``spare_NN_oai21_0`` in odd ones
+``SDFHx1_ASAP7_75t_R``        1      ``spare_NN_flop``
+``TIELOx1_ASAP7_75t_R``       1      ``spare_NN_tie``, driving ``spare_NN_low``
+============================  =====  =======================================
+
+The groups are added in the global placement stage, before the chains are
+stitched. One group stands at the register nearest the centroid of each
+register group that a later change is likely to touch, and the rest are
+spread over the logic region, each in the bin of logic farthest from the
+groups placed so far. The tile has 35 groups (385 cells, 0.94% of its
+40,887 routed logic cells) and the top 19 groups (209 cells, 1.03% of
+20,203). ``make check-spares`` checks every group on the routed levels and
+gives each register group's distance to its nearest spare, all under 20 um.
+
+========  =============================================================
+Level     Register groups with a group of spares of their own
+========  =============================================================
+tile      finalize slot registers, finalize control, tile control,
+          ingest, ring node
+top       arbiter, ranging, ring master, register node
+========  =============================================================
+
+9.2 REVISION
+------------
+
+Address 0x03 of the top's register node reads REVISION, 0x0103 in release
+1.3 (interface specification, section 4.2). Each of its 16
+bits has its own TIEHI and TIELO cell and its own AND2 read term, which
+takes the tie of the bit's value and the address decode. These 48 cells are
+instantiated in the RTL and kept through synthesis and layout, and the
+unused tie of each bit is placed beside the used one. A new value is made
+by moving a read term's input to its other tie, in metal only.
+
+9.3 ECO stage
+-------------
+
+A metal-only change is written as a patch of the routed netlist,
+``eco/LEVEL.tcl``, of edits at named points (connect or disconnect a pin,
+move a load from one tie to the other, insert a buffer on a named net). The
+ECO stage reads the level's routed database and the parasitics that
+sign-off extracts from it, applies the patch, removes filler only around new
+cells, routes the touched nets incrementally, refills and reconnects the
+supplies. It writes ``build/LEVEL/eco/14_eco`` (database, DEF, netlist and
+SPEF) and a report of the cells whose connections changed, the nets
+rerouted, the layers touched, and setup at SS and hold at FF before and
+after. The GDS, the views and sign-off then take the patched database
+unchanged. A functional change also comes as ``eco/rtl.patch``, whose
+resynthesized netlist is the reference of sign-off's equivalence check and
+never the source of the edits. With no patch present, the build is that of
+the release.
+
+9.4 Metal-only sign-off
+-----------------------
+
+Each level has a metal-only configuration, ``signoff/LEVEL.eco.toml``, which
+includes the level's own and adds a frozen check and goals of no cell added,
+removed or moved and at least one net rerouted. The frozen check compares
+the patched layout with the release's routed database, which ``make
+release-start`` rebuilds from the release's commit in a worktree and uses
+only when the routed databases match every hash of the release's manifest
+(``release/N.tsv``, written by ``make release-manifest``). The tile keeps
+its base layers, pins, pin order, outline and clock tree, so that the top
+needs no new placement. The top keeps its base layers. ``make signoff`` runs
+a patched level in its metal-only configuration.
+
+9.5 Views of both modes
+-----------------------
+
+The timing views of section 2.1 exist for both modes. The shift views
+(``LEVEL_shift_ss.lib`` and so on) are written from the shift constraints,
+each corner in a session of its own, and the top's read the tile's shift
+views. The top's sign-off times shift at WC, TC and BC, the kit's other
+names for SS, TT and FF, where it reads the tile's shift views. The kit's
+scan flops have an unconditional setup arc on D, so the two modes' views
+differ today only by fractions of a ps on clock pins.
+
+10 Estimates
+============
 
 The figures below rest on assumptions or on models that are not of sign-off
 quality, and are marked as estimates wherever they are used.
