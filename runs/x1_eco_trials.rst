@@ -2,9 +2,9 @@
 .. x1_eco_trials.rst   Trials of the ECO stage and the metal-only check
 .. ===========================================================================
 
-==============================================
+======================================
 Runs X1 to X7: trials of the ECO stage
-==============================================
+======================================
 
 1 Purpose
 =========
@@ -68,6 +68,37 @@ threads instead of the release's 8. A copy with one DEF edited failed with
 ``FAULT ppe_tile/13_final.def: 45181529 bytes ... where the manifest has
 45181517``, and a manifest with a malformed row failed with "line 14 is not
 a row".
+
+The same check on release 1.3 started ``make release-start RELEASE=1.3``:
+commit ccc4be5 was built afresh in a worktree, and its routed databases
+matched all eight hashes of ``release/1.3.tsv`` (``PASS 8 files equal
+release/1.3.tsv``). X6 and X7 then ran on a throwaway branch, deleted
+afterwards, against that start.
+
+X6 rewired the spare inverter nearest the odd slot register
+(``spare_01_inv_0``) from its tie net to the register's output and its output
+to a new net. The stage changed one cell's connections and rerouted three
+nets on M1 to M4, with setup and hold unchanged (33.8 and 9.0 ps on
+sign-off's parasitics). The metal-only configuration's frozen check passed::
+
+    PASS  frozen       5 of 5 items passed, 155 s
+            pass base_layers: 0 changes
+            pass clock_tree: 0 changes
+
+X7 made the same edit and moved one cell of the group (``spare_01_tie``)
+onto the filler beside it. The frozen check failed on the base layers and
+the goal of no moved cell::
+
+    FAIL  frozen       4 of 5 items passed, 172 s
+            fail base_layers: 3 changes: FILLER_147_1847 (FILLERxp5_ASAP7_75t_R gone from 100.278 40.23 MX),
+                 spare_01_tie (TIELOx1_ASAP7_75t_R gone from 100.116 40.23 MX), spare_01_tie (TIELOx1_ASAP7_75t_R
+                 new at 100.17 40.23 MX)
+            fail cells_moved: 1 (at most 0)
+
+Both runs took ``--only frozen,goals``, so the goal on the die area, which
+the placement check measures, had no figure in them. The stage took 8
+minutes for each, most of it sign-off's extraction of the start, and the
+refill of X7 left the site that the moved cell vacated empty.
 
 4 Not run
 =========
