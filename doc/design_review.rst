@@ -18,7 +18,8 @@ that test, named as in the run table (``runs/runs.rst``). Findings L1 to L7
 came after the first whole sign-off of the top, L1 from that run and L2 to
 L7 from a review of the routed design for closure. F2 came from the power
 run W3. P1 to P4 came from a review of release 1.1 as a chip integrator reads
-a hand-off.
+a hand-off. E1 to E6 came from a review of release 1.2 for metal-only changes
+after the base layers are made.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -323,4 +324,75 @@ a hand-off.
      - drc runs D1 and D2, record ``runs/d1_drc_coverage.rst``
      - passed (D1, D2): 133 of 252 tile windows (52.8%), 1,542 of 2,888
        top windows (53.4%), no violation
+   * - E1
+     - The requirements ask for ECO scripts, and a metal-only change after
+       the base layers are made had no spare cells to use, no stage to make
+       it and no register that tells one layout from another.
+     - high
+     - Spare groups in both levels' base layers, REVISION at address 0x03
+       of the top's node, and a scripted ECO stage on the routed database
+       with a metal-only sign-off configuration for each level.
+     - ``check-spares``, ``check-revision``, ECO trials X1 to X7 (record
+       ``runs/x1_eco_trials.rst``), release 1.4
+     - passed (C4, X1 to X7); the metal-only release is open (1.4)
+   * - E2
+     - The top's sign-off in shift timed the tiles through their func views,
+       so the shift timing across the hierarchy rested on the flat timing
+       check alone, and an integrator had no shift view.
+     - medium
+     - Liberty at SS, TT and FF for each mode and level, each written in a
+       session of its own from that mode's constraints. The top's shift
+       sign-off runs at the kit's other names of those corners (WC, TC, BC)
+       and reads the tile's shift views there.
+     - sign-off of the top in shift, ``views-check``
+     - passed (C4)
+   * - E3
+     - Synthesis keeps only register names, so a patch copied cone by cone
+       from the resynthesized tile touches almost every net of the 64 slot
+       bits, where about ten spares lie within 20 um.
+     - high
+     - The ECO edits the routed netlist at named points, and the
+       resynthesized netlist is the equivalence check's reference only. The
+       path's slack is read before the patch.
+     - ECO trial X4 (``slot_load`` through spares, equivalence against the
+       patched RTL), release 1.4
+     - passed in trial X4; open until release 1.4
+   * - E4
+     - The top's register read is a case statement, so synthesis folds
+       constant bits into the decode; bit 2 of 0x0103 would have no gate
+       left to reconnect for 0x0104.
+     - high
+     - Sixteen tie pairs and sixteen AND2 read terms instantiated in a
+       wrapper, kept by synthesis and layout; each unused tie is placed
+       beside its pair.
+     - ``check-revision``: gate-level test of the routed top that moves each
+       bit to its other tie; bench reads 0x0103 and writes it
+     - passed (C4)
+   * - E5
+     - Spare flops placed before stitching have no listed clock, placed
+       after they lie outside every chain; spare gates with tied inputs
+       have constant outputs.
+     - medium
+     - Spare flops are clocked from the nearest gated leaf of a scan clock
+       and stitched with D tied, in the global placement stage before the
+       chains. All spares carry the prefix ``spare_``. Sign-off's structure
+       check finds no constant output among them and fails an allowance
+       that matches no finding, and the frozen check fails an exception
+       that matches no change, so neither names the prefix.
+     - ``check-scan``, ``check-spares``, ``check-gating``, sign-off
+       structure and equiv
+     - passed (C4)
+   * - E6
+     - Nothing tied a rebuilt release database to the GDS handed off, and
+       keeping the base layers alone would let an ECO reroute the tile's
+       clock and port nets while the top is not placed again.
+     - medium
+     - A release commits the hashes of its routed databases
+       (``release/N.tsv``); the frozen start is rebuilt from the release's
+       commit and used only when every hash matches. The tile's frozen
+       check keeps base layers, pins, pin order, outline and clock tree.
+     - ``release-start`` on releases 1.2 and 1.3, frozen check in X6 and
+       X7, release 1.4
+     - open until release 1.4; the hash check passed on the rebuilds of
+       releases 1.2 and 1.3 and failed on a changed DEF
 

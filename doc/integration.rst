@@ -17,9 +17,8 @@ formats, registers and resets are specified in the Itacare-PPE interface
 specification. The floorplan, power grid and clock structure are derived in
 sections 7 to 9 of the Itacare-PPE design specification.
 
-Figures marked C1 or C2 come from a clean build of both levels. The two
-builds gave identical layouts, so a layout figure of C1 holds for C2. Figures
-of other runs carry their run's name from the run table.
+Figures marked C4 come from the clean build of release 1.3. Figures of
+other runs carry their run's name from the run table.
 
 2 Views
 =======
@@ -248,26 +247,27 @@ share at full load. The project's IR check adds both levels at 1.25 times
 the largest full load of the power check (section 6.3) and holds the sum to
 3%. Each instance's share of its level's power comes from the level's
 sign-off run. The totals are those of the largest full load: every tile at
-the heaviest tile's cell power (4.054 mW), the top's own cells at theirs
-(4.342 mW), and every bank at 2.5 mW at full access.
+the heaviest tile's cell power (4.088 mW in run I6), the top's own cells at
+theirs (4.435 mW), and every bank at 2.5 mW at full access.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run C2, 1.25 x full load      Run C3, 1.25 x full load
+Level  Share, full load    Run C3, 1.25 x full load      Run I6, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.18%, VSS 0.15%          VDD 0.33%, VSS 0.25%
-top    1.6%                VDD 1.59%, VSS 1.44%          VDD 1.71%, VSS 1.55%
-sum    2.4%                VDD 1.78%, VSS 1.60% of 3%    VDD 2.04%, VSS 1.80% of 3%
+tile   0.8%                VDD 0.33%, VSS 0.25%          VDD 0.66%, VSS 0.64%
+top    1.6%                VDD 1.71%, VSS 1.55%          VDD 1.71%, VSS 1.55%
+sum    2.4%                VDD 2.04%, VSS 1.80% of 3%    VDD 2.37%, VSS 2.19% of 3%
 =====  ==================  ============================  ============================
 
-Run C2 took each level at the power of its own sign-off run, a tile's cells
-at their mean over the whole workload run. Run C3 analysed the same layouts
-at the largest full load of its power check, which raises the tile's cells
-by a factor of 1.85 and the top's by 1.16 over their sign-off figures (run
-I5, with release 1.1's sign-off power as the distribution, read VDD 2.02%
-and VSS 1.81%). Each level is held to its share scaled to 1.25 x full load
-(1.0% tile, 2.0% top). All 64 banks are taken at full access, the
-conservative bound. Every figure here is an estimate (section 9). The map
-of both rails, drawn by run C3, is ``doc/images/ir_map.png``.
+Run C3 analysed the release 1.2 layouts and run I6 those of release 1.3
+(run C4), each at the largest full load of its power check, which raises
+the tile's cells by a factor of about 1.84 and the top's by 1.16 over their
+sign-off figures. The tile's share doubled in release 1.3 at nearly the same
+power, with its worst drop at a clock buffer that the tree placed anew
+around the spare flops (record ``runs/c4_clean_release.rst``). Each level is
+held to its share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64
+banks are taken at full access, the conservative bound. Every figure here
+is an estimate (section 10). The map of both rails, drawn by run I6, is
+``doc/images/ir_map.png``.
 
 6.3 Power
 ---------
@@ -309,7 +309,7 @@ selects the scan input of every flop and opens every clock gate.
 simulation holds both resets high.
 
 The block has ten chains, each of one clock domain, listed below with their
-lengths as stitched in run C1. Each core_clk chain runs through the seven
+lengths as stitched in run C4. Each core_clk chain runs through the seven
 core_clk chains of one tile and then through a strip of the top's own
 core_clk registers, which drives its ``scan_out``. The strips are cut by x
 from west to east in the order 0, 8, 1, 6, 2, 5, 3, 4. Chain 0's strip is the
@@ -319,20 +319,21 @@ then with the west port registers themselves.
 =====  ========  ==============================================  ======  ============
 Chain  Clock     Path from ``scan_in`` to ``scan_out``           Flops   Polarity
 =====  ========  ==============================================  ======  ============
-0      core_clk  tile 0 chains 0 to 6, top strip                 7,182   true
-1-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,183   inverted
+0      core_clk  tile 0 chains 0 to 6, top strip                 7,220   true
+1-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,220   true
                  top strip
 7      ring_clk  chain 7 of tiles 0 to 7 in order                1,128   true
-8      core_clk  tile 7 chains 0 to 6, top strip                 7,183   inverted
-9      ring_clk  the top's ring_clk registers                    101     inverted
+8      core_clk  tile 7 chains 0 to 6, top strip                 7,220   true
+9      ring_clk  the top's ring_clk registers                    103     inverted
 =====  ========  ==============================================  ======  ============
 
-In run C1 every tile holds 6,746 core_clk scan flops in its chains 0 to 6
-and 141 ring_clk scan flops in its chain 7. The top's strips hold 436 flops
-(chain 0) or 437, and chain 9 holds 101. ASAP7's scan flop has only an
+In run C4 every tile holds 6,781 core_clk scan flops in its chains 0 to 6,
+35 spare flops among them, and 141 ring_clk scan flops in its chain 7. The
+top's strips hold 439 flops each, and chain 9 holds 103, its two ring_clk
+spare flops included. ASAP7's scan flop has only an
 inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
-(``make check-scan``) passed on the routed netlists of run C1.
+(``make check-scan``) passed on the routed netlists of run C4.
 
 9 Metal-only changes
 ====================

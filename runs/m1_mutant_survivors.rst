@@ -55,6 +55,9 @@ top_regs: RESPONSES bit 8 stuck at 0                needs 256 responses, over th
 ppe_reset_sync: first flop not reset, or stuck 1    the tile leaves reset one cycle early; the end
                                                     of CLEAR is not specified to the cycle
 tile_output: ``arrival_last`` not reset             a reset of minimum length shifts zeros into it
+top_revision: read term select stuck at 1 on a      the bit's tie holds 0, so its AND2 gives 0
+bit that holds 0                                    whatever the select; the mutant is equivalent
+                                                    (run C4)
 ==================================================  ================================================
 
 The reset and latency survivors show that the specification gives no exact

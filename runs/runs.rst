@@ -63,10 +63,23 @@ D1     4f3cd57  ppe_tile  drc, 3 more seeds   --        --      --     --       
 D2     4f3cd57  ppe_top   drc, 3 more seeds   --        --      --     --        0      1,542 of 2,888 windows, 53.4%
 C3     5411fbe  ppe_tile  SIGNOFF PASS        +33.2     0       +10.2  0         0      release 1.2; same layout as C2
 C3     5411fbe  ppe_top   SIGNOFF PASS        +49.2     0       +12.0  0         0      release 1.2; checks all pass
+X1     490abdf  ppe_tile  ECO trial, 1.2      +26.9     --      +9.6   --        0      tie load moved; frozen pass
+X2     746f4b2  ppe_tile  ECO trial, 1.2      +26.9     --      +9.6   --        0      buffer added; frozen fails
+X3     e5e2403  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      spare inverter; frozen pass
+X4     67541ae  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      slot_load & ~rst; equiv pass
+X5     36bb1ba  ppe_top   ECO trial, 1.2      -5.8      --      +13.9  --        0      tie load moved; frozen pass
+C4     ccc4be5  ppe_tile  SIGNOFF PASS        +34.7     0       +9.0   0         0      release 1.3; 35 spare groups
+C4     ccc4be5  ppe_top   SIGNOFF PASS        +40.7     0       +14.2  0         0      release 1.3; 19 groups, REVISION
+W6     108085e  both      power at TT         --        --      --     --        --     C4 layouts: idle 7.5%, two 30.7%
+I6     108085e  both      IR at 1.25 x load   --        --      --     --        --     C4 layouts: VDD 2.37%, VSS 2.19%
+X6     fdfd4bf  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      spare inverter; frozen pass
+X7     ce8c7ce  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      a cell moved; frozen fails
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
-router's count.
+router's count. The ECO trials give the flow's own timing of the patched
+level, whose extraction reads lower than sign-off's, and their commits lie
+on scratch branches that were not merged (record ``runs/x1_eco_trials.rst``).
 
 Synthesis figures are the synthesis tool's own estimate of the layout. The
 trial global route of P1 used 17.8% of the tile's routing resources with no
@@ -113,4 +126,8 @@ Record                                 Decision
                                        draws of windows per level (D1, D2)
 ``c3_clean_release.rst``               clean build and release 1.2 of both levels with
                                        the lock check, every project check passing (C3)
+``x1_eco_trials.rst``                  the ECO stage and the metal-only check on
+                                       scratch patches (X1 to X7)
+``c4_clean_release.rst``               clean build and release 1.3 with spares,
+                                       REVISION and views of both modes (C4)
 =====================================  ===================================================
