@@ -127,8 +127,9 @@ The views check found no fault in either level's six Liberty views and the
 other files. The power shares and the IR drop were run in the working build
 on the same layouts (the same hashes), with C4's sign-off instance power, as
 runs W6 and I6; the rest of the table is C4's own. C4's own power check
-later gave the same figures to the last digit (idle 7.5%, two channels
-30.7%, largest full load 34.962 mW of cells).
+and IR check later gave the same figures to the last digit (idle 7.5%, two
+channels 30.7%, largest full load 34.962 mW of cells; VDD 2.37%, VSS 2.19%),
+and ``make signoff`` ended with exit 0.
 
 ==============================  ==============================================
 Check                           Result
