@@ -8,6 +8,7 @@ BUILD        ?= build
 LEVELS       := ppe_tile ppe_top
 
 .PHONY: all model model-selftest bench early early-tile early-top doc-pictures ci signoff signoff-tile signoff-top \
+        signoff-levels \
         check-sources clean
 
 all: bench
@@ -79,31 +80,40 @@ RECORD          ?=
 RECORD_CHECKS   := bench,size,placement,routing,power,slack,constrained,exceptions
 
 # Each level is rebuilt to its GDS and run whole. The top's run reads the
-# tile's verdict, so it starts only once the tile's run has ended; the top's
-# layout is built meanwhile. The hand-off views and the project's own
-# checks follow. A release compares the main figures with runs/signoff.csv
-# and cannot write it, so with RECORD=1 each level's figures are recorded
-# first from the same build:
+# tile's verdict, so it starts only once the tile's run has ended. The power
+# check needs only the layouts and runs beside the sign-off runs; the hand-off
+# views and the checks that read sign-off's extraction follow. A release
+# compares the main figures with runs/signoff.csv and cannot write it, so
+# with RECORD=1 each level's figures are recorded first from the same build:
 #   make signoff RECORD=1 SIGNOFF_FLAGS=--release
 # A patched level runs its metal-only configuration, which names the
-# patched layout and compares it with the rebuilt release.
+# patched layout and compares it with the rebuilt release. The patched
+# tile's timing views are compared with the release's before the top's run.
 signoff_run    = $(SIGNOFF) run $(strip $($(1)_SIGNOFF_CONFIG) $($(1)_SIGNOFF_VARS))
 signoff_record = $(if $(RECORD),$(call signoff_run,$(1)) --only $(RECORD_CHECKS) --record \
                      -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).record)
 
-signoff-tile: final-tile gds-tile routed-views-tile $(if $(ppe_tile_ECO),release-start)
+SIGNOFF_LAYOUTS := final-tile gds-tile routed-views-tile final-top gds-top check-sources \
+                   $(ppe_tile_SIGNOFF_INPUTS) $(ppe_top_SIGNOFF_INPUTS)
+
+signoff-tile: final-tile gds-tile routed-views-tile $(ppe_tile_SIGNOFF_INPUTS) $(if $(ppe_tile_ECO),release-start)
 	$(call signoff_record,ppe_tile)
 	$(call signoff_run,ppe_tile) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top gds-top check-sources routed-views-tile $(if $(ppe_top_ECO),release-start)
+signoff-top: final-top gds-top check-sources routed-views-tile $(ppe_top_SIGNOFF_INPUTS) \
+        $(if $(ppe_top_ECO),release-start) $(if $(ppe_tile_ECO),tile-views-compare)
 	$(call signoff_record,ppe_top)
 	$(call signoff_run,ppe_top) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff:
-	$(MAKE) signoff-tile final-top gds-top check-sources
+signoff-levels:
+	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) views views-check
-	$(MAKE) checks
+
+signoff:
+	$(MAKE) $(SIGNOFF_LAYOUTS)
+	$(MAKE) signoff-levels check-power
+	$(MAKE) $(CHECKS_AFTER_POWER)
 
 clean:
 	rm -rf $(BUILD)/*

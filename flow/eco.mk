@@ -14,20 +14,30 @@ ppe_top_ECO      ?= $(wildcard $(ECO_DIR)/ppe_top.tcl)
 ECO_START_SIGNOFF = $(BUILD_DIR)/signoff/$(1)-eco-start
 
 # ---------------------------------------------------------------------------
-# Patched RTL, the reference of the equivalence check
+# Patched sources
 # ---------------------------------------------------------------------------
 
-# The netlist's own RTL_FILES would reach this rule too, so the sources
-# are taken under a name of their own.
+# The patch applies to a copy of the RTL, the testbench and the designs'
+# file lists, whose paths are moved into the copy. The copy's synthesis is
+# the reference of the equivalence check, and sign-off's bench, coverage and
+# mutants run on the copy.
 ECO_RTL_ROOT     := $(BUILD_DIR)/eco
-ECO_RTL_SOURCES  := $(RTL_FILES)
+ECO_RTL_SOURCES  := $(sort $(wildcard rtl/* tb/*)) designs/ppe_tile.json designs/ppe_top.json
 ECO_RTL_FILES    := $(patsubst %,$(ECO_RTL_ROOT)/%,$(RTL_FILES))
+ECO_RTL_STAMP    := $(ECO_RTL_ROOT)/rtl.stamp
 
-$(ECO_RTL_ROOT)/rtl.stamp: $(call content,$(ECO_RTL_SOURCES) $(ECO_RTL_PATCH))
+# $(call eco_source,PATH): a source file, from the patched copy when there is
+# an RTL patch
+eco_source        = $(if $(ECO_RTL_PATCH),$(ECO_RTL_ROOT)/$(1),$(1))
+
+$(ECO_RTL_STAMP): $(call content,$(ECO_RTL_SOURCES) $(ECO_RTL_PATCH))
 	test -n "$(ECO_RTL_PATCH)"
-	rm -rf $(ECO_RTL_ROOT)/rtl && mkdir -p $(ECO_RTL_ROOT)/rtl
-	cp $(ECO_RTL_SOURCES) $(ECO_RTL_ROOT)/rtl/
+	rm -rf $(ECO_RTL_ROOT)/rtl $(ECO_RTL_ROOT)/tb $(ECO_RTL_ROOT)/tests $(ECO_RTL_ROOT)/designs
+	mkdir -p $(ECO_RTL_ROOT)
+	cp -r --parents $(ECO_RTL_SOURCES) $(ECO_RTL_ROOT)/
 	patch -d $(ECO_RTL_ROOT) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	sed -i -e 's#^\(-f \)\?\(rtl\|tb\|tests\)/#\1$(ECO_RTL_ROOT)/\2/#' $$(find $(ECO_RTL_ROOT) -name '*.f')
+	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_RTL_ROOT)/\1/#' $(ECO_RTL_ROOT)/designs/*.json
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -68,7 +78,7 @@ $$($(1)_ECO_FINAL): $$($(1)_ECO_ROUTE) $(SECTIONS_DIR)/$(1).8 \
 
 # Synthesis of the patched RTL
 $$($(1)_ECO_NETLIST): export RTL_FILES := $(ECO_RTL_FILES)
-$$($(1)_ECO_NETLIST): $(ECO_RTL_ROOT)/rtl.stamp $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) \
+$$($(1)_ECO_NETLIST): $(ECO_RTL_STAMP) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) \
         $$(call content,constraints/$(1).func.sdc $(TOOLS_DIR)/synth.tcl)
 	mkdir -p $$(@D)
 	SYNTH_DIR=$$(@D) $$(call synthesize,$$(@D)/synth.log)
@@ -79,9 +89,10 @@ $(1)_ROUTED      := $$($(1)_ECO_FINAL)
 endif
 
 # Sign-off names the final layout and, after an RTL change, the
-# resynthesized reference.
+# resynthesized reference and the patched design.
 $(1)_SIGNOFF_VARS := $$(if $$($(1)_ECO),-D final=$$(basename $$($(1)_ECO_FINAL))) \
-                     $$(if $$(ECO_RTL_PATCH),-D synth=$$($(1)_ECO_NETLIST))
+                     $$(if $$(ECO_RTL_PATCH),-D synth=$$($(1)_ECO_NETLIST) -D design=$(ECO_RTL_ROOT)/designs/$(1).json)
+$(1)_SIGNOFF_INPUTS := $$(if $$(ECO_RTL_PATCH),$$($(1)_ECO_NETLIST))
 $(1)_SIGNOFF_CONFIG := signoff/$(1)$$(if $$($(1)_ECO),.eco).toml
 endef
 

@@ -22,7 +22,8 @@ release-manifest:
 	test -z "$$(git status --porcelain)" || [ "$(RELEASE_COMMIT)" != "$$(git rev-parse HEAD)" ]
 	mkdir -p $(RELEASE_DIR)
 	python3 scripts/release_manifest.py write --release $(RELEASE) --commit $(RELEASE_COMMIT) \
-	    --build $(BUILD_DIR) --out $(RELEASE_MANIFEST)
+	    --build $(BUILD_DIR) --out $(RELEASE_MANIFEST) \
+	    $(foreach level,ppe_tile ppe_top,--final $(level)=$(patsubst $(BUILD_DIR)/$(level)/%.odb,%,$($(level)_ROUTED)))
 
 # The release's commit is built afresh in a worktree of its own, with an
 # empty environment, so that nothing of this checkout's make leaks into it.
@@ -46,3 +47,39 @@ release-start:
 
 release-check:
 	python3 scripts/release_manifest.py check $(RELEASE_MANIFEST) $(RELEASE_BUILD)
+
+# ---------------------------------------------------------------------------
+# Timing views of a patched tile against the release's
+# ---------------------------------------------------------------------------
+
+# The top's sign-off reads the patched tile's views. A metal-only patch may
+# move an arc by no more than VIEWS_TOLERANCE_PS against the release's
+# views, rebuilt by release-start.
+VIEWS_TOLERANCE_PS ?= 1.0
+RELEASE_TILE_VIEWS  = $(RELEASE_WORK)/src/build/ppe_tile/routed
+TILE_VIEW_NAMES    := $(foreach corner,ss tt ff,ppe_tile_$(corner).lib ppe_tile_shift_$(corner).lib)
+
+.PHONY: tile-views-compare tile-views-compare-selftest
+
+tile-views-compare: $(TILE_FINAL_VIEWS) $(if $(ppe_tile_ECO),release-start)
+	mkdir -p $(BUILD_DIR)/checks
+	set -o pipefail; python3 scripts/view_compare.py --tolerance-ps $(VIEWS_TOLERANCE_PS) $(RELEASE_TILE_VIEWS) \
+	    $(TILE_FINAL_VIEWS_DIR) $(TILE_VIEW_NAMES) | tee $(BUILD_DIR)/checks/tile_views_compare.txt
+
+# A copy of the release's slow view with one output arc 2 ps later, and one
+# without a pin, must both fail.
+VIEWS_COMPARE_TEST := $(BUILD_DIR)/tests/views_compare
+
+tile-views-compare-selftest: $(if $(ppe_tile_ECO),release-start)
+	rm -rf $(VIEWS_COMPARE_TEST) && mkdir -p $(VIEWS_COMPARE_TEST)/late $(VIEWS_COMPARE_TEST)/pinless
+	awk '/pin\("res_valid"\)/ { pin = 1 } pin && !done && match($$0, /values\("[0-9.]+/) { \
+	    $$0 = substr($$0, 1, RSTART + 7) (substr($$0, RSTART + 8, RLENGTH - 8) + 2) substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	    $(RELEASE_TILE_VIEWS)/ppe_tile_ss.lib > $(VIEWS_COMPARE_TEST)/late/ppe_tile_ss.lib
+	! python3 scripts/view_compare.py $(RELEASE_TILE_VIEWS) $(VIEWS_COMPARE_TEST)/late ppe_tile_ss.lib \
+	    > $(VIEWS_COMPARE_TEST)/late.txt
+	grep "^MISS ppe_tile_ss.lib: res_valid core_clk rising_edge" $(VIEWS_COMPARE_TEST)/late.txt
+	awk '/pin\("res_last"\)/ { skip = 1; depth = 0 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0 && /\}/) skip = 0; next } 1' \
+	    $(RELEASE_TILE_VIEWS)/ppe_tile_ss.lib > $(VIEWS_COMPARE_TEST)/pinless/ppe_tile_ss.lib
+	! python3 scripts/view_compare.py $(RELEASE_TILE_VIEWS) $(VIEWS_COMPARE_TEST)/pinless ppe_tile_ss.lib \
+	    > $(VIEWS_COMPARE_TEST)/pinless.txt
+	grep -m 1 "^MISS ppe_tile_ss.lib: res_last .* only in $(RELEASE_TILE_VIEWS)" $(VIEWS_COMPARE_TEST)/pinless.txt

@@ -17,17 +17,22 @@ TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
 TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
 .PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
+        check-slot-reset check-slot-reset-selftest \
         check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest \
         check-spares check-spares-selftest
 
 # The IR check loads the largest full load that the power check measured.
-checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing
+CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-revision check-ir check-flat-timing \
+                      $(if $(ECO_RTL_PATCH),check-slot-reset)
+
+checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing \
+        $(if $(ECO_RTL_PATCH),check-slot-reset)
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
-                 check-revision-selftest \
+                 check-revision-selftest $(if $(ECO_RTL_PATCH),check-slot-reset-selftest) \
                  check-power-selftest check-ir-selftest check-flat-timing-selftest
 
 # ---------------------------------------------------------------------------
@@ -51,6 +56,39 @@ check-fourstate-selftest:
 	mkdir -p $(CHECKS_DIR)/fourstate
 	! $(SIMULATE_RTL) -f $(FOURSTATE) +core_reset_cycles=0 > $(CHECKS_DIR)/fourstate/no_reset.log 2>&1
 	grep -m 2 "m_axis_tvalid is x" $(CHECKS_DIR)/fourstate/no_reset.log
+
+# ---------------------------------------------------------------------------
+# Slot registers through a core reset, from random starts
+# ---------------------------------------------------------------------------
+
+# The case comes with the patch of the finalize unit. Each seed draws a new
+# start state, and the same case on the unpatched RTL must fail.
+SLOT_RESET_FILES := $(ECO_RTL_ROOT)/tests/slot_reset/slot_reset.f
+SLOT_RESET_DIR   := $(CHECKS_DIR)/slot_reset
+SLOT_RESET_SEEDS := 1 2 3 4 5
+
+# $(call slot_reset_run,FILE_LIST,SEED,LOG)
+slot_reset_run   = $(call simulate_random_start,$(2),ppe_tile) -f $(1) --top slot_reset_tb +seed=$(2) > $(3) 2>&1
+
+check-slot-reset: $(ECO_RTL_STAMP)
+	test -f $(SLOT_RESET_FILES)
+	mkdir -p $(SLOT_RESET_DIR)
+	for seed in $(SLOT_RESET_SEEDS); do \
+	    $(call slot_reset_run,$(SLOT_RESET_FILES),$$seed,$(SLOT_RESET_DIR)/seed$$seed.log) \
+	        || { tail -5 $(SLOT_RESET_DIR)/seed$$seed.log; exit 1; }; \
+	    grep -q "^SLOT RESET PASS" $(SLOT_RESET_DIR)/seed$$seed.log || exit 1; \
+	    grep -h "with a slot load pending\|mismatches" $(SLOT_RESET_DIR)/seed$$seed.log; \
+	done
+
+check-slot-reset-selftest: $(ECO_RTL_STAMP)
+	mkdir -p $(SLOT_RESET_DIR)
+	sed 's#^-f $(ECO_RTL_ROOT)/rtl/#-f rtl/#' $(SLOT_RESET_FILES) > $(SLOT_RESET_DIR)/unpatched.f
+	grep -q "^-f rtl/ppe_tile.f" $(SLOT_RESET_DIR)/unpatched.f
+	for seed in $(SLOT_RESET_SEEDS); do \
+	    ! $(call slot_reset_run,$(SLOT_RESET_DIR)/unpatched.f,$$seed,$(SLOT_RESET_DIR)/unpatched$$seed.log) || exit 1; \
+	    grep -q "^SLOT RESET FAIL" $(SLOT_RESET_DIR)/unpatched$$seed.log || exit 1; \
+	    grep -m 1 "slot_i is" $(SLOT_RESET_DIR)/unpatched$$seed.log || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Clock-gated flops and SLVT share
@@ -103,12 +141,18 @@ check-scan-selftest:
 # ---------------------------------------------------------------------------
 
 SPARE_CHECK     = python3 scripts/spare_check.py --lef $(SC_LEFS)
-TILE_DEF_LAID   := $(BUILD)/ppe_tile/13_final.def
-TOP_DEF_LAID    := $(BUILD)/ppe_top/13_final.def
+TILE_DEF_LAID   := $(basename $(ppe_tile_ROUTED)).def
+TOP_DEF_LAID    := $(basename $(ppe_top_ROUTED)).def
+
+# A patched level's spares that its patch put to use are named by the
+# patch's report.
+spares_used      = $(if $($(1)_ECO),--used $($(1)_ECO_DIR)/reports/eco.rpt)
 
 check-spares:
-	$(SPARE_CHECK) --def $(TILE_DEF_LAID) --chains $(TILE_CHAINS) --settings flow/settings/ppe_tile.tcl
-	$(SPARE_CHECK) --def $(TOP_DEF_LAID) --chains $(TOP_CHAINS) --settings flow/settings/ppe_top.tcl
+	$(SPARE_CHECK) --def $(TILE_DEF_LAID) --chains $(TILE_CHAINS) --settings flow/settings/ppe_tile.tcl \
+	    $(call spares_used,ppe_tile)
+	$(SPARE_CHECK) --def $(TOP_DEF_LAID) --chains $(TOP_CHAINS) --settings flow/settings/ppe_top.tcl \
+	    $(call spares_used,ppe_top)
 
 # Copies of the tile's DEF with every spare moved to the die's corner, and
 # with one spare NAND2 input taken off its tie net
@@ -131,16 +175,18 @@ check-spares-selftest:
 # Both routed netlists, the tiles included, since every ring word passes
 # them. A synthesized top can stand in before the layout exists, for
 # example REVISION_NETLIST=build/ppe_top/synth/ppe_top.v.
-REVISION_NETLIST      ?= $(BUILD)/ppe_top/13_final.v
-REVISION_TILE_NETLIST ?= $(BUILD)/ppe_tile/13_final.v
-REVISION_VALUE        ?= 0103
+REVISION_NETLIST      ?= $(basename $(ppe_top_ROUTED)).v
+REVISION_TILE_NETLIST ?= $(basename $(ppe_tile_ROUTED)).v
+REVISION_RTL          := $(call eco_source,rtl/top_regs.sv)
+REVISION_VALUE        ?= $(shell sed -n "s/.*REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(REVISION_RTL))
 REVISION_DIR          := $(CHECKS_DIR)/revision
 
 REVISION_CHECK  = python3 scripts/revision_check.py --simulate "$(SIMULATE_NETLIST)" --cells $(CELL_MODELS) \
                       --sram sim/fakeram_256x128.v --package tb/ppe_bench_pkg.sv \
                       --testbench tests/revision/revision_tb.sv --value $(REVISION_VALUE)
 
-check-revision:
+check-revision: $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
+	test -n "$(REVISION_VALUE)"
 	$(REVISION_CHECK) --work $(REVISION_DIR) $(REVISION_NETLIST) $(REVISION_TILE_NETLIST)
 
 # Copies with bit 5 read from its spare tie and with the spare tie of bit 9
@@ -164,10 +210,14 @@ check-revision-selftest:
 
 POWER_DIR       := $(BUILD)/power
 POWER_BENCH     := $(POWER_DIR)/bench/power_bench
+# A patched level is measured with the patched RTL and testbench.
+POWER_TESTBENCH := $(call eco_source,tb/ppe_tb.sv)
 POWER_FILES     := tb/ppe_bench_pkg.sv tb/ppe_ref_pkg.sv tb/ppe_stim_pkg.sv sim/fakeram_256x128.v \
                    sim/ICGx1_ASAP7_75t_R.v sim/TIEHIx1_ASAP7_75t_R.v sim/TIELOx1_ASAP7_75t_R.v \
-                   sim/AND2x2_ASAP7_75t_R.v -f rtl/ppe_top.f tb/ppe_tb.sv scripts/power_trace.cpp
-POWER_SOURCES   := $(filter-out -f,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl/*.sv)
+                   sim/AND2x2_ASAP7_75t_R.v -f $(call eco_source,rtl/ppe_top.f) $(POWER_TESTBENCH) \
+                   scripts/power_trace.cpp
+POWER_SOURCES   := $(filter-out -f $(ECO_RTL_ROOT)/%,$(POWER_FILES)) rtl/ppe_tile.f $(wildcard rtl/*.sv) \
+                   $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
 
 # The RTL bench gives each workload's window, and the routed netlists run
 # that window again for their activity. The fields in braces of
@@ -208,11 +258,11 @@ power-layouts:
 check-power: $(POWER_BENCH) power-layouts
 	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
 	    --simulate "$(SIMULATE_ACTIVITY)" --cells $(CELL_MODELS) --sources $(POWER_NETLIST_SOURCES) \
-	    --testbench tb/ppe_tb.sv --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
+	    --testbench $(POWER_TESTBENCH) --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
 	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl --jobs $(POWER_JOBS) \
 	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
 	        POWER_SDC=constraints/ppe_top.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(TILE_FINAL_LEF)' \
-	        'POWER_LIBS=$(strip $(TT_LIBS)) $(TILE_VIEWS_DIR)/ppe_tile_tt.lib'" \
+	        'POWER_LIBS=$(strip $(TT_LIBS)) $(TILE_FINAL_VIEWS_DIR)/ppe_tile_tt.lib'" \
 	    --tile-env "POWER_DEF=$(TILE_POWER).def POWER_SPEF=$(call power_spef,ppe_tile) \
 	        POWER_SDC=constraints/ppe_tile.func.sdc 'POWER_LEFS=$(TECH_LEF) $(SC_LEFS) $(BANK_LEF)' \
 	        'POWER_LIBS=$(strip $(TT_LIBS)) $(BANK_LIB)'"

@@ -7,8 +7,8 @@
 #   FLAT_TOP_NETLIST=build/ppe_top/8_detail_place.v FLAT_TOP_SPEF_DIR= FLAT_DEVELOPMENT=1
 # and then times the top's nets without parasitics.
 BUILD              ?= build
-TILE_SIGNOFF_OUT   ?= $(BUILD)/signoff/ppe_tile
-TOP_SIGNOFF_OUT    ?= $(BUILD)/signoff/ppe_top
+TILE_SIGNOFF_OUT   ?= $(BUILD)/signoff/ppe_tile$(if $(ppe_tile_ECO),-eco)
+TOP_SIGNOFF_OUT    ?= $(BUILD)/signoff/ppe_top$(if $(ppe_top_ECO),-eco)
 FLAT_TILE_NETLIST  ?= $(TILE_SIGNOFF_OUT)/layout/final.v
 FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF_OUT)/layout/final.v
 FLAT_TILE_SPEF_DIR ?= $(TILE_SIGNOFF_OUT)/parasitics

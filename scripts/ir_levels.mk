@@ -15,8 +15,8 @@ IR_DIR          ?= $(BUILD)/checks/ir
 # sign-off run, whose power check runs the testbench's workload. The totals
 # come from the largest full load of the project's power check: every tile
 # at the heaviest tile's cell power, and the top's own cells.
-IR_TILE_SIGNOFF ?= $(BUILD)/signoff/ppe_tile
-IR_TOP_SIGNOFF  ?= $(BUILD)/signoff/ppe_top
+IR_TILE_SIGNOFF ?= $(BUILD)/signoff/ppe_tile$(if $(ppe_tile_ECO),-eco)
+IR_TOP_SIGNOFF  ?= $(BUILD)/signoff/ppe_top$(if $(ppe_top_ECO),-eco)
 IR_TILE_POWER   ?= $(IR_TILE_SIGNOFF)/power/instances.tsv
 IR_TOP_POWER    ?= $(IR_TOP_SIGNOFF)/power/instances.tsv
 IR_FULL_LOAD    ?= $(BUILD)/power/full_load.json

@@ -3,12 +3,13 @@
 # release_manifest.py   Hashes of a release's routed databases
 # ===========================================================================
 """Usage:
-    release_manifest.py write --release N --commit SHA --build DIR --out FILE
+    release_manifest.py write --release N --commit SHA --build DIR --out FILE [--final LEVEL=STEM]...
     release_manifest.py commit FILE
     release_manifest.py check FILE DIR
 
 write records the size and SHA-256 of each level's routed database, DEF,
-netlist and SPEF under DIR. commit prints the commit that a manifest names.
+netlist and SPEF under DIR, named 13_final.* or, for a patched level, by
+the stem that --final gives (for example ppe_tile=eco/14_eco). commit prints the commit that a manifest names.
 check hashes the same files under DIR, prints a FAULT line for each one
 that is missing or differs, and exits 1 if any does or if a line of the
 manifest cannot be read."""
@@ -20,9 +21,9 @@ import re
 import sys
 
 LEVELS = ("ppe_tile", "ppe_top")
-FILES = ("13_final.odb", "13_final.def", "13_final.v", "13_final.spef")
+KINDS = ("odb", "def", "v", "spef")
 COLUMNS = "level\tfile\tbytes\tsha256"
-ROW = re.compile(r"^(\w+)\t([\w.]+)\t(\d+)\t([0-9a-f]{64})$")
+ROW = re.compile(r"^(\w+)\t([\w./]+)\t(\d+)\t([0-9a-f]{64})$")
 COMMIT = re.compile(r"^# commit\s+([0-9a-f]{40})$")
 
 
@@ -44,8 +45,14 @@ def write(options):
         "# The GDS is left out, because its header holds the time it was written.",
         COLUMNS,
     ]
+    stems = {level: "13_final" for level in LEVELS}
+    for item in options.final:
+        level, _, stem = item.partition("=")
+        if level not in stems or not stem:
+            raise SystemExit(f"FAIL: --final {item} names no level and stem")
+        stems[level] = stem
     for level in LEVELS:
-        for name in FILES:
+        for name in (f"{stems[level]}.{kind}" for kind in KINDS):
             path = os.path.join(options.build, level, name)
             if not os.path.isfile(path):
                 raise SystemExit(f"FAIL: no {path}")
@@ -53,7 +60,7 @@ def write(options):
     with open(options.out + ".part", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(options.out + ".part", options.out)
-    print(f"wrote {options.out}: {len(LEVELS) * len(FILES)} files of commit {options.commit}")
+    print(f"wrote {options.out}: {len(LEVELS) * len(KINDS)} files of commit {options.commit}")
 
 
 def read(path):
@@ -106,6 +113,7 @@ def main():
     writer.add_argument("--commit", required=True)
     writer.add_argument("--build", required=True)
     writer.add_argument("--out", required=True)
+    writer.add_argument("--final", action="append", default=[])
     namer = commands.add_parser("commit")
     namer.add_argument("manifest")
     checker = commands.add_parser("check")

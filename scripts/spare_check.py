@@ -3,12 +3,16 @@
 # spare_check.py   Spare groups of a routed level
 # ===========================================================================
 """Usage: spare_check.py --lef LEF... --def DEF --chains TSV --settings TCL [--max-distance UM]
+                      [--used ECO_REPORT]
 
 Reads the level's final DEF, its scan chain list and its layout settings,
 and checks each spare group: its cells, the tie net that holds every input
 low, open gate outputs, the flop in a scan chain, the share of the level's
 logic cells, and a group within reach of each register group that the
-settings name. Prints MISS lines and exits 1 on any.
+settings name. After a patch, the spares that the patch's report lists as
+changed are in use: they keep their group but are not held to the tie net,
+and they count for no register group's reach. Prints MISS lines and exits 1
+on any.
 """
 
 import argparse
@@ -127,6 +131,25 @@ def lef_inputs(paths):
     return inputs
 
 
+def used_spares(path, prefix):
+    """Spare cells among the changed cells of a patch report."""
+    used = set()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("cells changed")), None)
+    if start is None:
+        sys.exit(f"spare_check: {path} has no 'cells changed' section")
+    count = int(lines[start].split()[2])
+    changed = lines[start + 1:start + 1 + count]
+    if len(changed) != count or not all(line.startswith("  ") for line in changed):
+        sys.exit(f"spare_check: {path} lists fewer than {count} changed cells")
+    for line in changed:
+        name = line.split()[0]
+        if name.startswith(prefix):
+            used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs="+", required=True)
@@ -135,6 +158,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--max-distance", type=float, default=20.0)
     parser.add_argument("--share", type=float, nargs=2, default=[0.8, 1.5], metavar=("MIN", "MAX"))
+    parser.add_argument("--used")
     options = parser.parse_args()
 
     spare = settings(options.settings)
@@ -142,6 +166,12 @@ def main():
     units, components, nets = read_def(options.def_file)
     prefix = spare["prefix"]
     misses = []
+    used = used_spares(options.used, prefix) if options.used else set()
+    for name in sorted(used):
+        if name not in components:
+            misses.append(f"used spare {name} is not in {options.def_file}")
+        else:
+            print(f"Used spare        {name}")
 
     # Groups and their cells
     groups = defaultdict(list)
@@ -197,7 +227,7 @@ def main():
         if strangers:
             misses.append(f"group {number}: tie net {low} also reaches {', '.join(sorted(strangers)[:3])}")
         for name in members:
-            if name in (tie, flop):
+            if name in (tie, flop) or name in used:
                 continue
             master = components[name][0]
             if master not in inputs:
@@ -212,7 +242,7 @@ def main():
                     misses.append(f"group {number}: output {name}/{pin} drives {net}")
                 elif net != low:
                     misses.append(f"group {number}: input {name}/{pin} on {net}, not on the tie net")
-        if (flop, "D") not in tied:
+        if flop not in used and (flop, "D") not in tied:
             misses.append(f"group {number}: flop {flop} D is not on the tie net")
         for pin in ("CLK", "SE", "SI", "QN"):
             if (flop, pin) not in pin_net:
@@ -230,7 +260,8 @@ def main():
         misses.append(f"spare share {share:.2f}% outside {options.share[0]:g} to {options.share[1]:g}%")
 
     # Reach of each register group
-    spare_places = [(components[name][1], components[name][2]) for members in groups.values() for name in members]
+    spare_places = [(components[name][1], components[name][2]) for members in groups.values() for name in members
+                    if name not in used]
     print(f"{'register group':18s} {'registers':>9s} {'nearest spare um':>17s}")
     for group, patterns in spare["near"].items():
         registers = [(x, y) for name, (master, x, y) in components.items()

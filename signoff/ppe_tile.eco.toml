@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # The patched layout and, after an RTL change, the resynthesized reference
-# are given by make as -D final=... and -D synth=...
+# and the patched design are given by make as -D final, -D synth and -D design.
 include = "signoff/ppe_tile.toml"
 name = "ppe_tile-eco"
 

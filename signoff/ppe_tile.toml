@@ -3,7 +3,7 @@
 # ===========================================================================
 
 include = "signoff/ppe_tile.limits.toml"
-design = "designs/ppe_tile.json"
+design = "$design"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -118,6 +118,7 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
 [vars]
+design = "designs/ppe_tile.json"
 synth = "build/ppe_tile/synth/ppe_tile.v"
 final = "build/ppe_tile/13_final"
 

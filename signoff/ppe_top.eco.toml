@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # The patched layout and, after an RTL change, the resynthesized reference
-# are given by make as -D final=... and -D synth=...
+# and the patched design are given by make as -D final, -D synth and -D design.
 include = "signoff/ppe_top.toml"
 name = "ppe_top-eco"
 
@@ -11,12 +11,11 @@ name = "ppe_top-eco"
 # Start
 # ---------------------------------------------------------------------------
 
-# No spare is excepted. A spare inverter rewired in metal on release 1.3's
-# tile changed none of the kept items, and an except entry that matches no
+# No spare or tie cell is excepted, because an except entry that matches no
 # change fails the check.
 [frozen]
 start = "build/release/start/ppe_top/13_final.def"
-keep = ["base_layers"]
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # ---------------------------------------------------------------------------
 # Targets

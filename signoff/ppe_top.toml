@@ -3,7 +3,7 @@
 # ===========================================================================
 
 include = ["signoff/ppe_top.limits.toml", "signoff/ppe_top.sources.toml"]
-design = "designs/ppe_top.json"
+design = "$design"
 
 # ---------------------------------------------------------------------------
 # Corners and modes
@@ -131,6 +131,7 @@ reason = "scan flops are swapped in after the floorplan; the top's own registers
 # ---------------------------------------------------------------------------
 
 [vars]
+design = "designs/ppe_top.json"
 tile_views = "build/ppe_tile/routed"
 final = "build/ppe_top/13_final"
 synth = "build/ppe_top/synth/ppe_top.v"
