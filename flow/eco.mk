@@ -64,7 +64,7 @@ $$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): export MACRO_LEFS := $$($(1)_ECO_MACRO_LE
 $$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): export MACRO_LIBS := $$($(1)_ECO_MACRO_LIBS)
 
 $$($(1)_ECO_ROUTE): $$($(1)_ROUTE_DB5) $$($(1)_ECO_SPEF)/SS.spef $$($(1)_ECO_SPEF)/FF.spef \
-        $$($(1)_ECO_MACRO_LEFS) $$($(1)_ECO_MACRO_LIBS) $(SECTIONS_DIR)/$(1).9 \
+        $$($(1)_ECO_MACRO_LEFS) $$($(1)_ECO_MACRO_LIBS) $$($(1)_ECO_MACRO_FAST_LIBS) $(SECTIONS_DIR)/$(1).9 \
         $$(call content,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/open.tcl constraints/$(1).func.sdc $$($(1)_ECO))
 	mkdir -p $$(@D)/logs
 	IN_DB=$$< OUT_DB=$$@ ECO_PATCH=$$($(1)_ECO) ECO_SPEF_SLOW=$$($(1)_ECO_SPEF)/SS.spef \

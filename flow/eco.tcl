@@ -264,14 +264,31 @@ proc eco_layers {net} {
     return [lsort -unique $layers]
 }
 
-# Worst setup at the slow corner and hold at the fast one, in ps
-proc eco_slack {} {
+# Worst setup at the slow corner and hold at the fast one, in ps, of the
+# level or of the paths through some pins
+proc eco_slack {{pins {}}} {
+    set through [expr {[llength $pins] ? [list -through $pins] : {}}]
     set slacks {}
     foreach {side scene} {max slow min fast} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-        lappend slacks [get_property $path slack]
+        set path [lindex [find_timing_paths {*}$through -path_delay $side -scenes $scene -group_path_count 1 \
+                              -sort_by_slack] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [get_property $path slack]}]
     }
     return $slacks
+}
+
+# A patch names the pins whose paths it changes, and the report gives their
+# slack before and after.
+set ::eco_watched {}
+
+proc eco_watch {inst_name pin_name} {
+    eco_pin $inst_name $pin_name
+    set name "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"
+    set pins [get_pins $name]
+    if {[llength $pins] != 1} {
+        eco_fail "the timer finds no pin $name"
+    }
+    lappend ::eco_watched [list $inst_name/$pin_name $name [eco_slack $pins]]
 }
 
 # ---------------------------------------------------------------------------
@@ -498,6 +515,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_root.spef
 }
 set slack_patched [eco_slack]
+set watched_patched [lmap watched $::eco_watched {eco_slack [get_pins [lindex $watched 1]]}]
 
 # ---------------------------------------------------------------------------
 # Report
@@ -554,6 +572,16 @@ lappend lines [format "%-34s %12s %12s" "slack, ps" "setup (SS)" "hold (FF)"]
 lappend lines [format "%-34s %12.1f %12.1f" "start, sign-off parasitics" {*}$slack_start_signoff]
 lappend lines [format "%-34s %12.1f %12.1f" "start, flow extraction" {*}$slack_start_flow]
 lappend lines [format "%-34s %12.1f %12.1f" "patched, flow extraction" {*}$slack_patched]
+if {[llength $::eco_watched]} {
+    lappend lines ""
+    lappend lines "paths through the watched pins, ps: setup (SS) and hold (FF), start with sign-off parasitics, patched"
+    lappend lines "with the flow's extraction"
+    foreach watched $::eco_watched patched $watched_patched {
+        lassign $watched label name start
+        lappend lines [format "  %-50s %8s %8s   %8s %8s" $label {*}[lmap value [concat $start $patched] {
+            expr {[string is double -strict $value] ? [format %.1f $value] : $value}}]]
+    }
+}
 foreach line $lines {
     puts $line
     puts $report $line

@@ -155,7 +155,8 @@ check-spares:
 	    $(call spares_used,ppe_top)
 
 # Copies of the tile's DEF with every spare moved to the die's corner, and
-# with one spare NAND2 input taken off its tie net
+# with one spare NAND2 input taken off its tie net. A patched tile must fail
+# without its patch report, and with a report that names a missing spare.
 check-spares-selftest:
 	mkdir -p $(CHECKS_DIR)/spares
 	awk '/^ *- spare_/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 0 0 )") } 1' $(TILE_DEF_LAID) \
@@ -167,6 +168,15 @@ check-spares-selftest:
 	! $(SPARE_CHECK) --def $(CHECKS_DIR)/spares/untied.def --chains $(TILE_CHAINS) \
 	    --settings flow/settings/ppe_tile.tcl > $(CHECKS_DIR)/spares/untied.out
 	grep -x "MISS group 03: input spare_03_nand2_0/A is open" $(CHECKS_DIR)/spares/untied.out
+ifneq ($(ppe_tile_ECO),)
+	! $(SPARE_CHECK) --def $(TILE_DEF_LAID) --chains $(TILE_CHAINS) --settings flow/settings/ppe_tile.tcl \
+	    > $(CHECKS_DIR)/spares/unlisted.out
+	grep -m 1 "^MISS group [0-9]*: input spare_.* not on the tie net" $(CHECKS_DIR)/spares/unlisted.out
+	printf 'cells changed    1\n  spare_99_inv_0    rewired\n' > $(CHECKS_DIR)/spares/stray.rpt
+	! $(SPARE_CHECK) --def $(TILE_DEF_LAID) --chains $(TILE_CHAINS) --settings flow/settings/ppe_tile.tcl \
+	    --used $(CHECKS_DIR)/spares/stray.rpt > $(CHECKS_DIR)/spares/stray.out
+	grep -x "MISS used spare spare_99_inv_0 is not in $(TILE_DEF_LAID)" $(CHECKS_DIR)/spares/stray.out
+endif
 
 # ---------------------------------------------------------------------------
 # REVISION with each bit moved to its spare tie
