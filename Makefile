@@ -124,11 +124,14 @@ clean:
 doc/images/ppe_tile.png: PICTURE_RESOLUTION := 0.15
 doc/images/ppe_top.png: PICTURE_RESOLUTION := 0.5
 doc/images/ppe_tile.png: MACRO_LEFS := $(BANK_LEF)
-doc/images/ppe_top.png: MACRO_LEFS := $(TILE_LEF)
+doc/images/ppe_top.png: MACRO_LEFS := $(TILE_FINAL_LEF)
+doc/images/ppe_tile.png: $(ppe_tile_ROUTED)
+doc/images/ppe_top.png: $(ppe_top_ROUTED) $(TILE_FINAL_LEF)
 
-doc/images/%.png: $(BUILD)/%/13_final.odb $(call content,$(FLOW_DIR)/picture.tcl)
+# Each level's final layout, patched where a patch exists
+doc/images/%.png: $(call content,$(FLOW_DIR)/picture.tcl)
 	mkdir -p $(@D) $(BUILD)/$*/logs
-	DEF_FILE=$(BUILD)/$*/13_final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	DEF_FILE=$(basename $($*_ROUTED)).def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    MACRO_LEFS="$(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/logs/doc_picture.log 2>&1
 
