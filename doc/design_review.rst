@@ -17,9 +17,9 @@ run that covers it. The status column states the outcome of the latest run of
 that test, named as in the run table (``runs/runs.rst``). Findings L1 to L7
 came after the first whole sign-off of the top, L1 from that run and L2 to
 L7 from a review of the routed design for closure. F2 came from the power
-run W3. P1 to P4 came from a review of release 1.1 as a chip integrator reads
-a hand-off. E1 to E6 came from a review of release 1.2 for metal-only changes
-after the base layers are made.
+run W3 and F3 from run W4. P1 to P4 came from a review of release 1.1 as a
+chip integrator reads a hand-off. E1 to E6 came from a review of release 1.2
+for metal-only changes after the base layers are made.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -274,6 +274,20 @@ after the base layers are made.
        now busy 81% of the window.
      - ``make check-power``, power record W4
      - met (W4, C2): 36.6% of full load
+   * - F3
+     - A core reset opens the finalize unit's stream clock while
+       ``arrival[2]`` and ``slot_odd`` still hold their power-up values, so
+       in the first reset cycle the slot registers load a bank word that no
+       read requested. The power run of release 1.1 saw it as X on channel
+       7's tile (record W4, section 5).
+     - low
+     - ``slot_load`` gains ``& ~rst`` (``eco/rtl.patch``), made in metal on
+       release 1.3's tile through spare group 01, REVISION 0x0104.
+     - ``check-slot-reset`` (five random start states with a load pending,
+       the slot registers compared through reset) and its self-test, which
+       fails on the unpatched RTL; release 1.4 sign-off
+     - passed (C5, CI): five seeds on the patched RTL; the self-test fails
+       all five on release 1.3's RTL
    * - P1
      - The workloads gave every channel one whole symbol a turn, so a
        4,096-subcarrier channel had twice the bus time of a 2,048 one and
@@ -333,8 +347,10 @@ after the base layers are made.
        of the top's node, and a scripted ECO stage on the routed database
        with a metal-only sign-off configuration for each level.
      - ``check-spares``, ``check-revision``, ECO trials X1 to X7 (record
-       ``runs/x1_eco_trials.rst``), release 1.4
-     - passed (C4, X1 to X7); the metal-only release is open (1.4)
+       ``runs/x1_eco_trials.rst``), metal-only release 1.4 (record
+       ``runs/c5_metal_only_release.rst``)
+     - passed (C4, X1 to X7, C5): release 1.4 signed off as a metal-only
+       change of both levels
    * - E2
      - The top's sign-off in shift timed the tiles through their func views,
        so the shift timing across the hierarchy rested on the flat timing
@@ -353,10 +369,13 @@ after the base layers are made.
      - high
      - The ECO edits the routed netlist at named points, and the
        resynthesized netlist is the equivalence check's reference only. The
-       path's slack is read before the patch.
-     - ECO trial X4 (``slot_load`` through spares, equivalence against the
-       patched RTL), release 1.4
-     - passed in trial X4; open until release 1.4
+       path's slack is read before the patch, through pins that the patch
+       names (``eco_watch``).
+     - ECO trial X4, release 1.4's tile patch (``eco/ppe_tile.tcl``): the
+       ECO report's slack through the watched pins, sign-off's equiv
+       against the resynthesized patched RTL, frozen check
+     - passed (C5): the load paths kept +239.3 and +269.9 ps of setup at the
+       start and the new paths +97.8 ps after; equiv and frozen pass
    * - E4
      - The top's register read is a case statement, so synthesis folds
        constant bits into the decode; bit 2 of 0x0103 would have no gate
@@ -389,10 +408,13 @@ after the base layers are made.
      - medium
      - A release commits the hashes of its routed databases
        (``release/N.tsv``); the frozen start is rebuilt from the release's
-       commit and used only when every hash matches. The tile's frozen
-       check keeps base layers, pins, pin order, outline and clock tree.
-     - ``release-start`` on releases 1.2 and 1.3, frozen check in X6 and
-       X7, release 1.4
-     - open until release 1.4; the hash check passed on the rebuilds of
-       releases 1.2 and 1.3 and failed on a changed DEF
+       commit and used only when every hash matches. The frozen checks of
+       both levels keep base layers, pins, pin order, outline and clock
+       tree, and the patched tile's timing views are compared with the
+       release's before the top's sign-off.
+     - ``release-start`` on releases 1.2 and 1.3, frozen check in X6, X7
+       and release 1.4, ``tile-views-compare`` (with a self-test)
+     - passed (C5): the rebuild matched ``release/1.3.tsv`` before each
+       level's run, both frozen checks passed, and no view value moved by
+       more than 0.03 ps
 

@@ -17,8 +17,9 @@ formats, registers and resets are specified in the Itacare-PPE interface
 specification. The floorplan, power grid and clock structure are derived in
 sections 7 to 9 of the Itacare-PPE design specification.
 
-Figures marked C4 come from the clean build of release 1.3. Figures of
-other runs carry their run's name from the run table.
+Figures marked C5 come from the clean build of release 1.4, and those
+marked C4 from that of release 1.3, whose base layers release 1.4 keeps.
+Figures of other runs carry their run's name from the run table.
 
 2 Views
 =======
@@ -259,14 +260,15 @@ sum    2.4%                VDD 2.04%, VSS 1.80% of 3%    VDD 2.37%, VSS 2.19% of
 =====  ==================  ============================  ============================
 
 Run C3 analysed the release 1.2 layouts and run I6 those of release 1.3
-(run C4), each at the largest full load of its power check, which raises
-the tile's cells by a factor of about 1.84 and the top's by 1.16 over their
+(run C4), each at the largest full load of its power check; run C5 gave
+I6's figures again on the release 1.4 layouts. That load raises the
+tile's cells by a factor of about 1.84 and the top's by 1.16 over their
 sign-off figures. The tile's share doubled in release 1.3 at nearly the same
 power, with its worst drop at a clock buffer that the tree placed anew
 around the spare flops (record ``runs/c4_clean_release.rst``). Each level is
 held to its share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64
 banks are taken at full access, the conservative bound. Every figure here
-is an estimate (section 10). The map of both rails, drawn by run I6, is
+is an estimate (section 10). The map of both rails, drawn by run C5, is
 ``doc/images/ir_map.png``.
 
 6.3 Power
@@ -333,7 +335,7 @@ top's strips hold 439 flops each, and chain 9 holds 103, its two ring_clk
 spare flops included. ASAP7's scan flop has only an
 inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
-(``make check-scan``) passed on the routed netlists of run C4.
+(``make check-scan``) passed on the routed netlists of runs C4 and C5.
 
 9 Metal-only changes
 ====================
@@ -385,13 +387,14 @@ top       arbiter, ranging, ring master, register node
 9.2 REVISION
 ------------
 
-Address 0x03 of the top's register node reads REVISION, 0x0103 in release
-1.3 (interface specification, section 4.2). Each of its 16
+Address 0x03 of the top's register node reads REVISION, 0x0104 since
+release 1.4 (interface specification, section 4.2). Each of its 16
 bits has its own TIEHI and TIELO cell and its own AND2 read term, which
 takes the tie of the bit's value and the address decode. These 48 cells are
 instantiated in the RTL and kept through synthesis and layout, and the
 unused tie of each bit is placed beside the used one. A new value is made
-by moving a read term's input to its other tie, in metal only.
+by moving a read term's input to its other tie, in metal only. Release 1.4
+moved bits 2:0 in this way, from 0x0103 to 0x0104.
 
 9.3 ECO stage
 -------------
@@ -405,11 +408,18 @@ cells, routes the touched nets incrementally, refills and reconnects the
 supplies. It writes ``build/LEVEL/eco/14_eco`` (database, DEF, netlist and
 SPEF) and a report of the cells whose connections changed, the nets
 rerouted, the layers touched, and setup at SS and hold at FF before and
-after. The GDS, the views and sign-off then take the patched database
-unchanged. A functional change also comes as ``eco/rtl.patch``, whose
-resynthesized netlist is the reference of sign-off's equivalence check and
-never the source of the edits. With no patch present, the build is that of
-the release.
+after. A patch can name the pins whose paths it changes, and the report then
+gives their worst setup and hold before and after. The GDS, the views and
+sign-off then take the patched database unchanged.
+
+A functional change also comes as ``eco/rtl.patch``, together with its
+testbench changes. Make applies it to a copy of the RTL, the testbench and
+the designs' file lists under ``build/eco``, so that the RTL in ``rtl/``
+stays that of the release and make rebuilds the release's databases. The
+copy's synthesis is the reference of sign-off's equivalence check and never
+the source of the edits, and sign-off's bench, coverage and mutants, the
+power check and the REVISION check run on the copy. With no patch present,
+the build is that of the release.
 
 9.4 Metal-only sign-off
 -----------------------
@@ -422,8 +432,13 @@ release-start`` rebuilds from the release's commit in a worktree and uses
 only when the routed databases match every hash of the release's manifest
 (``release/N.tsv``, written by ``make release-manifest``). The tile keeps
 its base layers, pins, pin order, outline and clock tree, so that the top
-needs no new placement. The top keeps its base layers. ``make signoff`` runs
-a patched level in its metal-only configuration.
+needs no new placement, and the top keeps the same items. ``make signoff``
+runs a patched level in its metal-only configuration. Before the top's run,
+``make tile-views-compare`` compares every value of the patched tile's six
+timing views with those of the rebuilt release and fails on a change of
+more than 1 ps, or on a pin or arc that only one of them has. The spare
+check of a patched level leaves out the spares that the patch report lists
+as used.
 
 9.5 Views of both modes
 -----------------------
@@ -435,6 +450,29 @@ views. The top's sign-off times shift at WC, TC and BC, the kit's other
 names for SS, TT and FF, where it reads the tile's shift views. The kit's
 scan flops have an unconditional setup arc on D, so the two modes' views
 differ today only by fractions of a ps on clock pins.
+
+9.6 Release 1.4
+---------------
+
+Release 1.4 is the first metal-only change, made on release 1.3's routed
+databases. In the finalize unit, ``slot_load`` (``arrival[2] | slot_odd``)
+gains ``& ~rst``, so that the slot registers take no bank word while a core
+reset holds their clock gate open, and REVISION reads 0x0104. Synthesis
+spread ``slot_load`` over the loads of both registers' inverted outputs, so
+the tile's patch moves each of those loads, the scan input aside, to
+``QN | rst`` made by an inverter and a NAND2 of spare group 01 beside the
+registers, with ``rst`` taken from the reset synchronizer's inverted
+output. The top's patch moves REVISION's bits 2:0 to their other ties. The
+changes are listed below.
+
+========  =====================================================  ===========  =======
+Level     Cells whose connections changed                        Nets         Layers
+                                                                 rerouted
+========  =====================================================  ===========  =======
+tile      spare_01_inv_0, _inv_1, _nand2_0, _nand2_1 and 18       8            M1-M6
+          loads of ``arrival[2]`` and ``slot_odd``
+top       the read terms of REVISION bits 0, 1 and 2             6            M1-M3
+========  =====================================================  ===========  =======
 
 10 Estimates
 ============

@@ -185,7 +185,7 @@ Address  Name            Type  Reset   Function
 0x00     ID              RO    0x5050  block identifier
 0x01     TILE_ENABLE     RW    0x00FF  bit ``c`` enables the tile of channel ``c``
 0x02     RESPONSES       RO    0       responses sent on the stream (16-bit count)
-0x03     REVISION        RO    0x0103  bits 15:8 hold the major and bits 7:0 the
+0x03     REVISION        RO    0x0104  bits 15:8 hold the major and bits 7:0 the
                                        minor release number of the layout
 =======  ==============  ====  ======  ==============================================
 
@@ -193,7 +193,8 @@ Address  Name            Type  Reset   Function
 driven by a tie cell, so neither reset changes it and a write has no effect.
 A tie cell of the other value is placed beside every bit, so that a later
 release can change the value in metal layers alone. This release reads
-0x0103 (release 1.3).
+0x0104 (release 1.4), whose bits 2:0 were moved to their other tie cells in
+metal on release 1.3's layout (0x0103).
 
 4.3 Tile registers
 ------------------

@@ -103,7 +103,9 @@ tile_control   response state machine, pass sequencing, bank arbitration, clock-
 
 Passes never overlap, so the CORDIC is shared between the fit pass
 (vectoring) and the equalize pass (rotation), and the sequential divider,
-multiplier and square root serve both solves. Clock gates and synchronizers
+multiplier and square root serve both solves. A core reset opens every
+clock gate of the finalize unit, but its slot registers take no bank word
+while the reset is asserted (release 1.4). Clock gates and synchronizers
 are instantiated through the ``ppe_clock_gate``, ``ppe_sync`` and
 ``ppe_reset_sync`` wrappers, and every bank through ``ppe_sram_256x128``.
 

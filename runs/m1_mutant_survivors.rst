@@ -58,6 +58,12 @@ tile_output: ``arrival_last`` not reset             a reset of minimum length sh
 top_revision: read term select stuck at 1 on a      the bit's tie holds 0, so its AND2 gives 0
 bit that holds 0                                    whatever the select; the mutant is equivalent
                                                     (run C4)
+tile_finalize: ``~rst`` stuck at 1 in               the slot registers load in the first reset
+``slot_load``                                       cycle again, as in release 1.3; their values are
+                                                    not used before the first read after reset, so
+                                                    no port shows it. ``check-slot-reset``, which
+                                                    reads the registers, fails on exactly this RTL
+                                                    (run C5)
 ==================================================  ================================================
 
 The reset and latency survivors show that the specification gives no exact

@@ -74,6 +74,8 @@ W6     108085e  both      power at TT         --        --      --     --       
 I6     108085e  both      IR at 1.25 x load   --        --      --     --        --     C4 layouts: VDD 2.37%, VSS 2.19%
 X6     fdfd4bf  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      spare inverter; frozen pass
 X7     ce8c7ce  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      a cell moved; frozen fails
+C5     38955b5  ppe_tile  SIGNOFF PASS        +34.7     0       +9.0   0         0      release 1.4; metal only, 22 rewired
+C5     38955b5  ppe_top   SIGNOFF PASS        +40.7     0       +14.2  0         0      release 1.4; REVISION 0x0104
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -130,4 +132,7 @@ Record                                 Decision
                                        scratch patches (X1 to X7)
 ``c4_clean_release.rst``               clean build and release 1.3 with spares,
                                        REVISION and views of both modes (C4)
+``c5_metal_only_release.rst``          release 1.4 as a metal-only change of both
+                                       levels: slot load held in reset, REVISION
+                                       0x0104, metal-only sign-off (C5)
 =====================================  ===================================================
