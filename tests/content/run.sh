@@ -83,8 +83,10 @@ hold_tile=$(for file in $tile_routed_views ppe_tile/ppe_tile.gds; do echo "-o $b
 # Make and its verdicts
 # ---------------------------------------------------------------------------
 
+# The cases are those of the build without patches, so the patches in eco/
+# are hidden from make here.
 run_make() {
-    make --no-print-directory -C "$tree" BUILD_DIR="$build" BUILD="$build" "$@"
+    make --no-print-directory -C "$tree" BUILD_DIR="$build" BUILD="$build" ECO_DIR="$scratch/no-eco" "$@"
 }
 
 fail() {
