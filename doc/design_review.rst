@@ -370,7 +370,10 @@ for metal-only changes after the base layers are made.
      - The ECO edits the routed netlist at named points, and the
        resynthesized netlist is the equivalence check's reference only. The
        path's slack is read before the patch, through pins that the patch
-       names (``eco_watch``).
+       names (``eco_watch``). Synthesis spread ``slot_load`` over the
+       loads of both registers' inverted outputs, so the patch takes an
+       inverter and a NAND2 for each register in place of one inverter and
+       a NOR2 on a common net.
      - ECO trial X4, release 1.4's tile patch (``eco/ppe_tile.tcl``): the
        ECO report's slack through the watched pins, sign-off's equiv
        against the resynthesized patched RTL, frozen check

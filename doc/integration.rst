@@ -461,8 +461,8 @@ reset holds their clock gate open, and REVISION reads 0x0104. Synthesis
 spread ``slot_load`` over the loads of both registers' inverted outputs, so
 the tile's patch moves each of those loads, the scan input aside, to
 ``QN | rst`` made by an inverter and a NAND2 of spare group 01 beside the
-registers, with ``rst`` taken from the reset synchronizer's inverted
-output. The top's patch moves REVISION's bits 2:0 to their other ties. The
+registers, the NAND2's second input being the reset synchronizer's
+inverted output. The top's patch moves REVISION's bits 2:0 to their other ties. The
 changes are listed below.
 
 ========  =====================================================  ===========  =======
