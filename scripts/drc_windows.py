@@ -5,9 +5,12 @@
 # Each drc run leaves drc/window<N>.gds for every window it drew, holding
 # the shapes that touch the window grown by 0.6 um and the nearest tap.
 # A file's window is the grid square that touches the most of its shapes.
-# Only outlines are read; no rule of the deck is checked.
+# Only outlines are read; no rule of the deck is checked. With --patched,
+# the windows that the rerouted nets of an ECO report pass through are
+# found from the patched DEF's wires, and each must be in some run.
 #
 #   python3 scripts/drc_windows.py build/ppe_tile/ppe_tile.gds RUN [RUN ...]
+#   python3 scripts/drc_windows.py GDS RUN ... --patched DEF ECO_REPORT
 
 import argparse
 import json
@@ -115,12 +118,68 @@ def run_windows(folder, xs, ys):
     return windows, missed, report.is_file()
 
 
+def rerouted_nets(report):
+    """Names of the nets that an ECO report lists as rerouted."""
+    lines = Path(report).read_text().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("nets rerouted")), None)
+    if start is None:
+        raise Missing(f"{report} has no 'nets rerouted' section")
+    count = int(lines[start].split()[2])
+    names = [line.split()[0] for line in lines[start + 1:start + 1 + count] if line.startswith("  ")]
+    if len(names) != count:
+        raise Missing(f"{report} lists {len(names)} of {count} rerouted nets")
+    return set(names)
+
+
+def wire_windows(def_file, names, xs, ys):
+    """Windows that the routed wires of the named nets pass through."""
+    units, inside, current, found = None, False, None, set()
+    windows = set()
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                text = line.strip()
+                if text.startswith("- "):
+                    current = text.split()[1].replace("\\", "")
+                if current not in names or units is None:
+                    continue
+                for statement in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+                    last = None
+                    for x, y in point.findall(statement):
+                        if last is None and "*" in (x, y):
+                            continue
+                        here = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units)
+                        steps = 1 if last is None else int(max(abs(here[0] - last[0]), abs(here[1] - last[1])) / 0.25) + 1
+                        start = here if last is None else last
+                        for k in range(steps + 1):
+                            px = start[0] + (here[0] - start[0]) * k / steps
+                            py = start[1] + (here[1] - start[1]) * k / steps
+                            column = int(np.searchsorted(xs, px, side="right")) - 1
+                            row = int(np.searchsorted(ys, py, side="right")) - 1
+                            if 0 <= column < len(xs) - 1 and 0 <= row < len(ys) - 1:
+                                windows.add((column, row))
+                        last = here
+                        found.add(current)
+    if not found:
+        raise Missing(f"{def_file}: none of the {len(names)} nets has a routed wire")
+    return windows, sorted(names - found)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Names the 10 um windows that ASAP7 drc runs checked, and their union.")
     parser.add_argument("gds", help="the GDS that the drc check read")
     parser.add_argument("runs", nargs="+", help="signoff --out folders, the release run's first")
     parser.add_argument("--list", action="store_true", help="print each run's windows")
     parser.add_argument("--missing", action="store_true", help="print the windows in no run")
+    parser.add_argument("--patched", nargs=2, metavar=("DEF", "ECO_REPORT"),
+                        help="fail unless every window of the patch's rerouted nets is in some run")
     args = parser.parse_args()
     try:
         xs, ys = grid(args.gds)
@@ -144,6 +203,22 @@ def main():
           f"{total - len(covered)} in no run ({100 * (total - len(covered)) / total:.1f}%)")
     if args.missing:
         print("in no run: " + " ".join(f"{i},{j}" for i, j in sorted(set(np.ndindex(len(xs) - 1, len(ys) - 1)) - covered)))
+    if args.patched:
+        try:
+            names = rerouted_nets(args.patched[1])
+            touched, unrouted = wire_windows(args.patched[0], names, xs, ys)
+        except (Missing, OSError, ValueError) as error:
+            print(f"drc_windows: {error}", file=sys.stderr)
+            return 1
+        left = sorted(touched - covered)
+        if unrouted:
+            print(f"patched: {len(unrouted)} rerouted nets have no wire left: {' '.join(unrouted)}")
+        print(f"patched: {len(names)} rerouted nets pass through {len(touched)} windows, "
+              f"{len(touched) - len(left)} of them in some run: " + " ".join(f"{i},{j}" for i, j in sorted(touched)))
+        if left:
+            print("PATCHED FAIL, in no run: " + " ".join(f"{i},{j}" for i, j in left))
+            return 1
+        print("PATCHED PASS")
     return 0
 
 
