@@ -348,7 +348,8 @@ for metal-only changes after the base layers are made.
        with a metal-only sign-off configuration for each level.
      - ``check-spares``, ``check-revision``, ECO trials X1 to X7 (record
        ``runs/x1_eco_trials.rst``), metal-only release 1.4 (record
-       ``runs/c5_metal_only_release.rst``)
+       ``runs/c5_metal_only_release.rst``), drc of every window of the
+       patched wires (``drc_windows.py --patched``, run D3)
      - passed (C4, X1 to X7, C5): release 1.4 signed off as a metal-only
        change of both levels
    * - E2

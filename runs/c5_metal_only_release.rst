@@ -242,11 +242,40 @@ of release 1.1, before the banks started from seeded data (record
 The routed databases of C5 are recorded in ``release/1.4.tsv``; the
 working build's ECO stage gave the same eight hashes.
 
-6 Not run and weaknesses
+6 DRC of the patched windows
+============================
+
+The release draw of the drc check covers a fifth of each die, favouring
+windows with more signal wires, and need not hold the wires that a patch
+rerouted. ``scripts/drc_windows.py --patched`` finds the windows that the
+rerouted nets of an ECO report pass through in the patched DEF. The top's
+six nets lie in one window (27,19), which the release draw checked. The
+tile's eight nets, the reset net among them, pass through ten windows, of
+which the release draw held three::
+
+    patched: 8 rerouted nets pass through 10 windows, 3 of them in some run: 9,3 9,4 10,3 10,4 11,3 12,3 13,3 14,2 14,3 15,2
+    PATCHED FAIL, in no run: 9,4 10,3 10,4 11,3 13,3 14,2 15,2
+
+Run D3 ran the tile's drc check alone on the C5 layout with further seeds,
+chosen from the windows that each seed's draw cut (seeds 1, 3 and 7 of
+the eight drawn), in C5's clone and build folder::
+
+    signoff run signoff/ppe_tile.eco.toml -D final=build/ppe_tile/eco/14_eco \
+        -D synth=build/ppe_tile/eco/synth/ppe_tile.v -D design=build/eco/designs/ppe_tile.json \
+        --only drc --seed N -j 4 --out build/signoff/drc-tile-seedN
+
+Each passed (``PASS  drc  3 of 3 items passed``), and together with the
+release draw they hold every patched window and 116 of the tile's 252
+windows (46.0%)::
+
+    patched: 8 rerouted nets pass through 10 windows, 10 of them in some run: 9,3 9,4 10,3 10,4 11,3 12,3 13,3 14,2 14,3 15,2
+    PATCHED PASS
+
+7 Not run and weaknesses
 ========================
 
-- DRC ran on the release draw only, 51 of the tile's 252 windows and 578
-  of the top's 2,888.
+- DRC covers 116 of the tile's 252 windows (release draw and run D3) and
+  578 of the top's 2,888, every window of the patched wires among them.
 - The ECO stage moved, added and resized no cell, so its legalization and
   refill were not exercised.
 - The slot reset case runs on the RTL only. It sets the reset synchronizer

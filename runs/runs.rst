@@ -76,6 +76,7 @@ X6     fdfd4bf  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --       
 X7     ce8c7ce  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --        0      a cell moved; frozen fails
 C5     38955b5  ppe_tile  SIGNOFF PASS        +34.7     0       +9.0   0         0      release 1.4; metal only, 22 rewired
 C5     38955b5  ppe_top   SIGNOFF PASS        +40.7     0       +14.2  0         0      release 1.4; REVISION 0x0104
+D3     38955b5  ppe_tile  drc, 3 more seeds   --        --      --     --        0      C5 layout: all 10 patched windows
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
