@@ -114,9 +114,8 @@ while {[llength $points] < $group_count} {
 # Gated leaves
 # ---------------------------------------------------------------------------
 
-# A spare flop takes the output of the nearest clock gate whose registers
-# lie on a scan clock, so that it counts as gated and joins that clock's
-# chains.
+# A spare flop takes the output of a clock gate whose registers lie on a
+# scan clock, so that it counts as gated and joins that clock's chains.
 set domain_of [dict create]
 dict for {clock chains} $scan_chains {
     foreach cell [all_registers -clock $clock -cells] {
@@ -133,16 +132,23 @@ if {[llength $scan_tail_ports]} {
     foreach gate [clock_gates_of $branch_registers] { dict set branch_gates $gate 1 }
 }
 
+# A leaf is judged by where its registers lie, not by its gate's place, so
+# that a spare flop joins a cluster of the tree that already reaches it.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $branch_gates $inst]} continue
     set leaf [[$inst findITerm GCLK] getNet]
     if {$leaf eq "NULL"} continue
+    set sinks {}
+    set clock ""
     foreach sink [$leaf getITerms] {
-        if {[dict exists $domain_of [$sink getInst]]} {
-            lappend leaves [list {*}[$inst getLocation] $leaf [dict get $domain_of [$sink getInst]]]
-            break
-        }
+        set register [$sink getInst]
+        if {![dict exists $domain_of $register]} continue
+        set clock [dict get $domain_of $register]
+        lappend sinks {*}[$register getLocation]
+    }
+    if {[llength $sinks]} {
+        lappend leaves [list $leaf $clock $sinks]
     }
 }
 if {![llength $leaves]} { error "spares: no clock gate drives a scan register" }
@@ -150,13 +156,15 @@ if {![llength $leaves]} { error "spares: no clock gate drives a scan register" }
 proc nearest_leaf {x y leaves} {
     set best ""
     foreach leaf $leaves {
-        set distance [expr {abs($x - [lindex $leaf 0]) + abs($y - [lindex $leaf 1])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+        foreach {sink_x sink_y} [lindex $leaf 2] {
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
         }
     }
-    return $best
+    return [list {*}[lrange $best 0 1] $best_distance]
 }
 
 # ---------------------------------------------------------------------------
@@ -205,7 +213,7 @@ foreach point $points {
 
     # The flop stays free of dont_touch, so that the tree builder can
     # drive its clock pin.
-    lassign [nearest_leaf $x $y $leaves] leaf_x leaf_y leaf clock
+    lassign [nearest_leaf $cell_x $y $leaves] leaf clock leaf_distance
     set spare_flop_cell [odb::dbInst_create $block $flop ${group}_flop]
     [$spare_flop_cell findITerm D] connect $low
     [$spare_flop_cell findITerm SE] connect $scan_enable
@@ -214,7 +222,10 @@ foreach point $points {
     $spare_flop_cell setPlacementStatus PLACED
 
     $low setDoNotTouch 1
-    set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    set leaf_distance [expr {$leaf_distance / double($dbu)}]
+    if {$leaf_distance > $spare_leaf_reach} {
+        puts "spares: ${group}_flop lies [format %.1f $leaf_distance] um from the nearest register of a gated leaf"
+    }
     lappend spare_report_rows [format "%s\t%.2f\t%.2f\t%s\t%d\t%s\t%s\t%.2f" $group [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] $near $registers $clock [$leaf getName] $leaf_distance]
     incr index
@@ -279,7 +290,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 set report [open [file dirname $::env(OUT_DB)]/spares.tsv w]
-puts $report "group\tx_um\ty_um\tnear\tregisters\tclock\tleaf\tleaf_um"
+puts $report "group\tx_um\ty_um\tnear\tregisters\tclock\tleaf\tleaf_register_um"
 foreach row $spare_report_rows { puts $report $row }
 close $report
 

@@ -224,7 +224,10 @@ module tile_finalize (
   logic [23:0]        slot_power;
   logic               rotate;
 
-  assign slot_load = arrival[2] | slot_odd;
+  // A core reset opens the stream clock while arrival and slot_odd still
+  // hold their power-up values, so the slot registers take no word while
+  // reset is asserted: they would load read data that no read requested.
+  assign slot_load = (arrival[2] | slot_odd) & ~rst;
   assign slot      = slot_odd ? bank_rd_data[127:64] : bank_rd_data[63:0];
 
   always_ff @(posedge stream_clk) begin

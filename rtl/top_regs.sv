@@ -16,7 +16,7 @@ module top_regs (
 );
 
     localparam logic [15:0] BLOCK_ID = 16'h5050;
-    localparam logic [15:0] REVISION = 16'h0103;
+    localparam logic [15:0] REVISION = 16'h0200;
 
     // Ring-domain registers
     logic [7:0]  tile_enable_ring;

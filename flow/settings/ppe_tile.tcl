@@ -70,6 +70,7 @@ set spare_cells         {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75
 set spare_complex       {AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}
 set spare_tie           TIELOx1_ASAP7_75t_R
 set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_leaf_reach    20.0       ;# um, spare flop to its leaf's nearest register
 set spare_near          {finalize_slot    {u_finalize.slot_i* u_finalize.slot_q* u_finalize.slot_power*}
                          finalize_control {u_finalize.arrival* u_finalize.slot_odd* u_finalize.valid_* u_finalize.state*}
                          control          {u_control.*}

@@ -94,6 +94,7 @@ set spare_cells         {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75
 set spare_complex       {AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}
 set spare_tie           TIELOx1_ASAP7_75t_R
 set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_leaf_reach    20.0       ;# um, spare flop to its leaf's nearest register
 set spare_near          {arbiter     {u_arbiter.request* u_arbiter.grant* u_arbiter.above_mask* u_arbiter.state*}
                          ranging     {u_ranging.*}
                          ring_master {u_ring_master.*}
