@@ -44,21 +44,23 @@ bench: $(LEVELS:%=bench-%)
 # it as linker input, so the sign-off runs start without it.
 SIGNOFF         := env -u LIBS -u MACRO_LIBS signoff
 
-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j 5 --out $(BUILD)/ci/bench-$*
+bench-%: $(call release_design,%)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -D design=$< -j 5 --out $(BUILD)/ci/bench-$*
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing
 # ---------------------------------------------------------------------------
 early: early-tile early-top
 
-early-tile: $(BUILD)/ppe_tile/ci/ppe_tile.def
-	$(SIGNOFF) run signoff/ppe_tile.toml --early $< --out $(BUILD)/ci/early-ppe_tile
+early-tile: $(BUILD)/ppe_tile/ci/ppe_tile.def $(call release_design,ppe_tile)
+	$(SIGNOFF) run signoff/ppe_tile.toml --early $< -D design=$(call release_design,ppe_tile) \
+	    --out $(BUILD)/ci/early-ppe_tile
 
 # CI does not route the tile, so the top's early check reads the placed
 # tile's views.
-early-top: $(CI_TOP_NETLIST) $(PLACED_VIEWS)
-	$(SIGNOFF) run signoff/ppe_top.toml --early $< -D tile_views=$(PLACED_VIEWS_DIR) --out $(BUILD)/ci/early-ppe_top
+early-top: $(CI_TOP_NETLIST) $(PLACED_VIEWS) $(call release_design,ppe_top)
+	$(SIGNOFF) run signoff/ppe_top.toml --early $< -D tile_views=$(PLACED_VIEWS_DIR) \
+	    -D design=$(call release_design,ppe_top) --out $(BUILD)/ci/early-ppe_top
 
 
 # ---------------------------------------------------------------------------

@@ -185,16 +185,35 @@ Address  Name            Type  Reset   Function
 0x00     ID              RO    0x5050  block identifier
 0x01     TILE_ENABLE     RW    0x00FF  bit ``c`` enables the tile of channel ``c``
 0x02     RESPONSES       RO    0       responses sent on the stream (16-bit count)
-0x03     REVISION        RO    0x0104  bits 15:8 hold the major and bits 7:0 the
+0x03     REVISION        RO    0x0200  bits 15:8 hold the major and bits 7:0 the
                                        minor release number of the layout
 =======  ==============  ====  ======  ==============================================
 
 ``REVISION`` tells one layout from another. It holds no state: each bit is
 driven by a tie cell, so neither reset changes it and a write has no effect.
 A tie cell of the other value is placed beside every bit, so that a later
-release can change the value in metal layers alone. This release reads
-0x0104 (release 1.4), whose bits 2:0 were moved to their other tie cells in
-metal on release 1.3's layout (0x0103).
+release can change the value in metal layers alone.
+
+From release 2.0 on, a full-mask release takes the next major number with
+minor number 0, and a metal-only release takes the next minor number on the
+release whose base layers it keeps. Parts already released keep the values
+that they read. The table below gives the value of each release. Releases
+1.0 to 1.2 have no ``REVISION`` register, so address 0x03 is unmapped there
+and reads zero.
+
+=======  ==================  ========
+Release  Layers              REVISION
+=======  ==================  ========
+1.0      full mask           0x0000
+1.1      full mask           0x0000
+1.2      full mask           0x0000
+1.3      full mask           0x0103
+1.4      metal only on 1.3   0x0104
+2.0      full mask           0x0200
+=======  ==================  ========
+
+The value expected in verification is derived from the number of the release
+being made, never from the RTL.
 
 4.3 Tile registers
 ------------------

@@ -30,6 +30,10 @@ ECO_RTL_STAMP    := $(ECO_RTL_ROOT)/rtl.stamp
 # an RTL patch
 eco_source        = $(if $(ECO_RTL_PATCH),$(ECO_RTL_ROOT)/$(1),$(1))
 
+# $(call release_design,LEVEL): the design file that sign-off reads, written
+# by the release rules from the committed one or from its patched copy
+release_design    = $(BUILD_DIR)/designs/$(1).json
+
 $(ECO_RTL_STAMP): $(call content,$(ECO_RTL_SOURCES) $(ECO_RTL_PATCH))
 	test -n "$(ECO_RTL_PATCH)"
 	rm -rf $(ECO_RTL_ROOT)/rtl $(ECO_RTL_ROOT)/tb $(ECO_RTL_ROOT)/tests $(ECO_RTL_ROOT)/designs
@@ -53,9 +57,9 @@ $(1)_ECO_NETLIST := $$($(1)_ECO_DIR)/synth/$(1).v
 
 # The start's own sign-off run extracts it as sign-off does.
 $$($(1)_ECO_SPEF)/SS.spef $$($(1)_ECO_SPEF)/FF.spef &: $$($(1)_ROUTE_DB5) $$($(1)_START_INPUTS) \
-        $$(call content,signoff/$(1).toml)
+        $$(call content,signoff/$(1).toml) | $$(call release_design,$(1))
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -D final=$$(basename $$<) $$($(1)_START_VIEWS) \
-	    -j 4 --out $$(call ECO_START_SIGNOFF,$(1))
+	    -D design=$$(call release_design,$(1)) -j 4 --out $$(call ECO_START_SIGNOFF,$(1))
 	test -s $$($(1)_ECO_SPEF)/SS.spef && test -s $$($(1)_ECO_SPEF)/FF.spef
 
 $$($(1)_ECO_ROUTE) $$($(1)_ECO_FINAL): private export FAST_LIBS := $$(call corner_libs,FF)
@@ -88,11 +92,13 @@ ifneq ($$($(1)_ECO),)
 $(1)_ROUTED      := $$($(1)_ECO_FINAL)
 endif
 
-# Sign-off names the final layout and, after an RTL change, the
-# resynthesized reference and the patched design.
-$(1)_SIGNOFF_VARS := $$(if $$($(1)_ECO),-D final=$$(basename $$($(1)_ECO_FINAL))) \
-                     $$(if $$(ECO_RTL_PATCH),-D synth=$$($(1)_ECO_NETLIST) -D design=$(ECO_RTL_ROOT)/designs/$(1).json)
-$(1)_SIGNOFF_INPUTS := $$(if $$(ECO_RTL_PATCH),$$($(1)_ECO_NETLIST))
+# Sign-off names the design file of the release, the final layout and,
+# after an RTL change, the resynthesized reference. The design file names
+# the patched sources where there is a patch.
+$(1)_SIGNOFF_VARS := -D design=$$(call release_design,$(1)) \
+                     $$(if $$($(1)_ECO),-D final=$$(basename $$($(1)_ECO_FINAL))) \
+                     $$(if $$(ECO_RTL_PATCH),-D synth=$$($(1)_ECO_NETLIST))
+$(1)_SIGNOFF_INPUTS := $$(call release_design,$(1)) $$(if $$(ECO_RTL_PATCH),$$($(1)_ECO_NETLIST))
 $(1)_SIGNOFF_CONFIG := signoff/$(1)$$(if $$($(1)_ECO),.eco).toml
 endef
 

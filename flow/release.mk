@@ -6,13 +6,42 @@ RELEASE_DIR     ?= release
 RELEASE_COMMIT  ?= $(shell git rev-parse HEAD)
 
 # The release whose routed levels the patches in eco/ start from
-ECO_RELEASE     ?= 1.3
+ECO_RELEASE     ?= 2.0
 RELEASE         ?= $(ECO_RELEASE)
 
 RELEASE_MANIFEST = $(RELEASE_DIR)/$(RELEASE).tsv
 RELEASE_WORK     = $(BUILD_DIR)/release/$(RELEASE)
 RELEASE_START   := $(BUILD_DIR)/release/start
 RELEASE_BUILD   ?= $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Release being made and its REVISION
+# ---------------------------------------------------------------------------
+
+# REVISION is the major and the minor number in two hex digits each, so
+# release 2.0 reads 0200.
+RELEASE_NUMBER   := $(shell cat $(RELEASE_DIR)/number)
+RELEASE_REVISION := $(shell echo '$(RELEASE_NUMBER)' | awk -F. 'NF == 2 && $$1 ~ /^[0-9]+$$/ && \
+                        $$2 ~ /^[0-9]+$$/ && $$1 < 256 && $$2 < 256 { printf "%02X%02X", $$1, $$2 }')
+ifeq ($(RELEASE_REVISION),)
+$(error $(RELEASE_DIR)/number holds '$(RELEASE_NUMBER)', not MAJOR.MINOR with both below 256)
+endif
+
+# Every bench run of the level's design file also carries +revision,
+# because the testbench has no expected REVISION of its own. The file paths
+# stay relative to the checkout.
+define release_design_rule
+$(call release_design,$(1)): $(call content,$(RELEASE_DIR)/number $(if $(ECO_RTL_PATCH),,designs/$(1).json)) \
+        $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
+	mkdir -p $$(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    bench["plusargs"] = [run + " " + sys.argv[2] for run in bench["plusargs"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(call eco_source,designs/$(1).json) +revision=$(RELEASE_REVISION) $$@.tmp
+	mv $$@.tmp $$@
+endef
+
+$(foreach level,ppe_tile ppe_top,$(eval $(call release_design_rule,$(level))))
 
 .PHONY: release-manifest release-start release-check
 
@@ -30,19 +59,23 @@ release-manifest:
 # Its routed levels become the start of the frozen checks only once every
 # hash of the committed manifest matches. The tile's views are named before
 # the top, because the top's synthesis of release 1.2 reads the tile's LEF
-# without depending on it.
+# without depending on it. A metal-only release (1.4) names its patched
+# databases, which its commit's ECO stage rebuilds.
+RELEASE_TARGETS  = final-tile routed-views-tile final-top $(if $(shell grep -s -P '\teco/' $(RELEASE_MANIFEST)),eco)
+
 release-start:
 	rm -rf $(RELEASE_START)
 	commit=$$(python3 scripts/release_manifest.py commit $(RELEASE_MANIFEST)) && \
 	if [ ! -d $(RELEASE_WORK)/src ]; then git worktree add --detach $(RELEASE_WORK)/src $$commit; fi && \
 	test "$$(git -C $(RELEASE_WORK)/src rev-parse HEAD)" = "$$commit" && \
 	test -z "$$(git -C $(RELEASE_WORK)/src status --porcelain)"
-	env -i PATH="$$PATH" HOME="$$HOME" make -C $(RELEASE_WORK)/src final-tile routed-views-tile final-top THREADS=4 \
+	env -i PATH="$$PATH" HOME="$$HOME" make -C $(RELEASE_WORK)/src $(RELEASE_TARGETS) THREADS=4 \
 	    > $(RELEASE_WORK)/build.log 2>&1 || { tail -20 $(RELEASE_WORK)/build.log; exit 1; }
 	$(MAKE) release-check RELEASE_BUILD=$(RELEASE_WORK)/src/build
 	mkdir -p $(RELEASE_START)/ppe_tile $(RELEASE_START)/ppe_top
 	for level in ppe_tile ppe_top; do \
-	    cp $(RELEASE_WORK)/src/build/$$level/13_final.def $(RELEASE_START)/$$level/13_final.def || exit 1; \
+	    def=$$(python3 scripts/release_manifest.py file $(RELEASE_MANIFEST) $$level def) && \
+	    cp $(RELEASE_WORK)/src/build/$$level/$$def $(RELEASE_START)/$$level/final.def || exit 1; \
 	done
 
 release-check:

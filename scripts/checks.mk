@@ -23,16 +23,16 @@ TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
 # The IR check loads the largest full load that the power check measured.
 CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-revision check-ir check-flat-timing \
-                      $(if $(ECO_RTL_PATCH),check-slot-reset)
+                      check-slot-reset
 
 checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing \
-        $(if $(ECO_RTL_PATCH),check-slot-reset)
+        check-slot-reset
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
-                 check-revision-selftest $(if $(ECO_RTL_PATCH),check-slot-reset-selftest) \
+                 check-revision-selftest check-slot-reset-selftest \
                  check-power-selftest check-ir-selftest check-flat-timing-selftest
 
 # ---------------------------------------------------------------------------
@@ -61,33 +61,49 @@ check-fourstate-selftest:
 # Slot registers through a core reset, from random starts
 # ---------------------------------------------------------------------------
 
-# The case comes with the patch of the finalize unit. Each seed draws a new
-# start state, and the same case on the unpatched RTL must fail.
-SLOT_RESET_FILES := $(ECO_RTL_ROOT)/tests/slot_reset/slot_reset.f
-SLOT_RESET_DIR   := $(CHECKS_DIR)/slot_reset
-SLOT_RESET_SEEDS := 1 2 3 4 5
+# Each seed draws a new start state, the core reset synchronizer included.
+# Its four flops let 0 to 3 core_clk edges pass before the tile samples its
+# reset, and the seeds must cover each of these start latencies.
+SLOT_RESET_FILES     := tests/slot_reset/slot_reset.f
+SLOT_RESET_DIR       := $(CHECKS_DIR)/slot_reset
+SLOT_RESET_SEEDS     := 1 2 3 4 5 6 7 8
+SLOT_RESET_LATENCIES := 0 1 2 3
+SLOT_RESET_FAULT     := tests/faults/slot_load_without_reset.patch
+SLOT_RESET_FAULT_DIR := $(SLOT_RESET_DIR)/fault
 
 # $(call slot_reset_run,FILE_LIST,SEED,LOG)
 slot_reset_run   = $(call simulate_random_start,$(2),ppe_tile) -f $(1) --top slot_reset_tb +seed=$(2) > $(3) 2>&1
 
-check-slot-reset: $(ECO_RTL_STAMP)
-	test -f $(SLOT_RESET_FILES)
+check-slot-reset:
 	mkdir -p $(SLOT_RESET_DIR)
+	rm -f $(SLOT_RESET_DIR)/seed*.log
 	for seed in $(SLOT_RESET_SEEDS); do \
 	    $(call slot_reset_run,$(SLOT_RESET_FILES),$$seed,$(SLOT_RESET_DIR)/seed$$seed.log) \
-	        || { tail -5 $(SLOT_RESET_DIR)/seed$$seed.log; exit 1; }; \
+	        || { grep -h "expected\|pending\|SLOT RESET" $(SLOT_RESET_DIR)/seed$$seed.log; exit 1; }; \
 	    grep -q "^SLOT RESET PASS" $(SLOT_RESET_DIR)/seed$$seed.log || exit 1; \
-	    grep -h "with a slot load pending\|mismatches" $(SLOT_RESET_DIR)/seed$$seed.log; \
+	    grep -h "^seed\|start latency\|with a slot load pending\|mismatches" $(SLOT_RESET_DIR)/seed$$seed.log; \
+	done
+	for latency in $(SLOT_RESET_LATENCIES); do \
+	    grep -q "^start latency $$latency edges" $(SLOT_RESET_DIR)/seed*.log \
+	        || { echo "no seed starts with a latency of $$latency edges"; exit 1; }; \
 	done
 
-check-slot-reset-selftest: $(ECO_RTL_STAMP)
-	mkdir -p $(SLOT_RESET_DIR)
-	sed 's#^-f $(ECO_RTL_ROOT)/rtl/#-f rtl/#' $(SLOT_RESET_FILES) > $(SLOT_RESET_DIR)/unpatched.f
-	grep -q "^-f rtl/ppe_tile.f" $(SLOT_RESET_DIR)/unpatched.f
+# The same seeds on a copy of the RTL whose slot registers load in reset
+check-slot-reset-selftest:
+	rm -rf $(SLOT_RESET_FAULT_DIR)
+	mkdir -p $(SLOT_RESET_FAULT_DIR)
+	cp -r rtl $(SLOT_RESET_FAULT_DIR)/rtl
+	patch -p1 -s -d $(SLOT_RESET_FAULT_DIR) < $(SLOT_RESET_FAULT)
+	sed 's#^rtl/#$(SLOT_RESET_FAULT_DIR)/rtl/#' rtl/ppe_tile.f > $(SLOT_RESET_FAULT_DIR)/rtl/ppe_tile.f
+	sed 's#^-f rtl/#-f $(SLOT_RESET_FAULT_DIR)/rtl/#' $(SLOT_RESET_FILES) > $(SLOT_RESET_FAULT_DIR)/slot_reset.f
+	grep -q "^-f $(SLOT_RESET_FAULT_DIR)/rtl/ppe_tile.f" $(SLOT_RESET_FAULT_DIR)/slot_reset.f
+	! grep -q "^rtl/" $(SLOT_RESET_FAULT_DIR)/rtl/ppe_tile.f
 	for seed in $(SLOT_RESET_SEEDS); do \
-	    ! $(call slot_reset_run,$(SLOT_RESET_DIR)/unpatched.f,$$seed,$(SLOT_RESET_DIR)/unpatched$$seed.log) || exit 1; \
-	    grep -q "^SLOT RESET FAIL" $(SLOT_RESET_DIR)/unpatched$$seed.log || exit 1; \
-	    grep -m 1 "slot_i is" $(SLOT_RESET_DIR)/unpatched$$seed.log || exit 1; \
+	    ! $(call slot_reset_run,$(SLOT_RESET_FAULT_DIR)/slot_reset.f,$$seed,$(SLOT_RESET_FAULT_DIR)/seed$$seed.log) \
+	        || { echo "seed $$seed passes with the slot load in reset"; exit 1; }; \
+	    grep "^SLOT RESET FAIL" $(SLOT_RESET_FAULT_DIR)/seed$$seed.log || exit 1; \
+	    grep -h "start latency" $(SLOT_RESET_FAULT_DIR)/seed$$seed.log; \
+	    grep -m 1 "slot_i is" $(SLOT_RESET_FAULT_DIR)/seed$$seed.log || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -179,7 +195,47 @@ ifneq ($(ppe_tile_ECO),)
 endif
 
 # ---------------------------------------------------------------------------
-# REVISION with each bit moved to its spare tie
+# Clock skew that the spare flops add
+# ---------------------------------------------------------------------------
+
+# Each spare flop hangs on the gated leaf of a register near it, so it may
+# widen the spread of clock arrival at the slow corner by SPARE_SKEW_PS at
+# most. The flow's own extraction of each final layout is read.
+SPARE_SKEW_PS   ?= 2.0
+SPARE_SKEW_DIR  := $(CHECKS_DIR)/spare_skew
+
+# $(call spare_skew,TOP,NETLIST,SPEF,SDC,LIBS,OUT)
+spare_skew       = SKEW_TOP=$(strip $(1)) SKEW_NETLIST=$(strip $(2)) SKEW_SPEF=$(strip $(3)) SKEW_SDC=$(strip $(4)) \
+                   SKEW_LIBS="$(strip $(5))" \
+                   SKEW_CLOCKS="core_clk ring_clk" SKEW_PREFIX=$(spare_prefix) SKEW_LIMIT_PS=$(SPARE_SKEW_PS) \
+                   sta -no_splash -threads 2 -exit scripts/spare_skew.tcl > $(strip $(6)) 2>&1; \
+                   status=$$?; grep "^SKEW" $(strip $(6)); exit $$status
+spare_prefix    := spare_
+TILE_SKEW_LIBS   = $(call corner_libs,SS) $(BANK_LIB)
+TOP_SKEW_LIBS    = $(call corner_libs,SS) $(TILE_FINAL_VIEWS_DIR)/ppe_tile_ss.lib
+
+.PHONY: check-spare-skew check-spare-skew-selftest
+
+check-spare-skew:
+	mkdir -p $(SPARE_SKEW_DIR)
+	$(call spare_skew,ppe_tile,$(basename $(ppe_tile_ROUTED)).v,$(basename $(ppe_tile_ROUTED)).spef,\
+	    constraints/ppe_tile.func.sdc,$(TILE_SKEW_LIBS),$(SPARE_SKEW_DIR)/ppe_tile.log)
+	$(call spare_skew,ppe_top,$(basename $(ppe_top_ROUTED)).v,$(basename $(ppe_top_ROUTED)).spef,\
+	    constraints/ppe_top.func.sdc,$(TOP_SKEW_LIBS),$(SPARE_SKEW_DIR)/ppe_top.log)
+
+# A copy of the tile's netlist with one spare flop on the clock port, ahead
+# of every gate and buffer of the tree, must fail.
+check-spare-skew-selftest:
+	mkdir -p $(SPARE_SKEW_DIR)
+	awk '/^ *SDFH.* spare_05_flop / { flop = 1 } flop && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(core_clk)"); flop = 0 } 1' \
+	    $(basename $(ppe_tile_ROUTED)).v > $(SPARE_SKEW_DIR)/early_spare.v
+	test $$(diff $(basename $(ppe_tile_ROUTED)).v $(SPARE_SKEW_DIR)/early_spare.v | grep -c '^>') -eq 1
+	! ( $(call spare_skew,ppe_tile,$(SPARE_SKEW_DIR)/early_spare.v,$(basename $(ppe_tile_ROUTED)).spef,\
+	    constraints/ppe_tile.func.sdc,$(TILE_SKEW_LIBS),$(SPARE_SKEW_DIR)/early_spare.log) )
+	grep "^SKEW core_clk .* FAIL$$" $(SPARE_SKEW_DIR)/early_spare.log
+
+# ---------------------------------------------------------------------------
+# REVISION of the release, with each bit moved to its spare tie
 # ---------------------------------------------------------------------------
 
 # Both routed netlists, the tiles included, since every ring word passes
@@ -188,21 +244,33 @@ endif
 REVISION_NETLIST      ?= $(basename $(ppe_top_ROUTED)).v
 REVISION_TILE_NETLIST ?= $(basename $(ppe_tile_ROUTED)).v
 REVISION_RTL          := $(call eco_source,rtl/top_regs.sv)
-REVISION_VALUE        ?= $(shell sed -n "s/.*REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(REVISION_RTL))
 REVISION_DIR          := $(CHECKS_DIR)/revision
 
-REVISION_CHECK  = python3 scripts/revision_check.py --simulate "$(SIMULATE_NETLIST)" --cells $(CELL_MODELS) \
+# The expected value comes from the release number, never from the RTL.
+REVISION_SOURCE = python3 scripts/revision_check.py --release-file $(RELEASE_DIR)/number
+REVISION_CHECK  = $(REVISION_SOURCE) --rtl $(REVISION_RTL) --simulate "$(SIMULATE_NETLIST)" --cells $(CELL_MODELS) \
                       --sram sim/fakeram_256x128.v --package tb/ppe_bench_pkg.sv \
-                      --testbench tests/revision/revision_tb.sv --value $(REVISION_VALUE)
+                      --testbench tests/revision/revision_tb.sv
+
+.PHONY: check-revision-source check-revision-source-selftest
+
+check-revision-source: $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
+	$(REVISION_SOURCE) --rtl $(REVISION_RTL)
 
 check-revision: $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
-	test -n "$(REVISION_VALUE)"
 	$(REVISION_CHECK) --work $(REVISION_DIR) $(REVISION_NETLIST) $(REVISION_TILE_NETLIST)
+
+# The RTL of release 1.4 against the release being made
+check-revision-source-selftest:
+	mkdir -p $(REVISION_DIR)
+	sed "s/REVISION = 16'h[0-9A-Fa-f]*;/REVISION = 16'h0104;/" $(REVISION_RTL) > $(REVISION_DIR)/top_regs_0104.sv
+	! $(REVISION_SOURCE) --rtl $(REVISION_DIR)/top_regs_0104.sv > $(REVISION_DIR)/previous_release.out
+	grep "^REVISION FAIL: the RTL constant 0104 differs from $(RELEASE_REVISION) of release $(RELEASE_NUMBER)$$" \
+	    $(REVISION_DIR)/previous_release.out
 
 # Copies with bit 5 read from its spare tie and with the spare tie of bit 9
 # removed, and a top netlist that does not exist
-check-revision-selftest:
-	mkdir -p $(REVISION_DIR)
+check-revision-selftest: check-revision-source-selftest
 	! $(REVISION_CHECK) --work $(REVISION_DIR)/spare_fed --fault feed-from-spare:5 \
 	    $(REVISION_NETLIST) $(REVISION_TILE_NETLIST) > $(REVISION_DIR)/spare_fed.out
 	grep "^REVISION FAIL: after reset" $(REVISION_DIR)/spare_fed.out
@@ -267,7 +335,7 @@ power-layouts:
 
 check-power: $(POWER_BENCH) power-layouts
 	PLATFORM_DIR=$(PLATFORM_DIR) $(POWER_SHARES) measure --bench $(POWER_BENCH) \
-	    --simulate "$(SIMULATE_ACTIVITY)" --cells $(CELL_MODELS) --sources $(POWER_NETLIST_SOURCES) \
+	    --plusarg +revision=$(RELEASE_REVISION) --simulate "$(SIMULATE_ACTIVITY)" --cells $(CELL_MODELS) --sources $(POWER_NETLIST_SOURCES) \
 	    --testbench $(POWER_TESTBENCH) --top-netlist $(TOP_POWER).v --tile-netlist $(TILE_POWER).v \
 	    --layout "$(POWER_SESSION)" --script scripts/power_level.tcl --jobs $(POWER_JOBS) \
 	    --top-env "POWER_DEF=$(TOP_POWER).def POWER_SPEF=$(call power_spef,ppe_top) \
@@ -299,6 +367,7 @@ check-power-selftest:
 	grep "^X: " $(POWER_X_TEST)/activity.txt
 	grep -q "^X: 1 nets of ppe_tb/dut are unknown for part of the window, 0 of them throughout; for example fft_valid$$" \
 	    $(POWER_X_TEST)/activity.txt
-	! $(POWER_BENCH) +verilator+seed+1 +test=workload +rate_fault > $(POWER_DIR)/selftest_rate.txt
+	! $(POWER_BENCH) +verilator+seed+1 +test=workload +rate_fault +revision=$(RELEASE_REVISION) \
+	    > $(POWER_DIR)/selftest_rate.txt
 	grep -m 1 "channel 0: symbol" $(POWER_DIR)/selftest_rate.txt
 	grep -q "BENCH FAIL" $(POWER_DIR)/selftest_rate.txt

@@ -42,8 +42,8 @@ def run_name(config, test, m):
     return f"{config}_{test}" + (f"_m{m}" if m else "")
 
 
-def plusargs(config, test, m):
-    return [f"+test={test}", f"+channels={config}"] + ([f"+probe_m={m}"] if m else [])
+def plusargs(args, config, test, m):
+    return [f"+test={test}", f"+channels={config}"] + ([f"+probe_m={m}"] if m else []) + args.plusarg
 
 
 def run(command, log):
@@ -77,7 +77,7 @@ def window(args, config, test, m):
     folder = os.path.join(args.work, "windows")
     os.makedirs(folder, exist_ok=True)
     log = os.path.join(folder, f"{name}.log")
-    run([args.bench, "+verilator+seed+1", *plusargs(config, test, m), f"+period_ns={args.period_ns:.6f}"], log)
+    run([args.bench, "+verilator+seed+1", *plusargs(args, config, test, m), f"+period_ns={args.period_ns:.6f}"], log)
     with open(log) as handle:
         if "BENCH PASS" not in handle.read():
             sys.exit(f"{name}: the testbench did not pass; see {log}")
@@ -124,7 +124,7 @@ def simulate(args, config, test, m, frame, files):
     fields = {"activity": os.path.basename(activity), "scope": DUT_SCOPE.replace("/", "."),
               "from_ps": round(frame["start_ns"] * 1000), "to_ps": round(frame["end_ns"] * 1000), "cache": "cache"}
     command = shlex.split(args.simulate.format(**fields))
-    command += ["-f", os.path.abspath(files), "--top", BENCH, *plusargs(config, test, m),
+    command += ["-f", os.path.abspath(files), "--top", BENCH, *plusargs(args, config, test, m),
                 f"+bank_seed={BANK_SEED}", f"+period_ns={args.period_ns:.6f}"]
 
     # The run stops at the window's end, before the bench's verdict, so it
@@ -464,6 +464,8 @@ def main():
     measuring = sub.add_parser("measure")
     measuring.add_argument("--bench", required=True, help="testbench model of the RTL, for the windows")
     measuring.add_argument("--period-ns", type=float, default=0.9765625)
+    measuring.add_argument("--plusarg", action="append", default=[],
+                           help="added to every bench run, such as +revision=0200")
     measuring.add_argument("--simulate", required=True,
                            help="netlist run with {activity}, {scope}, {from_ps}, {to_ps} and {cache} to fill in")
     measuring.add_argument("--cells", required=True, help="folder of the kit's cell models")

@@ -6,13 +6,15 @@
     release_manifest.py write --release N --commit SHA --build DIR --out FILE [--final LEVEL=STEM]...
     release_manifest.py commit FILE
     release_manifest.py check FILE DIR
+    release_manifest.py file FILE LEVEL KIND
 
 write records the size and SHA-256 of each level's routed database, DEF,
 netlist and SPEF under DIR, named 13_final.* or, for a patched level, by
 the stem that --final gives (for example ppe_tile=eco/14_eco). commit prints the commit that a manifest names.
 check hashes the same files under DIR, prints a FAULT line for each one
 that is missing or differs, and exits 1 if any does or if a line of the
-manifest cannot be read."""
+manifest cannot be read. file prints the one file of a level and kind (def,
+v, odb, spef) that a manifest names."""
 
 import argparse
 import hashlib
@@ -105,6 +107,16 @@ def check(options):
     return 0
 
 
+def name_file(options):
+    _, rows = read(options.manifest)
+    names = [name for level, name, _, _ in rows if level == options.level and name.endswith("." + options.kind)]
+    if len(names) != 1:
+        print(f"FAIL: {options.manifest} lists {len(names)} {options.kind} files of {options.level}")
+        return 1
+    print(names[0])
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -119,6 +131,10 @@ def main():
     checker = commands.add_parser("check")
     checker.add_argument("manifest")
     checker.add_argument("build")
+    finder = commands.add_parser("file")
+    finder.add_argument("manifest")
+    finder.add_argument("level")
+    finder.add_argument("kind")
     options = parser.parse_args()
 
     if options.command == "write":
@@ -127,6 +143,8 @@ def main():
     if options.command == "commit":
         print(read(options.manifest)[0])
         return 0
+    if options.command == "file":
+        return name_file(options)
     return check(options)
 
 

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# revision_check.py   REVISION ties of the top netlist, each bit moved
+# revision_check.py   REVISION against the release, and its ties moved
 # ===========================================================================
-"""Usage: revision_check.py --work DIR --simulate CMD --cells DIR --sram FILE
-                         [--package FILE] --testbench FILE --value HEX TOP_NETLIST TILE_NETLIST
+"""Usage: revision_check.py --release-file FILE --rtl FILE
+                         [--work DIR --simulate CMD --cells DIR --sram FILE
+                          [--package FILE] --testbench FILE TOP_NETLIST TILE_NETLIST]
 
-Finds the read term and both tie cells of each REVISION bit in the top's
+Compares the RTL's REVISION constant with the release being made, whose
+number (MAJOR.MINOR) stands in the release file. With the netlists it then
+finds the read term and both tie cells of each REVISION bit in the top's
 netlist by their instance names and checks how they connect: the read
 term's A is driven by one tie of its own bit alone, and the other tie, the
 spare, drives nothing. The testbench then runs on both netlists. It reads
-the value over the ring, moves each bit in turn to its spare tie and reads
-again. CMD runs the simulator on a file list (-f FILE) and a top
+the release's value over the ring, moves each bit in turn to its spare tie
+and reads again. CMD runs the simulator on a file list (-f FILE) and a top
 (--top NAME). Exits 1 on any fault, and on a missing file or cell."""
 
 import argparse
@@ -31,6 +34,24 @@ BITS = 16
 PREFIX = "u_regs.u_revision.g_bit[{bit}]."
 READ_TERM = re.compile(r"AND2x\d+_ASAP7_75t_(R|L|SL)$")
 TIES = {"u_tie_high": ("TIEHI", "H"), "u_tie_low": ("TIELO", "L")}
+
+
+def release_revision(path):
+    """Release number and its REVISION, the major and minor number in a byte each."""
+    text = Path(path).read_text().strip()
+    match = re.fullmatch(r"(0|[1-9][0-9]{0,2})\.(0|[1-9][0-9]{0,2})", text)
+    if not match or max(int(match.group(1)), int(match.group(2))) > 255:
+        raise SystemExit(f"FAIL: {path} holds '{text}', not MAJOR.MINOR with both below 256")
+    return text, int(match.group(1)) << 8 | int(match.group(2))
+
+
+def rtl_revision(path):
+    """The REVISION constant of the register file."""
+    found = re.findall(r"localparam\s+logic\s*\[15:0\]\s*REVISION\s*=\s*16'h([0-9A-Fa-f]{1,4})\s*;",
+                       Path(path).read_text())
+    if len(found) != 1:
+        raise SystemExit(f"FAIL: {path} holds {len(found)} REVISION constants, not one")
+    return int(found[0], 16)
 
 
 def escaped(name):
@@ -198,17 +219,37 @@ def bench_names(bits, value, source, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--simulate", required=True)
-    parser.add_argument("--cells", required=True)
-    parser.add_argument("--sram", required=True)
+    parser.add_argument("--release-file", required=True)
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--work")
+    parser.add_argument("--simulate")
+    parser.add_argument("--cells")
+    parser.add_argument("--sram")
     parser.add_argument("--package")
-    parser.add_argument("--testbench", required=True)
-    parser.add_argument("--value", required=True, type=lambda text: int(text, 16))
+    parser.add_argument("--testbench")
     parser.add_argument("--fault", metavar="KIND:BIT", help="feed-from-spare or remove-spare, on a copy")
-    parser.add_argument("top_netlist")
-    parser.add_argument("tile_netlist")
+    parser.add_argument("netlists", nargs="*", metavar="TOP_NETLIST TILE_NETLIST")
     options = parser.parse_args()
+    needed = ["work", "simulate", "cells", "sram", "testbench"]
+    missing = [name for name in needed if getattr(options, name) is None]
+    if options.netlists and (len(options.netlists) != 2 or missing):
+        parser.error("the netlist check takes TOP_NETLIST, TILE_NETLIST and --" + ", --".join(needed))
+
+    # RTL against the release being made
+    for path in (options.release_file, options.rtl):
+        if not os.path.isfile(path):
+            print(f"FAIL: {path} does not exist")
+            return 1
+    release, value = release_revision(options.release_file)
+    constant = rtl_revision(options.rtl)
+    print(f"Release {release} in {options.release_file}: REVISION {value:04X}")
+    print(f"RTL constant in {options.rtl}: REVISION {constant:04X}")
+    if constant != value:
+        print(f"REVISION FAIL: the RTL constant {constant:04X} differs from {value:04X} of release {release}")
+        return 1
+    if not options.netlists:
+        return 0
+    options.top_netlist, options.tile_netlist = options.netlists
 
     for path in (options.top_netlist, options.tile_netlist, options.testbench, options.sram):
         if not os.path.isfile(path):
@@ -248,7 +289,7 @@ def main():
               f"  spare {entry['spare'].split('.')[-1]}")
 
     # Include, models and file list
-    bench_names(bits, options.value, options.top_netlist, work / "revision_bits.svh")
+    bench_names(bits, value, options.top_netlist, work / "revision_bits.svh")
     flavour_models(modules, options.cells, work / "flavour_cells.v")
     cells = [str(Path(options.cells) / name) for name in CELL_MODELS if name != "empty.v"]
     files = ([options.package] if options.package else []) + [options.sram] + cells + \

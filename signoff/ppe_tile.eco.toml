@@ -11,11 +11,13 @@ name = "ppe_tile-eco"
 # Start
 # ---------------------------------------------------------------------------
 
-# No spare is excepted. A spare inverter rewired in metal on release 1.3's
-# tile changed none of the kept items, and an except entry that matches no
-# change fails the check.
+# The start is release 2.0's routed level, rebuilt from the commit that
+# release/2.0.tsv names and checked against its hashes (make release-start).
+
+# No spare is excepted. A spare inverter rewired in metal changes none of
+# the kept items, and an except entry that matches no change fails the check.
 [frozen]
-start = "build/release/start/ppe_tile/13_final.def"
+start = "build/release/start/ppe_tile/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # ---------------------------------------------------------------------------

@@ -110,6 +110,15 @@ registers = ["u_finalize.u_equalize.u_reciprocal.*", "u_finalize.u_equalize.mant
 reason = "synthesis renamed the divider stages of the reciprocal and merged register bits that are equal from reset on; the equivalence check of the landing script proves the netlist equal to the RTL"
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/slot_load_without_reset.patch"
+command = "make check-slot-reset"
+says = "SLOT RESET FAIL"
+
+# ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------
 

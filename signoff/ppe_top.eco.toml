@@ -11,10 +11,13 @@ name = "ppe_top-eco"
 # Start
 # ---------------------------------------------------------------------------
 
+# The start is release 2.0's routed level, rebuilt from the commit that
+# release/2.0.tsv names and checked against its hashes (make release-start).
+
 # No spare or tie cell is excepted, because an except entry that matches no
 # change fails the check.
 [frozen]
-start = "build/release/start/ppe_top/13_final.def"
+start = "build/release/start/ppe_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # ---------------------------------------------------------------------------

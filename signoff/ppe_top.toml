@@ -127,6 +127,22 @@ reason = "scan flops are swapped in after the floorplan; the top's own registers
 # that matches no finding fails it, so they need no [[allow]] entry.
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# REVISION of the previous release in the RTL
+[[fault]]
+name = "revision_previous_release_bench"
+patch = "tests/faults/revision_previous_release.patch"
+fails = "bench"
+
+[[fault]]
+name = "revision_previous_release_source"
+patch = "tests/faults/revision_previous_release.patch"
+command = "make check-revision-source"
+says = "REVISION FAIL: the RTL constant 0104 differs from"
+
+# ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------
 

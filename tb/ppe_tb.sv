@@ -616,6 +616,19 @@ module ppe_tb;
       fail($sformatf("%s: node %0d register %02h reads %04h, expected %04h", what, node, address, got, value));
   endtask
 
+  // The expected REVISION is the release being made, which the build passes
+  // as +revision=HEX. A read without it fails rather than compare with a
+  // value that no release stated.
+  task automatic expect_revision(string what);
+    string text;
+    int value;
+    if (!$value$plusargs("revision=%s", text) || text.len() != 4 || $sscanf(text, "%h", value) != 1 ||
+        $sformatf("%04h", value) != text.tolower())
+      fail($sformatf("%s: no expected value, the run needs +revision= and four hex digits", what));
+    else
+      expect_register(TOP_NODE, REG_REVISION, value, what);
+  endtask
+
   task automatic settle_ring(int cycles);
     repeat (cycles)
       @(negedge ring_clk);
@@ -1556,7 +1569,7 @@ module ppe_tb;
     expect_register(TOP_NODE, REG_ID, 16'h5050, "top ID");
     expect_register(TOP_NODE, REG_TILE_ENABLE, 16'h00FF, "TILE_ENABLE reset value");
     expect_register(TOP_NODE, REG_RESPONSES, 0, "RESPONSES reset value");
-    expect_register(TOP_NODE, REG_REVISION, 16'h0103, "REVISION");
+    expect_revision("REVISION");
     for (int c = 0; c < 8; c++) begin
       expect_register(c + 1, REG_ID, 16'h5054, "tile ID");
       expect_register(c + 1, REG_PROBE_CONFIG, 3, "PROBE_CONFIG reset value");
@@ -1595,7 +1608,7 @@ module ppe_tb;
     expect_register(5, REG_THRESHOLD, 16'h0FFF, "THRESHOLD unused bits");
     expect_register(5, REG_ID, 16'h5054, "tile ID after a write");
     expect_register(TOP_NODE, REG_ID, 16'h5050, "top ID after a write");
-    expect_register(TOP_NODE, REG_REVISION, 16'h0103, "REVISION after a write");
+    expect_revision("REVISION after a write");
     settle_ring(12);
     check_counters("after writes to read-only registers");
     ring_write(TOP_NODE, REG_TILE_ENABLE, 16'hFF5A);
