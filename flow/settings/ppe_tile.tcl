@@ -97,7 +97,10 @@ set clock_max_skew      40.0       ;# ps between registers of one clock
 set bank_clock_pin      clk
 set bank_clock_lead     30.0       ;# ps, bank clock pins ahead of their registers
 set bank_tap_buffer     BUFx4_ASAP7_75t_L
-set hold_margin         10.0       ;# ps kept at the fast corner
+# Detailed routing took up to 10.4 ps of hold from the port input paths
+# that global routing's estimate had repaired (scan_in and res_ready to
+# their first flops), so repair keeps 22 ps for about 10 ps after routing.
+set hold_margin         22.0       ;# ps kept at the fast corner
 set slew_margin         0.0        ;# % of each slew limit kept in hand by repair
 set case_held_ports    {}         ;# repaired with their case analysis lifted
 
