@@ -32,6 +32,52 @@ foreach cell [get_cells *] {
     dict set cells [string map {\\ {}} [get_full_name $cell]] $cell
 }
 set pins [dict create]
+
+# ---------------------------------------------------------------------------
+# Cell groups of the breakdown
+# ---------------------------------------------------------------------------
+
+# A cell without outputs would fall in the timer's clock group. It counts
+# as combinational here, so that the clock tree holds driving cells only.
+# Tap, decap and filler cells have no timing view and are left out.
+set scene [sta::cmd_scene]
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set members [dict create]
+dict for {name cell} $cells {
+    if {[get_property $cell liberty_cell] eq "NULL"} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> suffix]} {
+        dict lappend members [list macro -] $cell
+        continue
+    }
+    set threshold [dict get {SL SLVT L LVT R RVT} $suffix]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set clocked [expr {[llength $outputs] > 0}]
+    foreach pin $outputs {
+        if {![sta::is_clock $pin]} {
+            set clocked 0
+            break
+        }
+    }
+    if {$clocked} {
+        set group clock
+    } elseif {[dict exists $registers [get_full_name $cell]]} {
+        set group register
+    } else {
+        set group combinational
+    }
+    dict lappend members [list $group $threshold] $cell
+}
+set members [lsort -stride 2 -index 0 $members]
+dict for {key list} $members {
+    puts "breakdown group $key: [llength $list] cells"
+}
+
 # The kit's time unit is the picosecond
 set period [expr {[get_property [get_clocks core_clk] period] * 1e-12}]
 
@@ -82,4 +128,25 @@ foreach activity_file $::env(POWER_ACTIVITY) {
     }
     report_power -format json -digits 6 > $report.json
     report_power > $report.rpt
+
+    # Breakdown by group and threshold class
+    set parts [dict create]
+    dict for {key list} $members {
+        lassign $key group threshold
+        set sums {0.0 0.0 0.0 0.0}
+        foreach cell $list {
+            set sums [lmap sum $sums value [sta::instance_power $cell $scene] {expr {$sum + $value}}]
+        }
+        lassign $sums internal switching leakage total
+        dict lappend parts $group [format {"%s": {"cells": %d, "internal": %.6e, "switching": %.6e, "leakage": %.6e, "total": %.6e}} \
+                                       $threshold [llength $list] $internal $switching $leakage $total]
+    }
+    # One line a group, so that the self-test can take one out
+    set lines {}
+    dict for {group entries} $parts {
+        lappend lines [format {"%s": {%s}} $group [join $entries ", "]]
+    }
+    set channel [open $report.groups.json w]
+    puts $channel "{[join $lines ",\n "]}"
+    close $channel
 }

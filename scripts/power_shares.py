@@ -4,6 +4,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import json
 import os
 import re
@@ -33,6 +34,12 @@ NAMES = {"workload": "full load", "idle": "idle", "two_channels": "two channels"
 BENCH = "ppe_tb"
 DUT_SCOPE = "ppe_tb/dut"
 TILES = [f"{DUT_SCOPE}/u_tile_{index}" for index in range(8)]
+
+# Cell groups of the breakdown, as power_level.tcl writes them, and the
+# largest difference allowed between their sum and the report's total
+GROUPS = {"clock": "Clock tree", "register": "Registers", "combinational": "Combinational logic"}
+THRESHOLDS = ("SLVT", "LVT", "RVT")
+BREAKDOWN_TOLERANCE = 0.001
 
 # The bank model starts from this seed in the netlist runs, so that no net is unknown
 BANK_SEED = 1
@@ -296,6 +303,65 @@ def run_power(args, name):
             "window_ns": coverage["window_ns"]}
 
 
+def scope_breakdown(stem):
+    """Groups and leakage by threshold class of one report, in mW, checked against its total."""
+    with open(f"{stem}.json") as handle:
+        reported = json.load(handle)["Total"]
+    with open(f"{stem}.groups.json") as handle:
+        groups = json.load(handle)
+    for group, entries in groups.items():
+        allowed = ("-",) if group == "macro" else THRESHOLDS if group in GROUPS else ()
+        if not entries or any(key not in allowed for key in entries):
+            raise RuntimeError(f"{stem}.groups.json: unknown group or class in {group}: {', '.join(entries)}")
+    parts = {group: 1e3 * sum(entry["total"] for entry in groups.get(group, {}).values())
+             for group in [*GROUPS, "macro"]}
+    leakage = {threshold: 1e3 * sum(groups.get(group, {}).get(threshold, {}).get("leakage", 0.0) for group in GROUPS)
+               for threshold in THRESHOLDS}
+    sums = {"total": sum(parts.values()),
+            "leakage": sum(leakage.values()) + 1e3 * sum(entry["leakage"] for entry in groups.get("macro", {}).values())}
+    differences = []
+    for key, value in sums.items():
+        expected = 1e3 * reported[key]
+        difference = abs(value - expected) / expected if expected else abs(value)
+        if difference > BREAKDOWN_TOLERANCE:
+            raise RuntimeError(f"breakdown of {stem}: the groups' {key} power adds up to {value:.6f} mW against the "
+                               f"report's {expected:.6f} mW, {100.0 * difference:.2f}% off")
+        differences.append(difference)
+    return {"parts": parts, "leakage": leakage, "total": 1e3 * reported["total"], "difference": max(differences)}
+
+
+def check_breakdowns(args):
+    """Every breakdown in the power folders against its report; returns the count and the largest difference."""
+    stems = sorted(path[:-len(".groups.json")]
+                   for level in ("top", "tile")
+                   for path in glob.glob(os.path.join(args.work, "power", level, "*.groups.json")))
+    failures = []
+    largest = 0.0
+    for stem in stems:
+        try:
+            largest = max(largest, scope_breakdown(stem)["difference"])
+        except (OSError, KeyError, ValueError, RuntimeError) as error:
+            failures.append(f"breakdown of {stem}: {error}" if not isinstance(error, RuntimeError) else str(error))
+    if failures:
+        sys.exit("\n".join(failures))
+    return len(stems), largest
+
+
+def level_breakdown(args, name):
+    """Breakdown of the top and of all eight tiles together for one run."""
+    top = scope_breakdown(os.path.join(args.work, "power", "top", f"{name}.{DUT_SCOPE.replace('/', '.')}"))
+    tiles = None
+    for scope in TILES:
+        part = scope_breakdown(os.path.join(args.work, "power", "tile", f"{name}.{scope.replace('/', '.')}"))
+        if tiles is None:
+            tiles = part
+            continue
+        for key in ("parts", "leakage"):
+            tiles[key] = {item: tiles[key][item] + part[key][item] for item in tiles[key]}
+        tiles["total"] += part["total"]
+    return {"tiles": tiles, "top": top}
+
+
 def rst_table(rows, header):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -322,7 +388,7 @@ def judge(powers):
     return verdicts
 
 
-def write_table(path, run_label, windows, powers, verdicts, largest):
+def write_table(path, run_label, windows, powers, verdicts, largest, chosen, breakdowns):
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
                             text=True).stdout.splitlines()
@@ -379,6 +445,36 @@ def write_table(path, run_label, windows, powers, verdicts, largest):
     rows.append(["target", "--", f"at most {LIMITS['idle_power_share_pct']:.0f}%",
                  f"at most {LIMITS['two_channel_power_share_pct']:.0f}%", "--"])
     lines += rst_table(rows, header) + [""]
+
+    heading = "Breakdown by cell group and threshold class"
+    lines += [heading, "-" * len(heading), ""]
+    lines += textwrap.wrap(
+        f"Each level's power at full load ({chosen['full load']}) and at idle ({chosen['idle']}) is split below "
+        "into clock tree, registers, combinational logic and macros, with the standard cells' leakage by threshold "
+        "class. The clock tree holds every standard cell whose outputs all lie in the clock network (buffers, "
+        "inverters and clock gates), as the timing tool's clock group counts it. Registers are the other cells "
+        "with a flip-flop or latch, and combinational logic is the rest of the standard cells. The threshold "
+        "class follows the cell name's suffix (_SL, _L and _R). Shares are of the level's total, and the groups "
+        f"of every report add up to its total within {100.0 * BREAKDOWN_TOLERANCE:.1f}%.", 79) + [""]
+    for level, title, macro in (("tiles", "Tiles, all eight together", "SRAM banks (estimate)"),
+                                ("top", "Top, its own cells", "Tile instances")):
+        if level == "top":
+            lines += textwrap.wrap(
+                "The top's tile instances carry no power in their timing view, so the tiles' power is listed "
+                "in the tile table alone.", 79) + [""]
+        rows = []
+        items = [(GROUPS[group], "parts", group) for group in GROUPS] + [(macro, "parts", "macro"),
+                                                                         ("Level total", "total", None)]
+        items += [(f"Leakage, {threshold}", "leakage", threshold) for threshold in THRESHOLDS]
+        for name, key, item in items:
+            row = [name]
+            for workload in ("full load", "idle"):
+                found = breakdowns[workload][level]
+                value = found[key] if item is None else found[key][item]
+                digits = 4 if key == "leakage" else 3
+                row += [f"{value:.{digits}f}", f"{100.0 * value / found['total']:.{digits - 2}f}%"]
+            rows.append(row)
+        lines += rst_table(rows, [title, "Full load, mW", "Share", "Idle, mW", "Share"]) + [""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -388,10 +484,13 @@ def report(args):
     with open(os.path.join(args.work, "windows.json")) as handle:
         windows = json.load(handle)
     powers = {}
+    activity_of = {}
     for config, test, m in RUNS:
         kind = run_name("", test, m).lstrip("_")
         source = run_name(config, *substitute[kind].split("@")) if kind in substitute else run_name(config, test, m)
+        activity_of[run_name(config, test, m)] = source
         powers[run_name(config, test, m)] = run_power(args, source)
+    checked, difference = check_breakdowns(args)
 
     print(f"{'run':24s} {'window ns':>16s} {'top mW':>7s} {'tiles mW':>9s} {'cells mW':>9s} {'banks mW':>9s}"
           f" {'X nets':>6s}  tiles busy, %")
@@ -423,6 +522,25 @@ def report(args):
     largest = {"config": largest_config, "probe_m": verdicts[largest_config]["full_m"], "cells": heaviest["cells"],
                "total": heaviest["total"], "top_cells": heaviest["top_cells"],
                "tile_cells_max": max(heaviest["each_tile"]), "tile_banks": heaviest["tiles"]["banks"] / len(TILES)}
+    chosen = {"full load": run_name(largest_config, "workload", verdicts[largest_config]["full_m"]),
+              "idle": run_name(largest_config, "idle", None)}
+    breakdowns = {}
+    for workload, name in chosen.items():
+        try:
+            breakdowns[workload] = level_breakdown(args, activity_of[name])
+        except (OSError, KeyError, ValueError, RuntimeError) as error:
+            sys.exit(f"{name}: no usable breakdown ({error})")
+    print(f"{'breakdown, mW':20s} {'clock tree':>10s} {'registers':>10s} {'combinational':>13s} {'macros':>8s}"
+          f" {'total':>8s} {'SLVT leak':>9s} {'LVT leak':>9s} {'RVT leak':>9s}")
+    for workload, levels in breakdowns.items():
+        for level, found in levels.items():
+            parts = found["parts"]
+            print(f"{workload + ', ' + level:20s} {parts['clock']:10.3f} {parts['register']:10.3f}"
+                  f" {parts['combinational']:13.3f} {parts['macro']:8.3f} {found['total']:8.3f}"
+                  + "".join(f" {found['leakage'][threshold]:9.4f}" for threshold in THRESHOLDS))
+    print(f"breakdown: full load {chosen['full load']}, idle {chosen['idle']}; the groups of all {checked} reports "
+          f"add up to their totals within {100.0 * difference:.4f}% (limit {100.0 * BREAKDOWN_TOLERANCE:.1f}%)")
+
     failed = False
     for config in CONFIGS:
         verdict = verdicts[config]
@@ -447,7 +565,7 @@ def report(args):
             json.dump(largest, handle, indent=1)
         print(f"load: {args.load}")
     if args.table:
-        write_table(args.table, args.run, windows, powers, verdicts, largest)
+        write_table(args.table, args.run, windows, powers, verdicts, largest, chosen, breakdowns)
         print(f"table: {args.table}")
     return 1 if failed else 0
 
