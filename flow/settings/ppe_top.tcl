@@ -132,10 +132,10 @@ set stage_tap_buffer    BUFx4_ASAP7_75t_L
 set input_stage_share   0.8        ;# taps at these shares of the main insertion
 set output_stage_share  0.5
 set reset_tap_cells     u_core_reset.*
-# Detailed routing took 6 ps of hold from the global route's estimate on
-# the scan hops between gated leaves, so repair keeps more in hand here
-# than the 10 ps that the top must end with.
-set hold_margin         18.0       ;# ps kept at the fast corner
+# Detailed routing takes up to 7 ps of hold from the global route's
+# estimate, on the scan hops between gated leaves and between output FIFO
+# entries, so repair keeps 22 ps for about 15 ps after routing.
+set hold_margin         22.0       ;# ps kept at the fast corner
 set slew_margin         10.0       ;# % of each slew limit kept in hand by repair
 set case_held_ports    {scan_en scan_mode} ;# repaired with their case analysis lifted
 
