@@ -140,8 +140,9 @@ eco-reference: $(ppe_tile_ECO_NETLIST) $(ppe_top_ECO_NETLIST)
 # ---------------------------------------------------------------------------
 
 # The stage must stop on missing sign-off parasitics, on a patch that names
-# a cell that is not there and on a load moved off a driven net, each with
-# its own message, and write no database.
+# a cell that is not there, on a load moved off a driven net and on the
+# removal of a cell that still drives loads, each with its own message,
+# and write no database.
 ECO_TESTS       := $(BUILD_DIR)/tests/eco
 ECO_CASES       := tests/cases/eco
 
@@ -160,11 +161,12 @@ eco_case = rm -f $(ECO_TESTS)/$(1).odb && \
 
 eco-selftest: $(ppe_tile_ROUTE_DB5) $(ppe_tile_ECO_SPEF)/SS.spef $(ppe_tile_ECO_SPEF)/FF.spef $(SECTIONS_DIR)/ppe_tile.9 \
         $(call content,$(FLOW_DIR)/eco.tcl $(ECO_CASES)/missing_instance.tcl $(ECO_CASES)/driven_pin.tcl \
-            $(ECO_CASES)/expected.txt)
+            $(ECO_CASES)/removed_driver.tcl $(ECO_CASES)/expected.txt)
 	mkdir -p $(ECO_TESTS) && rm -f $(ECO_TESTS)/messages.txt
 	$(call eco_case,missing_spef,$(ECO_CASES)/missing_instance.tcl,$(ECO_TESTS)/none)
 	$(call eco_case,missing_instance,$(ECO_CASES)/missing_instance.tcl,$(ppe_tile_ECO_SPEF))
 	$(call eco_case,driven_pin,$(ECO_CASES)/driven_pin.tcl,$(ppe_tile_ECO_SPEF))
+	$(call eco_case,removed_driver,$(ECO_CASES)/removed_driver.tcl,$(ppe_tile_ECO_SPEF))
 	cat $(ECO_TESTS)/messages.txt
 	grep -F -f $(ECO_CASES)/expected.txt $(ECO_TESTS)/messages.txt | diff - $(ECO_TESTS)/messages.txt
-	test $$(wc -l < $(ECO_TESTS)/messages.txt) -eq 3
+	test $$(wc -l < $(ECO_TESTS)/messages.txt) -eq 4

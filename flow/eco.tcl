@@ -214,6 +214,57 @@ proc eco_nearest {pattern inst_name} {
     return [$best getName]
 }
 
+# A cell moved to X Y (um, lower left) keeps its orientation until the
+# legalizer gives it the row's.
+proc eco_move {inst_name x y} {
+    set inst [eco_instance $inst_name]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        eco_fail "$inst_name is [$inst getPlacementStatus], not a placed cell that may move"
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    set old [lmap value [$inst getLocation] {format %.4f [expr {double($value) / $dbu}]}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend ::eco_edits [list move $inst_name - $old [format "%.4f %.4f" $x $y]]
+}
+
+proc eco_resize {inst_name master_name} {
+    set inst [eco_instance $inst_name]
+    set old [[$inst getMaster] getName]
+    if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+        eco_fail "no cell $master_name in the libraries"
+    }
+    set cells [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+    if {![replace_cell $cells $master_name]} {
+        eco_fail "$inst_name ($old) cannot become $master_name, whose pins differ"
+    }
+    lappend ::eco_edits [list resize $inst_name - $old $master_name]
+}
+
+# A cell is removed only when no load hangs on its output, and its inputs
+# are taken off their nets first.
+proc eco_remove {inst_name} {
+    set inst [eco_instance $inst_name]
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > 0} {
+            eco_fail "$inst_name still drives $loads loads on [$net getName]"
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            eco_disconnect $inst_name [[$iterm getMTerm] getName]
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    lappend ::eco_edits [list remove $inst_name - $master -]
+}
+
 # ---------------------------------------------------------------------------
 # Connections and wires, for the comparison after the patch
 # ---------------------------------------------------------------------------
@@ -225,9 +276,27 @@ proc eco_cells {block} {
         foreach iterm [$inst getITerms] {
             lappend pins [[$iterm getMTerm] getName] [eco_net_name [$iterm getNet]]
         }
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins \
+                                            [eco_box $inst]]
     }
     return $cells
+}
+
+# Outline of a cell in um, as the report gives it
+proc eco_box {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.4f [expr {double($value) / $dbu}]}]
+}
+
+proc eco_is_fill {master_name} {
+    global decap_cells filler_cells
+    foreach pattern [concat $decap_cells $filler_cells] {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc eco_wires {block} {
@@ -323,61 +392,90 @@ global_route -start_incremental
 source $::env(ECO_PATCH)
 
 # ---------------------------------------------------------------------------
-# Placement of new cells
+# Placement of changed cells
 # ---------------------------------------------------------------------------
 
-# Fill is taken out only around cells that the patch added or resized, and
-# every other cell is locked while those are legalized, so that a patch
-# through spares keeps the base layers as they were.
-set new_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend new_cells $inst
+# Cells that the patch added, resized or moved keep the place that it gave
+# them, and only the fill in their way is taken out.
+set cells_patched [eco_cells $block]
+set placed_cells [dict create]
+dict for {name cell} $cells_patched {
+    lassign $cell master location orient
+    if {![dict exists $cells_before $name]} {
+        dict set placed_cells $name 1
+        continue
+    }
+    lassign [dict get $cells_before $name] old_master old_location old_orient
+    if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+        dict set placed_cells $name 1
     }
 }
+set cells_gone [expr {[llength [lmap name [dict keys $cells_before] {
+    expr {[dict exists $cells_patched $name] ? [continue] : $name}}]] > 0}]
 
-set fill_removed 0
-if {[llength $new_cells]} {
-    set window [expr {round($eco_fill_window * $dbu)}]
-    set fill_masters [concat $decap_cells $filler_cells]
-    set fill [dict create]
-    foreach inst [$block getInsts] {
-        foreach pattern $fill_masters {
-            if {[string match $pattern [[$inst getMaster] getName]]} {
-                dict set fill $inst 1
-                break
-            }
+set window [expr {round($eco_fill_window * $dbu)}]
+set fill {}
+foreach inst [$block getInsts] {
+    if {[eco_is_fill [[$inst getMaster] getName]]} {
+        lappend fill $inst
+    }
+}
+foreach name [dict keys $placed_cells] {
+    set box [[eco_instance $name] getBBox]
+    set x_low [expr {[$box xMin] - $window}]
+    set x_high [expr {[$box xMax] + $window}]
+    set y_low [expr {[$box yMin] - $window}]
+    set y_high [expr {[$box yMax] + $window}]
+    set kept {}
+    foreach inst $fill {
+        set fill_box [$inst getBBox]
+        if {[$fill_box xMax] > $x_low && [$fill_box xMin] < $x_high
+            && [$fill_box yMax] > $y_low && [$fill_box yMin] < $y_high} {
+            odb::dbInst_destroy $inst
+        } else {
+            lappend kept $inst
         }
     }
-    foreach cell $new_cells {
-        set box [$cell getBBox]
-        set x_low [expr {[$box xMin] - $window}]
-        set x_high [expr {[$box xMax] + $window}]
-        set y_low [expr {[$box yMin] - $window}]
-        set y_high [expr {[$box yMax] + $window}]
-        foreach inst [dict keys $fill] {
-            set fill_box [$inst getBBox]
-            if {[$fill_box xMax] > $x_low && [$fill_box xMin] < $x_high
-                && [$fill_box yMax] > $y_low && [$fill_box yMin] < $y_high} {
-                dict unset fill $inst
-                odb::dbInst_destroy $inst
-                incr fill_removed
-            }
-        }
-    }
+    set fill $kept
+}
 
+# Every other cell is locked while the placed ones are legalized, so that
+# a patch through spares keeps the base layers as they were.
+if {[dict size $placed_cells]} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $placed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [list $inst [$inst getLocation] [$inst getOrient]]
         }
     }
     detailed_placement
-    foreach inst $locked {
+    set shifted {}
+    foreach entry $locked {
+        lassign $entry inst location orient
         $inst setPlacementStatus PLACED
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend shifted [$inst getName]
+        }
     }
+    if {[llength $shifted]} {
+        eco_fail "legalization moved [llength $shifted] locked cells: [lrange $shifted 0 4]"
+    }
+}
+
+# Vacated sites and cleared fill are filled again ahead of the route, so
+# that the router keeps its wires clear of the new fill's metal.
+if {[dict size $placed_cells] || $cells_gone} {
+    filler_placement -prefix ECO_FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+}
+
+file delete $report_dir/eco_placement.rpt
+if {[catch {check_placement -verbose -report_file_name $report_dir/eco_placement.rpt} message]} {
+    eco_fail "illegal placement: $message"
+}
+if {[file exists $report_dir/eco_placement.rpt] && [file size $report_dir/eco_placement.rpt] > 0} {
+    eco_fail "illegal placement, faults in $report_dir/eco_placement.rpt"
 }
 
 # ---------------------------------------------------------------------------
@@ -386,25 +484,31 @@ if {[llength $new_cells]} {
 
 set cells_after [eco_cells $block]
 set changed_cells [dict create]
+set fill_removed {}
+set fill_placed {}
 set touched_nets [dict create]
 
 # A rewired cell touches the nets of the pins that changed. A cell that was
 # added, removed, resized or moved touches the nets of all its pins.
 dict for {name cell} $cells_after {
-    lassign $cell master location orient pins
+    lassign $cell master location orient pins box
     if {![dict exists $cells_before $name]} {
-        dict set changed_cells $name "added $master"
+        if {[eco_is_fill $master]} {
+            lappend fill_placed [list $name $master $box]
+            continue
+        }
+        dict set changed_cells $name [list added $master $box]
         set touched $pins
     } else {
-        lassign [dict get $cells_before $name] old_master old_location old_orient old_pins
+        lassign [dict get $cells_before $name] old_master old_location old_orient old_pins old_box
         if {$master ne $old_master} {
-            dict set changed_cells $name "resized from $old_master to $master"
+            dict set changed_cells $name [list resized $master $box $old_master $old_box]
             set touched [concat $old_pins $pins]
         } elseif {$location ne $old_location || $orient ne $old_orient} {
-            dict set changed_cells $name "moved from $old_location to $location"
+            dict set changed_cells $name [list moved $master $box {} $old_box]
             set touched [concat $old_pins $pins]
         } elseif {$pins ne $old_pins} {
-            dict set changed_cells $name rewired
+            dict set changed_cells $name [list rewired $master $box]
             set touched {}
             foreach {pin net} $pins {
                 set old_net [dict get $old_pins $pin]
@@ -421,12 +525,17 @@ dict for {name cell} $cells_after {
     }
 }
 dict for {name cell} $cells_before {
-    lassign $cell master location orient pins
-    if {![dict exists $cells_after $name] && [[[ord::get_db] findMaster $master] getType] ne "CORE_SPACER"} {
-        dict set changed_cells $name "removed $master"
-        foreach {pin net} $pins {
-            dict set touched_nets $net 1
-        }
+    lassign $cell master location orient pins box
+    if {[dict exists $cells_after $name]} {
+        continue
+    }
+    if {[eco_is_fill $master]} {
+        lappend fill_removed [list $name $master $box]
+        continue
+    }
+    dict set changed_cells $name [list removed $master $box]
+    foreach {pin net} $pins {
+        dict set touched_nets $net 1
     }
 }
 
@@ -438,7 +547,7 @@ foreach name [lsort [dict keys $touched_nets]] {
         lappend reroute $net
     }
 }
-if {[llength $changed_cells] == 0} {
+if {[dict size $changed_cells] == 0} {
     eco_fail "the patch changed no cell"
 }
 
@@ -497,11 +606,7 @@ if {[file size $report_dir/eco_route_drc.rpt] > 0} {
     eco_fail "routing violations are left in $report_dir/eco_route_drc.rpt"
 }
 
-if {$fill_removed} {
-    filler_placement [concat $decap_cells $filler_cells]
-}
 global_connect
-check_placement -verbose
 
 write_db $::env(OUT_DB)
 
@@ -556,11 +661,25 @@ foreach edit $::eco_edits {
     lappend lines [format "  %-14s %-48s %-6s %s -> %s" {*}$edit]
 }
 lappend lines ""
+
+# Every changed cell and fill cell with its outline (um: x0 y0 x1 y1), a
+# moved or resized one also with its old master and outline
 lappend lines "cells changed    [dict size $changed_cells]"
-dict for {name state} $changed_cells {
-    lappend lines [format "  %-56s %s" $name $state]
+dict for {name change} $changed_cells {
+    lassign $change state master box old_master old_box
+    set line [format "  %-48s %-8s %-24s at %s" $name $state $master [join $box]]
+    if {$old_box ne ""} {
+        append line "  from [string trim "$old_master [join $old_box]"]"
+    }
+    lappend lines $line
 }
-lappend lines "fill removed     $fill_removed"
+foreach {label cells} [list "fill removed" $fill_removed "fill placed" $fill_placed] {
+    lappend lines [format "%-16s %d" $label [llength $cells]]
+    foreach cell [lsort -index 0 $cells] {
+        lassign $cell name master box
+        lappend lines [format "  %-48s %-24s at %s" $name $master [join $box]]
+    }
+}
 set moved_nets [llength [lmap name $rerouted {expr {$name in $touched_names ? [continue] : $name}}]]
 lappend lines "nets rerouted    [llength $rerouted] ([llength $touched_names] of the patch, $moved_nets moved by the router)"
 foreach name $rerouted {

@@ -6,8 +6,10 @@
 # the shapes that touch the window grown by 0.6 um and the nearest tap.
 # A file's window is the grid square that touches the most of its shapes.
 # Only outlines are read; no rule of the deck is checked. With --patched,
-# the windows that the rerouted nets of an ECO report pass through are
-# found from the patched DEF's wires, and each must be in some run.
+# the windows of an ECO are those that its rerouted nets pass through in
+# the patched DEF, and those that hold a cell that it added, moved, resized
+# or removed, old and new place, or a fill cell that it removed or placed.
+# Each must be in some run.
 #
 #   python3 scripts/drc_windows.py build/ppe_tile/ppe_tile.gds RUN [RUN ...]
 #   python3 scripts/drc_windows.py GDS RUN ... --patched DEF ECO_REPORT
@@ -131,6 +133,61 @@ def rerouted_nets(report):
     return set(names)
 
 
+BOX = r"(-?\d+\.\d+) (-?\d+\.\d+) (-?\d+\.\d+) (-?\d+\.\d+)"
+CHANGED = re.compile(r"^  (\S+)\s+(added|moved|resized|removed|rewired)\s+(\S+)\s+at " + BOX
+                     + r"(?:\s+from(?: (\S+))? " + BOX + r")?$")
+FILL = re.compile(r"^  (\S+)\s+(\S+)\s+at " + BOX + r"$")
+
+
+def section(lines, title, pattern, report):
+    """The matched lines of a counted section of an ECO report."""
+    start = next((index for index, line in enumerate(lines) if re.match(title + r"\s+\d+$", line)), None)
+    if start is None:
+        raise Missing(f"{report} has no '{title}' section")
+    count = int(lines[start].split()[-1])
+    found = []
+    for line in lines[start + 1:start + 1 + count]:
+        match = pattern.match(line)
+        if not match:
+            raise Missing(f"{report}: unparsed line under '{title}': {line.strip()}")
+        found.append(match)
+    if len(found) != count:
+        raise Missing(f"{report} lists {len(found)} of {count} under '{title}'")
+    return found
+
+
+def changed_places(report):
+    """(what, name, box in um) of every cell that an ECO report lists as added, moved, resized or removed,
+    old places included, and of every fill cell removed or placed."""
+    lines = Path(report).read_text().splitlines()
+    places = []
+    for match in section(lines, "cells changed", CHANGED, report):
+        name, change = match.group(1), match.group(2)
+        if change == "rewired":
+            continue
+        places.append((change, name, tuple(float(value) for value in match.group(4, 5, 6, 7))))
+        if match.group(9) is not None:
+            places.append((change, name, tuple(float(value) for value in match.group(9, 10, 11, 12))))
+        elif change in ("moved", "resized"):
+            raise Missing(f"{report}: {name} is {change} without its old place")
+    for title, what in (("fill removed", "fill removed"), ("fill placed", "fill placed")):
+        for match in section(lines, title, FILL, report):
+            places.append((what, match.group(1), tuple(float(value) for value in match.group(3, 4, 5, 6))))
+    return places
+
+
+def box_windows(box, xs, ys):
+    """Windows that a box overlaps with some area."""
+    x0, y0, x1, y1 = box
+    if x1 <= x0 or y1 <= y0 or x1 <= xs[0] or x0 >= xs[-1] or y1 <= ys[0] or y0 >= ys[-1]:
+        raise Missing(f"box {x0} {y0} {x1} {y1} lies off the die")
+    columns = range(max(int(np.searchsorted(xs, x0, side="right")) - 1, 0),
+                    min(int(np.searchsorted(xs, x1, side="left")), len(xs) - 1))
+    lines = range(max(int(np.searchsorted(ys, y0, side="right")) - 1, 0),
+                  min(int(np.searchsorted(ys, y1, side="left")), len(ys) - 1))
+    return {(column, line) for column in columns for line in lines}
+
+
 def wire_windows(def_file, names, xs, ys):
     """Windows that the routed wires of the named nets pass through."""
     units, inside, current, found = None, False, None, set()
@@ -179,7 +236,7 @@ def main():
     parser.add_argument("--list", action="store_true", help="print each run's windows")
     parser.add_argument("--missing", action="store_true", help="print the windows in no run")
     parser.add_argument("--patched", nargs=2, metavar=("DEF", "ECO_REPORT"),
-                        help="fail unless every window of the patch's rerouted nets is in some run")
+                        help="fail unless every window of the patch's rerouted nets and changed cells is in some run")
     args = parser.parse_args()
     try:
         xs, ys = grid(args.gds)
@@ -207,16 +264,29 @@ def main():
         try:
             names = rerouted_nets(args.patched[1])
             touched, unrouted = wire_windows(args.patched[0], names, xs, ys)
+            places = changed_places(args.patched[1])
+            held = {}
+            for what, name, box in places:
+                for window in box_windows(box, xs, ys):
+                    held.setdefault(window, set()).add(what)
         except (Missing, OSError, ValueError) as error:
             print(f"drc_windows: {error}", file=sys.stderr)
             return 1
-        left = sorted(touched - covered)
         if unrouted:
             print(f"patched: {len(unrouted)} rerouted nets have no wire left: {' '.join(unrouted)}")
         print(f"patched: {len(names)} rerouted nets pass through {len(touched)} windows, "
-              f"{len(touched) - len(left)} of them in some run: " + " ".join(f"{i},{j}" for i, j in sorted(touched)))
+              f"{len(touched & covered)} of them in some run: " + " ".join(f"{i},{j}" for i, j in sorted(touched)))
+        cells = len({name for what, name, box in places if not what.startswith("fill")})
+        fill = len({name for what, name, box in places if what.startswith("fill")})
+        print(f"patched: {cells} changed cells and {fill} fill cells lie in {len(held)} windows, "
+              f"{len(set(held) & covered)} of them in some run: "
+              + " ".join(f"{i},{j} ({', '.join(sorted(held[i, j]))})" for i, j in sorted(held)))
+        windows = touched | set(held)
+        left = sorted(windows - covered)
+        print(f"patched: {len(windows)} windows in all, {len(windows) - len(left)} of them in some run")
         if left:
-            print("PATCHED FAIL, in no run: " + " ".join(f"{i},{j}" for i, j in left))
+            print("PATCHED FAIL, in no run: " + " ".join(
+                f"{i},{j}" + (f" ({', '.join(sorted(held[i, j]))})" if (i, j) in held else "") for i, j in left))
             return 1
         print("PATCHED PASS")
     return 0
