@@ -67,21 +67,29 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/nu
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# $(call equivalence_rules,TARGET,TOP,NETLIST,SYNTH_DIR,FOLDER): proves a
-# laid-out netlist equal to the RTL, with scan held off, from a reset of
-# both domains long enough to pass the reset synchronizers. Registers that
-# no reset sets may start anywhere, and an x that the RTL leaves open may
-# take any value; without these the search runs out of time. The RTL's
-# scan_out is tied low, so it leaves the reference as it has left the
-# netlist. The checker refuses inputs in its own folder and paths through
-# links, so the inputs are copied one folder below the real path of FOLDER.
+# $(call equivalence_rules,TARGET,TOP,NETLIST,SYNTH_DIR,FOLDER[,BOXES,SOURCES,STAMP]):
+# proves a laid-out netlist equal to the RTL, with scan held off, from a
+# reset of both domains long enough to pass the reset synchronizers.
+# Registers that no reset sets may start anywhere, and an x that the RTL
+# leaves open may take any value; without these the search runs out of
+# time. The RTL's scan_out is tied low, so it leaves the reference, and
+# the copy of the netlist keeps it as an internal wire. The modules named
+# in BOXES stay black boxes, compared at their pins. SOURCES replaces the
+# RTL, for example by a patched copy whose STAMP stands for its files. The
+# checker refuses inputs in its own folder and paths through links, so the
+# inputs are copied one folder below the real path of FOLDER. It drops the
+# fill, tap and decap cells of a routed netlist itself.
 define equivalence_rules
-$(5)/in/reference.v: $$(call content,$(RTL_FILES)) $(3)
+$(5)/in/reference.v: $(or $(8),$$(call content,$(or $(7),$(RTL_FILES)))) $(3) \
+        $(call equivalence_renew,$(5),$(3) $(addprefix box:,$(6)) $(or $(7),$(RTL_FILES)))
 	mkdir -p $(5)/in
-	$(SYNTH) ref --top $(2) $$(foreach lib,$$(LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
-	    --remove-port scan_out -o $$@ $(RTL_FILES) > $(5)/reference.log 2>&1
-	cp $(3) $(5)/in/netlist.v
+	$(SYNTH) ref --top $(2) $(foreach box,$(6),--blackbox $(box)) \
+	    $$(foreach lib,$$(LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	    --remove-port scan_out -o $$@ $(or $(7),$(RTL_FILES)) > $(5)/reference.log 2>&1
+	sed -z -E -e 's/\n *scan_out,//' -e 's/,\n *scan_out\)/)/' \
+	    -e 's/\n output (\[[0-9]+:0\] )?scan_out;/\n wire \1scan_out;/' $(3) > $(5)/in/netlist.v
 	rm -rf $(5)/in/hints && cp -r $(4)/hints $(5)/in/hints
+	printf '%s\n' $(3) $(addprefix box:,$(6)) $(or $(7),$(RTL_FILES)) > $(5)/inputs.txt
 
 $(5)/job.yaml: $(5)/in/reference.v $$(call content,$(TOOLS_DIR)/tools.mk)
 	printf '%s\n' \
@@ -102,13 +110,41 @@ $(5)/job.yaml: $(5)/in/reference.v $$(call content,$(TOOLS_DIR)/tools.mk)
 	    "unset_registers: chosen_after_reset" \
 	    "hints: ['in/hints']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 900" > $$@
+	    "budget_wall_s: 900" \
+	    "report_json: report.json" > $$@
 
 $(1): $(5)/job.yaml
-	cd -P $(5) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
-	    || { tail -20 equivalence.log; exit 1; }
-	tail -3 $(5)/equivalence.log
+	$$(call prove_equivalence,$(5),$(2))
 endef
+
+# $(call equivalence_renew,FOLDER,INPUTS): a prerequisite that is never up
+# to date where the inputs that FOLDER lists differ from INPUTS, so that a
+# netlist or sources older than the last reference still renew it
+equivalence_renew = $(if $(wildcard $(1)/inputs.txt),$(if $(filter-out $(shell cat $(1)/inputs.txt),$(2))$\
+                        $(filter-out $(2),$(shell cat $(1)/inputs.txt)),equivalence-inputs))
+
+.PHONY: equivalence-inputs
+equivalence-inputs:
+
+# $(call prove_equivalence,FOLDER,NAME): runs the job of FOLDER, prints the
+# checker's verdict lines and a summary, and leaves the verdict in plain
+# words in FOLDER/verdict. Only exit 0 passes: 1 is a difference, and every
+# other code, a time-out among them, is no answer.
+prove_equivalence = ( cd -P $(1) && rm -f report.json status verdict && \
+    { $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; echo $$? > status; } && \
+    if grep -qx 0 status; then tail -3 equivalence.log; else tail -20 equivalence.log; fi && \
+    $(equivalence_summary) "$(2)" )
+
+equivalence_summary = python3 -c 'import json, sys; \
+    status = int(open("status").read()); \
+    verdict = {0: "equivalent", 1: "not equivalent"}.get(status, "no answer"); \
+    open("verdict", "w").write(verdict + "\n"); \
+    report = json.load(open("report.json")); \
+    points = report["comparison"]["compare_points_compared"]; \
+    wall = report["resources"]["wall_s"]; \
+    memory = report["resources"]["peak_rss_mb"]; \
+    print(f"{sys.argv[1]}: {verdict}, {points} compare points, {wall:.0f} s, {memory} MB peak"); \
+    sys.exit(status != 0)'
 
 comma := ,
 empty :=
