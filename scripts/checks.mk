@@ -19,21 +19,22 @@ TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 .PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
         check-slot-reset check-slot-reset-selftest \
         check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest \
-        check-spares check-spares-selftest
+        check-spares check-spares-selftest check-equivalence check-equivalence-tile check-equivalence-top \
+        check-equivalence-selftest equivalence-fault
 
 # The IR check loads the largest full load that the power check measured.
 CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-revision check-ir check-flat-timing \
-                      check-slot-reset
+                      check-slot-reset check-equivalence
 
 checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing \
-        check-slot-reset
+        check-slot-reset check-equivalence
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
                  check-revision-selftest check-slot-reset-selftest \
-                 check-power-selftest check-ir-selftest check-flat-timing-selftest
+                 check-power-selftest check-ir-selftest check-flat-timing-selftest check-equivalence-selftest
 
 # ---------------------------------------------------------------------------
 # Four-state simulation from X
@@ -283,6 +284,50 @@ check-revision-selftest: check-revision-source-selftest
 	grep "^FAIL: .*ppe_top.v does not exist" $(REVISION_DIR)/missing.out
 
 # ---------------------------------------------------------------------------
+# Equivalence of the final netlists
+# ---------------------------------------------------------------------------
+
+# Each level's final netlist against the RTL, or against its patched copy
+# where there is an RTL patch, with scan held off. The top keeps the tile as
+# a black box compared at its pins, and the tile's own proof covers what
+# lies inside.
+EQUIVALENCE_DIR    := $(CHECKS_DIR)/equivalence
+EQUIVALENCE_RTL    := $(if $(ECO_RTL_PATCH),$(ECO_RTL_FILES))
+EQUIVALENCE_STAMP  := $(if $(ECO_RTL_PATCH),$(ECO_RTL_STAMP))
+TILE_NETLIST_FINAL := $(basename $(ppe_tile_ROUTED)).v
+TOP_NETLIST_FINAL  := $(basename $(ppe_top_ROUTED)).v
+
+$(EQUIVALENCE_DIR)/ppe_tile/%: export MACRO_LIBS := $(BANK_LIB)
+$(EQUIVALENCE_DIR)/ppe_top/%: export MACRO_LIBS :=
+
+$(eval $(call equivalence_rules,check-equivalence-tile,ppe_tile,$(TILE_NETLIST_FINAL),$(ppe_tile_DIR)/synth,$\
+    $(EQUIVALENCE_DIR)/ppe_tile,,$(EQUIVALENCE_RTL),$(EQUIVALENCE_STAMP)))
+$(eval $(call equivalence_rules,check-equivalence-top,ppe_top,$(TOP_NETLIST_FINAL),$(ppe_top_DIR)/synth,$\
+    $(EQUIVALENCE_DIR)/ppe_top,ppe_tile,$(EQUIVALENCE_RTL),$(EQUIVALENCE_STAMP)))
+
+# One proof at a time, so that the pinned thread count holds under make -j
+check-equivalence-top: check-equivalence-tile
+check-equivalence: check-equivalence-tile check-equivalence-top
+
+# A copy of the final tile with its first AND2 turned into an OR2 must be
+# found different.
+EQUIVALENCE_FAULT  := $(EQUIVALENCE_DIR)/and_to_or
+
+$(EQUIVALENCE_FAULT).v: $(TILE_NETLIST_FINAL)
+	mkdir -p $(@D)
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $@
+	diff $< $@ | grep "^> "
+
+$(EQUIVALENCE_FAULT)/%: export MACRO_LIBS := $(BANK_LIB)
+
+$(eval $(call equivalence_rules,equivalence-fault,ppe_tile,$(EQUIVALENCE_FAULT).v,$(ppe_tile_DIR)/synth,$\
+    $(EQUIVALENCE_FAULT),,$(EQUIVALENCE_RTL),$(EQUIVALENCE_STAMP)))
+
+check-equivalence-selftest: $(EQUIVALENCE_FAULT)/job.yaml
+	! $(call prove_equivalence,$(EQUIVALENCE_FAULT),ppe_tile with one AND2 made an OR2)
+	grep -qx "not equivalent" $(EQUIVALENCE_FAULT)/verdict
+
+# ---------------------------------------------------------------------------
 # Idle and two-channel power against full load, in each configuration
 # ---------------------------------------------------------------------------
 
@@ -348,9 +393,12 @@ check-power: $(POWER_BENCH) power-layouts
 	    | tee $(POWER_DIR)/shares.txt
 
 # Full-load activity in place of idle must break the idle target, one input
-# at X must stop the activity, and a channel sending twice as often as its
-# rate must fail the bench.
+# at X must stop the activity, a channel sending twice as often as its rate
+# must fail the bench, and a breakdown without its combinational group must
+# fail the sum against the report's total.
 POWER_X_TEST    := $(POWER_DIR)/selftest_x
+POWER_GROUP_TEST := $(POWER_DIR)/selftest_groups
+POWER_GROUP_CUT  = $(notdir $(firstword $(wildcard $(POWER_DIR)/power/top/*.groups.json)))
 POWER_TILE_SCOPES := ppe_tb/dut/u_tile_0,ppe_tb/dut/u_tile_1,ppe_tb/dut/u_tile_2,ppe_tb/dut/u_tile_3,$\
                      ppe_tb/dut/u_tile_4,ppe_tb/dut/u_tile_5,ppe_tb/dut/u_tile_6,ppe_tb/dut/u_tile_7
 
@@ -371,3 +419,12 @@ check-power-selftest:
 	    > $(POWER_DIR)/selftest_rate.txt
 	grep -m 1 "channel 0: symbol" $(POWER_DIR)/selftest_rate.txt
 	grep -q "BENCH FAIL" $(POWER_DIR)/selftest_rate.txt
+	rm -rf $(POWER_GROUP_TEST) && mkdir -p $(POWER_GROUP_TEST)
+	cp -r $(POWER_DIR)/power $(POWER_DIR)/windows.json $(POWER_GROUP_TEST)
+	ln -s $(abspath $(POWER_DIR)/activity) $(POWER_GROUP_TEST)/activity
+	grep -q '^ "combinational"' $(POWER_GROUP_TEST)/power/top/$(POWER_GROUP_CUT)
+	sed -i '/^ "combinational"/d' $(POWER_GROUP_TEST)/power/top/$(POWER_GROUP_CUT)
+	! python3 scripts/power_shares.py --work $(POWER_GROUP_TEST) report > $(POWER_GROUP_TEST)/report.txt 2>&1
+	cat $(POWER_GROUP_TEST)/report.txt
+	grep -q "^breakdown of .*/$(basename $(basename $(POWER_GROUP_CUT))): the groups' total power adds up to" \
+	    $(POWER_GROUP_TEST)/report.txt
