@@ -23,18 +23,19 @@ TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
         check-equivalence-selftest equivalence-fault
 
 # The IR check loads the largest full load that the power check measured.
-CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-revision check-ir check-flat-timing \
-                      check-slot-reset check-equivalence
+CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-spare-skew check-revision check-ir \
+                      check-flat-timing check-slot-reset check-equivalence
 
-checks: check-fourstate check-gating check-scan check-spares check-revision check-power-ir check-flat-timing \
-        check-slot-reset check-equivalence
+checks: check-fourstate check-gating check-scan check-spares check-spare-skew check-revision check-power-ir \
+        check-flat-timing check-slot-reset check-equivalence
 
 check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
                  check-revision-selftest check-slot-reset-selftest \
-                 check-power-selftest check-ir-selftest check-flat-timing-selftest check-equivalence-selftest
+                 check-spare-skew-selftest check-power-selftest check-ir-selftest check-flat-timing-selftest \
+                 check-equivalence-selftest
 
 # ---------------------------------------------------------------------------
 # Four-state simulation from X
