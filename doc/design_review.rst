@@ -19,7 +19,8 @@ came after the first whole sign-off of the top, L1 from that run and L2 to
 L7 from a review of the routed design for closure. F2 came from the power
 run W3 and F3 from run W4. P1 to P4 came from a review of release 1.1 as a
 chip integrator reads a hand-off. E1 to E6 came from a review of release 1.2
-for metal-only changes after the base layers are made.
+for metal-only changes after the base layers are made. N1 to N5 came from
+a review of the plan of release 2.0, the next full-mask revision.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -396,9 +397,10 @@ for metal-only changes after the base layers are made.
        after they lie outside every chain; spare gates with tied inputs
        have constant outputs.
      - medium
-     - Spare flops are clocked from the nearest gated leaf of a scan clock
-       and stitched with D tied, in the global placement stage before the
-       chains. All spares carry the prefix ``spare_``. Sign-off's structure
+     - Spare flops are clocked from a gated leaf of a scan clock and
+       stitched with D tied, in the global placement stage before the
+       chains. From release 2.0 the leaf is that of the register nearest
+       to the flop. All spares carry the prefix ``spare_``. Sign-off's structure
        check finds no constant output among them and fails an allowance
        that matches no finding, and the frozen check fails an exception
        that matches no change, so neither names the prefix.
@@ -422,3 +424,70 @@ for metal-only changes after the base layers are made.
        level's run, both frozen checks passed, and no view value moved by
        more than 0.03 ps
 
+   * - N1
+     - With REVISION defined once in the RTL and read from it by the
+       testbench and the REVISION check, a fold of release 1.4's patch that
+       left 0x0104 (or a typo such as 0x2000) would read back as expected
+       on RTL and netlists, and the check would pass.
+     - high
+     - The release being made stands once, in ``release/number``. Make
+       passes it to every bench run as ``+revision``, and the testbench
+       fails a REVISION read without it. The RTL keeps its own constant,
+       and ``check-revision-source`` fails when the two differ.
+     - bench (runs with ``+revision``), ``check-revision-source`` and
+       ``check-revision``; the top's faults with release 1.4's value
+     - passed (C6): the bench check passed at both levels (14 of 14
+       items) with ``+revision=0200`` on every run, both REVISION checks passed on the routed top, and
+       the top's faults check passed 2 of 2, the bench's ring run and
+       ``check-revision-source`` failing with 0x0104 in the RTL
+   * - N2
+     - A random start of the core reset synchronizer leaves rst low for one
+       to three edges in half of its 16 states, so the slot reset case
+       would judge edges before the tile sees its reset, or find the
+       pending load spent.
+     - medium
+     - The case draws the synchronizer with the tile, judges no edge
+       before the first one that samples reset, takes its reference and
+       the pending load at the edge before, holds reset for its minimum of
+       16 cycles, and names each run's start latency; make fails unless
+       the seeds cover latencies 0 to 3.
+     - ``check-slot-reset`` (eight seeds)
+     - passed (C6): eight seeds without a mismatch, start latencies 0, 1,
+       2 and 3 each named in a seed's log
+   * - N3
+     - Once the change is in the RTL, the slot reset case has no failing
+       RTL left to show that it can fail, and sign-off's mutant of
+       ``~rst`` stuck at 1 survives the bench.
+     - medium
+     - A fault of the tile's configuration removes ``& ~rst`` from
+       ``slot_load``, with the case as its command and its failure line
+       as the expected message. CI's self-test applies the same patch.
+     - sign-off faults check, ``check-slot-reset-selftest``
+     - passed (C6): the tile's faults check passed 1 of 1, and CI's
+       self-test fails all eight seeds on the same patch
+   * - N4
+     - The DRC windows of a change came from the rerouted nets only, so a
+       moved cell's vacated and refilled rows were checked only where a
+       new wire crossed them.
+     - low
+     - The ECO stage refills the sites of moved, resized and removed
+       cells with the final stage's fill, and its report lists each
+       changed cell and each fill cell removed or placed, whose windows
+       ``drc_windows.py --patched`` adds.
+     - ECO self-test, trial X8 that moves and resizes a cell
+     - passed (X8): on release 2.0's tile the vacated sites were refilled,
+       window (11,3) came from the cell rule alone, the window check failed
+       on the default draw and passed with seed 1, lvs passed and the
+       frozen check failed on the moved cell
+   * - N5
+     - Redefining the REVISION fields as counts of full-mask and metal-only
+       revisions would read 0x0103 and 0x0104 as metal revisions 3 and 4.
+     - low
+     - The fields keep their meaning, major and minor release number. A
+       full-mask release takes the next major number with minor 0 (release
+       2.0 reads 0x0200), a metal-only release the next minor number on
+       its base (interface specification, REVISION register).
+     - interface specification, ``check-revision`` of release 2.0
+     - passed (C6): the interface specification gives the rule and the
+       value of each release, and ``check-revision`` reads 0x0200 on the
+       routed top

@@ -17,8 +17,9 @@ formats, registers and resets are specified in the Itacare-PPE interface
 specification. The floorplan, power grid and clock structure are derived in
 sections 7 to 9 of the Itacare-PPE design specification.
 
-Figures marked C5 come from the clean build of release 1.4, and those
-marked C4 from that of release 1.3, whose base layers release 1.4 keeps.
+Figures marked C6 come from the clean build of release 2.0. Figures of
+earlier releases are marked with their runs (C4 for release 1.3, C5 for
+release 1.4).
 Figures of other runs carry their run's name from the run table.
 
 2 Views
@@ -248,27 +249,28 @@ share at full load. The project's IR check adds both levels at 1.25 times
 the largest full load of the power check (section 6.3) and holds the sum to
 3%. Each instance's share of its level's power comes from the level's
 sign-off run. The totals are those of the largest full load: every tile at
-the heaviest tile's cell power (4.088 mW in run I6), the top's own cells at
-theirs (4.435 mW), and every bank at 2.5 mW at full access.
+the heaviest tile's cell power (4.156 mW in run C6), the top's own cells at
+theirs (4.474 mW), and every bank at 2.5 mW at full access.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run C3, 1.25 x full load      Run I6, 1.25 x full load
+Level  Share, full load    Run I6, 1.25 x full load      Run C6, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.33%, VSS 0.25%          VDD 0.66%, VSS 0.64%
-top    1.6%                VDD 1.71%, VSS 1.55%          VDD 1.71%, VSS 1.55%
-sum    2.4%                VDD 2.04%, VSS 1.80% of 3%    VDD 2.37%, VSS 2.19% of 3%
+tile   0.8%                VDD 0.66%, VSS 0.64%          VDD 0.31%, VSS 0.29%
+top    1.6%                VDD 1.71%, VSS 1.55%          VDD 1.72%, VSS 1.56%
+sum    2.4%                VDD 2.37%, VSS 2.19% of 3%    VDD 2.03%, VSS 1.84% of 3%
 =====  ==================  ============================  ============================
 
-Run C3 analysed the release 1.2 layouts and run I6 those of release 1.3
-(run C4), each at the largest full load of its power check; run C5 gave
-I6's figures again on the release 1.4 layouts. That load raises the
-tile's cells by a factor of about 1.84 and the top's by 1.16 over their
-sign-off figures. The tile's share doubled in release 1.3 at nearly the same
-power, with its worst drop at a clock buffer that the tree placed anew
-around the spare flops (record ``runs/c4_clean_release.rst``). Each level is
+Run I6 analysed the layouts of release 1.3 (run C4), and run C5 gave the
+same figures on the release 1.4 layouts. Run C6 analysed the release 2.0
+layouts, each at the largest full load of its power check. That load
+raises the tile's cells by a factor of about 1.82 over their sign-off
+figures. The tile's share had doubled in release 1.3, with its worst drop
+at a clock buffer that the tree placed beside a spare flop far from its
+leaf (record ``runs/c4_clean_release.rst``). In release 2.0 it reads
+0.31%, its worst drop of 2.16 mV again at a clock buffer. Each level is
 held to its share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64
 banks are taken at full access, the conservative bound. Every figure here
-is an estimate (section 10). The map of both rails, drawn by run C5, is
+is an estimate (section 10). The map of both rails, drawn by run C6, is
 ``doc/images/ir_map.png``.
 
 6.3 Power
@@ -311,7 +313,7 @@ selects the scan input of every flop and opens every clock gate.
 simulation holds both resets high.
 
 The block has ten chains, each of one clock domain, listed below with their
-lengths as stitched in run C4. Each core_clk chain runs through the seven
+lengths as stitched in run C6. Each core_clk chain runs through the seven
 core_clk chains of one tile and then through a strip of the top's own
 core_clk registers, which drives its ``scan_out``. The strips are cut by x
 from west to east in the order 0, 8, 1, 6, 2, 5, 3, 4. Chain 0's strip is the
@@ -321,21 +323,21 @@ then with the west port registers themselves.
 =====  ========  ==============================================  ======  ============
 Chain  Clock     Path from ``scan_in`` to ``scan_out``           Flops   Polarity
 =====  ========  ==============================================  ======  ============
-0      core_clk  tile 0 chains 0 to 6, top strip                 7,220   true
+0      core_clk  tile 0 chains 0 to 6, top strip                 7,219   inverted
 1-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,220   true
                  top strip
 7      ring_clk  chain 7 of tiles 0 to 7 in order                1,128   true
 8      core_clk  tile 7 chains 0 to 6, top strip                 7,220   true
-9      ring_clk  the top's ring_clk registers                    103     inverted
+9      ring_clk  the top's ring_clk registers                    104     true
 =====  ========  ==============================================  ======  ============
 
-In run C4 every tile holds 6,781 core_clk scan flops in its chains 0 to 6,
+In run C6 every tile holds 6,781 core_clk scan flops in its chains 0 to 6,
 35 spare flops among them, and 141 ring_clk scan flops in its chain 7. The
-top's strips hold 439 flops each, and chain 9 holds 103, its two ring_clk
-spare flops included. ASAP7's scan flop has only an
+top's strips hold 439 flops each but chain 0's, which holds 438, and chain
+9 holds 104, its three ring_clk spare flops included. ASAP7's scan flop has only an
 inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
-(``make check-scan``) passed on the routed netlists of runs C4 and C5.
+(``make check-scan``) passed on the routed netlists of runs C4, C5 and C6.
 
 9 Metal-only changes
 ====================
@@ -349,9 +351,15 @@ names all begin with ``spare_`` followed by the group's number. The kit has
 no MUX2 cell, so the group's AO22 serves as a multiplexer with one of the
 group's inverters. Every input of a group is tied low through the group's
 own tie cell, and every gate output is left open. The gates and tie cells
-are kept dont_touch. The scan flop is clocked from the nearest clock gate
-output of a scan clock and is stitched into that clock's chains with D tied,
-so it counts as gated and stays scanned.
+are kept dont_touch. The scan flop is clocked from the gated leaf of the
+scan-clock register nearest to it, and is stitched into that clock's chains
+with D tied, so it counts as gated and stays scanned. The leaf is chosen by
+its registers' places, not by its clock gate's, so that the tree reaches
+the flop from a cluster that is already there; every spare flop of release
+2.0 lies within 6 um of a register of its leaf. ``make check-spare-skew``
+measures the spread of clock arrival at SS over each level's flops with and
+without the spare flops, and fails if the spares widen it by more than
+2 ps.
 
 ============================  =====  =======================================
 Cell                          Count  Use
@@ -387,28 +395,39 @@ top       arbiter, ranging, ring master, register node
 9.2 REVISION
 ------------
 
-Address 0x03 of the top's register node reads REVISION, 0x0104 since
-release 1.4 (interface specification, section 4.2). Each of its 16
+Address 0x03 of the top's register node reads REVISION, 0x0200 since
+release 2.0 (interface specification, section 4.2, which gives the
+numbering rule and each release's value). Each of its 16
 bits has its own TIEHI and TIELO cell and its own AND2 read term, which
 takes the tie of the bit's value and the address decode. These 48 cells are
 instantiated in the RTL and kept through synthesis and layout, and the
 unused tie of each bit is placed beside the used one. A new value is made
 by moving a read term's input to its other tie, in metal only. Release 1.4
-moved bits 2:0 in this way, from 0x0103 to 0x0104.
+moved bits 2:0 in this way, from 0x0103 to 0x0104. The release being made
+stands in ``release/number``. Make passes its value to every testbench run
+as ``+revision``, and ``make check-revision-source`` fails when the RTL's
+constant differs from it, so a metal-only change that moves ties must also
+change the constant in its RTL patch and the number.
 
 9.3 ECO stage
 -------------
 
 A metal-only change is written as a patch of the routed netlist,
 ``eco/LEVEL.tcl``, of edits at named points (connect or disconnect a pin,
-move a load from one tie to the other, insert a buffer on a named net). The
-ECO stage reads the level's routed database and the parasitics that
-sign-off extracts from it, applies the patch, removes filler only around new
-cells, routes the touched nets incrementally, refills and reconnects the
-supplies. It writes ``build/LEVEL/eco/14_eco`` (database, DEF, netlist and
-SPEF) and a report of the cells whose connections changed, the nets
+move a load from one tie to the other, insert a buffer on a named net, move,
+resize or remove a cell). The ECO stage reads the level's routed database
+and the parasitics that sign-off extracts from it, and applies the patch.
+Fill within 1 um of an added, moved or resized cell is removed, every other
+cell is locked while those are legalized, and the vacated and freed sites
+are refilled with the final stage's decap and filler cells before the
+touched nets are routed incrementally and the supplies reconnected. It
+writes ``build/LEVEL/eco/14_eco`` (database, DEF, netlist and SPEF) and a
+report of every cell added, moved, resized, removed or rewired with its
+outline (and its old outline), every fill cell removed or placed, the nets
 rerouted, the layers touched, and setup at SS and hold at FF before and
-after. A patch can name the pins whose paths it changes, and the report then
+after. ``scripts/drc_windows.py --patched`` takes from the report the drc
+windows of the rerouted nets and of every changed and fill cell, and fails
+unless the drc draws given cover them all. A patch can name the pins whose paths it changes, and the report then
 gives their worst setup and hold before and after. The GDS, the views and
 sign-off then take the patched database unchanged.
 
@@ -430,7 +449,8 @@ removed or moved and at least one net rerouted. The frozen check compares
 the patched layout with the release's routed database, which ``make
 release-start`` rebuilds from the release's commit in a worktree and uses
 only when the routed databases match every hash of the release's manifest
-(``release/N.tsv``, written by ``make release-manifest``). The tile keeps
+(``release/N.tsv``, written by ``make release-manifest``). The start of the
+next metal-only change is release 2.0 (``release/2.0.tsv``). The tile keeps
 its base layers, pins, pin order, outline and clock tree, so that the top
 needs no new placement, and the top keeps the same items. ``make signoff``
 runs a patched level in its metal-only configuration. Before the top's run,
@@ -473,6 +493,25 @@ tile      spare_01_inv_0, _inv_1, _nand2_0, _nand2_1 and 18       8            M
           loads of ``arrival[2]`` and ``slot_odd``
 top       the read terms of REVISION bits 0, 1 and 2             6            M1-M3
 ========  =====================================================  ===========  =======
+
+9.7 Release 2.0
+---------------
+
+Release 2.0 is a full-mask revision of the same function. Release 1.4's
+change is part of ``tile_finalize``, REVISION reads 0x0200, and both levels
+were laid out, closed and signed off again from that RTL, so that every
+spare of both levels is free for the next metal-only change. The outlines,
+floorplans, pins, power grids, bumps and spare plans are those of release
+1.3, and so are the ports, their budgets and the register map apart from
+REVISION's value. An integrator who placed release 1.3 or 1.4 can place
+release 2.0 in the same place, but must take its new LEF, timing views,
+netlist and SPEF, since every cell was placed again.
+
+Release 1.4 can still be built from its own commit, 38955b5, whose
+``make signoff`` rebuilds release 1.3's databases and patches them. ``make
+release-start RELEASE=1.4`` builds that commit in a worktree under
+``build/release/1.4`` and checks the patched databases against
+``release/1.4.tsv``.
 
 10 Estimates
 ============

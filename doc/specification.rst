@@ -772,8 +772,8 @@ bank clock pins lead their registers by 23.8 to 30.7 ps.
 Scan chains hold one clock domain each and never end on a synchronizer's first
 stage. Every flop is on a chain except the four flops of each reset
 synchronizer. The spare flops are on the chains too, with D tied low, each
-on the clock of the clock gate nearest to it (section 9.1 of the Itacare-PPE
-integration notes). A chain may step from a later clock branch into an earlier one,
+on the gated leaf of the register nearest to it (section 9.1 of the
+Itacare-PPE integration notes). A chain may step from a later clock branch into an earlier one,
 but never back without a lockup latch. The top's west port registers and the
 stages next to them therefore close the westmost core_clk chain, stages first,
 and no other chain ends on a register off the main tree. The chains as built

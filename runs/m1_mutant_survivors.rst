@@ -63,9 +63,14 @@ tile_finalize: ``~rst`` stuck at 1 in               the slot registers load in t
                                                     not used before the first read after reset, so
                                                     no port shows it. ``check-slot-reset``, which
                                                     reads the registers, fails on exactly this RTL
-                                                    (run C5)
+                                                    (run C5), and the tile's sign-off fault of the
+                                                    same change must make it fail (run C6)
 ==================================================  ================================================
 
 The reset and latency survivors show that the specification gives no exact
 cycle for the end of CLEAR or for the start of finalize. Tightening either
 would let the bench catch them.
+
+Run C6, release 2.0 with the slot load change in ``rtl/``, drew the same
+survivors at both levels as run C5, with the same scores: tile 90% of all
+mutants and 75% of the control draw, top 86.7% and 90%.

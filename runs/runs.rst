@@ -77,6 +77,15 @@ X7     ce8c7ce  ppe_tile  ECO trial, 1.3      +26.3     --      +9.0   --       
 C5     38955b5  ppe_tile  SIGNOFF PASS        +34.7     0       +9.0   0         0      release 1.4; metal only, 22 rewired
 C5     38955b5  ppe_top   SIGNOFF PASS        +40.7     0       +14.2  0         0      release 1.4; REVISION 0x0104
 D3     38955b5  ppe_tile  drc, 3 more seeds   --        --      --     --        0      C5 layout: all 10 patched windows
+H1     728d0d9  ppe_tile  slack only          +43.4     0       +3.7   0         0      2.0 RTL; hold repair 10 ps
+H2     728d0d9  ppe_tile  slack only          +35.2     0       +5.9   0         0      as H1, hold repair 16 ps
+H3     1ce4dbf  ppe_tile  slack only          +35.1     0       +11.2  0         0      hold repair 22 ps; 43,166 placed
+H4     1ce4dbf  ppe_top   slack only          +38.0     0       +11.1  0         0      hold repair 18 ps
+H5     1ce4dbf  ppe_top   slack only          +54.0     0       +15.3  0         0      as H4, hold repair 22 ps (969c3a9)
+X8     7073ff0  ppe_tile  ECO trial, 2.0      +26.2     --      +16.3  --        0      a cell moved, one resized; lvs pass
+C6     7073ff0  ppe_tile  SIGNOFF PASS        +35.1     0       +11.2  0         0      release 2.0; 43,166 placed
+C6     7073ff0  ppe_top   SIGNOFF PASS        +54.0     0       +15.3  0         0      release 2.0; check-spares fails
+D4     7073ff0  ppe_tile  drc, 6 more seeds   --        --      --     --        0      C6 layout: 134 of 252 windows
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -136,4 +145,9 @@ Record                                 Decision
 ``c5_metal_only_release.rst``          release 1.4 as a metal-only change of both
                                        levels: slot load held in reset, REVISION
                                        0x0104, metal-only sign-off (C5)
+``x8_eco_trial.rst``                   a cell moved and one resized by the ECO stage on
+                                       release 2.0's tile: refill, drc windows (X8)
+``c6_full_mask_release.rst``           release 2.0, a full-mask revision: hold margins
+                                       (H1 to H5), worst paths, spare skew, DRC
+                                       coverage (C6, D4)
 =====================================  ===================================================
