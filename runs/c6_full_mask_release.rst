@@ -331,6 +331,13 @@ had the hashes of ``release/2.0.tsv``. The stage refilled the vacated
 sites, window (11,3) came into the windows of the change from the cell rule
 alone, lvs passed and the frozen check failed on the moved cell.
 
+Release 1.4 stays buildable from its own commit. ``make release-start
+RELEASE=1.4`` in a fresh clone of commit 81f2704 built commit 38955b5 in a
+worktree, ran its ECO stage on the rebuilt release 1.3 databases and
+checked the result::
+
+    PASS 8 files equal release/1.4.tsv
+
 10 Not run or open
 ==================
 
