@@ -29,8 +29,9 @@ are all free. The changes are as follows.
   with release 1.4's value, one for the bench and one for the source check.
 - Each spare flop takes its clock from the gated leaf of the register
   nearest to it, judged from the registers' places, where release 1.3 took
-  the leaf of the nearest clock gate. Every spare flop of the tile now lies
-  within 5.9 um of a register of its leaf (up to 126.9 um before).
+  the leaf of the nearest clock gate, up to 126.9 um from the flop. Every
+  spare flop of the tile now lies within 5.9 um of a register of its leaf;
+  in the top 9 of 19 lie more than 20 um from one (section 6).
 - Hold repair keeps 22 ps at the fast corner in both levels (section 3).
 - ``make checks`` gained ``check-equivalence`` (the equivalence checker on
   both final netlists) and ``check-spare-skew``, and the power figures give
