@@ -318,10 +318,21 @@ Seed   Drawn   New    Union          Time
 =====  ======  =====  =============  ======
 
 The tile's draws together cover 134 of its 252 windows (53.2%). The top's
-release draw took 578 of its 2,888 windows (20.0%, 4,826 s at ``-j 8``).
-Three further draws of the top (seeds 1 to 3) were started at ``-j 3``;
-their window files give a union of 1,251 windows (43.3%) with seeds 1
-and 2, and seed 3 had not cut its windows when this was written. Seeds 1 and 2 were still running their windows then.
+release draw took 578 of its 2,888 windows (20.0%, 4,826 s at ``-j 8``),
+and further draws of the top ran at ``-j 3``:
+
+=====  ======  =====  ==============  ======
+Seed   Drawn   New    Union           Time
+=====  ======  =====  ==============  ======
+0      578     578    578 (20.0%)     C6
+1      578     365    943 (32.7%)     9437 s
+2      578     308    1,251 (43.3%)   9514 s
+=====  ======  =====  ==============  ======
+
+Both passed (``PASS  drc  3 of 3 items passed``, with 551,874 markers in
+16 rules that stock blocks break too, not judged). A third draw of the top
+(seed 3) had not ended when this was written, so the top's coverage stays
+below the half that the release plan asks for.
 
 9 ECO trial
 ===========
@@ -348,7 +359,7 @@ checked the result::
   (section 4), and the tile's worst shift path, a crossing held to one core
   period, lost 18.6 ps. Both are bounds of one core period on wires and
   crossings, not clocked paths, and both hold.
-- The top's DRC coverage is below half of its windows (section 8).
+- The top's DRC coverage is 43.3% of its windows, below half (section 8).
 - Sign-off's clock skew of the tile rose to 43.8 ps; the spare flops are
   not its cause (section 5), and the tree was not rebalanced.
 - The hold margins of section 3 were judged on ``--only slack`` runs of

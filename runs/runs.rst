@@ -86,6 +86,7 @@ X8     7073ff0  ppe_tile  ECO trial, 2.0      +26.2     --      +16.3  --       
 C6     7073ff0  ppe_tile  SIGNOFF PASS        +35.1     0       +11.2  0         0      release 2.0; 43,166 placed
 C6     7073ff0  ppe_top   SIGNOFF PASS        +54.0     0       +15.3  0         0      release 2.0; check-spares fails
 D4     7073ff0  ppe_tile  drc, 6 more seeds   --        --      --     --        0      C6 layout: 134 of 252 windows
+D4     7073ff0  ppe_top   drc, 2 more seeds   --        --      --     --        0      C6 layout: 1,251 of 2,888 windows
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
