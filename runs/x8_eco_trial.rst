@@ -14,7 +14,7 @@ to the ECO stage, which refills them with the final stage's decap and filler
 cells. The drc windows of a change include every window that holds a cell
 the patch added, moved, resized or removed, at its old and its new place,
 and every fill cell that the stage removed or placed (Itacare-PPE design
-review, finding N4, and Itacare-PPE architecture, section 12.1). The same
+review, finding N4). The same
 trial on release 1.3's tile could not show a window that only this cell
 rule adds, because a rerouted net crossed every window of its changed and
 refilled cells. X8 repeats the trial on release 2.0's routed tile with a
