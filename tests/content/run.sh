@@ -186,7 +186,7 @@ expect "1 every file of the worktree touched" "" $all_targets
 # on, and the top from synthesis, since it reads the tile's routed views
 settings=flow/settings/ppe_tile.tcl
 cp "$tree/$settings" "$scratch/settings.tcl"
-sed -i 's/^set hold_margin  *10.0 /set hold_margin         11.0 /' "$tree/$settings"
+sed -i 's/^set hold_margin  *22.0 /set hold_margin         23.0 /' "$tree/$settings"
 ! cmp -s "$tree/$settings" "$scratch/settings.tcl" || fail "2: the clock-tree setting was not changed"
 expect "2a ppe_tile clock-tree setting changed, top with the tile held" "" $hold_tile $top_targets
 expect "2b ppe_tile clock-tree setting changed" \
