@@ -364,5 +364,8 @@ checked the result::
   not its cause (section 5), and the tree was not rebalanced.
 - The hold margins of section 3 were judged on ``--only slack`` runs of
   whole layouts, not on a placement or global route alone.
+- ``make content-test`` failed after the release on its clock-tree case,
+  which still edited the tile's old hold margin of 10 ps and so changed
+  nothing; with the case edited to the margin of 22 ps it passed.
 
 
