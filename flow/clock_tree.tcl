@@ -142,6 +142,14 @@ read_sdc $::env(SDC_FILE)
 # Repair: setup at the slow corner, hold at the fast one
 # ---------------------------------------------------------------------------
 
+# The tree now drives the spare flops' clock pins, so from here on they
+# keep the size that their groups name.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Inputs that meet logic get a buffer of their own. The test enable is
 # constant in both modes, and its tree is repaired only when asked.
 buffer_ports -inputs

@@ -15,8 +15,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Spare flops keep the size that their groups name: repair buffers their
+# scan nets instead. They are released again before legalization, because
+# the tree builder must reconnect their clock pins.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}*_flop [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops $inst
+    }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -226,6 +226,14 @@ read_sdc $::env(SDC_FILE)
 # Repair: setup at the slow corner, hold at the fast one
 # ---------------------------------------------------------------------------
 
+# The tree now drives the spare flops' clock pins, so from here on they
+# keep the size that their groups name.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 buffer_ports -inputs
 estimate_parasitics -placement
 # The test controls are constant in both modes, so the timer sees no slew
