@@ -353,8 +353,17 @@ checked the result::
 10 Not run or open
 ==================
 
-- ``check-spares`` fails on the top (section 6). The layout was not
-  changed for it, because a new layout needs a new release run.
+- ``check-spares`` fails on the top (section 6). Release 2.0's layout was
+  not changed for it, because a new layout needs a new release run. After
+  the release, the flow was changed to keep the spare flops out of the
+  placement repair and, once the tree drives them, out of every later
+  repair. With the placement repair alone kept from them, the tree stage's
+  repair upsized the spare flops of top groups 01, 05, 10 and 16 instead.
+  With both (run K1, a working build from release 2.0's synthesis) both
+  levels pass ``check-spares``, and sign-off's ``--only slack`` gives
+  +42.4 and +15.4 ps in the tile and +63.5 and +10.7 ps in the top. The
+  top's hold then lies below release 2.0's, and K1 has not been through a
+  release run.
 - The top's core reset wire keeps less margin than in release 1.3 in shift
   (section 4), and the tile's worst shift path, a crossing held to one core
   period, lost 18.6 ps. Both are bounds of one core period on wires and

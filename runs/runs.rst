@@ -87,6 +87,8 @@ C6     7073ff0  ppe_tile  SIGNOFF PASS        +35.1     0       +11.2  0        
 C6     7073ff0  ppe_top   SIGNOFF PASS        +54.0     0       +15.3  0         0      release 2.0; check-spares fails
 D4     7073ff0  ppe_tile  drc, 6 more seeds   --        --      --     --        0      C6 layout: 134 of 252 windows
 D4     7073ff0  ppe_top   drc, 2 more seeds   --        --      --     --        0      C6 layout: 1,251 of 2,888 windows
+K1     89787e3  ppe_tile  slack only          +42.4     0       +15.4  0         0      spare flops kept from repair
+K1     89787e3  ppe_top   slack only          +63.5     0       +10.7  0         0      check-spares passes, not released
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
