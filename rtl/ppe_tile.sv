@@ -176,9 +176,15 @@ module ppe_tile (
     // Ingest
     // ======================================================================
 
+    // The ingest pipeline restarts with every clear, so no word of a
+    // response given up waits in it for the next one.
+    logic ingest_rst;
+
+    assign ingest_rst = rst | bank_clear;
+
     tile_ingest u_ingest (
         .clk          (tile_clk),
-        .rst          (rst),
+        .rst          (ingest_rst),
         .scan_en      (scan_en),
         .take         (item_take),
         .first_symbol (item_first_symbol),

@@ -69,6 +69,7 @@ module tile_control (
     logic [46:0] input_data;
     logic        input_clk;
     logic        input_start;
+    logic        input_notice;
 
     ppe_clock_gate u_input_gate (
         .clk       (core_clk),
@@ -89,6 +90,10 @@ module tile_control (
     end
 
     assign input_start = input_valid & input_data[44];
+
+    // The top never forwards a bus word with neither probe nor last, and
+    // sends one to tell the tile that its channel was disabled.
+    assign input_notice = input_valid & ~input_data[46] & ~input_data[45];
 
     // ======================================================================
     // Root clock gate
@@ -147,14 +152,19 @@ module tile_control (
     logic [3:0] last_count;
     logic       last_symbol;
     logic [7:0] clear_address;
+    logic       give_up;
 
     // The symbol count reaches M at the marker that finds M - 1 symbols done
     assign accept       = input_start & waiting;
-    assign item_take    = accept | (input_valid & accumulating);
+    assign item_take    = accept | (input_valid & accumulating & ~input_notice);
     assign marker_taken = item_take & input_data[45];
     assign count_base   = accept ? 4'd0 : symbol_count;
     assign last_count   = accept ? config_m_minus_one : m_minus_one;
     assign last_symbol  = marker_taken & (count_base == last_count);
+
+    // A response that a disable cuts short is given up, and its banks are
+    // cleared as after a reset.
+    assign give_up = input_notice & (state == ACCUMULATE);
 
     always_ff @(posedge tile_clk) begin
         if (rst) begin
@@ -164,7 +174,7 @@ module tile_control (
             clear_address <= '0;
             symbol_count  <= '0;
         end else begin
-            accumulating <= (accept | accumulating) & ~last_symbol;
+            accumulating <= (accept | accumulating) & ~last_symbol & ~give_up;
             waiting      <= (waiting & ~accept) | (state == FINALIZE & finalize_done)
                             | (state == CLEAR & clear_address == 8'd255);
             case (state)
@@ -178,7 +188,9 @@ module tile_control (
                         state <= last_symbol ? DRAIN : ACCUMULATE;
                 end
                 ACCUMULATE: begin
-                    if (last_symbol)
+                    if (give_up)
+                        state <= CLEAR;
+                    else if (last_symbol)
                         state <= DRAIN;
                 end
                 DRAIN: begin

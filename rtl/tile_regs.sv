@@ -156,11 +156,14 @@ module tile_regs (
     // ======================================================================
 
     // The handshake runs without pause: each round trip carries the
-    // writable registers to the core and brings the status back.
+    // writable registers to the core and brings the status back. The first
+    // round trip after a ring reset loads no status, because the core side
+    // may not have loaded its hold word since power-up.
     logic        request;
     logic        acknowledge;
     logic        acknowledge_ring;
     logic        free;
+    logic        primed;
     logic [27:0] transfer;
     logic        handshake_clk;
 
@@ -170,13 +173,16 @@ module tile_regs (
         .data_out (acknowledge_ring)
     );
 
-    assign free = (acknowledge_ring == request);
+    assign free = ~ring_rst & (acknowledge_ring == request);
 
     always_ff @(posedge ring_clk) begin
-        if (ring_rst)
+        if (ring_rst) begin
             request <= 1'b0;
-        else if (free)
+            primed  <= 1'b0;
+        end else if (free) begin
             request <= ~request;
+            primed  <= 1'b1;
+        end
     end
 
     ppe_clock_gate u_handshake_gate (
@@ -191,7 +197,7 @@ module tile_regs (
     always_ff @(posedge handshake_clk) begin
         if (ring_rst)
             ring_status <= '0;
-        else
+        else if (primed)
             ring_status <= status_hold;
         transfer <= {ring_m_minus_one, ring_seed, ring_threshold};
     end
@@ -200,9 +206,14 @@ module tile_regs (
     // Crossing, core side
     // ======================================================================
 
+    // A core reset leaves the handshake running, so the acknowledge follows
+    // every request and the hold word takes the cleared status while the
+    // reset is held. Only the configuration copies return to their reset
+    // values, until the next round trip.
     logic request_core;
     logic load;
     logic core_clk_gated;
+    logic hold_clk;
 
     ppe_sync u_request_sync (
         .clk      (core_clk),
@@ -213,10 +224,7 @@ module tile_regs (
     assign load = (request_core != acknowledge);
 
     always_ff @(posedge core_clk) begin
-        if (rst)
-            acknowledge <= 1'b0;
-        else
-            acknowledge <= request_core;
+        acknowledge <= request_core;
     end
 
     ppe_clock_gate u_core_gate (
@@ -231,13 +239,22 @@ module tile_regs (
             m_minus_one <= M_MINUS_ONE_RESET;
             seed        <= SEED_RESET;
             threshold   <= THRESHOLD_RESET;
-            status_hold <= '0;
         end else begin
             m_minus_one <= transfer[27:24];
             seed        <= transfer[23:12];
             threshold   <= transfer[11:0];
-            status_hold <= {state, drop_count, response_count, sequence_number};
         end
+    end
+
+    ppe_clock_gate u_hold_gate (
+        .clk       (core_clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        status_hold <= {state, drop_count, response_count, sequence_number};
     end
 
 endmodule

@@ -150,6 +150,36 @@ module top_fft_capture (
         decided_word    <= {word_probe, word_last, start_out, first_data[43:0]};
     end
 
+    // Disable notices
+    //
+    // A channel whose mask bit falls is sent one word with neither probe nor
+    // last, behind every word already sent to it, so that its tile gives up
+    // a response that it was accumulating. The notice keeps pace with the
+    // decision and spine stages.
+    logic       notice_clk;
+    logic [7:0] enable_seen;
+    logic [7:0] notice_decided;
+    logic [7:0] notice_spine;
+
+    ppe_clock_gate u_notice_gate (
+        .clk       (clk),
+        .enable    ((enable_seen != tile_enable) | (|notice_decided) | (|notice_spine) | rst),
+        .scan_en   (scan_en),
+        .gated_clk (notice_clk)
+    );
+
+    always_ff @(posedge notice_clk) begin
+        if (rst) begin
+            enable_seen    <= 8'hFF;
+            notice_decided <= '0;
+            notice_spine   <= '0;
+        end else begin
+            enable_seen    <= tile_enable;
+            notice_decided <= enable_seen & ~tile_enable;
+            notice_spine   <= notice_decided;
+        end
+    end
+
     // Spine stage
     logic        spine_clk;
     logic        spine_valid;
@@ -185,7 +215,7 @@ module top_fft_capture (
 
         ppe_clock_gate u_tile_gate (
             .clk       (clk),
-            .enable    (load | rst),
+            .enable    (load | notice_spine[c] | rst),
             .scan_en   (scan_en),
             .gated_clk (tile_clk)
         );
@@ -194,11 +224,12 @@ module top_fft_capture (
             if (rst)
                 tile_valid[c] <= 1'b0;
             else
-                tile_valid[c] <= load;
+                tile_valid[c] <= load | notice_spine[c];
         end
 
         always_ff @(posedge tile_clk) begin
-            word <= spine_word;
+            word[46:44] <= load ? spine_word[46:44] : 3'b000;
+            word[43:0]  <= spine_word[43:0];
         end
 
         assign tile_data[47*c +: 47] = word;

@@ -16,7 +16,7 @@ module top_regs (
 );
 
     localparam logic [15:0] BLOCK_ID = 16'h5050;
-    localparam logic [15:0] REVISION = 16'h0200;
+    localparam logic [15:0] REVISION = 16'h0300;
 
     // Ring-domain registers
     logic [7:0]  tile_enable_ring;
@@ -59,13 +59,16 @@ module top_regs (
 
     // The ring side launches a new copy whenever the core side has
     // acknowledged the last one, so the core copy follows within a few
-    // ring cycles of a write and again after either reset.
+    // ring cycles of a write and again after either reset. A core reset
+    // leaves the handshake running and only returns the copy to its reset
+    // value until the next round trip.
     logic       enable_request;
     logic       enable_acknowledge;
     logic       enable_request_core;
     logic       enable_acknowledge_ring;
     logic [7:0] enable_hold;
     logic       enable_launch;
+    logic       enable_load;
 
     ppe_sync u_enable_request_sync (
         .clk      (core_clk),
@@ -93,17 +96,16 @@ module top_regs (
             enable_hold <= tile_enable_ring;
     end
 
+    assign enable_load = (enable_request_core != enable_acknowledge);
+
     always_ff @(posedge core_clk) begin
-        if (rst)
-            enable_acknowledge <= 1'b0;
-        else
-            enable_acknowledge <= enable_request_core;
+        enable_acknowledge <= enable_request_core;
     end
 
     always_ff @(posedge core_clk) begin
         if (rst)
             tile_enable <= 8'hFF;
-        else if (enable_request_core != enable_acknowledge)
+        else if (enable_load)
             tile_enable <= enable_hold;
     end
 
@@ -111,6 +113,10 @@ module top_regs (
     // RESPONSES to the ring domain
     // ======================================================================
 
+    // The core side answers every request, a core reset included, so the
+    // hold word changes only at a load that the ring side paces. The first
+    // round trip after a ring reset loads nothing, because the hold word
+    // may not have been loaded since power-up.
     logic [15:0] responses_core;
     logic [15:0] responses_hold;
     logic        responses_request;
@@ -118,6 +124,7 @@ module top_regs (
     logic        responses_request_core;
     logic        responses_acknowledge_ring;
     logic        responses_sample;
+    logic        responses_primed;
 
     always_ff @(posedge core_clk) begin
         if (rst)
@@ -139,34 +146,30 @@ module top_regs (
     );
 
     always_ff @(posedge core_clk) begin
-        if (rst)
-            responses_acknowledge <= 1'b0;
-        else
-            responses_acknowledge <= responses_request_core;
+        responses_acknowledge <= responses_request_core;
     end
 
     always_ff @(posedge core_clk) begin
-        if (rst)
-            responses_hold <= 16'd0;
-        else if (responses_request_core != responses_acknowledge)
+        if (responses_request_core != responses_acknowledge)
             responses_hold <= responses_core;
     end
 
-    // The hold register is stable from the acknowledge until the next
-    // request, so the ring side samples it as it sends that request.
     assign responses_sample = ~ring_rst & (responses_acknowledge_ring == responses_request);
 
     always_ff @(posedge ring_clk) begin
-        if (ring_rst)
+        if (ring_rst) begin
             responses_request <= 1'b0;
-        else if (responses_sample)
+            responses_primed  <= 1'b0;
+        end else if (responses_sample) begin
             responses_request <= ~responses_request;
+            responses_primed  <= 1'b1;
+        end
     end
 
     always_ff @(posedge ring_clk) begin
         if (ring_rst)
             responses_ring <= 16'd0;
-        else if (responses_sample)
+        else if (responses_sample & responses_primed)
             responses_ring <= responses_hold;
     end
 

@@ -82,7 +82,7 @@ reason = "configuration words held stable by the ring side while the synchronize
 scheme = "qualified"
 from = ["u_regs.status_hold"]
 to = ["u_regs.ring_status"]
-reason = "status words held stable by the core side while the synchronized acknowledge loads them"
+reason = "status words held stable by the core side, which answers every request through a core reset too and changes them only with its acknowledge, while the synchronized acknowledge loads them"
 
 # ---------------------------------------------------------------------------
 # Scan and synthesis

@@ -110,7 +110,7 @@ reason = "tile enable mask held stable by the ring side while the synchronized r
 scheme = "qualified"
 from = ["u_regs.responses_hold"]
 to = ["u_regs.responses_ring"]
-reason = "response count held stable by the core side while the synchronized acknowledge loads it"
+reason = "response count held stable by the core side, which answers every request through a core reset too and changes it only with its acknowledge, while the synchronized acknowledge loads it"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -140,7 +140,7 @@ fails = "bench"
 name = "revision_previous_release_source"
 patch = "tests/faults/revision_previous_release.patch"
 command = "make check-revision-source"
-says = "REVISION FAIL: the RTL constant 0104 differs from"
+says = "REVISION FAIL: the RTL constant 0200 differs from"
 
 # ---------------------------------------------------------------------------
 # Macros and layout
