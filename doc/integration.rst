@@ -204,11 +204,12 @@ block's mean insertion added to the external delays.
 5 Interfaces
 ============
 
-The demodulator must deliver every symbol whole, indices 0 to ``N - 1`` in
-order, at most one word a cycle, and must set the probe start bit (bit 47)
-on index 0 of the first symbol of each probe. A tile begins a response only
-at a probe start, so a probe whose start is lost is ignored whole. The probe
-flag (bit 49) marks exactly the subcarriers to be accumulated.
+The demodulator must deliver every symbol whole, one symbol at a time,
+indices 0 to ``N - 1`` in order, at most one word a cycle, and must set the
+probe start bit (bit 47) on index 0 of the first symbol of each probe. A tile
+begins a response only at a probe start, so a probe whose start is lost is
+ignored whole. The probe flag (bit 49) marks exactly the subcarriers to be
+accumulated.
 
 The ring master addresses the top as node 0 and tile ``c`` as node
 ``c + 1``. Each tile lowers the node field of every header that passes it, so

@@ -57,10 +57,11 @@ Bits        Field
 ==========  =====================================================
 
 Every symbol is delivered whole, with indices 0 to ``N - 1`` in order, one
-word a cycle at most. Words of different channels may interleave. A word for
-a disabled channel, or a word with neither the probe flag nor the last flag,
-is never forwarded. The top forwards the probe start bit as
-described in the specification (section 3).
+word a cycle at most. Symbols are not interleaved: all words of a symbol are
+sent before any word of another symbol. A word for a disabled channel, or a
+word with neither the probe flag nor the last flag, is never forwarded. The
+top forwards the probe start bit as described in the specification
+(section 3).
 
 1.3 Ranging record
 ------------------
@@ -117,7 +118,8 @@ record without the channel, which the top adds from the tile's position.
 Each response leaves as one header beat followed by ``N`` coefficient beats
 in subcarrier order. ``m_axis_tlast`` marks the last coefficient beat and
 ``m_axis_tid`` carries the channel on every beat. Responses are never
-interleaved. The tile's ``res_*`` port carries the same beats, with
+interleaved, and ``m_axis_tvalid`` may be low between the beats of a
+response. The tile's ``res_*`` port carries the same beats, with
 ``res_last`` for ``tlast``. A beat moves when valid and ready are both high,
 and valid and data hold until it moves.
 
@@ -170,9 +172,10 @@ top registers the port on both sides, so a word leaves ``ring_out`` exactly 11
 except as stated here. A node that a write frame addresses loads the data word
 into the register, if the register is writable. A node that a read frame
 addresses replaces the data word with the register's value, and an unmapped
-address reads zero. A header whose bits 10:8 are not zero is taken as an
-unmapped address. Each node counts valid words from its ring reset, so the
-first valid word after a ring reset is a header.
+address reads zero. Unused bits read zero, and writes to them have no effect.
+A header whose bits 10:8 are not zero is taken as an unmapped address. Each
+node counts valid words from its ring reset, so the first valid word after a
+ring reset is a header.
 
 4.2 Top registers
 -----------------
@@ -184,7 +187,8 @@ Address  Name            Type  Reset   Function
 =======  ==============  ====  ======  ==============================================
 0x00     ID              RO    0x5050  block identifier
 0x01     TILE_ENABLE     RW    0x00FF  bit ``c`` enables the tile of channel ``c``
-0x02     RESPONSES       RO    0       responses sent on the stream (16-bit count)
+0x02     RESPONSES       RO    0       responses whose last beat has left the
+                                       stream (16-bit count)
 0x03     REVISION        RO    0x0200  bits 15:8 hold the major and bits 7:0 the
                                        minor release number of the layout
 =======  ==============  ====  ======  ==============================================
@@ -231,23 +235,23 @@ Address  Name            Type  Reset   Function
 0x04     STATUS          RO    --      bits 2:0 hold the state: 0 CLEAR, 1 IDLE,
                                        2 ACCUMULATE, 3 FIT, 4 EQUALIZE, 5 OUTPUT
 0x05     DROP_COUNT      RO    0       probes dropped (16-bit count)
-0x06     RESPONSE_COUNT  RO    0       responses completed (16-bit count)
+0x06     RESPONSE_COUNT  RO    0       responses whose last beat the tile has
+                                       passed to the top (16-bit count)
 0x07     SEQUENCE        RO    0       sequence number of the next probe
 =======  ==============  ====  ======  ==============================================
 
-Unused bits read zero. Writable registers live in the ring domain and reach
-the core domain through a handshake, within 8 ``ring_clk`` cycles of the data
-word. The tile copies them into working registers at each probe start, so a
-write affects the next response, never the current one. Read-only registers
-other than ID and REVISION are core-domain values that the ring side samples
-at least once every 8 ``ring_clk`` cycles, so a read returns a value at most
-that old.
-Counters wrap. ``DROP_COUNT``, ``RESPONSE_COUNT``, ``SEQUENCE`` and
-``RESPONSES`` clear at a core reset. The core side's copy of ``TILE_ENABLE``
-returns to 0x00FF at a core reset and takes the ring's value again within 8
-``ring_clk`` cycles, while the tiles are still clearing. A start of a probe
-whose first symbol carries no probe subcarrier is not forwarded, so such a
-probe is ignored.
+Writable registers live in the ring domain and reach the core domain through a
+handshake, within 8 ``ring_clk`` cycles of the data word passing the
+register's node. The tile copies them into working registers at each probe
+start, so a write affects the next response, never the current one. Read-only
+registers other than ID and REVISION are core-domain values that the ring side
+samples at least once every 8 ``ring_clk`` cycles, so a read returns a value
+at most that old. Counters wrap. ``DROP_COUNT``, ``RESPONSE_COUNT``,
+``SEQUENCE`` and ``RESPONSES`` clear at a core reset. The core side's copy of
+``TILE_ENABLE`` returns to 0x00FF at a core reset and takes the ring's value
+again within 8 ``ring_clk`` cycles, while the tiles are still clearing. A
+start of a probe whose first symbol carries no probe subcarrier is not
+forwarded, so such a probe is ignored.
 
 5 Contention and ordering
 =========================
@@ -264,12 +268,15 @@ ring reset during a response                registers return to their reset valu
 probe start during FIT, EQUALIZE, OUTPUT    the probe is dropped whole, counted, and its
 or CLEAR                                    sequence number is used up
 probe start during ACCUMULATE               counted as a drop, the current response goes on
+                                            and takes the symbol that carries the start
 bank read, write and clear in one cycle     cannot occur: ingest and the passes never overlap,
                                             reads and writes of a pass fall on different
                                             banks or cycles, and the clear runs alone
-two tiles' ranging records in one cycle     both are sent, one per cycle, lower channel first
+two tiles' ranging records in one cycle     both are sent, lower channel first, three cycles
+                                            apart
 two tiles' responses ready together         round-robin by whole response, starting after the
-                                            channel last granted
+                                            channel last granted (after a core reset, from
+                                            channel 0)
 core reset while the output is stalled      see section 6; the response is cut short
 ==========================================  ==================================================
 
@@ -301,6 +308,8 @@ edge is the first that the top takes.
 A ring reset alone clears every ring-domain register. Frames in flight are
 lost, ``ring_out_valid`` falls at the third ``ring_clk`` edge after
 ``ring_rst_n`` falls, and writable registers return to their reset values.
-The core side takes those values for the next response. Ring words sampled
+The core side keeps the old values while the reset is held and takes the
+reset values within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, so a
+probe that starts before then may use the old ones. Ring words sampled
 from that edge to the fourth ``ring_clk`` edge after ``ring_rst_n`` rises are
 ignored, and the word at the fifth edge is the first taken.

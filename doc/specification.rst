@@ -79,7 +79,8 @@ A tile accumulates ``M`` probe symbols and then finalizes the response in
 three passes over its banks. The fit pass sends a ranging record to the top,
 which drives it out on ``rng_data`` for one cycle. The output pass sends one
 header beat and ``N`` coefficient beats, which the top's arbiter passes as one
-unbroken response through a 32-entry FIFO to the AXI4-Stream port.
+response, never interleaved with another, through a 32-entry FIFO to the
+AXI4-Stream port.
 
 4 Tile
 ======
@@ -133,8 +134,9 @@ response therefore affects only the next one. A probe start in any other
 state drops that probe whole. The drop is counted (``DROP_COUNT``) and the
 tile ignores every word until it is back in IDLE and sees the next start. A
 probe start during ACCUMULATE is counted the same way, and the current
-response goes on and takes the following symbols until it has ``M``. STATUS
-reads FIT from the ``M``-th marker until pass 1 begins.
+response goes on and takes the following symbols, the one that carries the
+start included, until it has ``M``. STATUS reads FIT from the ``M``-th marker
+until pass 1 begins.
 
 Every probe start, accepted or dropped, advances the tile's 16-bit sequence
 number, which a core reset sets to zero. The header of each response carries
@@ -314,11 +316,12 @@ start of the pass. At each slot::
         r  = u << 8
         st = st + 4 e
 
-The reference advances through an excluded band by the smoothed step, so an
-included slot after the band is unwrapped against the predicted phase and no
-whole turn is lost. The low 12 bits of ``u`` always equal ``p``, and its upper
-8 bits are those of ``pred >> 8`` plus -1, 0 or +1, so the loop closes with
-one 20-bit add and a select.
+``r``, ``st`` and ``u`` wrap at their widths. The reference advances through
+an excluded band by the smoothed step, so an included slot after the band is
+unwrapped against the predicted phase and no whole turn is lost. The low 12
+bits of ``u`` always equal ``p``, and its upper 8 bits are those of
+``pred >> 8`` plus -1, 0 or +1, so the loop closes with one 20-bit add and a
+select.
 
 5.7 Least-squares fit and ranging record
 ----------------------------------------
@@ -416,12 +419,12 @@ find its bank being read, and it then waits in one of two held entries,
 which are written back first. Because every symbol arrives whole, a word is
 never read again within a few cycles of its write.
 
-The sizing parameter ``LANES`` (planned 1, accepted 1 to 2) sets the
-subcarriers per cycle in the three passes. At ``LANES = 1`` each pass streams
-one subcarrier per cycle and reads one word every two cycles. The equalize
-pass writes each word back after an odd number of cycles, so its writes fall
-in the cycles between its reads and never meet a read on one bank. The output
-pass clears each word in the cycle after reading it.
+The design is built with one lane (``LANES = 1``; the requirements accept 1
+or 2), so each of the three passes streams one subcarrier per cycle and reads
+one word every two cycles. The equalize pass writes each word back after an
+odd number of cycles, so its writes fall in the cycles between its reads and
+never meet a read on one bank. The output pass clears each word in the cycle
+after reading it.
 
 For one 4,096-subcarrier response the three passes stream 12,288 cycles,
 which leaves 511 cycles for everything else before the 12,800-cycle limit from
