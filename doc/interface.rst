@@ -296,10 +296,11 @@ ring_rst_n  8 ``ring_clk`` cycles          four synchronizer and delay stages, m
 
 A core reset alone clears every core-domain register. Each tile abandons its
 response, clears its banks (CLEAR, 256 cycles) and waits for a probe start.
-The top empties its FFT pipeline, arbiter, FIFO and ranging path. The stream
-is cut short without ``tlast``, so the MAC's side must be reset with the
-block. Ring-domain registers keep their values and are sent to the core side
-again. ``m_axis_tvalid``, ``rng_valid`` and the tiles' ``res_valid`` and
+While the reset is held, every tile is in CLEAR. The top empties its FFT
+pipeline, arbiter, FIFO and ranging path. The stream is cut short without
+``tlast``, so the MAC's side must be reset with the block. Ring-domain
+registers keep their values and are sent to the core side again.
+``m_axis_tvalid``, ``rng_valid`` and the tiles' ``res_valid`` and
 ``rgr_valid`` fall at the third ``core_clk`` edge after ``core_rst_n`` falls
 and stay low until the reset ends. FFT words sampled from that edge to the
 fourth edge after ``core_rst_n`` rises are ignored, and the word at the fifth

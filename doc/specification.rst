@@ -59,7 +59,10 @@ The FFT bus carries one subcarrier per cycle for all eight channels, with no
 backpressure. The top decodes the channel field and loads a tile's input
 register only with that channel's probe subcarriers and, after each symbol
 that carried one, that symbol's last subcarrier as an end-of-symbol marker. A
-disabled tile (``TILE_ENABLE`` register) is sent nothing.
+disabled tile (``TILE_ENABLE`` register) is sent no subcarrier. A tile
+disabled while it accumulates gives up that response, clears its banks
+(CLEAR, 256 cycles) and returns to IDLE. A tile disabled after the ``M``-th
+marker finalizes and sends its response.
 
 The first symbol of a probe is marked by the probe start bit (``fft_data``
 bit 47) on its subcarrier 0. The top holds a start flag for each channel and
@@ -118,8 +121,9 @@ A tile passes through the following states.
 ==========  =========================================================================
 State       Activity
 ==========  =========================================================================
-CLEAR       after every core reset, all 2,048 words are written with zero, eight banks
-            together, in 256 cycles; probe starts are dropped
+CLEAR       after every core reset and every disable in ACCUMULATE, all 2,048 words
+            are written with zero, eight banks together, in 256 cycles; probe starts
+            are dropped
 IDLE        waiting for a probe start; the root clock gate is closed
 ACCUMULATE  probe subcarriers are accumulated, end-of-symbol markers counted to ``M``
 FIT         pass 1, then the slope, intercept and power solve; the ranging record leaves
@@ -190,7 +194,8 @@ is touched when either of its subcarriers is a probe subcarrier).
 =======================  ===================================================
 Activity                 Bank enables
 =======================  ===================================================
-clear after core reset   2,048 writes (256 cycles, eight banks each cycle)
+clear of the banks       2,048 writes (256 cycles, eight banks each cycle),
+                         after a core reset or a disable in ACCUMULATE
 first probe symbol       one write per touched word, with no read
 later probe symbols      one read and one write per touched word
 fit pass                 one read per word, ``N / 2`` in all
