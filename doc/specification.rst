@@ -59,7 +59,10 @@ The FFT bus carries one subcarrier per cycle for all eight channels, with no
 backpressure. The top decodes the channel field and loads a tile's input
 register only with that channel's probe subcarriers and, after each symbol
 that carried one, that symbol's last subcarrier as an end-of-symbol marker. A
-disabled tile (``TILE_ENABLE`` register) is sent nothing.
+disabled tile (``TILE_ENABLE`` register) is sent no subcarrier. A tile
+disabled while it accumulates gives up that response, clears its banks
+(CLEAR, 256 cycles) and returns to IDLE. A tile disabled after the ``M``-th
+marker finalizes and sends its response.
 
 The first symbol of a probe is marked by the probe start bit (``fft_data``
 bit 47) on its subcarrier 0. The top holds a start flag for each channel and
@@ -79,7 +82,8 @@ A tile accumulates ``M`` probe symbols and then finalizes the response in
 three passes over its banks. The fit pass sends a ranging record to the top,
 which drives it out on ``rng_data`` for one cycle. The output pass sends one
 header beat and ``N`` coefficient beats, which the top's arbiter passes as one
-unbroken response through a 32-entry FIFO to the AXI4-Stream port.
+response, never interleaved with another, through a 32-entry FIFO to the
+AXI4-Stream port.
 
 4 Tile
 ======
@@ -117,8 +121,9 @@ A tile passes through the following states.
 ==========  =========================================================================
 State       Activity
 ==========  =========================================================================
-CLEAR       after every core reset, all 2,048 words are written with zero, eight banks
-            together, in 256 cycles; probe starts are dropped
+CLEAR       after every core reset and every disable in ACCUMULATE, all 2,048 words
+            are written with zero, eight banks together, in 256 cycles; probe starts
+            are dropped
 IDLE        waiting for a probe start; the root clock gate is closed
 ACCUMULATE  probe subcarriers are accumulated, end-of-symbol markers counted to ``M``
 FIT         pass 1, then the slope, intercept and power solve; the ranging record leaves
@@ -133,8 +138,9 @@ response therefore affects only the next one. A probe start in any other
 state drops that probe whole. The drop is counted (``DROP_COUNT``) and the
 tile ignores every word until it is back in IDLE and sees the next start. A
 probe start during ACCUMULATE is counted the same way, and the current
-response goes on and takes the following symbols until it has ``M``. STATUS
-reads FIT from the ``M``-th marker until pass 1 begins.
+response goes on and takes the following symbols, the one that carries the
+start included, until it has ``M``. STATUS reads FIT from the ``M``-th marker
+until pass 1 begins.
 
 Every probe start, accepted or dropped, advances the tile's 16-bit sequence
 number, which a core reset sets to zero. The header of each response carries
@@ -188,7 +194,8 @@ is touched when either of its subcarriers is a probe subcarrier).
 =======================  ===================================================
 Activity                 Bank enables
 =======================  ===================================================
-clear after core reset   2,048 writes (256 cycles, eight banks each cycle)
+clear of the banks       2,048 writes (256 cycles, eight banks each cycle),
+                         after a core reset or a disable in ACCUMULATE
 first probe symbol       one write per touched word, with no read
 later probe symbols      one read and one write per touched word
 fit pass                 one read per word, ``N / 2`` in all
@@ -314,11 +321,12 @@ start of the pass. At each slot::
         r  = u << 8
         st = st + 4 e
 
-The reference advances through an excluded band by the smoothed step, so an
-included slot after the band is unwrapped against the predicted phase and no
-whole turn is lost. The low 12 bits of ``u`` always equal ``p``, and its upper
-8 bits are those of ``pred >> 8`` plus -1, 0 or +1, so the loop closes with
-one 20-bit add and a select.
+``r``, ``st`` and ``u`` wrap at their widths. The reference advances through
+an excluded band by the smoothed step, so an included slot after the band is
+unwrapped against the predicted phase and no whole turn is lost. The low 12
+bits of ``u`` always equal ``p``, and its upper 8 bits are those of
+``pred >> 8`` plus -1, 0 or +1, so the loop closes with one 20-bit add and a
+select.
 
 5.7 Least-squares fit and ranging record
 ----------------------------------------
@@ -416,12 +424,12 @@ find its bank being read, and it then waits in one of two held entries,
 which are written back first. Because every symbol arrives whole, a word is
 never read again within a few cycles of its write.
 
-The sizing parameter ``LANES`` (planned 1, accepted 1 to 2) sets the
-subcarriers per cycle in the three passes. At ``LANES = 1`` each pass streams
-one subcarrier per cycle and reads one word every two cycles. The equalize
-pass writes each word back after an odd number of cycles, so its writes fall
-in the cycles between its reads and never meet a read on one bank. The output
-pass clears each word in the cycle after reading it.
+The design is built with one lane (``LANES = 1``; the requirements accept 1
+or 2), so each of the three passes streams one subcarrier per cycle and reads
+one word every two cycles. The equalize pass writes each word back after an
+odd number of cycles, so its writes fall in the cycles between its reads and
+never meet a read on one bank. The output pass clears each word in the cycle
+after reading it.
 
 For one 4,096-subcarrier response the three passes stream 12,288 cycles,
 which leaves 511 cycles for everything else before the 12,800-cycle limit from
