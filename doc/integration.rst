@@ -396,8 +396,8 @@ top       arbiter, ranging, ring master, register node
 9.2 REVISION
 ------------
 
-Address 0x03 of the top's register node reads REVISION, 0x0200 since
-release 2.0 (interface specification, section 4.2, which gives the
+Address 0x03 of the top's register node reads REVISION, 0x0300 in
+release 3.0 (interface specification, section 4.2, which gives the
 numbering rule and each release's value). Each of its 16
 bits has its own TIEHI and TIELO cell and its own AND2 read term, which
 takes the tie of the bit's value and the address decode. These 48 cells are
@@ -513,6 +513,24 @@ Release 1.4 can still be built from its own commit, 38955b5, whose
 release-start RELEASE=1.4`` builds that commit in a worktree under
 ``build/release/1.4`` and checks the patched databases against
 ``release/1.4.tsv``.
+
+9.8 Release 3.0
+---------------
+
+Release 3.0 is a full-mask revision that changes two behaviours at the
+ports. A tile whose channel is disabled while it accumulates gives that
+response up, clears its banks and returns to IDLE, where release 2.0 merged
+the next probe after the enable into the old response. The top tells the
+tile by a notice word on its ``in_valid`` and ``in_data`` (interface
+specification, section 2), so the tile keeps its ports. The register
+crossings of both levels keep running through a core reset, so a read made
+while the reset is held returns the cleared counters and STATUS = CLEAR
+within 8 ``ring_clk`` cycles, where release 2.0 could return the values
+from before the reset for the whole of it. REVISION reads 0x0300.
+
+The outlines, floorplans, pins, power grids, bumps and spare plans are
+those of release 2.0. Both levels were placed and routed again, so an
+integrator takes the new LEF, timing views, netlist and SPEF of both.
 
 10 Estimates
 ============

@@ -108,7 +108,10 @@ scan_out                      8      out  --         scan chain outputs
 ============================  =====  ===  =========  ================================
 
 The tile's ``in_data`` holds I (15:0), Q (31:16), the index (43:32), the
-forwarded probe start (44), last (45) and probe (46). Its ``rgr_data`` holds
+forwarded probe start (44), last (45) and probe (46). The top forwards only
+words with probe or last set, and a word with both clear is its notice that
+the tile's channel was disabled, sent behind every word already sent to the
+tile. Its ``rgr_data`` holds
 fit failed (0), timing (16:1), phase (32:17) and power (48:33), the ranging
 record without the channel, which the top adds from the tile's position.
 
@@ -189,7 +192,7 @@ Address  Name            Type  Reset   Function
 0x01     TILE_ENABLE     RW    0x00FF  bit ``c`` enables the tile of channel ``c``
 0x02     RESPONSES       RO    0       responses whose last beat has left the
                                        stream (16-bit count)
-0x03     REVISION        RO    0x0200  bits 15:8 hold the major and bits 7:0 the
+0x03     REVISION        RO    0x0300  bits 15:8 hold the major and bits 7:0 the
                                        minor release number of the layout
 =======  ==============  ====  ======  ==============================================
 
@@ -214,6 +217,7 @@ Release  Layers              REVISION
 1.3      full mask           0x0103
 1.4      metal only on 1.3   0x0104
 2.0      full mask           0x0200
+3.0      full mask           0x0300
 =======  ==================  ========
 
 The value expected in verification is derived from the number of the release
