@@ -152,6 +152,7 @@ $(1)_ROUTED := $$($(1)_ROUTE_DB5)
 
 $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): private export FAST_LIBS := $$(call corner_libs,FF)
 $$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): private export MACRO_FAST_LIBS := $$($(1)_MACRO_FAST_LIBS)
+$$(foreach database,$(ROUTE_DATABASES),$$($(1)_DIR)/$$(database).odb): $$($(1)_MACRO_FAST_LIBS)
 # Detailed routing takes the most time and gets eight threads.
 $$($(1)_ROUTE_DB4): private THREADS := 8
 
