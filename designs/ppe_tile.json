@@ -79,6 +79,7 @@
       "+test=ring",
       "+test=resets",
       "+test=drop",
+      "+test=disable_accumulate",
       "+test=golden"
     ]
   },

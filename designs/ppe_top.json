@@ -78,6 +78,7 @@
       "+test=ring",
       "+test=resets",
       "+test=drop",
+      "+test=disable_accumulate",
       "+test=golden"
     ]
   },

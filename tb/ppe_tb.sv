@@ -233,6 +233,9 @@ module ppe_tb;
   longint beats_total = 0;
   int records_total = 0;
   longint rng_cycle [8];
+  int rng_count [8];
+  logic [63:0] header_seen [8];
+  longint header_cycle [8];
 
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -240,6 +243,9 @@ module ppe_tb;
       done_count[c] = 0;
       channel_size[c] = 2048;
       rng_cycle[c] = 0;
+      rng_count[c] = 0;
+      header_seen[c] = '0;
+      header_cycle[c] = 0;
     end
   end
 
@@ -268,6 +274,8 @@ module ppe_tb;
       axis_errors = 0;
       axis_size = data[17] ? 4096 : 2048;
       grants.push_back(m_axis_tid);
+      header_seen[m_axis_tid] = data;
+      header_cycle[m_axis_tid] = core_cycle;
       axis_expect = null;
       if (m_axis_tlast)
         fail($sformatf("channel %0d: tlast on a header beat", m_axis_tid));
@@ -359,6 +367,7 @@ module ppe_tb;
     channel = rng_data[2:0];
     records_total++;
     rng_cycle[channel] = core_cycle;
+    rng_count[channel]++;
     if (!checked[channel])
       return;
     if (records[channel].size() == 0) begin
@@ -1752,6 +1761,76 @@ module ppe_tb;
     check_counters("drop");
   endtask
 
+  // A tile disabled in ACCUMULATE gives its response up and clears its banks, so the first probe after the
+  // enable starts a response of its own. Data symbols lie between the new probe's symbols, so a response
+  // that took any symbol of the old probe would leave before the new probe's last symbol.
+  task automatic test_disable_accumulate();
+    ppe_stimulus abandoned;
+    ppe_stimulus fresh;
+    ppe_response response;
+    int c;
+    int status_tag;
+    int tag;
+    int responses_before;
+    int records_before;
+    c = 5;
+    power_on();
+    configure_tile(c, 3, 3071, 64);
+
+    // One symbol of a probe, every index a probe subcarrier, accepted as sequence 0
+    abandoned = channel_stimulus(2048);
+    sequence_next[c]++;
+    queue_probe_symbol(c, abandoned, 0, 1, 3071, null, 0);
+    bank_expected_writes += 1024;
+    wait_bus_empty();
+    status_tag = ring_frame(0, c + 1, REG_STATUS, 0, 0);
+
+    // Disabled 200 cycles later, for 5,000 cycles without a word
+    wait_core(200);
+    tag = ring_frame(1, TOP_NODE, REG_TILE_ENABLE, 8'hFF & ~(1 << c), 0);
+    ring_wait(tag);
+    settle_ring(12);
+    tile_enable_mask = 8'hFF & ~(1 << c);
+    tile_enabled[c] = 0;
+    if (ring_value[status_tag] != STATE_ACCUMULATE)
+      fail($sformatf("tile %0d STATUS %0d after the first symbol, expected ACCUMULATE", c, ring_value[status_tag]));
+    wait_core(5000);
+    enable_tiles(8'hFF);
+
+    // The clear writes all 2,048 words, as after a core reset
+    bank_expected_writes += 8 * 256;
+    expect_register(c + 1, REG_STATUS, STATE_IDLE, "STATUS after a disable in ACCUMULATE and the enable");
+
+    // A whole new probe. Its first symbol writes the words that it touches without a read, so it leaves a band
+    // out, where only the clear removes the first probe's sums.
+    fresh = channel_stimulus(2048);
+    fresh.exclude(600, 799);
+    responses_before = done_count[c];
+    records_before = rng_count[c];
+    response = send_probe(c, fresh, ACCEPT, 1, "first probe after the enable");
+    wait_responses("disable in accumulate");
+    if (rng_count[c] - records_before != 1)
+      fail($sformatf("channel %0d: %0d ranging records left, expected one, of the new probe", c,
+                     rng_count[c] - records_before));
+    else if (rng_cycle[c] < mark_cycle[c])
+      fail($sformatf("channel %0d: the ranging record left at cycle %0d, before the new probe's last symbol ended at %0d",
+                     c, rng_cycle[c], mark_cycle[c]));
+    if (done_count[c] - responses_before != 1) begin
+      fail($sformatf("channel %0d: %0d responses left, expected one, of the new probe", c,
+                     done_count[c] - responses_before));
+    end else begin
+      if (header_cycle[c] < mark_cycle[c])
+        fail($sformatf("channel %0d: the response began at cycle %0d, before the new probe's last symbol ended at %0d",
+                       c, header_cycle[c], mark_cycle[c]));
+      if (header_seen[c][15:0] != response.sequence_number)
+        fail($sformatf("channel %0d: the response carries sequence %0d, expected %0d of the new probe", c,
+                       header_seen[c][15:0], response.sequence_number));
+    end
+    check_banks("disable in accumulate");
+    settle_ring(12);
+    check_counters("disable in accumulate");
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -2192,17 +2271,18 @@ module ppe_tb;
     join_none
     $display("test %s", test_name);
     case (test_name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "two_channels": test_two_channels();
-      "turnaround":   test_turnaround();
-      "exclusions":   test_exclusions();
-      "backpressure": test_backpressure();
-      "ring":         test_ring();
-      "drop":         test_drop();
-      "resets":       test_resets();
-      "golden":       test_golden();
-      default:        fail($sformatf("no test %s", test_name));
+      "workload":           test_workload();
+      "idle":               test_idle();
+      "two_channels":       test_two_channels();
+      "turnaround":         test_turnaround();
+      "exclusions":         test_exclusions();
+      "backpressure":       test_backpressure();
+      "ring":               test_ring();
+      "drop":               test_drop();
+      "disable_accumulate": test_disable_accumulate();
+      "resets":             test_resets();
+      "golden":             test_golden();
+      default:              fail($sformatf("no test %s", test_name));
     endcase
     finish_test();
   end
