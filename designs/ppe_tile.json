@@ -78,6 +78,7 @@
       "+test=backpressure",
       "+test=ring",
       "+test=resets",
+      "+test=reset_reads",
       "+test=drop",
       "+test=disable_accumulate",
       "+test=golden"

@@ -77,6 +77,7 @@
       "+test=backpressure",
       "+test=ring",
       "+test=resets",
+      "+test=reset_reads",
       "+test=drop",
       "+test=disable_accumulate",
       "+test=golden"

@@ -483,6 +483,8 @@ module ppe_tb;
   int ring_tag_next = 0;
   int ring_done_tag = 0;
   int ring_value [int];
+  realtime ring_header_time = 0;
+  realtime ring_start_time [int];
   longint ring_words_out = 0;
 
   function automatic void monitor_ring();
@@ -531,11 +533,14 @@ module ppe_tb;
     item.data = ring_in_data;
     if (ring_taken % 2 == 0) begin
       ring_header = ring_in_data;
+      ring_header_time = $realtime;
       node = ring_in_data[14:11];
       item.data[14:11] = (node > 8) ? node - 8 : 4'd0;
     end else if (!ring_header[15] && ring_header[14:11] <= 8) begin
       item.kind = KIND_READ;
     end
+    if (ring_taken % 2 == 1 && item.tag != 0)
+      ring_start_time[item.tag] = ring_header_time;
     ring_taken++;
     ring_expect.push_back(item);
   endfunction
@@ -2141,6 +2146,145 @@ module ppe_tb;
     check_counters("sweeps");
   endtask
 
+  // Reads of one tile's status and of RESPONSES, back to back while a core reset is held
+  int reset_read_tags [$];
+  int reset_read_kinds [$];
+  bit reset_reads_on = 0;
+
+  task automatic feed_reset_reads(int c);
+    int kind;
+    int address [5] = '{REG_RESPONSES, REG_STATUS, REG_DROP_COUNT, REG_RESPONSE_COUNT, REG_SEQUENCE};
+    kind = 0;
+    while (reset_reads_on) begin
+      if (ring_queue.size() < 4) begin
+        reset_read_tags.push_back(ring_frame(0, kind == 0 ? TOP_NODE : c + 1, address[kind], 0, 0));
+        reset_read_kinds.push_back(kind);
+        kind = (kind + 1) % 5;
+      end
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // Sixteen held core resets, each asserted a sixteenth of three ring cycles later after a ring edge than the
+  // one before, so that together they cover the crossing's round trip. A reset acts at the third core_clk edge
+  // after core_rst_n falls, and every read that begins 8 ring cycles or more after that must find the counters
+  // at zero, with STATUS in CLEAR until the reset ends.
+  task automatic test_reset_reads();
+    string names [5] = '{"RESPONSES", "STATUS", "DROP_COUNT", "RESPONSE_COUNT", "SEQUENCE"};
+    ppe_stimulus stimulus;
+    ppe_response response;
+    realtime offset;
+    realtime act_time;
+    realtime release_time;
+    real late;
+    real worst_late;
+    string worst_text;
+    bit held;
+    bit stale_value;
+    int resets;
+    int c;
+    int tag;
+    int kind;
+    int value;
+    int judged;
+    int stale;
+    int failed_resets;
+    resets = 16;
+    c = 5;
+    worst_late = -1.0;
+    worst_text = "";
+    failed_resets = 0;
+    power_on();
+    configure_tile(c, 2, 1900, 64);
+    for (int r = 0; r < resets; r++) begin
+
+      // One response, its second symbol carrying a start, so that every counter reads 1 or more
+      stimulus = channel_stimulus(2048);
+      stimulus.sparse = 1;
+      stimulus.only(200, 263);
+      response = begin_probe(c, 2048, ACCEPT, $sformatf("before reset %0d", r));
+      queue_probe_symbol(c, stimulus, 0, 1, 1900, response, 0);
+      sequence_next[c]++;
+      drops[c]++;
+      queue_probe_symbol(c, stimulus, 1, 1, 1900, response, 1);
+      end_probe(response);
+      wait_responses($sformatf("before reset %0d", r));
+      settle_ring(12);
+      check_counters($sformatf("before reset %0d", r));
+
+      // Held reset with reads running
+      reset_read_tags.delete();
+      reset_read_kinds.delete();
+      reset_reads_on = 1;
+      fork
+        feed_reset_reads(c);
+      join_none
+      settle_ring(4);
+      @(posedge ring_clk);
+      offset = real'(r) * 3.0 * ring_period / real'(resets);
+      #(offset);
+      core_rst_n = 1'b0;
+      repeat (3)
+        @(posedge core_clk);
+      act_time = $realtime;
+      wait_core(2);
+      bank_baseline();
+      settle_ring(150);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_time = $realtime;
+      settle_ring(20);
+      reset_reads_on = 0;
+      settle_ring(1);
+      ring_wait(reset_read_tags[$]);
+
+      // Every read from 8 ring cycles after the reset acted
+      judged = 0;
+      stale = 0;
+      for (int i = 0; i < reset_read_tags.size(); i++) begin
+        tag = reset_read_tags[i];
+        kind = reset_read_kinds[i];
+        late = (ring_start_time[tag] - act_time) / ring_period;
+        if (late < 8.0)
+          continue;
+        judged++;
+        if (!ring_value.exists(tag)) begin
+          fail($sformatf("reset %0d: the read of %s begun %0.1f ring cycles after the reset acted did not return", r,
+                         names[kind], late));
+          continue;
+        end
+        value = ring_value[tag];
+        held = ring_start_time[tag] < release_time;
+        stale_value = (kind == 1 && !held) ? value > STATE_IDLE : value != 0;
+        if (stale_value) begin
+          stale++;
+          if (stale <= 2)
+            fail($sformatf("reset %0d: %s reads %0d, begun %0.1f ring cycles after the reset acted%s, expected %s", r,
+                           names[kind], value, late, held ? "" : " and after it ended",
+                           kind == 1 ? (held ? "CLEAR (0)" : "CLEAR or IDLE") : "0"));
+          if (late > worst_late) begin
+            worst_late = late;
+            worst_text = $sformatf("reset %0d, %s reads %0d", r, names[kind], value);
+          end
+        end
+      end
+      if (judged < 50)
+        fail($sformatf("reset %0d: only %0d reads began 8 ring cycles or more after the reset acted", r, judged));
+      if (stale > 0)
+        failed_resets++;
+      $display("reset %0d: asserted %0.3f ns after a ring edge, held %0.1f ring cycles, %0d reads judged, %0d stale", r,
+               offset, (release_time - act_time) / ring_period, judged, stale);
+      wait_core(400);
+      check_counters($sformatf("after reset %0d", r));
+    end
+    check_banks("reset reads");
+    if (failed_resets > 0)
+      fail($sformatf("%0d of %0d core resets gave stale reads, the latest begun %0.1f ring cycles after its reset acted (%s)",
+                     failed_resets, resets, worst_late, worst_text));
+    else
+      $display("reset reads: every read from 8 ring cycles after each of %0d resets found the cleared values", resets);
+  endtask
+
   // ==========================================================================
   // Golden cases of the reference model
   // ==========================================================================
@@ -2281,6 +2425,7 @@ module ppe_tb;
       "drop":               test_drop();
       "disable_accumulate": test_disable_accumulate();
       "resets":             test_resets();
+      "reset_reads":        test_reset_reads();
       "golden":             test_golden();
       default:              fail($sformatf("no test %s", test_name));
     endcase
