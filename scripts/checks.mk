@@ -17,17 +17,17 @@ TILE_CHAINS     := $(BUILD)/ppe_tile/scan_chains.tsv
 TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
 
 .PHONY: checks checks-selftest check-power-ir check-fourstate check-fourstate-selftest \
-        check-slot-reset check-slot-reset-selftest \
+        check-slot-reset check-slot-reset-selftest check-crossings \
         check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest \
         check-spares check-spares-selftest check-equivalence check-equivalence-tile check-equivalence-top \
         check-equivalence-selftest equivalence-fault
 
 # The IR check loads the largest full load that the power check measured.
 CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-spare-skew check-revision check-ir \
-                      check-flat-timing check-slot-reset check-equivalence
+                      check-flat-timing check-slot-reset check-crossings check-equivalence
 
 checks: check-fourstate check-gating check-scan check-spares check-spare-skew check-revision check-power-ir \
-        check-flat-timing check-slot-reset check-equivalence
+        check-flat-timing check-slot-reset check-crossings check-equivalence
 
 check-power-ir:
 	$(MAKE) check-power
@@ -107,6 +107,29 @@ check-slot-reset-selftest:
 	    grep -h "start latency" $(SLOT_RESET_FAULT_DIR)/seed$$seed.log; \
 	    grep -m 1 "slot_i is" $(SLOT_RESET_FAULT_DIR)/seed$$seed.log || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Register crossings through core and ring resets
+# ---------------------------------------------------------------------------
+
+# tile_regs and top_regs alone, with 400 core resets of the minimum length,
+# longer core resets and ring resets at random spacing. Every ring-side and
+# core-side load must find its word stable for a core period, every request
+# must be answered before the next, and the status must read cleared from 8
+# ring cycles after a core reset acts.
+CROSSING_FILES  := tests/crossing/crossing.f
+CROSSING_DIR    := $(CHECKS_DIR)/crossing
+CROSSING_SEED   ?= 1
+CROSSING_LOG    := $(CROSSING_DIR)/crossing.log
+CROSSING_LINES  := ^seed\|^resets\|loads:\|^request toggles\|^core copies\|^status in held\|^CROSSING
+
+check-crossings:
+	mkdir -p $(CROSSING_DIR)
+	$(SIMULATE_RTL) -f $(CROSSING_FILES) --top crossing_tb +seed=$(CROSSING_SEED) > $(CROSSING_LOG) 2>&1 \
+	    || { grep -h -m 20 "^violation" $(CROSSING_LOG); grep -h "$(CROSSING_LINES)" $(CROSSING_LOG); \
+	         tail -2 $(CROSSING_LOG); exit 1; }
+	grep -h "$(CROSSING_LINES)" $(CROSSING_LOG)
+	grep -q "^CROSSING PASS" $(CROSSING_LOG)
 
 # ---------------------------------------------------------------------------
 # Clock-gated flops and SLVT share
