@@ -77,7 +77,9 @@
       "+test=backpressure",
       "+test=ring",
       "+test=resets",
+      "+test=reset_reads",
       "+test=drop",
+      "+test=disable_accumulate",
       "+test=golden"
     ]
   },

@@ -233,6 +233,9 @@ module ppe_tb;
   longint beats_total = 0;
   int records_total = 0;
   longint rng_cycle [8];
+  int rng_count [8];
+  logic [63:0] header_seen [8];
+  longint header_cycle [8];
 
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -240,6 +243,9 @@ module ppe_tb;
       done_count[c] = 0;
       channel_size[c] = 2048;
       rng_cycle[c] = 0;
+      rng_count[c] = 0;
+      header_seen[c] = '0;
+      header_cycle[c] = 0;
     end
   end
 
@@ -268,6 +274,8 @@ module ppe_tb;
       axis_errors = 0;
       axis_size = data[17] ? 4096 : 2048;
       grants.push_back(m_axis_tid);
+      header_seen[m_axis_tid] = data;
+      header_cycle[m_axis_tid] = core_cycle;
       axis_expect = null;
       if (m_axis_tlast)
         fail($sformatf("channel %0d: tlast on a header beat", m_axis_tid));
@@ -359,6 +367,7 @@ module ppe_tb;
     channel = rng_data[2:0];
     records_total++;
     rng_cycle[channel] = core_cycle;
+    rng_count[channel]++;
     if (!checked[channel])
       return;
     if (records[channel].size() == 0) begin
@@ -474,6 +483,8 @@ module ppe_tb;
   int ring_tag_next = 0;
   int ring_done_tag = 0;
   int ring_value [int];
+  realtime ring_header_time = 0;
+  realtime ring_start_time [int];
   longint ring_words_out = 0;
 
   function automatic void monitor_ring();
@@ -522,11 +533,14 @@ module ppe_tb;
     item.data = ring_in_data;
     if (ring_taken % 2 == 0) begin
       ring_header = ring_in_data;
+      ring_header_time = $realtime;
       node = ring_in_data[14:11];
       item.data[14:11] = (node > 8) ? node - 8 : 4'd0;
     end else if (!ring_header[15] && ring_header[14:11] <= 8) begin
       item.kind = KIND_READ;
     end
+    if (ring_taken % 2 == 1 && item.tag != 0)
+      ring_start_time[item.tag] = ring_header_time;
     ring_taken++;
     ring_expect.push_back(item);
   endfunction
@@ -1752,6 +1766,76 @@ module ppe_tb;
     check_counters("drop");
   endtask
 
+  // A tile disabled in ACCUMULATE gives its response up and clears its banks, so the first probe after the
+  // enable starts a response of its own. Data symbols lie between the new probe's symbols, so a response
+  // that took any symbol of the old probe would leave before the new probe's last symbol.
+  task automatic test_disable_accumulate();
+    ppe_stimulus abandoned;
+    ppe_stimulus fresh;
+    ppe_response response;
+    int c;
+    int status_tag;
+    int tag;
+    int responses_before;
+    int records_before;
+    c = 5;
+    power_on();
+    configure_tile(c, 3, 3071, 64);
+
+    // One symbol of a probe, every index a probe subcarrier, accepted as sequence 0
+    abandoned = channel_stimulus(2048);
+    sequence_next[c]++;
+    queue_probe_symbol(c, abandoned, 0, 1, 3071, null, 0);
+    bank_expected_writes += 1024;
+    wait_bus_empty();
+    status_tag = ring_frame(0, c + 1, REG_STATUS, 0, 0);
+
+    // Disabled 200 cycles later, for 5,000 cycles without a word
+    wait_core(200);
+    tag = ring_frame(1, TOP_NODE, REG_TILE_ENABLE, 8'hFF & ~(1 << c), 0);
+    ring_wait(tag);
+    settle_ring(12);
+    tile_enable_mask = 8'hFF & ~(1 << c);
+    tile_enabled[c] = 0;
+    if (ring_value[status_tag] != STATE_ACCUMULATE)
+      fail($sformatf("tile %0d STATUS %0d after the first symbol, expected ACCUMULATE", c, ring_value[status_tag]));
+    wait_core(5000);
+    enable_tiles(8'hFF);
+
+    // The clear writes all 2,048 words, as after a core reset
+    bank_expected_writes += 8 * 256;
+    expect_register(c + 1, REG_STATUS, STATE_IDLE, "STATUS after a disable in ACCUMULATE and the enable");
+
+    // A whole new probe. Its first symbol writes the words that it touches without a read, so it leaves a band
+    // out, where only the clear removes the first probe's sums.
+    fresh = channel_stimulus(2048);
+    fresh.exclude(600, 799);
+    responses_before = done_count[c];
+    records_before = rng_count[c];
+    response = send_probe(c, fresh, ACCEPT, 1, "first probe after the enable");
+    wait_responses("disable in accumulate");
+    if (rng_count[c] - records_before != 1)
+      fail($sformatf("channel %0d: %0d ranging records left, expected one, of the new probe", c,
+                     rng_count[c] - records_before));
+    else if (rng_cycle[c] < mark_cycle[c])
+      fail($sformatf("channel %0d: the ranging record left at cycle %0d, before the new probe's last symbol ended at %0d",
+                     c, rng_cycle[c], mark_cycle[c]));
+    if (done_count[c] - responses_before != 1) begin
+      fail($sformatf("channel %0d: %0d responses left, expected one, of the new probe", c,
+                     done_count[c] - responses_before));
+    end else begin
+      if (header_cycle[c] < mark_cycle[c])
+        fail($sformatf("channel %0d: the response began at cycle %0d, before the new probe's last symbol ended at %0d",
+                       c, header_cycle[c], mark_cycle[c]));
+      if (header_seen[c][15:0] != response.sequence_number)
+        fail($sformatf("channel %0d: the response carries sequence %0d, expected %0d of the new probe", c,
+                       header_seen[c][15:0], response.sequence_number));
+    end
+    check_banks("disable in accumulate");
+    settle_ring(12);
+    check_counters("disable in accumulate");
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -2062,6 +2146,145 @@ module ppe_tb;
     check_counters("sweeps");
   endtask
 
+  // Reads of one tile's status and of RESPONSES, back to back while a core reset is held
+  int reset_read_tags [$];
+  int reset_read_kinds [$];
+  bit reset_reads_on = 0;
+
+  task automatic feed_reset_reads(int c);
+    int kind;
+    int address [5] = '{REG_RESPONSES, REG_STATUS, REG_DROP_COUNT, REG_RESPONSE_COUNT, REG_SEQUENCE};
+    kind = 0;
+    while (reset_reads_on) begin
+      if (ring_queue.size() < 4) begin
+        reset_read_tags.push_back(ring_frame(0, kind == 0 ? TOP_NODE : c + 1, address[kind], 0, 0));
+        reset_read_kinds.push_back(kind);
+        kind = (kind + 1) % 5;
+      end
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // Sixteen held core resets, each asserted a sixteenth of three ring cycles later after a ring edge than the
+  // one before, so that together they cover the crossing's round trip. A reset acts at the third core_clk edge
+  // after core_rst_n falls, and every read that begins 8 ring cycles or more after that must find the counters
+  // at zero, with STATUS in CLEAR until the reset ends.
+  task automatic test_reset_reads();
+    string names [5] = '{"RESPONSES", "STATUS", "DROP_COUNT", "RESPONSE_COUNT", "SEQUENCE"};
+    ppe_stimulus stimulus;
+    ppe_response response;
+    realtime offset;
+    realtime act_time;
+    realtime release_time;
+    real late;
+    real worst_late;
+    string worst_text;
+    bit held;
+    bit stale_value;
+    int resets;
+    int c;
+    int tag;
+    int kind;
+    int value;
+    int judged;
+    int stale;
+    int failed_resets;
+    resets = 16;
+    c = 5;
+    worst_late = -1.0;
+    worst_text = "";
+    failed_resets = 0;
+    power_on();
+    configure_tile(c, 2, 1900, 64);
+    for (int r = 0; r < resets; r++) begin
+
+      // One response, its second symbol carrying a start, so that every counter reads 1 or more
+      stimulus = channel_stimulus(2048);
+      stimulus.sparse = 1;
+      stimulus.only(200, 263);
+      response = begin_probe(c, 2048, ACCEPT, $sformatf("before reset %0d", r));
+      queue_probe_symbol(c, stimulus, 0, 1, 1900, response, 0);
+      sequence_next[c]++;
+      drops[c]++;
+      queue_probe_symbol(c, stimulus, 1, 1, 1900, response, 1);
+      end_probe(response);
+      wait_responses($sformatf("before reset %0d", r));
+      settle_ring(12);
+      check_counters($sformatf("before reset %0d", r));
+
+      // Held reset with reads running
+      reset_read_tags.delete();
+      reset_read_kinds.delete();
+      reset_reads_on = 1;
+      fork
+        feed_reset_reads(c);
+      join_none
+      settle_ring(4);
+      @(posedge ring_clk);
+      offset = real'(r) * 3.0 * ring_period / real'(resets);
+      #(offset);
+      core_rst_n = 1'b0;
+      repeat (3)
+        @(posedge core_clk);
+      act_time = $realtime;
+      wait_core(2);
+      bank_baseline();
+      settle_ring(150);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_time = $realtime;
+      settle_ring(20);
+      reset_reads_on = 0;
+      settle_ring(1);
+      ring_wait(reset_read_tags[$]);
+
+      // Every read from 8 ring cycles after the reset acted
+      judged = 0;
+      stale = 0;
+      for (int i = 0; i < reset_read_tags.size(); i++) begin
+        tag = reset_read_tags[i];
+        kind = reset_read_kinds[i];
+        late = (ring_start_time[tag] - act_time) / ring_period;
+        if (late < 8.0)
+          continue;
+        judged++;
+        if (!ring_value.exists(tag)) begin
+          fail($sformatf("reset %0d: the read of %s begun %0.1f ring cycles after the reset acted did not return", r,
+                         names[kind], late));
+          continue;
+        end
+        value = ring_value[tag];
+        held = ring_start_time[tag] < release_time;
+        stale_value = (kind == 1 && !held) ? value > STATE_IDLE : value != 0;
+        if (stale_value) begin
+          stale++;
+          if (stale <= 2)
+            fail($sformatf("reset %0d: %s reads %0d, begun %0.1f ring cycles after the reset acted%s, expected %s", r,
+                           names[kind], value, late, held ? "" : " and after it ended",
+                           kind == 1 ? (held ? "CLEAR (0)" : "CLEAR or IDLE") : "0"));
+          if (late > worst_late) begin
+            worst_late = late;
+            worst_text = $sformatf("reset %0d, %s reads %0d", r, names[kind], value);
+          end
+        end
+      end
+      if (judged < 50)
+        fail($sformatf("reset %0d: only %0d reads began 8 ring cycles or more after the reset acted", r, judged));
+      if (stale > 0)
+        failed_resets++;
+      $display("reset %0d: asserted %0.3f ns after a ring edge, held %0.1f ring cycles, %0d reads judged, %0d stale", r,
+               offset, (release_time - act_time) / ring_period, judged, stale);
+      wait_core(400);
+      check_counters($sformatf("after reset %0d", r));
+    end
+    check_banks("reset reads");
+    if (failed_resets > 0)
+      fail($sformatf("%0d of %0d core resets gave stale reads, the latest begun %0.1f ring cycles after its reset acted (%s)",
+                     failed_resets, resets, worst_late, worst_text));
+    else
+      $display("reset reads: every read from 8 ring cycles after each of %0d resets found the cleared values", resets);
+  endtask
+
   // ==========================================================================
   // Golden cases of the reference model
   // ==========================================================================
@@ -2192,17 +2415,19 @@ module ppe_tb;
     join_none
     $display("test %s", test_name);
     case (test_name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "two_channels": test_two_channels();
-      "turnaround":   test_turnaround();
-      "exclusions":   test_exclusions();
-      "backpressure": test_backpressure();
-      "ring":         test_ring();
-      "drop":         test_drop();
-      "resets":       test_resets();
-      "golden":       test_golden();
-      default:        fail($sformatf("no test %s", test_name));
+      "workload":           test_workload();
+      "idle":               test_idle();
+      "two_channels":       test_two_channels();
+      "turnaround":         test_turnaround();
+      "exclusions":         test_exclusions();
+      "backpressure":       test_backpressure();
+      "ring":               test_ring();
+      "drop":               test_drop();
+      "disable_accumulate": test_disable_accumulate();
+      "resets":             test_resets();
+      "reset_reads":        test_reset_reads();
+      "golden":             test_golden();
+      default:              fail($sformatf("no test %s", test_name));
     endcase
     finish_test();
   end
