@@ -20,7 +20,7 @@ TOP_CHAINS      := $(BUILD)/ppe_top/scan_chains.tsv
         check-slot-reset check-slot-reset-selftest check-crossings \
         check-gating check-gating-selftest check-scan check-scan-selftest check-revision check-revision-selftest \
         check-spares check-spares-selftest check-equivalence check-equivalence-tile check-equivalence-top \
-        check-equivalence-selftest equivalence-fault
+        check-equivalence-selftest equivalence-fault check-crossings-selftest
 
 # The IR check loads the largest full load that the power check measured.
 CHECKS_AFTER_POWER := check-fourstate check-gating check-scan check-spares check-spare-skew check-revision check-ir \
@@ -33,7 +33,7 @@ check-power-ir:
 	$(MAKE) check-power
 	$(MAKE) check-ir
 checks-selftest: check-fourstate-selftest check-gating-selftest check-scan-selftest check-spares-selftest \
-                 check-revision-selftest check-slot-reset-selftest \
+                 check-revision-selftest check-slot-reset-selftest check-crossings-selftest \
                  check-spare-skew-selftest check-power-selftest check-ir-selftest check-flat-timing-selftest \
                  check-equivalence-selftest
 
@@ -130,6 +130,20 @@ check-crossings:
 	         tail -2 $(CROSSING_LOG); exit 1; }
 	grep -h "$(CROSSING_LINES)" $(CROSSING_LOG)
 	grep -q "^CROSSING PASS" $(CROSSING_LOG)
+
+# Copies of the RTL in which a core reset forces one acknowledge low
+CROSSING_FAULTS := status_acknowledge_in_reset responses_acknowledge_in_reset
+
+check-crossings-selftest:
+	for fault in $(CROSSING_FAULTS); do \
+	    rm -rf $(CROSSING_DIR)/$$fault && mkdir -p $(CROSSING_DIR)/$$fault && cp -r rtl $(CROSSING_DIR)/$$fault/rtl && \
+	    patch -p1 -s -d $(CROSSING_DIR)/$$fault < tests/faults/$$fault.patch && \
+	    sed 's#^rtl/#$(CROSSING_DIR)/'$$fault'/rtl/#' $(CROSSING_FILES) > $(CROSSING_DIR)/$$fault/crossing.f && \
+	    grep -q "^$(CROSSING_DIR)/$$fault/rtl/tile_regs.sv" $(CROSSING_DIR)/$$fault/crossing.f || exit 1; \
+	    ! $(SIMULATE_RTL) -f $(CROSSING_DIR)/$$fault/crossing.f --top crossing_tb +seed=$(CROSSING_SEED) \
+	        > $(CROSSING_DIR)/$$fault/crossing.log 2>&1 || { echo "$$fault passes the crossing test"; exit 1; }; \
+	    grep "^CROSSING FAIL" $(CROSSING_DIR)/$$fault/crossing.log || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Clock-gated flops and SLVT share

@@ -118,6 +118,17 @@ patch = "tests/faults/slot_load_without_reset.patch"
 command = "make check-slot-reset"
 says = "SLOT RESET FAIL"
 
+[[fault]]
+name = "disable_notice_ignored"
+patch = "tests/faults/disable_notice_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_acknowledge_in_reset"
+patch = "tests/faults/status_acknowledge_in_reset.patch"
+command = "make check-crossings"
+says = "CROSSING FAIL"
+
 # ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------

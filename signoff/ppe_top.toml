@@ -142,6 +142,12 @@ patch = "tests/faults/revision_previous_release.patch"
 command = "make check-revision-source"
 says = "REVISION FAIL: the RTL constant 0200 differs from"
 
+[[fault]]
+name = "responses_acknowledge_in_reset"
+patch = "tests/faults/responses_acknowledge_in_reset.patch"
+command = "make check-crossings"
+says = "CROSSING FAIL"
+
 # ---------------------------------------------------------------------------
 # Macros and layout
 # ---------------------------------------------------------------------------
