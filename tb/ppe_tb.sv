@@ -1766,70 +1766,126 @@ module ppe_tb;
     check_counters("drop");
   endtask
 
-  // A tile disabled in ACCUMULATE gives its response up and clears its banks, so the first probe after the
-  // enable starts a response of its own. Data symbols lie between the new probe's symbols, so a response
-  // that took any symbol of the old probe would leave before the new probe's last symbol.
-  task automatic test_disable_accumulate();
-    ppe_stimulus abandoned;
+  // Whole probe after an enable, band left out
+  //
+  // Data symbols lie between its symbols, so a response that took any symbol of an earlier probe would leave
+  // before its last one.
+  task automatic probe_after_enable(int c, int first_out, int last_out, string where);
     ppe_stimulus fresh;
     ppe_response response;
-    int c;
-    int status_tag;
-    int tag;
     int responses_before;
     int records_before;
-    c = 5;
-    power_on();
-    configure_tile(c, 3, 3071, 64);
+    fresh = channel_stimulus(2048);
+    fresh.exclude(first_out, last_out);
+    responses_before = done_count[c];
+    records_before = rng_count[c];
+    response = send_probe(c, fresh, ACCEPT, 1, where);
+    wait_responses(where);
+    if (rng_count[c] - records_before != 1)
+      fail($sformatf("%s: channel %0d left %0d ranging records, expected one, of the new probe", where, c,
+                     rng_count[c] - records_before));
+    else if (rng_cycle[c] < mark_cycle[c])
+      fail($sformatf("%s: channel %0d ranging record left at cycle %0d, before the new probe's last symbol ended at %0d",
+                     where, c, rng_cycle[c], mark_cycle[c]));
+    if (done_count[c] - responses_before != 1) begin
+      fail($sformatf("%s: channel %0d left %0d responses, expected one, of the new probe", where, c,
+                     done_count[c] - responses_before));
+    end else begin
+      if (header_cycle[c] < mark_cycle[c])
+        fail($sformatf("%s: channel %0d response began at cycle %0d, before the new probe's last symbol ended at %0d",
+                       where, c, header_cycle[c], mark_cycle[c]));
+      if (header_seen[c][15:0] != response.sequence_number)
+        fail($sformatf("%s: channel %0d response carries sequence %0d, expected %0d of the new probe", where, c,
+                       header_seen[c][15:0], response.sequence_number));
+    end
+  endtask
 
-    // One symbol of a probe, every index a probe subcarrier, accepted as sequence 0
-    abandoned = channel_stimulus(2048);
-    sequence_next[c]++;
-    queue_probe_symbol(c, abandoned, 0, 1, 3071, null, 0);
-    bank_expected_writes += 1024;
-    wait_bus_empty();
+  // Disable in ACCUMULATE
+  task automatic disable_channel(int c, string where);
+    int status_tag;
+    int tag;
     status_tag = ring_frame(0, c + 1, REG_STATUS, 0, 0);
-
-    // Disabled 200 cycles later, for 5,000 cycles without a word
-    wait_core(200);
     tag = ring_frame(1, TOP_NODE, REG_TILE_ENABLE, 8'hFF & ~(1 << c), 0);
     ring_wait(tag);
     settle_ring(12);
     tile_enable_mask = 8'hFF & ~(1 << c);
     tile_enabled[c] = 0;
     if (ring_value[status_tag] != STATE_ACCUMULATE)
-      fail($sformatf("tile %0d STATUS %0d after the first symbol, expected ACCUMULATE", c, ring_value[status_tag]));
-    wait_core(5000);
+      fail($sformatf("%s: tile %0d STATUS %0d before the disable, expected ACCUMULATE", where, c,
+                     ring_value[status_tag]));
+  endtask
+
+  // Enable after the clear of 2,048 words
+  task automatic enable_after_clear(int c, string where);
     enable_tiles(8'hFF);
-
-    // The clear writes all 2,048 words, as after a core reset
     bank_expected_writes += 8 * 256;
-    expect_register(c + 1, REG_STATUS, STATE_IDLE, "STATUS after a disable in ACCUMULATE and the enable");
+    expect_register(c + 1, REG_STATUS, STATE_IDLE, $sformatf("%s: STATUS after the enable", where));
+  endtask
 
-    // A whole new probe. Its first symbol writes the words that it touches without a read, so it leaves a band
-    // out, where only the clear removes the first probe's sums.
-    fresh = channel_stimulus(2048);
-    fresh.exclude(600, 799);
-    responses_before = done_count[c];
-    records_before = rng_count[c];
-    response = send_probe(c, fresh, ACCEPT, 1, "first probe after the enable");
-    wait_responses("disable in accumulate");
-    if (rng_count[c] - records_before != 1)
-      fail($sformatf("channel %0d: %0d ranging records left, expected one, of the new probe", c,
-                     rng_count[c] - records_before));
-    else if (rng_cycle[c] < mark_cycle[c])
-      fail($sformatf("channel %0d: the ranging record left at cycle %0d, before the new probe's last symbol ended at %0d",
-                     c, rng_cycle[c], mark_cycle[c]));
-    if (done_count[c] - responses_before != 1) begin
-      fail($sformatf("channel %0d: %0d responses left, expected one, of the new probe", c,
-                     done_count[c] - responses_before));
-    end else begin
-      if (header_cycle[c] < mark_cycle[c])
-        fail($sformatf("channel %0d: the response began at cycle %0d, before the new probe's last symbol ended at %0d",
-                       c, header_cycle[c], mark_cycle[c]));
-      if (header_seen[c][15:0] != response.sequence_number)
-        fail($sformatf("channel %0d: the response carries sequence %0d, expected %0d of the new probe", c,
-                       header_seen[c][15:0], response.sequence_number));
+  // Probe cut inside a symbol
+  //
+  // The bus holds after index cut until the disable has reached the tile, and then sends the rest of the symbol
+  // to the disabled channel, so the cut falls at a known index.
+  task automatic cut_probe(int c, int symbol, int cut, string where);
+    ppe_stimulus abandoned;
+    bus_word_t rest [$];
+    int kept;
+    abandoned = channel_stimulus(2048);
+    sequence_next[c]++;
+    for (int s = 0; s <= symbol; s++)
+      queue_probe_symbol(c, abandoned, s, s == 0, config_seed[c], null, 0);
+    kept = 2048 * symbol + cut + 1;
+    rest = bus_queue[kept:$];
+    bus_queue = bus_queue[0:kept - 1];
+
+    // Every word touched up to the cut is read after the first symbol, but a word whose second subcarrier is
+    // cut off is never written.
+    bank_expected_writes += 1024 * symbol + (cut + 1) / 2;
+    if (symbol > 0)
+      bank_expected_reads += 1024 * (symbol - 1) + cut / 2 + 1;
+    wait_bus_empty();
+    disable_channel(c, where);
+    bus_queue = rest;
+    wait_bus_empty();
+    wait_core(300);
+    enable_after_clear(c, where);
+  endtask
+
+  // A tile disabled in ACCUMULATE gives its response up and clears its banks, so the first probe after the enable
+  // starts a response of its own. The new probe leaves out a band, where only the clear removes the old sums.
+  task automatic test_disable_accumulate();
+    ppe_stimulus abandoned;
+    int c;
+    int symbols [$];
+    int cuts [$];
+    string where;
+    c = 5;
+    power_on();
+    configure_tile(c, 3, 3071, 64);
+
+    // Disabled 200 cycles after a whole symbol, for 5,000 cycles without a word
+    abandoned = channel_stimulus(2048);
+    sequence_next[c]++;
+    queue_probe_symbol(c, abandoned, 0, 1, 3071, null, 0);
+    bank_expected_writes += 1024;
+    wait_bus_empty();
+    wait_core(200);
+    disable_channel(c, "disable between symbols");
+    wait_core(5000);
+    enable_after_clear(c, "disable between symbols");
+    probe_after_enable(c, 600, 799, "disable between symbols");
+    check_banks("disable between symbols");
+
+    // Disabled inside a symbol. A cut after the first subcarrier of a bank word leaves that word pending in the
+    // ingest pipeline, and only the restart at the clear keeps it out of the next probe's band.
+    c = 2;
+    configure_tile(c, 3, 1234, 64);
+    symbols = '{0, 0, 1, 2};
+    cuts = '{2, 1025, 1100, 2046};
+    foreach (cuts[n]) begin
+      where = $sformatf("disable after index %0d of symbol %0d", cuts[n], symbols[n]);
+      cut_probe(c, symbols[n], cuts[n], where);
+      probe_after_enable(c, cuts[n] > 40 ? cuts[n] - 40 : 1, cuts[n] + 40, where);
     end
     check_banks("disable in accumulate");
     settle_ring(12);
