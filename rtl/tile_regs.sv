@@ -248,13 +248,14 @@ module tile_regs (
 
     ppe_clock_gate u_hold_gate (
         .clk       (core_clk),
-        .enable    (load),
+        .enable    (load | rst),
         .scan_en   (scan_en),
         .gated_clk (hold_clk)
     );
 
     always_ff @(posedge hold_clk) begin
-        status_hold <= {state, drop_count, response_count, sequence_number};
+        if (load)
+            status_hold <= {state, drop_count, response_count, sequence_number};
     end
 
 endmodule
