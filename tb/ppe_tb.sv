@@ -2036,9 +2036,89 @@ module ppe_tb;
     wait_core(400);
   endtask
 
+  // Core reset release, in core_clk cycles
+  localparam int FIRST_TAKEN_EDGE = 5;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int SPINE_CYCLES = 8;
+
+  int boundary_resets = 0;
+
+  // One start on channel c at the given bus edge after a held core reset; its tile counts it and takes or drops it.
+  // The model follows none of these starts. A taken start begins a response, and the next core reset cuts it off
+  // long before its ranging record.
+  task automatic start_after_reset(int c, int start_edge, output bit taken);
+    ppe_response response;
+    int drop_tag;
+    int sequence_tag;
+    hold_bus(start_edge);
+    response = sparse_probe(c, 0, 0, UNSEEN, "first start after a core reset");
+    core_reset(16);
+    wait_bus_empty();
+    settle_ring(12);
+    drop_tag = ring_frame(0, c + 1, REG_DROP_COUNT, 0, 0);
+    sequence_tag = ring_frame(0, c + 1, REG_SEQUENCE, 0, 0);
+    ring_wait(sequence_tag);
+    if (ring_value[sequence_tag] != 1 || ring_value[drop_tag] > 1)
+      fail($sformatf("channel %0d: a start at edge %0d after a core reset gives SEQUENCE %0d and DROP_COUNT %0d", c,
+                     start_edge, ring_value[sequence_tag], ring_value[drop_tag]));
+    taken = ring_value[drop_tag] == 0;
+    boundary_resets++;
+  endtask
+
+  // First edge at which channel c takes a start, searched from an edge expected to drop it (below) and one
+  // expected to take it (above). A guess that proves wrong is widened in doubling steps. The top ignores every
+  // start before FIRST_TAKEN_EDGE, so the edge before it counts as dropped.
+  task automatic clear_boundary(int c, int below, int above, output int boundary);
+    bit taken;
+    int step;
+    int middle;
+    int limit;
+    limit = FIRST_TAKEN_EDGE + 2 * CLEAR_CYCLES;
+    step = 1;
+    start_after_reset(c, below, taken);
+    if (taken) begin
+      while (taken) begin
+        above = below;
+        below = (below - step < FIRST_TAKEN_EDGE) ? FIRST_TAKEN_EDGE - 1 : below - step;
+        step *= 2;
+        if (below < FIRST_TAKEN_EDGE)
+          taken = 0;
+        else
+          start_after_reset(c, below, taken);
+      end
+    end else begin
+      start_after_reset(c, above, taken);
+      while (!taken && above < limit) begin
+        below = above;
+        above = (above + step > limit) ? limit : above + step;
+        step *= 2;
+        start_after_reset(c, above, taken);
+      end
+      if (!taken) begin
+        fail($sformatf("channel %0d takes no start up to edge %0d after a core reset", c, limit));
+        boundary = -1;
+        return;
+      end
+    end
+    while (above - below > 1) begin
+      middle = (below + above) / 2;
+      start_after_reset(c, middle, taken);
+      if (taken)
+        above = middle;
+      else
+        below = middle;
+    end
+    boundary = above;
+  endtask
+
   task automatic test_resets();
     ppe_response response;
     int value;
+    int boundaries [8];
+    int lowest;
+    int highest;
+    int guess;
+    string text;
     power_on();
     for (int c = 0; c < 8; c++)
       configure_tile(c, 1, 300 + 11 * c, 64);
@@ -2200,6 +2280,38 @@ module ppe_tb;
     sweep_step(1, 1, 16, 4);
     sweep_step(1, 1, 24, 5);
     check_counters("sweeps");
+
+    // First start taken after a core reset, the same bus edge on every channel. A tile leaves CLEAR 256 cycles
+    // after the first bus word is taken, and a start reaches it within the capture and spine budget.
+    for (int c = 0; c < 8; c++) begin
+      value = ring_frame(1, c + 1, REG_PROBE_CONFIG, 0, 0);
+      config_m[c] = 1;
+    end
+    ring_wait(value);
+    settle_ring(10);
+    lowest = FIRST_TAKEN_EDGE + CLEAR_CYCLES - SPINE_CYCLES;
+    highest = FIRST_TAKEN_EDGE + CLEAR_CYCLES;
+    clear_boundary(0, lowest - 1, highest, boundaries[0]);
+    guess = (boundaries[0] > 0) ? boundaries[0] : highest;
+    for (int c = 1; c < 8; c++)
+      clear_boundary(c, guess - 1, guess, boundaries[c]);
+    text = "";
+    for (int c = 0; c < 8; c++) begin
+      text = {text, $sformatf(" %0d", boundaries[c])};
+      if (c > 0 && boundaries[c] != boundaries[0])
+        fail($sformatf("channel %0d takes its first start at edge %0d after a core reset, channel 0 at edge %0d", c,
+                       boundaries[c], boundaries[0]));
+      if (boundaries[c] < lowest || boundaries[c] > highest)
+        fail($sformatf("channel %0d takes its first start at edge %0d after a core reset, outside %0d to %0d", c,
+                       boundaries[c], lowest, highest));
+    end
+    $display("clear boundary: first start taken at edges%s after core_rst_n rises (%0d to %0d allowed), %0d core resets",
+             text, lowest, highest, boundary_resets);
+    core_reset(16);
+    wait_core(400);
+    hold_bus(0);
+    check_banks("clear boundary");
+    check_counters("clear boundary");
   endtask
 
   // Reads of one tile's status and of RESPONSES, back to back while a core reset is held
