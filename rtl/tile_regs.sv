@@ -156,9 +156,11 @@ module tile_regs (
     // ======================================================================
 
     // The handshake runs without pause: each round trip carries the
-    // writable registers to the core and brings the status back. The first
-    // round trip after a ring reset loads no status, because the core side
-    // may not have loaded its hold word since power-up.
+    // writable registers to the core and brings the status back. The core
+    // side's hold word has no reset, so the ring side loads no status until
+    // a round trip has returned. primed has no reset either: a ring reset
+    // must not hold back the first load after it, since the hold word is
+    // valid from the first round trip after power-up on.
     logic        request;
     logic        acknowledge;
     logic        acknowledge_ring;
@@ -176,13 +178,15 @@ module tile_regs (
     assign free = ~ring_rst & (acknowledge_ring == request);
 
     always_ff @(posedge ring_clk) begin
-        if (ring_rst) begin
+        if (ring_rst)
             request <= 1'b0;
-            primed  <= 1'b0;
-        end else if (free) begin
+        else if (free)
             request <= ~request;
-            primed  <= 1'b1;
-        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (free)
+            primed <= 1'b1;
     end
 
     ppe_clock_gate u_handshake_gate (

@@ -114,9 +114,10 @@ module top_regs (
     // ======================================================================
 
     // The core side answers every request, a core reset included, so the
-    // hold word changes only at a load that the ring side paces. The first
-    // round trip after a ring reset loads nothing, because the hold word
-    // may not have been loaded since power-up.
+    // hold word changes only at a load that the ring side paces. Neither
+    // the hold word nor responses_primed has a reset: the ring side loads
+    // nothing until a round trip has returned since power-up, and a ring
+    // reset does not hold back the first load after it.
     logic [15:0] responses_core;
     logic [15:0] responses_hold;
     logic        responses_request;
@@ -157,13 +158,15 @@ module top_regs (
     assign responses_sample = ~ring_rst & (responses_acknowledge_ring == responses_request);
 
     always_ff @(posedge ring_clk) begin
-        if (ring_rst) begin
+        if (ring_rst)
             responses_request <= 1'b0;
-            responses_primed  <= 1'b0;
-        end else if (responses_sample) begin
+        else if (responses_sample)
             responses_request <= ~responses_request;
-            responses_primed  <= 1'b1;
-        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (responses_sample)
+            responses_primed <= 1'b1;
     end
 
     always_ff @(posedge ring_clk) begin
