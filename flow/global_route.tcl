@@ -34,6 +34,15 @@ foreach port $case_held_ports { unset_case_analysis [get_ports $port] }
 repair_design -case_ports -slew_margin $slew_margin
 foreach port $case_held_ports { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $setup_margin
+
+# Port budgets are referenced to the register nearest the mean clock
+# arrival, which detailed routing moves. Hold repair therefore sees each
+# listed input a little earlier, in this stage only, so that those paths
+# keep port_hold_margin more than the rest.
+dict for {clock ports} $port_hold_inputs {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$port_hold_margin}] -add_delay \
+        [get_ports $ports]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

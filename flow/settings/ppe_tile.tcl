@@ -101,6 +101,11 @@ set bank_tap_buffer     BUFx4_ASAP7_75t_L
 # that global routing's estimate had repaired (scan_in and res_ready to
 # their first flops), so repair keeps 22 ps for about 10 ps after routing.
 set hold_margin         22.0       ;# ps kept at the fast corner
+# Detailed routing took up to 26 ps of hold from port input paths, whose
+# reference moves with the mean clock arrival (run K2).
+set port_hold_margin    15.0       ;# ps more on the inputs below
+set port_hold_inputs   {core_clk {in_valid in_data[*] res_ready rgr_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+                         ring_clk {ring_in_valid ring_in_data[*] scan_in[7]}}
 set slew_margin         0.0        ;# % of each slew limit kept in hand by repair
 set case_held_ports    {}         ;# repaired with their case analysis lifted
 

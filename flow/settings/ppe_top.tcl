@@ -136,6 +136,11 @@ set reset_tap_cells     u_core_reset.*
 # estimate, on the scan hops between gated leaves and between output FIFO
 # entries, so repair keeps 22 ps for about 15 ps after routing.
 set hold_margin         22.0       ;# ps kept at the fast corner
+# Detailed routing took up to 26 ps of hold from port input paths, whose
+# reference moves with the mean clock arrival (run K2).
+set port_hold_margin    15.0       ;# ps more on the inputs below
+set port_hold_inputs   {core_clk {m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}
+                         ring_clk {ring_in_valid ring_in_data[*] scan_in[7] scan_in[9]}}
 set slew_margin         10.0       ;# % of each slew limit kept in hand by repair
 set case_held_ports    {scan_en scan_mode} ;# repaired with their case analysis lifted
 
