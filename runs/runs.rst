@@ -89,6 +89,15 @@ D4     7073ff0  ppe_tile  drc, 6 more seeds   --        --      --     --       
 D4     7073ff0  ppe_top   drc, 2 more seeds   --        --      --     --        0      C6 layout: 1,251 of 2,888 windows
 K1     89787e3  ppe_tile  slack only          +42.4     0       +15.4  0         0      spare flops kept from repair
 K1     89787e3  ppe_top   slack only          +63.5     0       +10.7  0         0      check-spares passes, not released
+J1     ef82f46  ppe_tile  slack only          +33.0     0       +15.3  0         0      release 3.0 RTL, first layout
+J1     ef82f46  ppe_top   slack only          +28.6     0       +9.6   0         0      release 3.0 RTL, first layout
+J2     b7b1562  ppe_tile  release, stopped    --        --      --     --        --     equiv: spare_04_flop undecided
+J3     b43b3ba  ppe_tile  slack, equiv        +39.0     0       +1.3   0         0      hold gate opens in reset
+J3     b43b3ba  ppe_top   slack, equiv        +38.9     0       +9.7   0         0      equiv passes
+K2     b1350a8  ppe_tile  slack, equiv        +45.0     0       -4.0   0         0      res_ready hold misses at FF
+K2     b1350a8  ppe_top   slack, equiv        +61.9     0       +13.7  0         0      primed kept through ring reset
+K3     ccee5e3  ppe_tile  slack, equiv        +45.4     0       +17.3  0         0      15 ps more hold on port inputs
+K3     ccee5e3  ppe_top   slack, equiv        +27.8     0       +17.3  0         0      internal paths set hold
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -153,4 +162,7 @@ Record                                 Decision
 ``c6_full_mask_release.rst``           release 2.0, a full-mask revision: hold margins
                                        (H1 to H5), worst paths, spare skew, DRC
                                        coverage (C6, D4)
+``k3_release3_closure.rst``           closure of the release 3.0 RTL: the spare flop on
+                                       a gate without reset, hold on port inputs
+                                       (J1 to K3)
 =====================================  ===================================================
