@@ -6,7 +6,7 @@ RELEASE_DIR     ?= release
 RELEASE_COMMIT  ?= $(shell git rev-parse HEAD)
 
 # The release whose routed levels the patches in eco/ start from
-ECO_RELEASE     ?= 2.0
+ECO_RELEASE     ?= 3.0
 RELEASE         ?= $(ECO_RELEASE)
 
 RELEASE_MANIFEST = $(RELEASE_DIR)/$(RELEASE).tsv
@@ -19,7 +19,7 @@ RELEASE_BUILD   ?= $(BUILD_DIR)
 # ---------------------------------------------------------------------------
 
 # REVISION is the major and the minor number in two hex digits each, so
-# release 2.0 reads 0200.
+# release 3.0 reads 0300.
 RELEASE_NUMBER   := $(shell cat $(RELEASE_DIR)/number)
 RELEASE_REVISION := $(shell echo '$(RELEASE_NUMBER)' | awk -F. 'NF == 2 && $$1 ~ /^[0-9]+$$/ && \
                         $$2 ~ /^[0-9]+$$/ && $$1 < 256 && $$2 < 256 { printf "%02X%02X", $$1, $$2 }')

@@ -41,19 +41,19 @@ ppe_tile,bench_workload_rounds_ch6,1
 ppe_tile,bench_workload_rounds_ch7,2
 ppe_tile,bench_workload_start_ns,20751
 ppe_tile,bench_workload_window_cycles,40960
-ppe_tile,cell_area_um2,6171
+ppe_tile,cell_area_um2,6257.37
 ppe_tile,core_area_um2,23470.7
 ppe_tile,die_area_um2,23806.5
 ppe_tile,excepted_endpoints,340
 ppe_tile,exceptions,16
-ppe_tile,hold_slack_ns,0.011158
+ppe_tile,hold_slack_ns,0.017334
 ppe_tile,max_delays_ns,0.976562
 ppe_tile,period_ns,0.976562
-ppe_tile,power_mw,28.5687
-ppe_tile,setup_slack_ns,0.035104
-ppe_tile,synth_cells,36330
-ppe_tile,timed_endpoints,30174
-ppe_tile,wire_length_um,281248
+ppe_tile,power_mw,28.5261
+ppe_tile,setup_slack_ns,0.045371
+ppe_tile,synth_cells,36517
+ppe_tile,timed_endpoints,30180
+ppe_tile,wire_length_um,279189
 ppe_tile-eco,bench_cycles,40960
 ppe_tile-eco,bench_finalize_cycles,12533
 ppe_tile-eco,bench_idle_beats_per_kcycle,0
@@ -151,19 +151,19 @@ ppe_top,bench_workload_rounds_ch6,1
 ppe_top,bench_workload_rounds_ch7,2
 ppe_top,bench_workload_start_ns,20751
 ppe_top,bench_workload_window_cycles,40960
-ppe_top,cell_area_um2,2825.72
+ppe_top,cell_area_um2,2756.93
 ppe_top,core_area_um2,73122.1
 ppe_top,die_area_um2,285360
 ppe_top,excepted_endpoints,192
 ppe_top,exceptions,16
-ppe_top,hold_slack_ns,0.015302
+ppe_top,hold_slack_ns,0.017263
 ppe_top,max_delays_ns,0.976562
 ppe_top,period_ns,0.976562
-ppe_top,power_mw,247.848
-ppe_top,setup_slack_ns,0.054048
-ppe_top,synth_cells,7415
-ppe_top,timed_endpoints,16084
-ppe_top,wire_length_um,478796
+ppe_top,power_mw,247.627
+ppe_top,setup_slack_ns,0.02777
+ppe_top,synth_cells,7518
+ppe_top,timed_endpoints,16186
+ppe_top,wire_length_um,460128
 ppe_top-eco,bench_cycles,40960
 ppe_top-eco,bench_finalize_cycles,12533
 ppe_top-eco,bench_idle_beats_per_kcycle,0

@@ -11,8 +11,8 @@ name = "ppe_tile-eco"
 # Start
 # ---------------------------------------------------------------------------
 
-# The start is release 2.0's routed level, rebuilt from the commit that
-# release/2.0.tsv names and checked against its hashes (make release-start).
+# The start is release 3.0's routed level, rebuilt from the commit that
+# release/3.0.tsv names and checked against its hashes (make release-start).
 
 # No spare is excepted. A spare inverter rewired in metal changes none of
 # the kept items, and an except entry that matches no change fails the check.

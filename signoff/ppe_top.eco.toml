@@ -11,8 +11,8 @@ name = "ppe_top-eco"
 # Start
 # ---------------------------------------------------------------------------
 
-# The start is release 2.0's routed level, rebuilt from the commit that
-# release/2.0.tsv names and checked against its hashes (make release-start).
+# The start is release 3.0's routed level, rebuilt from the commit that
+# release/3.0.tsv names and checked against its hashes (make release-start).
 
 # No spare or tie cell is excepted, because an except entry that matches no
 # change fails the check.
