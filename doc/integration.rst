@@ -205,7 +205,8 @@ block's mean insertion added to the external delays.
 ============
 
 The demodulator must deliver every symbol whole, one symbol at a time,
-indices 0 to ``N - 1`` in order, at most one word a cycle, and must set the
+indices 0 to ``N - 1`` in order, at most one word a cycle, with the symbols
+of each channel beginning at least 10 N cycles apart, and must set the
 probe start bit (bit 47) on index 0 of the first symbol of each probe. A tile
 begins a response only at a probe start, so a probe whose start is lost is
 ignored whole. The probe flag (bit 49) marks exactly the subcarriers to be

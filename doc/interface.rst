@@ -58,10 +58,10 @@ Bits        Field
 
 Every symbol is delivered whole, with indices 0 to ``N - 1`` in order, one
 word a cycle at most. Symbols are not interleaved: all words of a symbol are
-sent before any word of another symbol. A word for a disabled channel, or a
-word with neither the probe flag nor the last flag, is never forwarded. The
-top forwards the probe start bit as described in the specification
-(section 3).
+sent before any word of another symbol. The symbols of each channel begin
+at least 10 N cycles apart. A word for a disabled channel, or a word with
+neither the probe flag nor the last flag, is never forwarded. The top
+forwards the probe start bit as described in the specification (section 3).
 
 1.3 Ranging record
 ------------------

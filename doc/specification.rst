@@ -74,9 +74,9 @@ probe, a tile therefore ignores symbols until the next whole probe begins.
 Every channel samples at 102.4 MHz whatever its FFT size, so a symbol of
 ``N`` subcarriers is ready once every ``10 N`` core_clk cycles and each
 channel takes at most 10% of the bus. The specification models no cyclic
-prefix. The bus carries ready symbols whole, in order of readiness, one
-subcarrier a cycle, so eight channels deliver at most 800 subcarriers in
-1,000 cycles.
+prefix. The bus carries each channel's symbols whole, one subcarrier a cycle,
+beginning at least 10 N cycles apart, so eight channels deliver at most 800
+subcarriers in 1,000 cycles.
 
 A tile accumulates ``M`` probe symbols and then finalizes the response in
 three passes over its banks. The fit pass sends a ranging record to the top,
