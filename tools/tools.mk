@@ -35,10 +35,11 @@ reference = $(SYNTH) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) \
 SIMULATE_RTL     ?= $(SIMULATOR) sim --threads 2 --build-threads 2
 SIMULATE_NETLIST ?= $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4
 
-# $(call simulate_random_start,SEED,MODULE): an RTL run in which every
-# register below MODULE starts at a random value drawn from SEED. The
-# simulator calls this option a trial and says so in its log.
-simulate_random_start = $(SIMULATOR) sim --threads 2 --build-threads 2 --two-state=random:$(1) --two-state-module $(2)
+# $(call simulate_random_start,SEED,MODULES): an RTL run in which every
+# register below each of MODULES starts at a random value drawn from SEED.
+# The simulator calls this option a trial and says so in its log.
+simulate_random_start = $(SIMULATOR) sim --threads 2 --build-threads 2 --two-state=random:$(1) \
+                        $(foreach module,$(2),--two-state-module $(module))
 
 # A netlist run whose flops start at random values and that writes the
 # activity below {scope} from {from_ps} until it stops at {to_ps}, exiting 1.
