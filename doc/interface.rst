@@ -317,4 +317,7 @@ The core side keeps the old values while the reset is held and takes the
 reset values within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, so a
 probe that starts before then may use the old ones. Ring words sampled
 from that edge to the fourth ``ring_clk`` edge after ``ring_rst_n`` rises are
-ignored, and the word at the fifth edge is the first taken.
+ignored, and the word at the fifth edge is the first taken. A read of
+STATUS, DROP_COUNT, RESPONSE_COUNT, SEQUENCE or RESPONSES in the first frame
+after the reset may return a value from before the reset, or after power-up
+any value.

@@ -156,11 +156,11 @@ module tile_regs (
     // ======================================================================
 
     // The handshake runs without pause: each round trip carries the
-    // writable registers to the core and brings the status back. The core
-    // side's hold word has no reset, so the ring side loads no status until
-    // a round trip has returned. primed has no reset either: a ring reset
-    // must not hold back the first load after it, since the hold word is
-    // valid from the first round trip after power-up on.
+    // writable registers to the core and brings the status back. Neither
+    // the hold word nor primed has a reset, so the first sample after a
+    // ring reset loads the word of the last round trip before the reset, or
+    // after power-up any word. The round trip that it starts brings the
+    // current status three ring cycles later (interface, section 6).
     logic        request;
     logic        acknowledge;
     logic        acknowledge_ring;

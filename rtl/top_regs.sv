@@ -115,9 +115,9 @@ module top_regs (
 
     // The core side answers every request, a core reset included, so the
     // hold word changes only at a load that the ring side paces. Neither
-    // the hold word nor responses_primed has a reset: the ring side loads
-    // nothing until a round trip has returned since power-up, and a ring
-    // reset does not hold back the first load after it.
+    // the hold word nor responses_primed has a reset, so the first sample
+    // after a ring reset loads the count of the last round trip before it,
+    // or after power-up any word (interface, section 6).
     logic [15:0] responses_core;
     logic [15:0] responses_hold;
     logic        responses_request;

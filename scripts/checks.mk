@@ -115,13 +115,17 @@ check-slot-reset-selftest:
 # tile_regs and top_regs alone, with 400 core resets of the minimum length,
 # longer core resets and ring resets at random spacing. Every ring-side and
 # core-side load must find its word stable for a core period, every request
-# must be answered before the next, and the status must read cleared from 8
-# ring cycles after a core reset acts.
+# must be answered before the next, the status must read cleared from 8
+# ring cycles after a core reset acts, and from the fourth ring edge after
+# a ring reset the ring-side copies must hold a value of the last 8 ring
+# cycles. The run from unknowns is followed by runs whose registers of both
+# modules start at random values, as after power-up.
 CROSSING_FILES  := tests/crossing/crossing.f
 CROSSING_DIR    := $(CHECKS_DIR)/crossing
 CROSSING_SEED   ?= 1
 CROSSING_LOG    := $(CROSSING_DIR)/crossing.log
-CROSSING_LINES  := ^seed\|^resets\|loads:\|^request toggles\|^core copies\|^status in held\|^CROSSING
+CROSSING_LINES  := ^seed\|^resets\|loads:\|^request toggles\|^core copies\|^status in held\|^ring copies\|^CROSSING
+CROSSING_RANDOM_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 check-crossings:
 	mkdir -p $(CROSSING_DIR)
@@ -130,9 +134,24 @@ check-crossings:
 	         tail -2 $(CROSSING_LOG); exit 1; }
 	grep -h "$(CROSSING_LINES)" $(CROSSING_LOG)
 	grep -q "^CROSSING PASS" $(CROSSING_LOG)
+	for seed in $(CROSSING_RANDOM_SEEDS); do \
+	    log=$(CROSSING_DIR)/random$$seed.log; \
+	    $(call simulate_random_start,$$seed,tile_regs top_regs) -f $(CROSSING_FILES) --top crossing_tb \
+	        +seed=$$seed > $$log 2>&1 \
+	        || { grep -h -m 20 "^violation" $$log; tail -2 $$log; echo "CROSSING FAIL: random start $$seed"; exit 1; }; \
+	    grep -q "^CROSSING PASS" $$log || { echo "CROSSING FAIL: random start $$seed has no verdict"; exit 1; }; \
+	    echo "random start $$seed: $$(grep -h '^power-up: primed' $$log)"; \
+	    echo "random start $$seed: $$(grep -h '^ring copies from' $$log)"; \
+	done
+	echo "CROSSING PASS: the run from unknowns and $(words $(CROSSING_RANDOM_SEEDS)) random starts"
 
-# Copies of the RTL in which a core reset forces one acknowledge low
-CROSSING_FAULTS := status_acknowledge_in_reset responses_acknowledge_in_reset
+# Copies of the RTL in which a core reset forces one acknowledge low, and
+# in which a handshake takes its acknowledge a ring cycle late, so that the
+# copy lags a frame behind the interface's rule after a ring reset
+CROSSING_FAULTS := status_acknowledge_in_reset responses_acknowledge_in_reset status_sample_late \
+                   responses_sample_late
+crossing_says_status_sample_late    := ring edges after a ring reset, ring_status
+crossing_says_responses_sample_late := ring edges after a ring reset, responses_ring
 
 check-crossings-selftest:
 	for fault in $(CROSSING_FAULTS); do \
@@ -144,6 +163,8 @@ check-crossings-selftest:
 	        > $(CROSSING_DIR)/$$fault/crossing.log 2>&1 || { echo "$$fault passes the crossing test"; exit 1; }; \
 	    grep "^CROSSING FAIL" $(CROSSING_DIR)/$$fault/crossing.log || exit 1; \
 	done
+	$(foreach fault,$(filter %_sample_late,$(CROSSING_FAULTS)), \
+	    grep -m 1 "^violation: .*$(crossing_says_$(fault))" $(CROSSING_DIR)/$(fault)/crossing.log &&) true
 
 # ---------------------------------------------------------------------------
 # Clock-gated flops and SLVT share

@@ -363,6 +363,123 @@ module crossing_tb;
   end
 
   // ==========================================================================
+  // Age of the ring-side copies
+  // ==========================================================================
+
+  // Interface section 4.3: a read returns a core-domain value at most 8
+  // ring_clk cycles old. Section 6 excepts the first frame after a ring
+  // reset, which may return a value from before the reset, or after
+  // power-up any value. The word at the first ring edge out of reset is
+  // taken into the top's port register, so a read frame's data word reaches
+  // node 0 at the third edge and node 1 at the fourth, and reads there the
+  // copy as the second or third edge left it. The second frame's data word
+  // reaches node 0 at the fifth edge at the earliest. Each copy is therefore
+  // judged from the fourth edge out of reset on, at every falling edge, and
+  // must equal a value that the core side held within the last 8 cycles.
+  typedef struct {
+    realtime     start;
+    logic [50:0] value;
+  } status_entry;
+
+  status_entry status_history[$];
+  status_entry responses_history[$];
+
+  // A value begins when the inputs change; changes in one time step merge
+  function automatic void record_value(ref status_entry history[$], input logic [50:0] value);
+    status_entry entry;
+    if (history.size() > 0 && history[$].start == $realtime) begin
+      history[$].value = value;
+      return;
+    end
+    entry.start = $realtime;
+    entry.value = value;
+    history.push_back(entry);
+    while (history.size() > 2 && history[1].start < $realtime - real'(4 * SAMPLE_CYCLES) * RING_PERIOD)
+      void'(history.pop_front());
+  endfunction
+
+  // Whether value stood at any time from time from to now
+  function automatic bit held_since(ref status_entry history[$], input logic [50:0] value, input realtime from);
+    for (int i = history.size() - 1; i >= 0; i--) begin
+      if (history[i].value === value)
+        return 1'b1;
+      if (history[i].start <= from)
+        return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    #1.0;
+    $display("power-up: primed %b, status_hold %h, responses_primed %b, responses_hold %h",
+             u_tile.primed, u_tile.status_hold, u_top.responses_primed, u_top.responses_hold);
+  end
+
+  initial begin
+    record_value(status_history, '0);
+    record_value(responses_history, '0);
+  end
+
+  always @(state or drop_count or response_count or sequence_number)
+    record_value(status_history, {state, drop_count, response_count, sequence_number});
+
+  always @(u_top.responses_core)
+    record_value(responses_history, 51'(u_top.responses_core));
+
+  // Ring edges since the last ring reset, the first edge out of it counting 1
+  int ring_edges_out = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst !== 1'b0)
+      ring_edges_out = 0;
+    else
+      ring_edges_out++;
+  end
+
+  int first_frame_samples = 0;
+  int first_frame_old = 0;
+  int age_samples = 0;
+  int age_violations = 0;
+  int ring_releases = 0;
+
+  initial begin
+    realtime from;
+    bit      tile_current;
+    bit      top_current;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_edges_out == 0)
+        continue;
+      if (ring_edges_out == 1) begin
+        ring_releases++;
+        if (ring_releases == 1)
+          $display("power-up: at the first edge out of ring reset primed %b and responses_primed %b, ring_status %h and responses_ring %h",
+                   u_tile.primed, u_top.responses_primed, u_tile.ring_status, u_top.responses_ring);
+      end
+      if (ring_releases == 1 && ring_edges_out == 4)
+        $display("power-up: at the fourth edge ring_status %h and responses_ring %h",
+                 u_tile.ring_status, u_top.responses_ring);
+      from         = $realtime - real'(SAMPLE_CYCLES) * RING_PERIOD;
+      tile_current = held_since(status_history, u_tile.ring_status, from);
+      top_current  = held_since(responses_history, 51'(u_top.responses_ring), from);
+      if (ring_edges_out < 4) begin
+        first_frame_samples++;
+        if (!tile_current || !top_current)
+          first_frame_old++;
+      end else begin
+        age_samples++;
+        if (!tile_current || !top_current) begin
+          age_violations++;
+          if (age_violations <= 5)
+            $display("violation: %0d ring edges after a ring reset, %s %h is no value of the last %0d ring cycles",
+                     ring_edges_out, tile_current ? "responses_ring" : "ring_status",
+                     tile_current ? 51'(u_top.responses_ring) : u_tile.ring_status, SAMPLE_CYCLES);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Reset schedule
   // ==========================================================================
 
@@ -427,7 +544,7 @@ module crossing_tb;
     closest    = (u_status_load.closest < u_responses_load.closest) ? u_status_load.closest : u_responses_load.closest;
     violations = u_status_load.violations + u_responses_load.violations + u_transfer_load.violations +
                  u_enable_load.violations + u_tile_handshake.violations + u_responses_handshake.violations +
-                 u_enable_handshake.violations + recovery_violations + held_violations;
+                 u_enable_handshake.violations + recovery_violations + held_violations + age_violations;
     $display("resets: %0d core of %0d cycles, %0d core of 120 to 300 cycles, %0d ring of %0d cycles", CORE_RESETS,
              CORE_RESET_CYCLES, LONG_RESETS, RING_RESETS, RING_RESET_CYCLES);
     $display("ring-side loads: status_hold %0d (%0d violations, closest %0.1f ps), responses_hold %0d (%0d, %0.1f ps)",
@@ -442,11 +559,16 @@ module crossing_tb;
     $display("core copies after a reset: %0d checked, %0d skipped for a reset or write in the window, %0d violations",
              recovery_checked, recovery_skipped, recovery_violations);
     $display("status in held core resets: %0d samples, %0d violations", held_samples, held_violations);
+    $display("ring copies from the fourth edge after a ring reset: %0d samples over %0d ring resets, %0d violations",
+             age_samples, ring_releases, age_violations);
+    $display("ring copies in the first frame after a ring reset (interface, section 6): %0d of %0d samples older than %0d ring cycles",
+             first_frame_old, first_frame_samples, SAMPLE_CYCLES);
 
     // Every group must have checked something
     if (u_status_load.loads == 0 || u_responses_load.loads == 0 || u_transfer_load.loads == 0 ||
         u_enable_load.loads == 0 || u_tile_handshake.toggles == 0 || u_responses_handshake.toggles == 0 ||
-        u_enable_handshake.toggles == 0 || recovery_checked == 0 || held_samples == 0) begin
+        u_enable_handshake.toggles == 0 || recovery_checked == 0 || held_samples == 0 || age_samples == 0 ||
+        ring_releases < RING_RESETS + 1) begin
       $display("CROSSING FAIL: a monitor checked nothing");
       $error("crossing test failed");
     end else if (violations > 0) begin
