@@ -98,6 +98,11 @@ K2     b1350a8  ppe_tile  slack, equiv        +45.0     0       -4.0   0        
 K2     b1350a8  ppe_top   slack, equiv        +61.9     0       +13.7  0         0      primed kept through ring reset
 K3     ccee5e3  ppe_tile  slack, equiv        +45.4     0       +17.3  0         0      15 ps more hold on port inputs
 K3     ccee5e3  ppe_top   slack, equiv        +27.8     0       +17.3  0         0      internal paths set hold
+R2     05d9c13  both      release-start 2.0   --        --      --     --        --     8 of 8 hashes of release 2.0
+C7     ccee5e3  ppe_tile  SIGNOFF PASS        +45.4     0       +17.3  0         0      release 3.0; 43,977 placed
+C7     ccee5e3  ppe_top   SIGNOFF PASS        +27.8     0       +17.3  0         0      release 3.0; 19,655 placed
+R3     ebd26bc  both      synthesis           --        --      --     --        --     netlists equal release 3.0's
+Y1     ebd26bc  both      crossing test       --        --      --     --        --     8,418 copies judged, 0 late
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -162,7 +167,12 @@ Record                                 Decision
 ``c6_full_mask_release.rst``           release 2.0, a full-mask revision: hold margins
                                        (H1 to H5), worst paths, spare skew, DRC
                                        coverage (C6, D4)
-``k3_release3_closure.rst``           closure of the release 3.0 RTL: the spare flop on
+``k3_release3_closure.rst``            closure of the release 3.0 RTL: the spare flop on
                                        a gate without reset, hold on port inputs
                                        (J1 to K3)
+``c7_full_mask_release.rst``           release 3.0, a full-mask revision: sign-off of
+                                       both levels, worst paths, project checks (C7),
+                                       the rebuild of release 2.0 (R2), synthesis after
+                                       the comment change (R3), ring-side copies after
+                                       a ring reset (Y1)
 =====================================  ===================================================
