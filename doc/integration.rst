@@ -17,9 +17,9 @@ formats, registers and resets are specified in the Itacare-PPE interface
 specification. The floorplan, power grid and clock structure are derived in
 sections 7 to 9 of the Itacare-PPE design specification.
 
-Figures marked C6 come from the clean build of release 2.0. Figures of
+Figures marked C7 come from the clean build of release 3.0. Figures of
 earlier releases are marked with their runs (C4 for release 1.3, C5 for
-release 1.4).
+release 1.4, C6 for release 2.0).
 Figures of other runs carry their run's name from the run table.
 
 2 Views
@@ -251,28 +251,26 @@ share at full load. The project's IR check adds both levels at 1.25 times
 the largest full load of the power check (section 6.3) and holds the sum to
 3%. Each instance's share of its level's power comes from the level's
 sign-off run. The totals are those of the largest full load: every tile at
-the heaviest tile's cell power (4.156 mW in run C6), the top's own cells at
-theirs (4.474 mW), and every bank at 2.5 mW at full access.
+the heaviest tile's cell power (4.114 mW in run C7), the top's own cells at
+theirs (4.212 mW), and every bank at 2.5 mW at full access.
 
 =====  ==================  ============================  ============================
-Level  Share, full load    Run I6, 1.25 x full load      Run C6, 1.25 x full load
+Level  Share, full load    Run C6, 1.25 x full load      Run C7, 1.25 x full load
 =====  ==================  ============================  ============================
-tile   0.8%                VDD 0.66%, VSS 0.64%          VDD 0.31%, VSS 0.29%
-top    1.6%                VDD 1.71%, VSS 1.55%          VDD 1.72%, VSS 1.56%
-sum    2.4%                VDD 2.37%, VSS 2.19% of 3%    VDD 2.03%, VSS 1.84% of 3%
+tile   0.8%                VDD 0.31%, VSS 0.29%          VDD 0.38%, VSS 0.31%
+top    1.6%                VDD 1.72%, VSS 1.56%          VDD 1.71%, VSS 1.55%
+sum    2.4%                VDD 2.03%, VSS 1.84% of 3%    VDD 2.09%, VSS 1.86% of 3%
 =====  ==================  ============================  ============================
 
-Run I6 analysed the layouts of release 1.3 (run C4), and run C5 gave the
-same figures on the release 1.4 layouts. Run C6 analysed the release 2.0
-layouts, each at the largest full load of its power check. That load
-raises the tile's cells by a factor of about 1.82 over their sign-off
-figures. The tile's share had doubled in release 1.3, with its worst drop
-at a clock buffer that the tree placed beside a spare flop far from its
-leaf (record ``runs/c4_clean_release.rst``). In release 2.0 it reads
-0.31%, its worst drop of 2.16 mV again at a clock buffer. Each level is
-held to its share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64
-banks are taken at full access, the conservative bound. Every figure here
-is an estimate (section 10). The map of both rails, drawn by run C6, is
+Run C6 analysed the release 2.0 layouts and run C7 the release 3.0
+layouts, each at the largest full load of its power check. The tile's
+share had doubled in release 1.3, with its worst drop at a clock buffer
+that the tree placed beside a spare flop far from its leaf (record
+``runs/c4_clean_release.rst``). In release 3.0 it reads 0.38%, its worst
+drop of 2.64 mV (VDD) at the tile's root clock gate. Each level is held to
+its share scaled to 1.25 x full load (1.0% tile, 2.0% top). All 64 banks
+are taken at full access, the conservative bound. Every figure here is an
+estimate (section 10). The map of both rails, drawn by run C7, is
 ``doc/images/ir_map.png``.
 
 6.3 Power
@@ -315,7 +313,7 @@ selects the scan input of every flop and opens every clock gate.
 simulation holds both resets high.
 
 The block has ten chains, each of one clock domain, listed below with their
-lengths as stitched in run C6. Each core_clk chain runs through the seven
+lengths as stitched in run C7. Each core_clk chain runs through the seven
 core_clk chains of one tile and then through a strip of the top's own
 core_clk registers, which drives its ``scan_out``. The strips are cut by x
 from west to east in the order 0, 8, 1, 6, 2, 5, 3, 4. Chain 0's strip is the
@@ -325,21 +323,23 @@ then with the west port registers themselves.
 =====  ========  ==============================================  ======  ============
 Chain  Clock     Path from ``scan_in`` to ``scan_out``           Flops   Polarity
 =====  ========  ==============================================  ======  ============
-0      core_clk  tile 0 chains 0 to 6, top strip                 7,219   inverted
-1-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,220   true
+0-3    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,222   true
                  top strip
-7      ring_clk  chain 7 of tiles 0 to 7 in order                1,128   true
-8      core_clk  tile 7 chains 0 to 6, top strip                 7,220   true
-9      ring_clk  the top's ring_clk registers                    104     true
+4      core_clk  tile 4 chains 0 to 6, top strip                 7,223   inverted
+5-6    core_clk  tile ``c`` chains 0 to 6 for chain ``c``,       7,222   true
+                 top strip
+7      ring_clk  chain 7 of tiles 0 to 7 in order                1,144   true
+8      core_clk  tile 7 chains 0 to 6, top strip                 7,222   true
+9      ring_clk  the top's ring_clk registers                    103     inverted
 =====  ========  ==============================================  ======  ============
 
-In run C6 every tile holds 6,781 core_clk scan flops in its chains 0 to 6,
-35 spare flops among them, and 141 ring_clk scan flops in its chain 7. The
-top's strips hold 439 flops each but chain 0's, which holds 438, and chain
-9 holds 104, its three ring_clk spare flops included. ASAP7's scan flop has only an
+In run C7 every tile holds 6,780 core_clk scan flops in its chains 0 to 6,
+34 spare flops among them, and 143 ring_clk scan flops in its chain 7, one
+spare flop among them. The top's strips hold 442 flops each but chain 4's,
+which holds 443, and chain 9 holds 103, its ring_clk spare flop included. ASAP7's scan flop has only an
 inverting output, so a chain of odd length inverts. The four flops of each reset
 synchronizer are on no chain. The shift simulation through every chain
-(``make check-scan``) passed on the routed netlists of runs C4, C5 and C6.
+(``make check-scan``) passed on the routed netlists of runs C4 to C7.
 
 9 Metal-only changes
 ====================
@@ -452,7 +452,7 @@ the patched layout with the release's routed database, which ``make
 release-start`` rebuilds from the release's commit in a worktree and uses
 only when the routed databases match every hash of the release's manifest
 (``release/N.tsv``, written by ``make release-manifest``). The start of the
-next metal-only change is release 2.0 (``release/2.0.tsv``). The tile keeps
+next metal-only change is release 3.0 (``release/3.0.tsv``). The tile keeps
 its base layers, pins, pin order, outline and clock tree, so that the top
 needs no new placement, and the top keeps the same items. ``make signoff``
 runs a patched level in its metal-only configuration. Before the top's run,
