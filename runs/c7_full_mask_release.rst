@@ -173,12 +173,48 @@ starts of ``tile_regs`` and ``top_regs`` passed as well. The faults
 acknowledge one ring cycle late, failed it with 41 and 40 violations, each
 at the fourth edge after a ring reset.
 
-6 Not run or open
+6 DRC coverage (D5)
+===================
+
+Run D5 ran sign-off's drc check again on the release 3.0 layouts with
+further seeds (``signoff run signoff/LEVEL.toml --only drc --seed N -j J``,
+each with its own ``--out``), from commits f7c101b and b4c263a, whose ``signoff/``,
+``designs/`` and ``constraints/`` are those of ccee5e3, in the working
+build of K3, whose final databases have the hashes of ``release/3.0.tsv``.
+Seeds were taken in order, not chosen for new windows. ``python3
+scripts/drc_windows.py`` gives the union of the draws, with C7's release
+draw as seed 0. Every run passed the check (``PASS  drc  3 of 3 items
+passed``).
+
+=====  ======  ======  =====  =============  ======
+Level  Seed    Drawn   New    Union          Time
+=====  ======  ======  =====  =============  ======
+tile   0       51      51     51 (20.2%)     C7
+tile   1       51      29     80 (31.7%)     1053 s
+tile   2       51      20     100 (39.7%)    1050 s
+tile   3       51      16     116 (46.0%)    1048 s
+tile   4       51      9      125 (49.6%)    942 s
+tile   5       51      5      130 (51.6%)    950 s
+tile   6       51      8      138 (54.8%)    932 s
+top    0       578     578    578 (20.0%)    C7
+top    1       578     369    947 (32.8%)    4102 s
+top    2       578     298    1,245 (43.1%)  4183 s
+top    3       578     249    1,494 (51.7%)  3264 s
+top    4       578     206    1,700 (58.9%)  2167 s
+=====  ======  ======  =====  =============  ======
+
+The tile's runs went at ``-j 2``, three side by side; the top's seeds 1 and
+2 at ``-j 4``, seed 3 at ``-j 6`` and seed 4 at ``-j 8``. The draws
+together cover 138 of the tile's 252 windows (54.8%) and 1,700 of the
+top's 2,888 (58.9%). The markers in the rules that stock blocks break too
+(about 20,000 in each tile run and 555,000 in each top run) are not
+judged, as in the release run.
+
+7 Not run or open
 =================
 
-- Sign-off's DRC ran on its release draw alone: 51 of the tile's 252
-  windows and 578 of the top's 2,888. No further draws were run on these
-  layouts.
+- Sign-off's DRC has covered 54.8% of the tile's windows and 58.9% of the
+  top's (section 6), not the whole die.
 - The pictures in ``doc/images`` were drawn from the K3 build, whose
   databases have the hashes of ``release/3.0.tsv``.
 - The mutants that survive are listed in the README (section 5); those that
