@@ -119,7 +119,9 @@ check-slot-reset-selftest:
 # ring cycles after a core reset acts, and from the fourth ring edge after
 # a ring reset the ring-side copies must hold a value of the last 8 ring
 # cycles. The run from unknowns is followed by runs whose registers of both
-# modules start at random values, as after power-up.
+# modules start at random values, as after power-up. Make does not echo
+# the loop of random starts, whose text holds the words of a failure: the
+# output says CROSSING FAIL only when a run fails.
 CROSSING_FILES  := tests/crossing/crossing.f
 CROSSING_DIR    := $(CHECKS_DIR)/crossing
 CROSSING_SEED   ?= 1
@@ -134,7 +136,7 @@ check-crossings:
 	         tail -2 $(CROSSING_LOG); exit 1; }
 	grep -h "$(CROSSING_LINES)" $(CROSSING_LOG)
 	grep -q "^CROSSING PASS" $(CROSSING_LOG)
-	for seed in $(CROSSING_RANDOM_SEEDS); do \
+	@for seed in $(CROSSING_RANDOM_SEEDS); do \
 	    log=$(CROSSING_DIR)/random$$seed.log; \
 	    $(call simulate_random_start,$$seed,tile_regs top_regs) -f $(CROSSING_FILES) --top crossing_tb \
 	        +seed=$$seed > $$log 2>&1 \
