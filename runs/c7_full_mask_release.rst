@@ -210,7 +210,37 @@ top's 2,888 (58.9%). The markers in the rules that stock blocks break too
 (about 20,000 in each tile run and 555,000 in each top run) are not
 judged, as in the release run.
 
-7 Not run or open
+7 Sign-off repeated at commit 057e4db (C8)
+==========================================
+
+Commit 057e4db changes only the make recipe of the crossing check: make no
+longer echoes the loop of random starts, so that the check's output says
+``CROSSING FAIL`` only when a run fails. Run C8 is ``make -j 2 signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, with ``build/``
+linked to an empty folder and the locked limits beside the clone; it
+records nothing.
+
+- The eight routed databases have the sizes and hashes of
+  ``release/3.0.tsv`` (compared after the run).
+- ``SIGNOFF PASS ppe_tile: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` and ``SIGNOFF PASS ppe_top: 31 passed; not applicable:
+  frozen, antenna, rebuilt``; lock 2 of 2 at each level.
+- Faults: 3 of 3 at each level. Tile: slot_load_without_reset ("SLOT RESET
+  FAIL"), status_acknowledge_in_reset ("CROSSING FAIL"),
+  disable_notice_ignored (caught by the bench). Top:
+  revision_previous_release_source ("REVISION FAIL"),
+  responses_acknowledge_in_reset ("CROSSING FAIL"),
+  revision_previous_release_bench (caught by the bench).
+- Slack as in C7: tile setup +45.4 ps and hold +17.3 ps, top +27.8 ps and
+  +17.3 ps; flat func +27.8/+17.3 ps, flat shift +429.6/+17.3 ps.
+- Project checks after the sign-off as in C7: IR VDD 2.09%, VSS 1.86%;
+  idle 7.4%, two channels 30.6% at worst, largest full load 34.985 mW of
+  cells; spare skew 0.0 ps added; scan chains unbroken, longest 0.01%
+  over the mean; equivalence of the tile (1,368 compare points) and the
+  top (958); the crossing check passes the run from unknowns and 16
+  random starts. ``make`` ended with exit status 0 after 2 h 22 min.
+
+8 Not run or open
 =================
 
 - Sign-off's DRC has covered 54.8% of the tile's windows and 58.9% of the

@@ -105,6 +105,8 @@ R3     ebd26bc  both      synthesis           --        --      --     --       
 Y1     ebd26bc  both      crossing test       --        --      --     --        --     8,418 copies judged, 0 late
 D5     f7c101b  ppe_tile  drc, 6 more seeds   --        --      --     --        0      C7 layout: 138 of 252 windows
 D5     f7c101b  ppe_top   drc, 4 more seeds   --        --      --     --        0      C7 layout: 1,700 of 2,888 windows
+C8     057e4db  ppe_tile  SIGNOFF PASS        +45.4     0       +17.3  0         0      8 of 8 hashes of release 3.0
+C8     057e4db  ppe_top   SIGNOFF PASS        +27.8     0       +17.3  0         0      faults 3 of 3 at each level
 =====  =======  ========  ==================  ========  ======  =====  ========  =====  ============================
 
 Routed figures are sign-off's, on extracted wires, with hold at FF and DRC the
@@ -176,5 +178,6 @@ Record                                 Decision
                                        both levels, worst paths, project checks (C7),
                                        the rebuild of release 2.0 (R2), synthesis after
                                        the comment change (R3), ring-side copies after
-                                       a ring reset (Y1), DRC coverage (D5)
+                                       a ring reset (Y1), DRC coverage (D5), the
+                                       sign-off repeated at 057e4db (C8)
 =====================================  ===================================================
